@@ -1,0 +1,333 @@
+Goldeye-BCI specification
+=========================
+
+Goldeye-BCI is the barycentric attribute interpolator of one shader core. It is built as eight
+identical slices, hardened once as the partition ``bci_slice`` and placed eight times
+(``u_slice0`` to ``u_slice7``), and the shared top logic of ``goldeye_bci``. The block closes on
+ASAP7 at 943 ps (1.06 GHz) at SS, 0.63 V, 100 C. The ports and registers are specified in the
+interface document (Goldeye-BCI interface); this document specifies the units behind them, the
+arithmetic, the floorplan and the clocking.
+
+Arithmetic
+----------
+
+Every value is IEEE 754 binary32. Each operation below is one rounding step, defined as follows.
+
+1. An input whose exponent field is zero is read as a zero of its sign.
+2. If an input is a NaN, or the operation is invalid (0·∞, ∞ − ∞ of equal magnitude and opposite
+   effective sign, 1/NaN), the result is the quiet NaN 0x7FC0_0000.
+3. Otherwise the exact result is rounded to 24 significant bits, to nearest with ties to even, as
+   if the exponent range were unbounded.
+4. A rounded magnitude of 2^128 or more becomes an infinity of the result's sign. A rounded
+   magnitude below 2^-126 becomes a zero of the result's sign.
+5. An exact zero sum is +0, unless both addends are −0. A product or a reciprocal carries the
+   exclusive OR of the input signs.
+
+The operations are the product ``mul(a, b)``, the sum ``add(a, b)``, the difference
+``sub(a, b) = add(a, −b)`` and the reciprocal ``rcp(a) = 1/a``, each rounded by the rules above. The
+reciprocal of a zero is an infinity of its sign and that of an infinity is a zero of its sign. The
+reference model implements exactly these rules with exact rational arithmetic, so that the RTL is
+held to the last bit.
+
+Barycentric unit
+~~~~~~~~~~~~~~~~
+
+For a quad at (column, row), let X = 2·column + 0.5 and Y = 2·row + 0.5 (both exact in binary32).
+For each of the three planes P = (A, B, C) of the quad's primitive:
+
+- AX = mul(A, X), BY = mul(B, Y), v0 = add(add(AX, BY), C)
+- AB = add(A, B)
+- v1 = add(v0, A), v2 = add(v0, B), v3 = add(v0, AB)
+
+This gives q_p (plane of 1/w), s_p (plane of b1/w) and t_p (plane of b2/w) at the four pixels
+p = 0 to 3. Then, for each pixel:
+
+- w_p = rcp(q_p)
+- b1_p = mul(s_p, w_p), b2_p = mul(t_p, w_p)
+
+and for the quad:
+
+- dxb1 = sub(b1_1, b1_0), dyb1 = sub(b1_2, b1_0)
+- dxb2 = sub(b2_1, b2_0), dyb2 = sub(b2_2, b2_0)
+
+FP32 lane
+~~~~~~~~~
+
+A request for component c with words (a0, d1, d2) gives, for each pixel p,
+
+    value_p = add(add(a0, mul(b1_p, d1)), mul(b2_p, d2))
+
+and the value beat holds value_p for covered pixels and +0.0 for the others. A derivative request
+also gives
+
+    ddx = add(add(+0, mul(dxb1, d1)), mul(dxb2, d2))
+    ddy = add(add(+0, mul(dyb1, d1)), mul(dyb2, d2))
+
+so the two extra lane passes reuse the lane with a0 forced to +0.
+
+Pipeline and latency
+--------------------
+
+A request is counted from the cycle in which it is accepted at its port (cycle 0). Cycle numbers
+below are the cycle that a register holds the request's data, and D is the cycle of the dispatch
+register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - register
+     - place
+   * - 1
+     - request input register (skid buffer head)
+     - top, east
+   * - 2 = D
+     - quad table, schedule, dispatch register
+     - top, east
+   * - D + 1
+     - slice input register
+     - slice pins
+   * - D + 2
+     - store address, sampled by the SRAMs; buffer entry found by handle
+     - slice
+   * - D + 3
+     - store data register after the bank select; b1, b2 of pixel 0
+     - slice
+   * - D + 4 to D + 8
+     - FP32 lane, five stages, pixel 0 leaves at D + 8
+     - slice
+   * - D + 11
+     - beat register at the slice pins, pixel 3 written straight into it
+     - slice
+   * - D + 12 = 14
+     - result register at the pins
+     - top, east
+
+An uncontended request therefore reaches the result pins 14 cycles after it is accepted, against
+the limit of 16. A derivative request runs pixels 0 to 3 in lane cycles 0 to 3 and its ddx and ddy
+passes in lane cycles 4 and 5, so its ddx leaves the lane at D + 12 and ddy at D + 13. The
+constants of this table stand in the package ``bci_pkg`` (``LANE_STAGES``,
+``VALUE_BEAT_OFFSET`` = 11, ``HALF_READY_OFFSET`` = 13), and the router reserves its result slots
+from them.
+
+Top units
+---------
+
+Quad intake
+~~~~~~~~~~~
+
+The intake registers ``quad_valid`` and ``quad_data`` in a two-entry skid buffer behind the
+registered ``quad_ready``. The head quad is compared with the oldest open primitive. A different
+tag closes that primitive and removes it from the open list, one primitive a cycle. An equal tag
+lets the quad be accepted when its handle (the intake count modulo 64) is free and its slice holds
+a credit. An accepted quad takes the handle, one credit of the slice, and one count on the slot,
+and is sent to the slice.
+
+Slot allocator
+~~~~~~~~~~~~~~
+
+Each slice has 32 slots. A slot is free when it is closed and its count of quads in flight is zero.
+A setup header takes a free slot in the next enabled slice, in round-robin order from the slice
+after the last one used, at the lowest free slot index in that slice. The open list holds up to
+eight primitives (tag, slice, slot) in arrival order; a header waits while it is full or while no
+enabled slice has a free slot. The allocator keeps, for each handle, the slice and slot of its
+quad, and each slice's credits (``QUADS_IN_FLIGHT`` + 2, the buffer and the two-entry quad queue).
+A completion from a slice frees the handle and the credit and decrements the slot's count.
+
+Setup steering
+~~~~~~~~~~~~~~
+
+The steering registers the setup stream in a two-entry skid buffer. A header is held until the
+allocator gives it a slot; its beat (words 0 and 1) and the primitive's data beats are then sent
+to the slice's write port, each when the steering holds a write credit of that slice. The slice
+returns a credit when a beat has left its write queue. The beat count follows from n in the header.
+
+Request router
+~~~~~~~~~~~~~~
+
+The router registers each request port in a two-entry skid buffer behind its registered ready.
+Its quad table holds, for each handle, the slice and a ready bit; a slice's ready message sets the
+bit and the handle is announced on ``vary_handle`` (one a cycle, lowest pending handle first). The
+dispatch of a last request clears the bit, so a later request of that handle is dropped.
+
+Each cycle the router may dispatch the head request of each port. A request is dispatched when:
+
+- its handle is ready (otherwise it is dropped and counted),
+- its slice's lane is free: a plain request holds the lane for 4 cycles, a derivative request for 6,
+- no other request is dispatched to its slice in the same cycle (port 0 and port 1 take priority in
+  turn),
+- a result bus is free in cycle D + 11, which it then reserves,
+- for a derivative request, its slice holds fewer than two derivative halves not yet given a slot,
+- for a last request, no other request of its handle is held in either port's skid buffer.
+
+A derivative half enters its slice's half queue at D + 13. The router grants halves from its own
+grant register, which, like the dispatch register, reaches the slice input register one cycle
+later; the slice's beat register carries the oldest half one cycle after that. A grant in cycle G
+thus puts the half on the bus in cycle G + 2, and the router may grant a half from G = D + 12 on.
+Each cycle the router gives the free half slots of cycle G + 2, two to a bus beat (low, then high),
+to the oldest granted-ready halves of any slices. A half slot is free when no value beat is
+reserved there. A slice sends at most one beat a cycle, so a half is not given a cycle in which its
+slice sends a value beat.
+
+Result gather
+~~~~~~~~~~~~~
+
+Each slice drives one beat output, zero while not valid, with the bus that the router reserved.
+The gather ORs the slices' beats onto the two buses and registers them at the east pins. A half
+granted to the high position is sent by its slice in bits 127:64 with its tag on the high tag.
+
+Register port
+~~~~~~~~~~~~~
+
+The register port holds ``IDENT`` and ``SCRATCH`` in the ``reg_clk`` domain. An access to a ``clk``
+register is held in ``reg_clk`` flops without reset (address, write flag, write data) and crosses by
+a four-phase request and acknowledge, each through a two-stage synchronizer. The ``clk`` side
+performs the access when it sees the request high and its acknowledge low, captures read data in
+flops without reset, and raises its acknowledge. The ``reg_clk`` side raises ``reg_ack`` when the
+synchronized acknowledge rises and drops its request when ``reg_req`` falls. Only the request,
+acknowledge and control flops reset. A reset of ``clk`` alone clears the acknowledge while the
+request is still high, so the access is performed again after reset and acknowledged once. A reset
+of ``reg_clk`` alone drops the request, so the ``clk`` side finishes at most one access and drops its
+acknowledge; the ``reg_clk`` side starts no new crossing until the synchronized acknowledge is low.
+
+Slice units
+-----------
+
+Slice ports
+~~~~~~~~~~~
+
+``bci_slice`` has these ports, all on the edge that faces the spine. Every input is registered at
+the slice pins, and every output comes from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - port
+     - direction
+     - description
+   * - clock
+     - ``clk``, ``rst_n``
+     - in
+     - clock; synchronous reset, already synchronized by the top
+   * - quads
+     - ``quad_valid``, ``quad_handle[5:0]``, ``quad_slot[4:0]``, ``quad_column[12:0]``,
+       ``quad_row[12:0]``, ``quad_coverage[3:0]``
+     - in
+     - an accepted quad for this slice
+   * - setup writes
+     - ``write_valid``, ``write_slot[4:0]``, ``write_beat[3:0]``, ``write_last``,
+       ``write_data[127:0]``
+     - in
+     - a setup beat; beat 0 carries words 0 and 1 in bits 127:64, beat k words 4k − 2 to 4k + 1
+   * - setup writes
+     - ``write_credit``
+     - out
+     - one beat has left the write queue
+   * - requests
+     - ``request_valid``, ``request_handle[5:0]``, ``request_component[3:0]``,
+       ``request_derivative``, ``request_last``, ``request_tag[11:0]``, ``request_bus``
+     - in
+     - a dispatched request and the bus of its value beat
+   * - halves
+     - ``half_valid``, ``half_bus``, ``half_high``
+     - in
+     - a grant: the beat register carries the oldest derivative half in the next cycle, on this
+       bus and position
+   * - results
+     - ``beat_valid``, ``beat_bus``, ``beat_kind``, ``beat_high``, ``beat_tag[11:0]``,
+       ``beat_data[127:0]``
+     - out
+     - one result beat or half beat, zero while not valid
+   * - completions
+     - ``done_valid``, ``done_handle[5:0]``
+     - out
+     - a quad's buffer entry is free
+   * - ready
+     - ``ready_valid``, ``ready_handle[5:0]``
+     - out
+     - a quad's barycentrics are in the buffer and its setup is complete
+   * - scan
+     - ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
+     - in, out
+     - two scan chains, stitched after placement
+
+The top delays ``request_*`` by one register (D to D + 1) and ``half_*`` likewise, and takes
+``beat_*`` from the slice's register into the result register. The fixed offsets of the pipeline
+table hold for every slice, whatever its distance from the east edge.
+
+Attribute store
+~~~~~~~~~~~~~~~
+
+The store holds 32 slots of 64 words in four ``fakeram_256x64`` macros, the sub-banks. For the
+word address a = slot·64 + word, the line is a[10:3], the sub-bank a[2:1] and the word within the
+sub-bank's 64 bits a[0]. A window of up to eight consecutive words that starts on an even word, or
+of up to seven from any word, reads in one cycle: sub-bank k reads line L when the window's first
+word lies at or before the sub-bank's words in line L, and line L + 1 otherwise, as in the
+interleaved program memory of "Design of an 8051 core with pipeline structure based on ASIC"
+(section 1.2). A lane read (words 9 + 3c to 11 + 3c) touches two sub-banks, the planes (words 0 to
+8) take two windows, and a setup beat writes two sub-banks (beat 0 one).
+
+Lane reads have priority, then barycentric reads, then writes from the write queue. A read takes,
+for each word, the newest data of the write queue when the queue holds that word, and the SRAM's
+otherwise, as in the forwarding of the same paper (section 1.3). The write queue holds four beats
+and returns a credit as each beat leaves it. The read data, after the bank select and forwarding,
+is registered at once, so the fetch latency from the address sampled by the SRAM to the data
+register is one cycle.
+
+Quad queue and barycentric unit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The quad queue holds two accepted quads. The barycentric unit takes the head quad when its
+primitive's planes are in the store or the write queue (beat 2 accepted) and a buffer entry is free,
+reads the planes in two windows, and writes the quad's 12 words into the entry, one pixel a cycle.
+It evaluates each plane's products once at pixel 0 and shares one reciprocal unit over the four
+pixels. It accepts a new quad every four cycles at most.
+
+Barycentric buffer
+~~~~~~~~~~~~~~~~~~
+
+The buffer has ``QUADS_IN_FLIGHT`` entries. Each holds a handle, the coverage, the slot, b1_p and
+b2_p for four pixels and the four differences, and is found by handle. The slice sends a ready
+message for the entry once it is written and the primitive's last setup beat has been accepted into
+the write queue. A last request frees its entry after its final read of the entry: pixel 3 for a
+plain request, the ddy pass for a derivative request. The completion then goes to the allocator,
+and a queued quad may take the entry at once.
+
+Slice control and derivatives
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice control takes a request from its input register, finds the entry and the words, runs
+the lane for four or six cycles, and assembles the value beat in the beat register. The ddx and
+ddy of a derivative request go into a two-entry half queue, and the oldest leaves when the router's
+half grant names its cycle.
+
+Quads, slots and handles
+------------------------
+
+1. A setup header takes a slot and joins the open list. The slot stays open until a quad with a
+   different tag reaches the head of intake while the primitive is the oldest open one.
+2. A quad takes its handle, a credit of its primitive's slice and a count on its slot, and is sent
+   to the slice.
+3. The slice queues the quad, computes its barycentrics as soon as the planes are in and an entry
+   is free, and sends the ready message once its primitive's setup is complete.
+4. The router announces the handle and dispatches its requests. A last request frees the entry
+   after its final read; the completion frees the handle, the credit and the slot's count.
+5. A slot is written again only when it is closed and its count is zero.
+
+Every state that a request can reach leads on to completion, since a request is either dispatched
+or dropped, and the shader only requests announced quads.
+
+Resets, scan and clock gating
+-----------------------------
+
+Each reset passes a two-stage synchronizer (``bci_reset_sync``) in its own domain. The top
+registers the synchronized ``clk`` reset once more before the slices, so each slice leaves reset
+one cycle after the top; intake and setup readiness wait for it. Every flop resets synchronously,
+and flops that hold only data (pipeline words, SRAM write data, crossing data) have no reset.
+
+Every flop is a scan flop and every clock gate (``bci_clock_gate``) has its test enable on
+``scan_en``. The slice has two chains and the top passes them to ``scan_in[15:0]`` and
+``scan_out[15:0]`` (slice s, chain c at 2s + c). The top's own ``clk`` flops form chains 16 to 18,
+and its ``reg_clk`` flops chain 19, so no chain mixes the two clocks. Scan ports stand in the RTL
+with their outputs tied low, and chains are stitched after the first global placement.
