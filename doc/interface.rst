@@ -90,7 +90,8 @@ y = 2·row + (p div 2) + 0.5.
 Every accepted quad gets a handle, its intake sequence number modulo 64. The first quad after
 reset has handle 0. Quads must arrive in primitive order: all quads of a primitive follow its setup
 header, and a quad whose tag differs from the tag of the oldest open primitive closes that
-primitive. Consecutive primitives must therefore carry different tags. The block takes a quad only
+primitive. A primitive's tag must therefore differ from the tags of the earlier primitives back to
+and including the last one that had quads (a wrapping 16-bit sequence number serves). The block takes a quad only
 when its primitive's setup header has been accepted, its handle is free and its slice has room. A
 quad that waits at intake closes every older open primitive, even before its own header is accepted.
 

@@ -13,13 +13,14 @@ Arithmetic
 
 Every value is IEEE 754 binary32. Each operation below is one rounding step, defined as follows.
 
-1. An input whose exponent field is zero is read as a zero of its sign.
-2. If an input is a NaN, or the operation is invalid (0·∞, ∞ − ∞ of equal magnitude and opposite
-   effective sign, 1/NaN), the result is the quiet NaN 0x7FC0_0000.
+1. An input whose exponent field is zero is read as a zero of its sign, for every rule below
+   (a denormal times an infinity is invalid, and a negative denormal counts as −0).
+2. If an input is a NaN, or the operation is invalid (0·∞, or the sum of two infinities of
+   opposite sign), the result is the quiet NaN 0x7FC0_0000.
 3. Otherwise the exact result is rounded to 24 significant bits, to nearest with ties to even, as
    if the exponent range were unbounded.
-4. A rounded magnitude of 2^128 or more becomes an infinity of the result's sign. A rounded
-   magnitude below 2^-126 becomes a zero of the result's sign.
+4. A rounded magnitude of 2^128 or more becomes an infinity of the result's sign. A nonzero exact
+   result whose rounded magnitude is below 2^-126 becomes a zero with the exact result's sign.
 5. An exact zero sum is +0, unless both addends are −0. A product or a reciprocal carries the
    exclusive OR of the input signs.
 
@@ -63,7 +64,8 @@ also gives
     ddx = add(add(+0, mul(dxb1, d1)), mul(dxb2, d2))
     ddy = add(add(+0, mul(dyb1, d1)), mul(dyb2, d2))
 
-so the two extra lane passes reuse the lane with a0 forced to +0.
+so the two extra lane passes reuse the lane with a0 forced to +0. Since each sum starts at +0,
+ddx and ddy are never −0.
 
 Pipeline and latency
 --------------------
