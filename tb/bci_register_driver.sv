@@ -1,0 +1,186 @@
+// Register port driver
+module bci_register_driver (
+  input  logic        reg_clk,
+  input  logic        reg_rst_n,
+  output logic        reg_req,
+  output logic        reg_write,
+  output logic [7:0]  reg_addr,
+  output logic [31:0] reg_wdata,
+  input  logic        reg_ack,
+  input  logic [31:0] reg_rdata
+);
+
+  localparam int STATE_IDLE = 0;
+  localparam int STATE_WAIT_ACK = 1;
+  localparam int STATE_WAIT_FALL = 2;
+  localparam int TIMEOUT_CYCLES = 200;
+  localparam int RESET_EDGES_TO_ACT = 4;
+  localparam int PRINTED_ERRORS = 20;
+
+  // controls and status
+  int           errors = 0;
+  bit           checks_on = 1'b0;
+  int           accesses = 0;
+
+  // command from the testbench
+  bit           command_pending = 1'b0;
+  bit           command_write = 1'b0;
+  logic [7:0]   command_address = '0;
+  logic [31:0]  command_data = '0;
+
+  // outcome of the last access
+  int           finished = 0;
+  bit           acknowledged = 1'b0;
+  logic [31:0]  read_data = '0;
+  real          request_ns = 0.0;
+  real          ack_ns = 0.0;
+  real          finish_ns = 0.0;
+
+  int           state = STATE_IDLE;
+  int           wait_cycles = 0;
+  logic         ack_previous = 1'b0;
+  int           reset_edges = 0;
+  real          last_rise_ns = 0.0;
+
+  initial begin
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+  end
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= PRINTED_ERRORS) begin
+      $display("ERROR at %0.3f ns: register port: %s", $realtime / 1ns, message);
+    end
+  endfunction
+
+  // Count reg_clk edges since reg_rst_n fell
+  always @(posedge reg_clk) begin
+    last_rise_ns = $realtime / 1ns;
+    if (reg_rst_n !== 1'b1) begin
+      reset_edges++;
+    end else begin
+      reset_edges = 0;
+    end
+  end
+
+  function automatic void finish_access(bit with_ack);
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    acknowledged = with_ack;
+    finish_ns = $realtime / 1ns;
+    state = STATE_IDLE;
+    finished++;
+  endfunction
+
+  // Check the port, then advance the four-phase handshake
+  always @(negedge reg_clk) begin
+    bit in_reset;
+    bit reset_acted;
+    bit reset_young;
+    in_reset = (reg_rst_n !== 1'b1);
+    reset_acted = !in_reset || reset_edges >= RESET_EDGES_TO_ACT;
+    reset_young = in_reset && reset_edges < RESET_EDGES_TO_ACT;
+
+    if (checks_on && reset_acted) begin
+      if ($isunknown(reg_ack)) begin
+        fail("reg_ack is unknown");
+      end else if (reg_ack !== 1'b1 && reg_rdata !== 32'd0) begin
+        fail($sformatf("reg_rdata is %08h while reg_ack is low", reg_rdata));
+      end
+      if (in_reset && reg_ack === 1'b1) begin
+        fail($sformatf("reg_ack is high %0d reg_clk edges into reg_rst_n", reset_edges));
+      end
+      if (reg_ack === 1'b1 && ack_previous !== 1'b1 && state != STATE_WAIT_ACK && !reset_young) begin
+        fail("reg_ack rises with no access in progress");
+      end
+    end
+    ack_previous = reg_ack;
+
+    case (state)
+      STATE_IDLE: begin
+        if (command_pending && !in_reset) begin
+          command_pending = 1'b0;
+          reg_req = 1'b1;
+          reg_write = command_write;
+          reg_addr = command_address;
+          reg_wdata = command_write ? command_data : 32'd0;
+          request_ns = $realtime / 1ns;
+          wait_cycles = 0;
+          accesses++;
+          state = STATE_WAIT_ACK;
+        end
+      end
+      STATE_WAIT_ACK: begin
+        wait_cycles++;
+        if (in_reset) begin
+          finish_access(1'b0);
+        end else if (reg_ack === 1'b1) begin
+          read_data = reg_rdata;
+          ack_ns = last_rise_ns;
+          reg_req = 1'b0;
+          wait_cycles = 0;
+          state = STATE_WAIT_FALL;
+        end else if (wait_cycles > TIMEOUT_CYCLES) begin
+          fail($sformatf("no reg_ack within %0d reg_clk cycles for address %02h", TIMEOUT_CYCLES, reg_addr));
+          finish_access(1'b0);
+        end
+      end
+      STATE_WAIT_FALL: begin
+        wait_cycles++;
+        if (in_reset || reg_ack !== 1'b1) begin
+          finish_access(1'b1);
+        end else if (wait_cycles > TIMEOUT_CYCLES) begin
+          fail($sformatf("reg_ack stays high %0d reg_clk cycles after reg_req falls", TIMEOUT_CYCLES));
+          finish_access(1'b1);
+        end
+      end
+      default: begin
+        state = STATE_IDLE;
+      end
+    endcase
+  end
+
+  // Accesses for the testbench
+  task automatic access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                        output logic [31:0] result, output bit done);
+    int count = finished;
+    command_write = write;
+    command_address = address;
+    command_data = data;
+    command_pending = 1'b1;
+    wait (finished != count);
+    result = read_data;
+    done = acknowledged;
+  endtask
+
+  task automatic write(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] result;
+    bit done;
+    access(1'b1, address, data, result, done);
+    if (!done) begin
+      fail($sformatf("write of %08h to %02h was not acknowledged", data, address));
+    end
+  endtask
+
+  task automatic read(input logic [7:0] address, output logic [31:0] data);
+    bit done;
+    access(1'b0, address, 32'd0, data, done);
+    if (!done) begin
+      fail($sformatf("read of %02h was not acknowledged", address));
+    end
+  endtask
+
+  task automatic read_check(input logic [7:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] data;
+    read(address, data);
+    if (data !== expected) begin
+      fail($sformatf("%s (%02h) reads %08h, expected %08h", name, address, data, expected));
+    end
+  endtask
+
+endmodule
