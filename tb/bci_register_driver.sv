@@ -86,7 +86,7 @@ module bci_register_driver (
     reset_acted = !in_reset || reset_edges >= RESET_EDGES_TO_ACT;
     reset_young = in_reset && reset_edges < RESET_EDGES_TO_ACT;
 
-    if (checks_on && reset_acted) begin
+    if ((checks_on || in_reset) && reset_acted) begin
       if ($isunknown(reg_ack)) begin
         fail("reg_ack is unknown");
       end else if (reg_ack !== 1'b1 && reg_rdata !== 32'd0) begin

@@ -63,6 +63,20 @@ module bci_traffic (
   localparam int POLICY_OVERTAKE = 3;
   localparam int POLICY_SINGLE = 4;
 
+  // what a port does in one cycle
+  localparam int CYCLE_TRANSFER = 0;
+  localparam int CYCLE_READY_LOW = 1;
+  localparam int CYCLE_ANNOUNCEMENT = 2;
+  localparam int CYCLE_EARLIER = 3;
+  localparam int CYCLE_BENCH = 4;
+  localparam int CYCLE_EMPTY = 5;
+  localparam int CYCLE_KINDS = 6;
+
+  // ports in the cycle counts, after the two request ports
+  localparam int PORT_SETUP = 2;
+  localparam int PORT_QUAD = 3;
+  localparam int PORTS = 4;
+
   // progress limits
   localparam int STALL_CYCLES = 4000;
   localparam int PRINTED_ERRORS = 20;
@@ -118,16 +132,14 @@ module bci_traffic (
   int           latency_max = 0;
   int           latency_min = 0;
   int           window_start_cycle = -1;
-  int           window_start_values = 0;
+  int           window_start_requests = 0;
   int           window_end_cycle = -1;
-  int           window_end_values = 0;
+  int           window_end_requests = 0;
+  int           window_end_primitives [2];
   int           pairs_seen = 0;
   int           last_requests_ahead = 0;
-  int           port_accepted_cycles [2];
-  int           port_refused_cycles [2];
-  int           port_waiting_cycles [2];
-  int           setup_refused_cycles = 0;
-  int           quad_refused_cycles = 0;
+  int           pass_cycles [PORTS][CYCLE_KINDS];
+  int           window_cycles [PORTS][CYCLE_KINDS];
 
   // pass state
   int           setup_next = 0;
@@ -157,6 +169,8 @@ module bci_traffic (
   int           port_item [2];
   int           port_handle [2];
   bit           port_active [2];
+  int           port_idle_kind [PORTS];
+  bit           in_window = 1'b0;
   logic [23:0]  port_word [2];
   int           single_next = 0;
   int           single_ready_cycle = 0;
@@ -454,12 +468,13 @@ module bci_traffic (
     single_ready_cycle = cycle;
     window_start_cycle = -1;
     window_end_cycle = -1;
-    setup_refused_cycles = 0;
-    quad_refused_cycles = 0;
-    for (int port = 0; port < 2; port++) begin
-      port_accepted_cycles[port] = 0;
-      port_refused_cycles[port] = 0;
-      port_waiting_cycles[port] = 0;
+    in_window = 1'b0;
+    for (int port = 0; port < PORTS; port++) begin
+      port_idle_kind[port] = CYCLE_EMPTY;
+      for (int kind = 0; kind < CYCLE_KINDS; kind++) begin
+        pass_cycles[port][kind] = 0;
+        window_cycles[port][kind] = 0;
+      end
     end
     latency_count = 0;
     latency_max = 0;
@@ -561,32 +576,37 @@ module bci_traffic (
     return candidates[next_random() % candidates.size()];
   endfunction
 
-  // Request eligibility
-  function automatic bit line_ready(int line);
+  // Say what a request line waits for, or CYCLE_TRANSFER when it may be presented
+  function automatic int line_wait(int line);
     int quad = line_quad(line);
     if (!quad_announced[quad] || quad_announce_cycle[quad] >= cycle) begin
-      return 1'b0;
+      return CYCLE_ANNOUNCEMENT;
     end
     if (line_last(line) &&
         (quad_lines_accepted[quad] != quad_line_total[quad] - 1 || quad_others_cycle[quad] >= cycle)) begin
-      return 1'b0;
+      return CYCLE_EARLIER;
     end
     if (policy == POLICY_SINGLE && (line != single_next || outstanding != 0 || cycle < single_ready_cycle)) begin
-      return 1'b0;
+      return CYCLE_BENCH;
     end
-    return 1'b1;
+    return CYCLE_TRANSFER;
   endfunction
 
   // Choose what a request port presents
   function automatic void choose_request(int port);
     int item;
-    if (port_active[port] || hold_requests || port_queue[port].size() == 0) begin
+    int wait_kind;
+    if (port_active[port]) begin
       return;
     end
-    if (vary_gap_percent > 0 && chance(vary_gap_percent)) begin
+    port_idle_kind[port] = CYCLE_BENCH;
+    if (port_queue[port].size() == 0) begin
+      port_idle_kind[port] = CYCLE_EMPTY;
       return;
     end
-    port_waiting_cycles[port]++;
+    if (hold_requests || (vary_gap_percent > 0 && chance(vary_gap_percent))) begin
+      return;
+    end
     item = port_queue[port][0];
     if (item == ITEM_DROP) begin
       int handle = free_handle();
@@ -595,7 +615,6 @@ module bci_traffic (
         return;
       end
       void'(port_queue[port].pop_front());
-      port_waiting_cycles[port]--;
       tag = take_tag(TAG_DROPPED);
       drop_pending[handle]++;
       port_item[port] = ITEM_DROP;
@@ -604,11 +623,12 @@ module bci_traffic (
       port_active[port] = 1'b1;
       return;
     end
-    if (!line_ready(item)) begin
+    wait_kind = line_wait(item);
+    if (wait_kind != CYCLE_TRANSFER) begin
+      port_idle_kind[port] = wait_kind;
       return;
     end
     void'(port_queue[port].pop_front());
-    port_waiting_cycles[port]--;
     begin
       int quad = line_quad(item);
       int tag = take_tag(item);
@@ -625,23 +645,51 @@ module bci_traffic (
     end
   endfunction
 
-  // Port statistics
-  function automatic void count_port(int port, logic ready);
-    if (port_active[port] && ready === 1'b1) begin
-      port_accepted_cycles[port]++;
-    end else if (port_active[port]) begin
-      port_refused_cycles[port]++;
+  // Port cycle counts
+  function automatic void count_cycle(int port, bit presented, logic ready);
+    int kind = port_idle_kind[port];
+    if (presented) begin
+      kind = (ready === 1'b1) ? CYCLE_TRANSFER : CYCLE_READY_LOW;
+    end
+    pass_cycles[port][kind]++;
+    if (in_window) begin
+      window_cycles[port][kind]++;
     end
   endfunction
 
-  function automatic void print_port_statistics();
-    int cycles = cycle - pass_start_cycle;
-    $display("setup port: of %0d cycles, %0d presented with setup_ready low; quad port: %0d presented with quad_ready low",
-             cycles, setup_refused_cycles, quad_refused_cycles);
-    for (int port = 0; port < 2; port++) begin
-      $display("request port %0d: of %0d cycles, %0d transfer, %0d presented with ready low, %0d waiting for an announcement or for the earlier requests of a quad",
-               port, cycles, port_accepted_cycles[port], port_refused_cycles[port], port_waiting_cycles[port]);
+  function automatic void print_port_cycles(string label, bit window);
+    string names [PORTS] = '{"request port 0", "request port 1", "setup port", "quad port"};
+    string readies [PORTS] = '{"vary0_ready", "vary1_ready", "setup_ready", "quad_ready"};
+    int counts [CYCLE_KINDS];
+    for (int port = 0; port < PORTS; port++) begin
+      for (int kind = 0; kind < CYCLE_KINDS; kind++) begin
+        counts[kind] = window ? window_cycles[port][kind] : pass_cycles[port][kind];
+      end
+      if (port < PORT_SETUP) begin
+        $display("%s: %s: %0d transfers, %0d with %s low, %0d waiting for an announcement, %0d for the earlier requests of a quad, %0d held by the bench, %0d with nothing left",
+                 label, names[port], counts[CYCLE_TRANSFER], counts[CYCLE_READY_LOW], readies[port],
+                 counts[CYCLE_ANNOUNCEMENT], counts[CYCLE_EARLIER], counts[CYCLE_BENCH], counts[CYCLE_EMPTY]);
+      end else begin
+        $display("%s: %s: %0d transfers, %0d with %s low, %0d held by the bench, %0d with nothing left",
+                 label, names[port], counts[CYCLE_TRANSFER], counts[CYCLE_READY_LOW], readies[port],
+                 counts[CYCLE_BENCH], counts[CYCLE_EMPTY]);
+      end
     end
+  endfunction
+
+  // Count the primitives whose lines a request port still holds, up to eight
+  function automatic int queued_primitives(int port);
+    int seen [$];
+    for (int index = 0; index < port_queue[port].size(); index++) begin
+      int item = port_queue[port][index];
+      if (item >= 0 && !(quad_primitive[line_quad(item)] inside {seen})) begin
+        seen.push_back(quad_primitive[line_quad(item)]);
+        if (seen.size() == 8) begin
+          break;
+        end
+      end
+    end
+    return seen.size();
   endfunction
 
   // Record a request that a port took
@@ -850,7 +898,11 @@ module bci_traffic (
 
   // Rasterizer side
   function automatic void choose_setup();
-    if (!setup_active && setup_next < beat_total && !(setup_gap_percent > 0 && chance(setup_gap_percent))) begin
+    if (setup_active) begin
+      return;
+    end
+    port_idle_kind[PORT_SETUP] = (setup_next < beat_total) ? CYCLE_BENCH : CYCLE_EMPTY;
+    if (setup_next < beat_total && !(setup_gap_percent > 0 && chance(setup_gap_percent))) begin
       setup_active = 1'b1;
     end
   endfunction
@@ -862,7 +914,11 @@ module bci_traffic (
   endfunction
 
   function automatic void choose_quad();
-    if (!quad_active && quad_next < quad_total && !(quad_gap_percent > 0 && chance(quad_gap_percent))) begin
+    if (quad_active) begin
+      return;
+    end
+    port_idle_kind[PORT_QUAD] = (quad_next < quad_total) ? CYCLE_BENCH : CYCLE_EMPTY;
+    if (quad_next < quad_total && !(quad_gap_percent > 0 && chance(quad_gap_percent))) begin
       int handle = quads_since_reset % HANDLES;
       if (drop_pending[handle] == 0) begin
         quad_active = 1'b1;
@@ -902,16 +958,21 @@ module bci_traffic (
     return word;
   endfunction
 
-  // Steady-state window
+  // Steady-state window, by completed requests, from the cycle after its start to its end
   function automatic void track_window();
-    if (window_start_cycle < 0 && values_seen * 100 >= line_total * window_start_percent) begin
+    if (window_start_cycle < 0 && lines_done * 100 >= line_total * window_start_percent) begin
       window_start_cycle = cycle;
-      window_start_values = values_seen;
+      window_start_requests = lines_done;
     end
-    if (window_end_cycle < 0 && values_seen * 100 >= line_total * window_end_percent) begin
+    if (window_end_cycle < 0 && lines_done * 100 >= line_total * window_end_percent) begin
       window_end_cycle = cycle;
-      window_end_values = values_seen;
+      window_end_requests = lines_done;
+      for (int port = 0; port < 2; port++) begin
+        window_end_primitives[port] = queued_primitives(port);
+      end
     end
+    in_window = window_start_cycle >= 0 && cycle > window_start_cycle &&
+                (window_end_cycle < 0 || cycle <= window_end_cycle);
   endfunction
 
   // Reset behaviour at the ports
@@ -1008,6 +1069,11 @@ module bci_traffic (
         reset_steps++;
       end
       reset_previous = 1'b0;
+
+      // The rule holds in the power-up reset too, so it is checked before checks_on is set
+      if (reset_steps >= 4) begin
+        check_ports_in_reset();
+      end
       if (reset_steps < 4 || !checks_on) begin
         setup_active = 1'b0;
         quad_active = 1'b0;
@@ -1016,7 +1082,6 @@ module bci_traffic (
         drive_pins();
         return;
       end
-      check_ports_in_reset();
       if (restart_pending) begin
         restart_pending = 1'b0;
         start_pass();
@@ -1037,10 +1102,6 @@ module bci_traffic (
     end
 
     // Check the outputs of this cycle
-    if ($isunknown({quad_ready, setup_ready, vary0_ready, vary1_ready, vary_handle_valid, result0_valid,
-                    result1_valid})) begin
-      fail("a ready or valid output is unknown");
-    end
     check_results();
     take_announcement();
     retire_drops();
@@ -1066,16 +1127,16 @@ module bci_traffic (
       watch_first_transfers();
     end
     drive_pins();
+    count_cycle(0, port_active[0], vary0_ready);
+    count_cycle(1, port_active[1], vary1_ready);
+    count_cycle(PORT_SETUP, setup_active, setup_ready);
+    count_cycle(PORT_QUAD, quad_active, quad_ready);
     if (setup_active && setup_ready === 1'b1) begin
       accept_setup();
     end
     if (quad_active && quad_ready === 1'b1) begin
       accept_quad();
     end
-    setup_refused_cycles += (setup_active && setup_ready !== 1'b1) ? 1 : 0;
-    quad_refused_cycles += (quad_active && quad_ready !== 1'b1) ? 1 : 0;
-    count_port(0, vary0_ready);
-    count_port(1, vary1_ready);
     if (port_active[0] && vary0_ready === 1'b1) begin
       accept_request(0);
     end

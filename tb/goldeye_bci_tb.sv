@@ -76,6 +76,8 @@ module goldeye_bci_tb;
   int           sweep_outcomes [4] = '{0, 0, 0, 0};
   real          last_clk_edge = 0.0;
   real          last_register_edge = 0.0;
+  bit           clk_reset_done = 1'b0;
+  bit           register_reset_done = 1'b0;
 
   goldeye_bci dut (
     .clk               (clk),
@@ -247,6 +249,29 @@ module goldeye_bci_tb;
     end
   end
 
+  // Check in every clk cycle that no control output is unknown once its domain's first reset has ended
+  function automatic void check_control_outputs();
+    logic controls [8] = '{quad_ready, setup_ready, vary0_ready, vary1_ready, vary_handle_valid, result0_valid,
+                           result1_valid, reg_ack};
+    bit checked [8] = '{clk_reset_done, clk_reset_done, clk_reset_done, clk_reset_done, clk_reset_done,
+                        clk_reset_done, clk_reset_done, register_reset_done};
+    string names [8] = '{"quad_ready", "setup_ready", "vary0_ready", "vary1_ready", "vary_handle_valid",
+                         "result0_valid", "result1_valid", "reg_ack"};
+    string unknown = "";
+    foreach (controls[index]) begin
+      if (checked[index] && $isunknown(controls[index])) begin
+        unknown = {unknown, " ", names[index]};
+      end
+    end
+    if (unknown != "") begin
+      fail($sformatf("control output unknown after reset:%s", unknown));
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    check_control_outputs();
+  end
+
   // Register model
   function automatic int dropped_since_clear();
     return u_traffic.drops_since_reset - model_drops_cleared;
@@ -292,6 +317,14 @@ module goldeye_bci_tb;
   endtask
 
   // Resets
+
+  // The block's assertions are held off from time 0 until both resets have been held for their
+  // minimum lengths. From a random start the synchronized resets inside may read high before the
+  // pins have acted, so the assertions would check state that no reset has set.
+  initial begin
+    $assertoff;
+  end
+
   task automatic power_up();
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
@@ -301,13 +334,18 @@ module goldeye_bci_tb;
         repeat (CLK_RESET_CYCLES) @(posedge clk);
         @(negedge clk);
         rst_n = 1'b1;
+        clk_reset_done = 1'b1;
       end
       begin
         repeat (REGISTER_RESET_CYCLES) @(posedge reg_clk);
         @(negedge reg_clk);
         reg_rst_n = 1'b1;
+        register_reset_done = 1'b1;
       end
     join
+
+    // Switch the assertions on once both resets have acted
+    $asserton;
     model_scratch = 32'd0;
     model_slice_enable = 32'h0000_00FF;
     repeat (4) @(posedge clk);
@@ -382,7 +420,8 @@ module goldeye_bci_tb;
       end
     end
     u_traffic.end_pass();
-    u_traffic.print_port_statistics();
+    u_traffic.print_port_cycles($sformatf("pass of %0d cycles", u_traffic.pass_end_cycle - u_traffic.pass_start_cycle),
+                                1'b0);
 
     // Anything that arrives now has no request
     repeat (50) @(posedge clk);
@@ -432,38 +471,53 @@ module goldeye_bci_tb;
   endtask
 
   // Runs
-  task automatic run_workload();
-    real rate;
-    load("workload");
-    u_traffic.policy = u_traffic.POLICY_SLICE;
-    run_pass();
-    if (u_traffic.window_end_cycle <= u_traffic.window_start_cycle) begin
+
+  // Check that the steady-state window closed while each request port still had work for all four of its
+  // slices, then report what held the ports back inside it
+  task automatic check_window(output int cycles, output int requests);
+    cycles = u_traffic.window_end_cycle - u_traffic.window_start_cycle;
+    requests = u_traffic.window_end_requests - u_traffic.window_start_requests;
+    if (u_traffic.window_start_cycle < 0 || cycles <= 0) begin
       fail("no steady-state window was measured");
       return;
     end
-    rate = 4.0 * real'(u_traffic.window_end_values - u_traffic.window_start_values) /
-           real'(u_traffic.window_end_cycle - u_traffic.window_start_cycle);
-    $display("steady state from cycle %0d to %0d: %0d value beats", u_traffic.window_start_cycle,
-             u_traffic.window_end_cycle, u_traffic.window_end_values - u_traffic.window_start_values);
-    $display("FIGURE pixel_components_per_cycle %0.3f", rate);
+    for (int port = 0; port < 2; port++) begin
+      if (u_traffic.window_end_primitives[port] < 4) begin
+        fail($sformatf("steady-state window ends with lines of only %0d primitives left on request port %0d",
+                       u_traffic.window_end_primitives[port], port));
+      end
+    end
+    $display("steady state from cycle %0d to %0d: %0d requests completed in %0d cycles",
+             u_traffic.window_start_cycle, u_traffic.window_end_cycle, requests, cycles);
+    u_traffic.print_port_cycles("steady state", 1'b1);
+  endtask
+
+  task automatic run_workload();
+    int cycles;
+    int requests;
+    load("workload");
+    u_traffic.policy = u_traffic.POLICY_SLICE;
+    run_pass();
+    check_window(cycles, requests);
+    if (cycles <= 0) begin
+      return;
+    end
+    $display("FIGURE pixel_components_per_cycle %0.3f", 4.0 * real'(requests) / real'(cycles));
     $display("FIGURE workload_window_start_ns %0.1f", u_traffic.window_start_cycle * period_ns);
     $display("FIGURE workload_window_end_ns %0.1f", u_traffic.window_end_cycle * period_ns);
   endtask
 
   task automatic run_derivative();
-    real cycles_per_request;
+    int cycles;
+    int requests;
     load("derivative");
     u_traffic.policy = u_traffic.POLICY_SLICE;
     run_pass();
-    if (u_traffic.window_end_cycle <= u_traffic.window_start_cycle) begin
-      fail("no steady-state window was measured");
+    check_window(cycles, requests);
+    if (cycles <= 0 || requests <= 0) begin
       return;
     end
-    cycles_per_request = 8.0 * real'(u_traffic.window_end_cycle - u_traffic.window_start_cycle) /
-                         real'(u_traffic.window_end_values - u_traffic.window_start_values);
-    $display("steady state from cycle %0d to %0d: %0d derivative requests", u_traffic.window_start_cycle,
-             u_traffic.window_end_cycle, u_traffic.window_end_values - u_traffic.window_start_values);
-    $display("FIGURE derivative_cycles_per_request %0.3f", cycles_per_request);
+    $display("FIGURE derivative_cycles_per_request %0.3f", 8.0 * real'(cycles) / real'(requests));
   endtask
 
   task automatic run_latency();
