@@ -272,19 +272,31 @@ interleaved program memory of "Design of an 8051 core with pipeline structure ba
 
 Lane reads have priority, then barycentric reads, then writes from the write queue. A read takes,
 for each word, the newest data of the write queue when the queue holds that word, and the SRAM's
-otherwise, as in the forwarding of the same paper (section 1.3). The write queue holds four beats
-and returns a credit as each beat leaves it. The read data, after the bank select and forwarding,
+otherwise, as in the forwarding of the same paper (section 1.3). The write queue holds eight beats
+and returns a credit as each beat leaves it. The credit loop from the setup steering through the
+slice's input register, the queue and the credit register back to the steering takes about six
+cycles, so four beats held the setup stream to two thirds of a beat a cycle, below the rate that
+the workload's throughput needs. The read data, after the bank select and forwarding,
 is registered at once, so the fetch latency from the address sampled by the SRAM to the data
 register is one cycle.
 
 Quad queue and barycentric unit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The quad queue holds two accepted quads. The barycentric unit takes the head quad when its
-primitive's planes are in the store or the write queue (beat 2 accepted) and a buffer entry is free,
-reads the planes in two windows, and writes the quad's 12 words into the entry, one pixel a cycle.
-It evaluates each plane's products once at pixel 0 and shares one reciprocal unit over the four
-pixels. It accepts a new quad every four cycles at most.
+The quad queue holds every accepted quad that has no buffer entry yet, up to the slice's credits
+(``QUADS_IN_FLIGHT`` + 2), since quads can arrive before their primitive's planes while entries are
+free. The barycentric unit takes the head quad when its primitive's planes are in the store or the
+write queue (beat 2 accepted) and a buffer entry is free, reads the planes in two windows, and
+writes the quad's 12 words into the entry, one pixel a cycle. It evaluates each plane's products
+once at pixel 0 and shares one reciprocal unit over the four pixels. It accepts a new quad every
+four cycles at most, and the queue holds the planes and the quad's fields stable until the next
+start, because the unit reads them up to two cycles after it starts. Pixels leave the unit 14
+cycles after the start and the differences 21 cycles after it. The unit feeds the sum A + B
+straight from one adder into the next, so it relies on ``ADD_LATENCY`` being 2.
+
+The reciprocal unit takes one operand a cycle and returns rcp(a), correctly rounded,
+``RCP_LATENCY`` (4) cycles later. It forms a linear seed for each 1/64 of the significand, refines
+it with one multiply and decides the rounding exactly from the remainder at the midpoint.
 
 Barycentric buffer
 ~~~~~~~~~~~~~~~~~~
@@ -300,7 +312,11 @@ Slice control and derivatives
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The slice control takes a request from its input register, finds the entry and the words, runs
-the lane for four or six cycles, and assembles the value beat in the beat register. The ddx and
+the lane for four or six cycles, and assembles the value beat in the beat register. Pixels 0 to 2
+are held in the beat register, and pixel 3 is taken from the lane's output register through one
+AND-OR level in the cycle of the beat, so the beat reaches the pins at D + 11. This is the one
+slice output that is not taken straight from a register, and the slice's output budget allows for
+it. The ddx and
 ddy of a derivative request go into a two-entry half queue, and the oldest leaves when the router's
 half grant names its cycle.
 
@@ -310,7 +326,9 @@ Quads, slots and handles
 1. A setup header takes a slot and joins the open list. The slot stays open until a quad with a
    different tag reaches the head of intake while the primitive is the oldest open one.
 2. A quad takes its handle, a credit of its primitive's slice and a count on its slot, and is sent
-   to the slice.
+   to the slice. It reaches the slice's pins no earlier than its primitive's header beat, so that
+   the slot's flags for planes and setup belong to its own primitive and not to the slot's
+   previous one.
 3. The slice queues the quad, computes its barycentrics as soon as the planes are in and an entry
    is free, and sends the ready message once its primitive's setup is complete.
 4. The router announces the handle and dispatches its requests. A last request frees the entry

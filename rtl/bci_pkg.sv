@@ -11,7 +11,7 @@ package bci_pkg;
   localparam int SLOTS_PER_SLICE = 32;
   localparam int QUEUE_DEPTH = 2;
   localparam int SLICE_CREDITS = QUADS_IN_FLIGHT + QUEUE_DEPTH;
-  localparam int WRITE_QUEUE_DEPTH = 4;
+  localparam int WRITE_QUEUE_DEPTH = 8;
   localparam int OPEN_LIST_DEPTH = 8;
 
   // field widths
