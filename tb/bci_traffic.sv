@@ -40,6 +40,8 @@ module bci_traffic (
   localparam int MAX_LINES = 16384;
   localparam int TAGS = 4096;
   localparam int HANDLES = 64;
+  localparam int SLICES = 8;
+  localparam int LISTS = SLICES;
 
   // request line states
   localparam int LINE_QUEUED = 0;
@@ -135,11 +137,13 @@ module bci_traffic (
   int           window_start_requests = 0;
   int           window_end_cycle = -1;
   int           window_end_requests = 0;
-  int           window_end_primitives [2];
+  int           window_end_slices = 0;
   int           pairs_seen = 0;
   int           last_requests_ahead = 0;
   int           pass_cycles [PORTS][CYCLE_KINDS];
   int           window_cycles [PORTS][CYCLE_KINDS];
+  int           slice_pass_cycles [SLICES][CYCLE_KINDS];
+  int           slice_window_cycles [SLICES][CYCLE_KINDS];
 
   // pass state
   int           setup_next = 0;
@@ -163,7 +167,9 @@ module bci_traffic (
   int           drop_pending [HANDLES];
   int           tag_owner [TAGS];
   int           next_tag = 0;
-  int           port_queue [2][$];
+  int           port_queue [2][LISTS][$];
+  int           port_turn [2];
+  int           port_list [2];
   int           port_fifo_item [2][$];
   int           port_fifo_cycle [2][$];
   int           port_item [2];
@@ -416,13 +422,30 @@ module bci_traffic (
   endfunction
 
   // Pass setup
+  function automatic int line_slice(int line);
+    return quad_primitive[line_quad(line)] % SLICES;
+  endfunction
+
   function automatic int assign_port(int line);
     case (policy)
       POLICY_RANDOM:   return int'(next_random() % 2);
-      POLICY_SLICE:    return (quad_primitive[line_quad(line)] % 8) < 4 ? 0 : 1;
+      POLICY_SLICE:    return line_slice(line) < SLICES / 2 ? 0 : 1;
       POLICY_OVERTAKE: return line_last(line) ? 0 : 1;
       default:         return line % 2;
     endcase
+  endfunction
+
+  // Keep one list per slice where the port serves slices, and one list in case order otherwise
+  function automatic int assign_list(int line);
+    return (policy == POLICY_SLICE) ? line_slice(line) : 0;
+  endfunction
+
+  function automatic int queued_lines(int port);
+    int total = 0;
+    for (int list = 0; list < LISTS; list++) begin
+      total += port_queue[port][list].size();
+    end
+    return total;
   endfunction
 
   function automatic void clear_traffic();
@@ -452,11 +475,15 @@ module bci_traffic (
       end
     end
     for (int port = 0; port < 2; port++) begin
-      port_queue[port].delete();
+      for (int list = 0; list < LISTS; list++) begin
+        port_queue[port][list].delete();
+      end
       port_fifo_item[port].delete();
       port_fifo_cycle[port].delete();
       port_active[port] = 1'b0;
       port_item[port] = ITEM_NONE;
+      port_turn[port] = 0;
+      port_list[port] = 0;
     end
     lines_accepted = 0;
     lines_done = 0;
@@ -476,6 +503,12 @@ module bci_traffic (
         window_cycles[port][kind] = 0;
       end
     end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int kind = 0; kind < CYCLE_KINDS; kind++) begin
+        slice_pass_cycles[slice][kind] = 0;
+        slice_window_cycles[slice][kind] = 0;
+      end
+    end
     latency_count = 0;
     latency_max = 0;
     latency_min = 0;
@@ -486,7 +519,8 @@ module bci_traffic (
   function automatic void start_pass();
     clear_traffic();
     for (int line = 0; line < line_total; line++) begin
-      port_queue[assign_port(line)].push_back(line);
+      int port = assign_port(line);
+      port_queue[port][assign_list(line)].push_back(line);
     end
     pass_active = 1'b1;
     pass_stalled = 1'b0;
@@ -496,7 +530,7 @@ module bci_traffic (
   endfunction
 
   function automatic void queue_drop(int port);
-    port_queue[port].push_front(ITEM_DROP);
+    port_queue[port][0].push_front(ITEM_DROP);
   endfunction
 
   function automatic bit pass_done();
@@ -517,10 +551,13 @@ module bci_traffic (
              line_total, lines_done);
     for (int port = 0; port < 2; port++) begin
       $display("state: port %0d presenting %0d, item %0d, %0d queued", port, port_active[port],
-               port_item[port], port_queue[port].size());
-      if (port_queue[port].size() > 0 && port_queue[port][0] >= 0) begin
-        $display("state: port %0d next %s, quad announced %0d", port,
-                 describe_line(port_queue[port][0]), quad_announced[line_quad(port_queue[port][0])]);
+               port_item[port], queued_lines(port));
+      for (int list = 0; list < LISTS; list++) begin
+        if (port_queue[port][list].size() > 0 && port_queue[port][list][0] >= 0) begin
+          int head = port_queue[port][list][0];
+          $display("state: port %0d list %0d next %s, quad announced %0d", port, list, describe_line(head),
+                   quad_announced[line_quad(head)]);
+        end
       end
     end
     for (int line = 0; line < line_total && shown < 8; line++) begin
@@ -592,57 +629,82 @@ module bci_traffic (
     return CYCLE_TRANSFER;
   endfunction
 
+  // Present a request for a handle that no quad holds, when one is free
+  function automatic bit present_drop(int port, int list);
+    int handle = free_handle();
+    int tag;
+    if (handle < 0) begin
+      return 1'b0;
+    end
+    void'(port_queue[port][list].pop_front());
+    tag = take_tag(TAG_DROPPED);
+    drop_pending[handle]++;
+    port_item[port] = ITEM_DROP;
+    port_handle[port] = handle;
+    port_word[port] = {tag[11:0], 6'(next_random()), handle[5:0]};
+    port_active[port] = 1'b1;
+    return 1'b1;
+  endfunction
+
+  // Present the next line of a list
+  function automatic void present_line(int port, int list);
+    int item = port_queue[port][list].pop_front();
+    int quad = line_quad(item);
+    int tag = take_tag(item);
+    line_tag[item] = tag;
+    line_state[item] = LINE_PRESENTED;
+    port_item[port] = item;
+    port_word[port] = {tag[11:0], line_last(item), line_derivative(item),
+                       line_words[item][15:12], quad_handle[quad][5:0]};
+    port_active[port] = 1'b1;
+    outstanding++;
+    if (policy == POLICY_SINGLE) begin
+      single_next++;
+    end
+  endfunction
+
   // Choose what a request port presents
   function automatic void choose_request(int port);
-    int item;
-    int wait_kind;
+    int wait_kind = CYCLE_BENCH;
     if (port_active[port]) begin
       return;
     end
     port_idle_kind[port] = CYCLE_BENCH;
-    if (port_queue[port].size() == 0) begin
+    if (queued_lines(port) == 0) begin
       port_idle_kind[port] = CYCLE_EMPTY;
       return;
     end
     if (hold_requests || (vary_gap_percent > 0 && chance(vary_gap_percent))) begin
       return;
     end
-    item = port_queue[port][0];
-    if (item == ITEM_DROP) begin
-      int handle = free_handle();
-      int tag;
-      if (handle < 0) begin
+
+    // Offer the head of each list in turn, from the list after the one that presented last
+    for (int offset = 0; offset < LISTS; offset++) begin
+      int list = (port_turn[port] + offset) % LISTS;
+      int kind;
+      if (port_queue[port][list].size() == 0) begin
+        continue;
+      end
+      if (port_queue[port][list][0] == ITEM_DROP) begin
+        kind = present_drop(port, list) ? CYCLE_TRANSFER : CYCLE_BENCH;
+      end else begin
+        kind = line_wait(port_queue[port][list][0]);
+        if (kind == CYCLE_TRANSFER) begin
+          present_line(port, list);
+        end
+      end
+      if (kind == CYCLE_TRANSFER) begin
+        port_list[port] = list;
+        port_turn[port] = (list + 1) % LISTS;
         return;
       end
-      void'(port_queue[port].pop_front());
-      tag = take_tag(TAG_DROPPED);
-      drop_pending[handle]++;
-      port_item[port] = ITEM_DROP;
-      port_handle[port] = handle;
-      port_word[port] = {tag[11:0], 6'(next_random()), handle[5:0]};
-      port_active[port] = 1'b1;
-      return;
-    end
-    wait_kind = line_wait(item);
-    if (wait_kind != CYCLE_TRANSFER) begin
-      port_idle_kind[port] = wait_kind;
-      return;
-    end
-    void'(port_queue[port].pop_front());
-    begin
-      int quad = line_quad(item);
-      int tag = take_tag(item);
-      line_tag[item] = tag;
-      line_state[item] = LINE_PRESENTED;
-      port_item[port] = item;
-      port_word[port] = {tag[11:0], line_last(item), line_derivative(item),
-                         line_words[item][15:12], quad_handle[quad][5:0]};
-      port_active[port] = 1'b1;
-      outstanding++;
-      if (policy == POLICY_SINGLE) begin
-        single_next++;
+
+      // Keep the wait with the lowest kind number, so that an announcement wait counts ahead of the others
+      if (kind < wait_kind) begin
+        wait_kind = kind;
       end
     end
+    port_idle_kind[port] = wait_kind;
   endfunction
 
   // Port cycle counts
@@ -654,6 +716,38 @@ module bci_traffic (
     pass_cycles[port][kind]++;
     if (in_window) begin
       window_cycles[port][kind]++;
+    end
+  endfunction
+
+  // Slice cycle counts, where each slice has a list of its own
+  function automatic int slice_port(int slice);
+    return slice < SLICES / 2 ? 0 : 1;
+  endfunction
+
+  function automatic void count_slice_cycles();
+    logic ready [2];
+    ready[0] = vary0_ready;
+    ready[1] = vary1_ready;
+    if (policy != POLICY_SLICE) begin
+      return;
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      int port = slice_port(slice);
+      int kind;
+      if (port_active[port] && port_item[port] >= 0 && port_list[port] == slice) begin
+        kind = (ready[port] === 1'b1) ? CYCLE_TRANSFER : CYCLE_READY_LOW;
+      end else if (port_queue[port][slice].size() == 0) begin
+        kind = CYCLE_EMPTY;
+      end else begin
+        kind = line_wait(port_queue[port][slice][0]);
+        if (kind == CYCLE_TRANSFER) begin
+          kind = CYCLE_BENCH;
+        end
+      end
+      slice_pass_cycles[slice][kind]++;
+      if (in_window) begin
+        slice_window_cycles[slice][kind]++;
+      end
     end
   endfunction
 
@@ -675,21 +769,29 @@ module bci_traffic (
                  counts[CYCLE_BENCH], counts[CYCLE_EMPTY]);
       end
     end
+    if (policy != POLICY_SLICE) begin
+      return;
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      int port = slice_port(slice);
+      for (int kind = 0; kind < CYCLE_KINDS; kind++) begin
+        counts[kind] = window ? slice_window_cycles[slice][kind] : slice_pass_cycles[slice][kind];
+      end
+      $display("%s: slice %0d on request port %0d: %0d transfers, %0d with %s low, %0d waiting for an announcement, %0d for the earlier requests of a quad, %0d behind another slice on the port, %0d with nothing left",
+               label, slice, port, counts[CYCLE_TRANSFER], counts[CYCLE_READY_LOW], readies[port],
+               counts[CYCLE_ANNOUNCEMENT], counts[CYCLE_EARLIER], counts[CYCLE_BENCH], counts[CYCLE_EMPTY]);
+    end
   endfunction
 
-  // Count the primitives whose lines a request port still holds, up to eight
-  function automatic int queued_primitives(int port);
-    int seen [$];
-    for (int index = 0; index < port_queue[port].size(); index++) begin
-      int item = port_queue[port][index];
-      if (item >= 0 && !(quad_primitive[line_quad(item)] inside {seen})) begin
-        seen.push_back(quad_primitive[line_quad(item)]);
-        if (seen.size() == 8) begin
-          break;
-        end
+  // Count the slices whose lists still hold lines
+  function automatic int slices_with_lines();
+    int total = 0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (port_queue[slice_port(slice)][slice].size() > 0) begin
+        total++;
       end
     end
-    return seen.size();
+    return total;
   endfunction
 
   // Record a request that a port took
@@ -967,9 +1069,7 @@ module bci_traffic (
     if (window_end_cycle < 0 && lines_done * 100 >= line_total * window_end_percent) begin
       window_end_cycle = cycle;
       window_end_requests = lines_done;
-      for (int port = 0; port < 2; port++) begin
-        window_end_primitives[port] = queued_primitives(port);
-      end
+      window_end_slices = slices_with_lines();
     end
     in_window = window_start_cycle >= 0 && cycle > window_start_cycle &&
                 (window_end_cycle < 0 || cycle <= window_end_cycle);
@@ -1131,6 +1231,7 @@ module bci_traffic (
     count_cycle(1, port_active[1], vary1_ready);
     count_cycle(PORT_SETUP, setup_active, setup_ready);
     count_cycle(PORT_QUAD, quad_active, quad_ready);
+    count_slice_cycles();
     if (setup_active && setup_ready === 1'b1) begin
       accept_setup();
     end

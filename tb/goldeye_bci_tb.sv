@@ -472,8 +472,8 @@ module goldeye_bci_tb;
 
   // Runs
 
-  // Check that the steady-state window closed while each request port still had work for all four of its
-  // slices, then report what held the ports back inside it
+  // Check that the steady-state window closed while every slice still had request lines left, then report
+  // what held the ports back inside it
   task automatic check_window(output int cycles, output int requests);
     cycles = u_traffic.window_end_cycle - u_traffic.window_start_cycle;
     requests = u_traffic.window_end_requests - u_traffic.window_start_requests;
@@ -481,11 +481,9 @@ module goldeye_bci_tb;
       fail("no steady-state window was measured");
       return;
     end
-    for (int port = 0; port < 2; port++) begin
-      if (u_traffic.window_end_primitives[port] < 4) begin
-        fail($sformatf("steady-state window ends with lines of only %0d primitives left on request port %0d",
-                       u_traffic.window_end_primitives[port], port));
-      end
+    if (u_traffic.window_end_slices < u_traffic.SLICES) begin
+      fail($sformatf("steady-state window ends with request lines left for only %0d of %0d slices",
+                     u_traffic.window_end_slices, u_traffic.SLICES));
     end
     $display("steady state from cycle %0d to %0d: %0d requests completed in %0d cycles",
              u_traffic.window_start_cycle, u_traffic.window_end_cycle, requests, cycles);
