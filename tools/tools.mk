@@ -1,0 +1,65 @@
+# Goldeye-BCI tool commands
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+POPPY ?= poppy
+
+# Synthesis of one level: level, units, further words
+define synthesize
+	@echo "synth: $(1), log in $(BUILD)/$(1)/synth/synth.log"
+	@$(GATESYN) tools/synth.tcl level=$(1) out=$(BUILD)/$(1)/synth platform=$(PLATFORM_DIR) \
+	  files=$(BUILD)/$(1)/synth/files.f sdc=flow/constraints/$(1).sdc units=$(2) \
+	  threads=$(THREADS) $(3) > $(BUILD)/$(1)/synth/synth.log 2>&1 \
+	  || { grep -E '^(ERROR|synth:)' $(BUILD)/$(1)/synth/synth.log; exit 1; }
+	@grep -E '^synth:|FLOW-04[012]' $(BUILD)/$(1)/synth/synth.log
+	@cat $(BUILD)/$(1)/synth/units.txt
+endef
+
+# Testbench run: file list, bench top, seed, plusargs
+define simulate
+	$(POPPY) sim -f $(1) --top $(2) --seed $(3) $(4)
+endef
+
+# Layout stages, which add a log file and a script
+PNR = $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit
+
+# Equivalence of a netlist with the RTL, clock gates as their cell: level, netlist, clocks, folder
+EQCHECK_LIBS = $(foreach vt,LVT RVT SLVT,$(call slow_libs,$(vt))) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+define equivalence
+	@echo "eqcheck: $(2) against the RTL of $(1), in $(4)"
+	@rm -rf $(4) && mkdir -p $(4)/in
+	@$(GATESYN) ref --top $(1) $(addprefix --lib ,$(EQCHECK_LIBS)) --remove-port scan_out \
+	  -o $(4)/in/reference.v --findings $(4)/in/findings.txt $(call synthesis_files,$(1)) \
+	  > $(4)/reference.log 2>&1 || { tail -20 $(4)/reference.log; exit 1; }
+	@tclsh tools/strip_outputs.tcl $(2) $(4)/in/netlist.v $(1) scan_out
+	@cp -r $(BUILD)/$(1)/synth/stages $(4)/in/stages
+	@tclsh tools/eqcheck_job.tcl top=$(1) clocks=$(3) threads=$(THREADS) \
+	  findings=$(4)/in/findings.txt constants='scan_en: 0' reset='rst_n: 0' hints=in/stages \
+	  $(if $(findstring $(comma),$(3)),control_rule=off) \
+	  libraries=$(subst $(space),$(comma),$(realpath $(EQCHECK_LIBS))) > $(4)/job.yaml
+	@cd $(4) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	  grep -E 'Verdict' eqcheck.out || tail -5 eqcheck.out; exit $$status
+endef
+
+# Equivalence of the clock gate model with its synthesis cell: folder
+CLOCK_GATE_LIBS = $(call slow_libs,LVT)
+
+define clock_gate_equivalence
+	@echo "eqcheck: flow/synthesis/bci_clock_gate.sv against rtl/lib/bci_clock_gate.sv, in $(1)"
+	@rm -rf $(1) && mkdir -p $(1)/in
+	@$(GATESYN) ref --top bci_clock_gate $(addprefix --lib ,$(CLOCK_GATE_LIBS)) \
+	  -o $(1)/in/reference.v --findings $(1)/in/findings.txt rtl/lib/bci_clock_gate.sv \
+	  > $(1)/reference.log 2>&1 \
+	  || { tail -20 $(1)/reference.log; exit 1; }
+	@$(GATESYN) --top bci_clock_gate $(addprefix --lib ,$(CLOCK_GATE_LIBS)) --same-polarity \
+	  -o $(1)/in/netlist.v flow/synthesis/bci_clock_gate.sv > $(1)/synthesis.log 2>&1 \
+	  || { tail -20 $(1)/synthesis.log; exit 1; }
+	@tclsh tools/eqcheck_job.tcl top=bci_clock_gate clocks=clk threads=1 \
+	  findings=$(1)/in/findings.txt control_rule=off \
+	  libraries=$(subst $(space),$(comma),$(realpath $(CLOCK_GATE_LIBS))) > $(1)/job.yaml
+	@cd $(1) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	  grep -E 'Verdict' eqcheck.out || tail -5 eqcheck.out; exit $$status
+endef
