@@ -1,0 +1,60 @@
+# Goldeye-BCI slice partition, as implemented
+include = "signoff/bci_slice.limits.toml"
+design = "designs/bci_slice.json"
+
+[files]
+synth = "build/bci_slice/synth/bci_slice.v"
+def = "build/bci_slice/final/bci_slice.def"
+gds = "build/bci_slice/final/bci_slice.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/bci_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/bci_slice.sdc"]
+
+# store sub-banks, from the run-time copy of the kit
+[[macro]]
+name = "fakeram_256x64"
+lef = "build/platform/asap7/lef/fakeram_256x64.lef"
+lib = { typical = "build/platform/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["tb/models/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained after the first global placement"
+
+# port budgets, functional mode, derived in flow/constraints/bci_slice.sdc from the top's timing
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["quad_*", "write_*", "request_*", "half_*", "beat_*", "done_*", "ready_*"]
+modes = ["func"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+
+# port budgets, scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+# drivers and loads, every mode
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

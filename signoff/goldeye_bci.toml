@@ -1,0 +1,60 @@
+# Goldeye-BCI top level, as implemented
+include = "signoff/goldeye_bci.limits.toml"
+design = "designs/goldeye_bci.json"
+
+[files]
+synth = "build/goldeye_bci/synth/goldeye_bci.v"
+def = "build/goldeye_bci/final/goldeye_bci.def"
+gds = "build/goldeye_bci/final/goldeye_bci.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/goldeye_bci.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/goldeye_bci.sdc"]
+
+# store sub-banks inside every slice, from the run-time copy of the kit
+[[macro]]
+name = "fakeram_256x64"
+lef = "build/platform/asap7/lef/fakeram_256x64.lef"
+lib = { typical = "build/platform/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["tb/models/fakeram_256x64.v"]
+
+# the hardened slice, placed eight times
+[[macro]]
+name = "bci_slice"
+lef = "build/bci_slice/bci_slice.lef"
+gds = "build/bci_slice/final/bci_slice.gds"
+lib = { slow = "build/bci_slice/views/bci_slice_slow.lib", typical = "build/bci_slice/views/bci_slice_typical.lib", fast = "build/bci_slice/views/bci_slice_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained after the first global placement"
+
+# reset pins
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous at the pin and each enters a two-stage synchronizer in its own clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "in scan shift the reset pins reach only the first stage of their synchronizers, as in func"
+
+# register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.cross_request", "u_registers.u_clk_registers.cross_acknowledge"]
+reason = "four-phase request and acknowledge, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.cross_write", "u_registers.cross_index", "u_registers.cross_write_data", "u_registers.u_clk_registers.cross_read_data"]
+reason = "held in flops without reset while the synchronized request or acknowledge is pending"
