@@ -1,0 +1,140 @@
+# Goldeye-BCI build
+
+THREADS ?= 4
+BUILD := build
+PLATFORM_DIR := $(BUILD)/platform/asap7
+PLATFORM_STAMP := $(PLATFORM_DIR)/.setup_stamp
+
+comma := ,
+space := $(subst ,, )
+
+SLICE_UNITS := u_lane,u_barycentric,u_store,u_buffer,u_queue,u_control
+TOP_UNITS := u_intake,u_allocator,u_steering,u_router,u_gather,u_registers
+
+# RTL lists, from the design descriptions
+json_list = $(shell python3 -c 'import functools, json, sys; \
+  print(" ".join(functools.reduce(lambda value, key: value[key], sys.argv[2:], json.load(open(sys.argv[1])))))' \
+  $(1) $(2))
+design_files = $(call json_list,designs/$(1).json,files)
+RTL_bci_slice := $(call design_files,bci_slice)
+RTL_goldeye_bci := $(call design_files,goldeye_bci)
+BENCH_FILES := $(call json_list,designs/goldeye_bci.json,bench files)
+
+# The clock gate model becomes the kit's integrated clock gate in synthesis
+synthesis_files = $(patsubst rtl/lib/bci_clock_gate.sv,flow/synthesis/bci_clock_gate.sv,$(RTL_$(1)))
+
+slow_libs = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := help
+.PHONY: help sim technology synth synth-slice synth-top check-shape equiv-clock-gate equiv-slice \
+  signoff-early signoff-early-slice signoff-early-top lock ci clean FORCE
+
+help:
+	@echo "Goldeye-BCI make targets (THREADS=$(THREADS)):"
+	@echo "  technology           run-time copy of the kit in $(PLATFORM_DIR), without the withdrawn SRAM"
+	@echo "  sim                  one testbench run on the RTL (TEST=workload SEED=1)"
+	@echo "  synth                synth-slice and synth-top"
+	@echo "  synth-slice          synthesis of bci_slice into $(BUILD)/bci_slice/synth"
+	@echo "  synth-top            synthesis of goldeye_bci, bci_slice as a black box, into $(BUILD)/goldeye_bci/synth"
+	@echo "  floorplan-slice      floorplan of bci_slice, $(BUILD)/bci_slice/2_floorplan.odb (and .def)"
+	@echo "  place-global-slice   global placement and scan chains of bci_slice, 3_place_global.odb"
+	@echo "  place-slice          repair, detailed placement and abstract of bci_slice"
+	@echo "  floorplan-top, place-global-top, place-top, place"
+	@echo "                       the same stages of goldeye_bci, and both levels"
+	@echo "  equiv-slice        equivalence of a slice netlist with the RTL (NETLIST=..., default the synthesized one)"
+	@echo "  equiv-clock-gate   equivalence of the clock gate model with the kit cell that synthesis maps it to"
+	@echo "  check-shape          no instance or view of the withdrawn SRAM in the kit copy, RTL or build outputs"
+	@echo "  check-floorplan      placed levels against the floorplan and scan targets (-slice, -top)"
+	@echo "  signoff-early        sign-off constraint checks, slice on its global placement if it exists, top on its netlist"
+	@echo "  lock                 locked limits against the shared copy"
+	@echo "  ci                   the checks that run on every landing (.ci/run)"
+	@echo "  clean                remove the build outputs of both levels"
+
+# Technology
+technology: $(PLATFORM_STAMP)
+
+$(PLATFORM_STAMP): FORCE
+	@scripts/setup_technology.sh
+
+# Content stamps of the synthesis inputs
+$(BUILD)/%/synth/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(call synthesis_files,$*) > $(@D)/files.f
+	@sha256sum $(call synthesis_files,$*) $(@D)/files.f designs/$*.json flow/constraints/$*.sdc \
+	  tools/synth.tcl tools/tools.mk $(PLATFORM_STAMP) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Testbench run on the RTL
+TEST ?= workload
+SEED ?= 1
+
+sim:
+	@mkdir -p $(BUILD)/sim
+	@printf '%s\n' $(RTL_goldeye_bci) tb/models/fakeram_256x64.v $(BENCH_FILES) > $(BUILD)/sim/files.f
+	$(call simulate,$(BUILD)/sim/files.f,goldeye_bci_tb,$(SEED),+test=$(TEST))
+
+# Synthesis
+synth: synth-slice synth-top
+synth-slice: $(BUILD)/bci_slice/synth/bci_slice.v
+synth-top: $(BUILD)/goldeye_bci/synth/goldeye_bci.v
+
+$(BUILD)/bci_slice/synth/bci_slice.v: $(BUILD)/bci_slice/synth/inputs.sha256 | $(PLATFORM_STAMP)
+	$(call synthesize,bci_slice,$(SLICE_UNITS),leak_price=0.04 resets=rst_n \
+	  macro_libs=$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+	  macro_lefs=$(PLATFORM_DIR)/lef/fakeram_256x64.lef)
+
+# The top times its slices by their Liberty once the slice has views, else by guessed port times
+SLICE_VIEW := $(wildcard $(BUILD)/bci_slice/views/bci_slice_slow.lib)
+
+$(BUILD)/goldeye_bci/synth/goldeye_bci.v: $(BUILD)/goldeye_bci/synth/inputs.sha256 $(SLICE_VIEW) \
+  | $(PLATFORM_STAMP)
+	$(call synthesize,goldeye_bci,$(TOP_UNITS),leak_price=0.04 blackbox=bci_slice \
+	  $(if $(SLICE_VIEW),macro_libs=$(SLICE_VIEW)))
+
+# Layout stages
+include flow/layout.mk
+
+# Equivalence
+# The slice is proved with every clock gate taken as the kit cell that synthesis maps it to, and
+# that cell is proved against the latch-and-AND model of the RTL on its own. The full slice did not
+# give an answer against the latch model within 20 minutes.
+NETLIST ?= $(BUILD)/bci_slice/synth/bci_slice.v
+
+equiv-clock-gate: $(PLATFORM_STAMP)
+	$(call clock_gate_equivalence,$(realpath $(BUILD))/equiv_clock_gate)
+
+equiv-slice: equiv-clock-gate $(BUILD)/bci_slice/synth/bci_slice.v
+	$(call equivalence,bci_slice,$(abspath $(NETLIST)),clk,$(realpath $(BUILD))/bci_slice/equiv)
+
+# Withdrawn SRAM shape
+check-shape: $(PLATFORM_STAMP)
+	@scripts/check_withdrawn_shape.sh
+
+# Sign-off constraint checks
+SLICE_EARLY ?= $(firstword $(wildcard $(BUILD)/bci_slice/3_place_global.def) \
+  $(BUILD)/bci_slice/synth/bci_slice.v)
+
+signoff-early: signoff-early-slice signoff-early-top
+
+signoff-early-slice: $(SLICE_EARLY)
+	signoff run signoff/bci_slice.toml --early $(SLICE_EARLY)
+
+signoff-early-top: $(BUILD)/goldeye_bci/synth/goldeye_bci.v
+	signoff run signoff/goldeye_bci.toml --early $(BUILD)/goldeye_bci/synth/goldeye_bci.v
+
+lock:
+	signoff lock
+
+ci:
+	bash .ci/run
+
+clean:
+	rm -rf $(BUILD)/bci_slice $(BUILD)/goldeye_bci
+
+FORCE:
