@@ -35,7 +35,7 @@ module bci_request_router
 
   // A half is granted at the earliest when the grant reaches the slice input register as
   // the half enters the slice's half queue.
-  localparam int AGE_BITS = 6;
+  localparam int AGE_BITS = 5;
   localparam int ELIGIBLE_AGE = HALF_READY_OFFSET - HALF_GRANT_TO_BEAT;
 
   // The value beats that share a bus beat with a half granted now were dispatched this many
@@ -340,9 +340,13 @@ module bci_request_router
     end
   end
 
-  // Dispatch registers, one per slice; the value beat of a port's request uses its own bus
+  // Dispatch registers, one per slice
+  // A port's request takes that port's bus for its value beat, so two dispatches of one cycle
+  // never meet on a bus and the slot D + 11 is always free.
   for (genvar s = 0; s < SLICE_COUNT; s++) begin : g_dispatch
-    logic dispatch_clk;
+    logic     dispatch_clk;
+    request_t dispatched;
+    logic     dispatched_bus;
 
     bci_clock_gate u_dispatch_gate (
       .clk         (clk),
@@ -352,22 +356,16 @@ module bci_request_router
     );
 
     always_ff @(posedge dispatch_clk) begin
-      if (dispatch_from1[s]) begin
-        request_handle[s] <= head[1].handle;
-        request_component[s] <= head[1].component;
-        request_derivative[s] <= head[1].derivative;
-        request_last[s] <= head[1].last;
-        request_tag[s] <= head[1].tag;
-        request_bus[s] <= 1'b1;
-      end else begin
-        request_handle[s] <= head[0].handle;
-        request_component[s] <= head[0].component;
-        request_derivative[s] <= head[0].derivative;
-        request_last[s] <= head[0].last;
-        request_tag[s] <= head[0].tag;
-        request_bus[s] <= 1'b0;
-      end
+      dispatched <= dispatch_from1[s] ? head[1] : head[0];
+      dispatched_bus <= dispatch_from1[s];
     end
+
+    assign request_handle[s] = dispatched.handle;
+    assign request_component[s] = dispatched.component;
+    assign request_derivative[s] = dispatched.derivative;
+    assign request_last[s] = dispatched.last;
+    assign request_tag[s] = dispatched.tag;
+    assign request_bus[s] = dispatched_bus;
   end
 
   always_ff @(posedge clk) begin
@@ -463,7 +461,7 @@ module bci_request_router
     half_high <= grant_high;
   end
 
-  // Age the ungranted halves; a grant removes the oldest, a derivative dispatch appends
+  // Count the ungranted halves
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       half_count <= '0;
@@ -475,25 +473,34 @@ module bci_request_router
     end
   end
 
-  logic [SLICE_COUNT-1:0][HALF_LIMIT-1:0][AGE_BITS-1:0] half_age_kept;
-  logic [SLICE_COUNT-1:0][HALF_COUNT_BITS-1:0]          half_append_index;
+  // Age the ungranted halves
+  // The ages are incremented from registers ahead of the late grant and dispatch, which only
+  // select the shifted queue and the slot of a new half.
+  logic [SLICE_COUNT-1:0][HALF_LIMIT-1:0][AGE_BITS-1:0] half_age_older;
+  logic [SLICE_COUNT-1:0][HALF_LIMIT-1:0][AGE_BITS-1:0] half_age_shifted;
+  logic [SLICE_COUNT-1:0][HALF_LIMIT-1:0]               append_kept;
+  logic [SLICE_COUNT-1:0][HALF_LIMIT-1:0]               append_shifted;
 
   always_comb begin
     for (int s = 0; s < SLICE_COUNT; s++) begin
-      half_age_kept[s] = grant[s] ? (half_age[s] >> AGE_BITS) : half_age[s];
-      half_append_index[s] = half_count[s] - HALF_COUNT_BITS'(grant[s]);
+      for (int i = 0; i < HALF_LIMIT; i++) begin
+        half_age_older[s][i] = (half_age[s][i] == '1) ? half_age[s][i] : half_age[s][i] + 1'b1;
+        append_kept[s][i] = half_count[s] == HALF_COUNT_BITS'(i);
+        append_shifted[s][i] = half_count[s] == HALF_COUNT_BITS'(i + 1);
+      end
+      half_age_shifted[s] = half_age_older[s] >> AGE_BITS;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLICE_COUNT; s++) begin
       for (int i = 0; i < HALF_LIMIT; i++) begin
-        if (dispatch_derivative[s] && half_append_index[s] == HALF_COUNT_BITS'(i)) begin
+        if (dispatch_derivative[s] && (grant[s] ? append_shifted[s][i] : append_kept[s][i])) begin
           half_age[s][i] <= '0;
-        end else if (half_age_kept[s][i] != '1) begin
-          half_age[s][i] <= half_age_kept[s][i] + 1'b1;
+        end else if (grant[s]) begin
+          half_age[s][i] <= half_age_shifted[s][i];
         end else begin
-          half_age[s][i] <= half_age_kept[s][i];
+          half_age[s][i] <= half_age_older[s][i];
         end
       end
     end

@@ -18,7 +18,9 @@ module bci_result_gather
   output logic [1:0][127:0]                   result_data
 );
 
-  // Select each slice's beat onto its bus; nothing passes while the block is in reset
+  // Select each slice's beat onto its bus
+  // Gating the selects with the reset keeps every result output at zero while the slices,
+  // which enter reset a cycle after the top, may still hold a beat.
   logic [1:0][SLICE_COUNT-1:0] select;
 
   always_comb begin

@@ -81,7 +81,7 @@ module bci_skid_buffer #(
     spare_data <= in_data;
   end
 
-  // Mark an entry in its first cycle as the spare; the mark moves with it to the head
+  // Mark a spare entry in its first cycle and carry the mark to the head
   logic spare_fresh;
   logic spare_marked;
   logic spare_marked_now;

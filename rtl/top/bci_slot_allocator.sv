@@ -64,25 +64,56 @@ module bci_slot_allocator
     end
   end
 
-  // Find the lowest free slot of that slice
+  // Register the slice, then search its slots, so the choice settles two cycles after a
+  // reservation or an enable change. Headers come at least four cycles apart.
+  logic                  next_found;
+  logic [SLICE_BITS-1:0] next_slice;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_found <= 1'b0;
+    end else begin
+      next_found <= pick_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    next_slice <= pick_slice;
+  end
+
+  // Mark the slots of open primitives in that slice, in the same stage
+  logic [SLOTS_PER_SLICE-1:0] open_used;
+  logic [SLOTS_PER_SLICE-1:0] next_open_used;
+
+  always_comb begin
+    open_used = '0;
+    for (int o = 0; o < OPEN_LIST_DEPTH; o++) begin
+      if (open_entry_valid[o] && open_entry_slice[o] == pick_slice) begin
+        open_used[open_entry_slot[o]] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    next_open_used <= open_used;
+  end
+
+  // Add the slots of its quads in flight and of the reservation
   logic [SLICE_CREDITS-1:0]                picked_valid;
   logic [SLICE_CREDITS-1:0][SLOT_BITS-1:0] picked_slot;
   logic [SLOTS_PER_SLICE-1:0]              slot_used;
-  logic                                    pick_slot_found;
-  logic [SLOT_BITS-1:0]                    pick_slot;
 
-  assign picked_valid = entry_valid[pick_slice];
-  assign picked_slot = entry_slot[pick_slice];
+  assign picked_valid = entry_valid[next_slice];
+  assign picked_slot = entry_slot[next_slice];
 
   always_comb begin
-    for (int k = 0; k < SLOTS_PER_SLICE; k++) begin
-      slot_used[k] = reserved && reserved_slice == pick_slice && reserved_slot == SLOT_BITS'(k);
-      for (int e = 0; e < SLICE_CREDITS; e++) begin
-        slot_used[k] = slot_used[k] | (picked_valid[e] && picked_slot[e] == SLOT_BITS'(k));
-      end
-      for (int o = 0; o < OPEN_LIST_DEPTH; o++) begin
-        slot_used[k] = slot_used[k] | (open_entry_valid[o] && open_entry_slice[o] == pick_slice &&
-                                       open_entry_slot[o] == SLOT_BITS'(k));
+    slot_used = next_open_used;
+    if (reserved && reserved_slice == next_slice) begin
+      slot_used[reserved_slot] = 1'b1;
+    end
+    for (int e = 0; e < SLICE_CREDITS; e++) begin
+      if (picked_valid[e]) begin
+        slot_used[picked_slot[e]] = 1'b1;
       end
     end
   end
@@ -98,10 +129,12 @@ module bci_slot_allocator
     return index;
   endfunction
 
-  logic [SLOTS_PER_SLICE-1:0]         slot_free;
-  logic [7:0]                         group_free;
-  logic [SLOT_GROUPS-1:0][2:0]        group_lowest;
-  logic [2:0]                         first_group;
+  logic [SLOTS_PER_SLICE-1:0]  slot_free;
+  logic [7:0]                  group_free;
+  logic [SLOT_GROUPS-1:0][2:0] group_lowest;
+  logic [2:0]                  first_group;
+  logic                        free_found;
+  logic [SLOT_BITS-1:0]        free_slot;
 
   always_comb begin
     slot_free = ~slot_used;
@@ -111,34 +144,40 @@ module bci_slot_allocator
       group_lowest[g] = lowest_of_eight(slot_free[8*g +: 8]);
     end
     first_group = lowest_of_eight(group_free);
-    pick_slot_found = |group_free;
-    pick_slot = SLOT_BITS'({first_group, group_lowest[first_group[$clog2(SLOT_GROUPS)-1:0]]});
+    free_found = |group_free;
+    free_slot = SLOT_BITS'({first_group, group_lowest[first_group[$clog2(SLOT_GROUPS)-1:0]]});
   end
 
-  // Register the choice; it is stale for the cycle after a reservation or an enable change
-  logic                  choice_fresh;
-  logic                  choice_found;
-  logic [SLICE_BITS-1:0] choice_slice;
-  logic [SLOT_BITS-1:0]  choice_slot;
+  // Register the choice
+  logic                   choice_found;
+  logic [SLICE_BITS-1:0]  choice_slice;
+  logic [SLOT_BITS-1:0]   choice_slot;
+  logic [1:0]             choice_settle;
   logic [SLICE_COUNT-1:0] enable_seen;
-  logic                  reserve;
+  logic                   enable_changed;
+  logic                   reserve;
 
-  assign reserve = header_waiting & ~reserved & choice_fresh & choice_found &
-                   (slice_enable == enable_seen) & ~(&open_entry_valid);
+  assign enable_changed = slice_enable != enable_seen;
+  assign reserve = header_waiting & ~reserved & (choice_settle == 2'd0) & choice_found &
+                   ~enable_changed & ~(&open_entry_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      choice_fresh <= 1'b0;
       choice_found <= 1'b0;
+      choice_settle <= 2'd2;
     end else begin
-      choice_fresh <= ~reserve & (slice_enable == enable_seen);
-      choice_found <= pick_found;
+      choice_found <= next_found;
+      if (reserve || enable_changed) begin
+        choice_settle <= 2'd2;
+      end else if (choice_settle != 2'd0) begin
+        choice_settle <= choice_settle - 2'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    choice_slice <= pick_slice;
-    choice_slot <= pick_slot;
+    choice_slice <= next_slice;
+    choice_slot <= free_slot;
     enable_seen <= slice_enable;
   end
 
@@ -323,10 +362,20 @@ module bci_slot_allocator
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) accept |-> handle_free);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) header_sent |-> reserved);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) close |-> open_valid);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pick_found |-> pick_slot_found);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) next_found |-> free_found);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) header_sent |-> !open_entry_valid[write_pointer]);
 
+  for (genvar o = 0; o < OPEN_LIST_DEPTH; o++) begin : g_open_checks
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        reserve |-> !(open_entry_valid[o] && open_entry_slice[o] == choice_slice &&
+                      open_entry_slot[o] == choice_slot));
+  end
+
   for (genvar s = 0; s < SLICE_COUNT; s++) begin : g_slice_checks
+    for (genvar e = 0; e < SLICE_CREDITS; e++) begin : g_entry_checks
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+          reserve && choice_slice == SLICE_BITS'(s) |-> !(entry_valid[s][e] && entry_slot[s][e] == choice_slot));
+    end
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         message_valid[s] |-> $onehot(entry_done[s]));
   end
