@@ -36,6 +36,7 @@ package bci_pkg;
   localparam int HALF_GRANT_TO_BEAT = 2;
   localparam int PLAIN_LANE_CYCLES = 4;
   localparam int DERIVATIVE_LANE_CYCLES = 6;
+  localparam int HALF_QUEUE_DEPTH = 3;
 
   // scan chains
   localparam int SLICE_SCAN_CHAINS = 2;

@@ -229,11 +229,11 @@ module bci_slice_control
   logic                half_store;
   logic                half_pop;
   logic [1:0]          half_count;
-  logic                half_write_pointer;
-  logic                half_read_pointer;
-  logic [TAG_BITS-1:0] half_tag [2];
-  logic [31:0]         half_ddx [2];
-  logic [31:0]         half_ddy [2];
+  logic [1:0]          half_write_pointer;
+  logic [1:0]          half_read_pointer;
+  logic [TAG_BITS-1:0] half_tag [HALF_QUEUE_DEPTH];
+  logic [31:0]         half_ddx [HALF_QUEUE_DEPTH];
+  logic [31:0]         half_ddy [HALF_QUEUE_DEPTH];
   logic [TAG_BITS-1:0] oldest_tag;
   logic [31:0]         oldest_ddx;
   logic [31:0]         oldest_ddy;
@@ -246,20 +246,20 @@ module bci_slice_control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       half_count <= 2'd0;
-      half_write_pointer <= 1'b0;
-      half_read_pointer <= 1'b0;
+      half_write_pointer <= 2'd0;
+      half_read_pointer <= 2'd0;
     end else begin
       half_count <= half_count + {1'b0, half_store} - {1'b0, half_pop};
       if (half_store) begin
-        half_write_pointer <= ~half_write_pointer;
+        half_write_pointer <= (half_write_pointer == 2'(HALF_QUEUE_DEPTH - 1)) ? 2'd0 : half_write_pointer + 2'd1;
       end
       if (half_pop) begin
-        half_read_pointer <= ~half_read_pointer;
+        half_read_pointer <= (half_read_pointer == 2'(HALF_QUEUE_DEPTH - 1)) ? 2'd0 : half_read_pointer + 2'd1;
       end
     end
   end
 
-  for (genvar entry = 0; entry < 2; entry++) begin : g_half
+  for (genvar entry = 0; entry < HALF_QUEUE_DEPTH; entry++) begin : g_half
     logic                half_clk;
     logic [TAG_BITS-1:0] tag;
     logic [31:0]         ddx;
@@ -267,7 +267,7 @@ module bci_slice_control
 
     bci_clock_gate u_gate (
       .clk         (clk),
-      .enable      (half_store && half_write_pointer == 1'(entry)),
+      .enable      (half_store && half_write_pointer == 2'(entry)),
       .test_enable (scan_en),
       .gated_clk   (half_clk)
     );
@@ -285,9 +285,16 @@ module bci_slice_control
 
   always_comb begin
     if (half_count != 2'd0) begin
-      oldest_tag = half_tag[half_read_pointer];
-      oldest_ddx = half_ddx[half_read_pointer];
-      oldest_ddy = half_ddy[half_read_pointer];
+      oldest_tag = half_tag[0];
+      oldest_ddx = half_ddx[0];
+      oldest_ddy = half_ddy[0];
+      for (int entry = 1; entry < HALF_QUEUE_DEPTH; entry++) begin
+        if (half_read_pointer == 2'(entry)) begin
+          oldest_tag = half_tag[entry];
+          oldest_ddx = half_ddx[entry];
+          oldest_ddy = half_ddy[entry];
+        end
+      end
     end else begin
       oldest_tag = out_tag;
       oldest_ddx = hold_first;
@@ -339,6 +346,6 @@ module bci_slice_control
   a_half_grant: assert property (@(posedge clk) disable iff (!rst_n)
     half_valid_q |-> (half_count != 2'd0 || half_arrive));
   a_half_overflow: assert property (@(posedge clk) disable iff (!rst_n)
-    !(half_store && half_count == 2'd2 && !half_pop));
+    !(half_store && half_count == 2'(HALF_QUEUE_DEPTH) && !half_pop));
 
 endmodule

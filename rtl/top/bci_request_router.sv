@@ -30,7 +30,7 @@ module bci_request_router
   localparam int HANDLES = 1 << HANDLE_BITS;
 
   // Ungranted derivative halves allowed per slice, the depth of the slice's half queue
-  localparam int HALF_LIMIT = 2;
+  localparam int HALF_LIMIT = HALF_QUEUE_DEPTH;
   localparam int HALF_COUNT_BITS = $clog2(HALF_LIMIT + 1);
 
   // A half is granted at the earliest when the grant reaches the slice input register as
