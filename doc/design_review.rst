@@ -23,7 +23,7 @@ the reason for none, and the test or run that covers it. Runs named here are the
        were dispatched together, and no dispatch pattern exceeds 6 requests in 6 cycles on two
        ports (75% of the target).
      - high
-     - Each slice holds its derivative halves in a two-entry queue, and the router gives halves
+     - Each slice holds its derivative halves in a three-entry queue, and the router gives halves
        free slots from a short window after they are ready, pairing halves of any two slices in
        one beat. The value beat stays at 14 cycles.
      - ``derivative`` run, figure ``derivative_cycles_per_request`` (goal at most 6.0)

@@ -418,7 +418,8 @@ Where events meet
    * - an access to a ``clk`` register during ``rst_n`` alone
      - held, then performed and acknowledged exactly once after ``clk`` leaves reset
    * - ``reg_rst_n`` alone
-     - ``SCRATCH`` returns to 0 and ``reg_ack`` falls; the ``clk`` domain is unaffected; an access
+     - ``SCRATCH`` returns to 0 and ``reg_ack`` is low from the third ``reg_clk`` edge after
+       ``reg_rst_n`` falls; the ``clk`` domain is unaffected; an access
        in progress is never acknowledged, and a write in progress to a ``clk`` register takes effect
        at most once
    * - both resets together

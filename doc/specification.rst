@@ -128,13 +128,15 @@ and is sent to the slice.
 Slot allocator
 ~~~~~~~~~~~~~~
 
-Each slice has 32 slots. A slot is free when it is closed and its count of quads in flight is zero.
-A setup header takes a free slot in the next enabled slice, in round-robin order from the slice
-after the last one used, at the lowest free slot index in that slice. The open list holds up to
-eight primitives (tag, slice, slot) in arrival order; a header waits while it is full or while no
-enabled slice has a free slot. The allocator keeps, for each handle, the slice and slot of its
-quad, and each slice's credits (``QUADS_IN_FLIGHT`` + 2, the buffer and the two-entry quad queue).
-A completion from a slice frees the handle and the credit and decrements the slot's count.
+Each slice has 32 slots. The open list holds up to eight primitives (tag, slice, slot) in arrival
+order. Each slice has one credit entry for every quad it can hold (``SLICE_CREDITS``), and an
+entry in use holds the handle and slot of one quad in flight. A slot is in use while an open
+primitive or a credit entry names it, so it is free exactly when it is closed and has no quad in
+flight. At most ``SLICE_CREDITS`` + 8 of the 32 slots can be in use, so every enabled slice always
+has a free slot. A setup header takes the lowest free slot of the next enabled slice, in
+round-robin order from the slice after the last one used, and waits while the open list is full
+or no slice is enabled. A completion names its handle, which is matched within its own slice, and
+frees that credit entry and with it the handle and the slot's hold.
 
 Setup steering
 ~~~~~~~~~~~~~~
@@ -158,9 +160,16 @@ Each cycle the router may dispatch the head request of each port. A request is d
 - its slice's lane is free: a plain request holds the lane for 4 cycles, a derivative request for 6,
 - no other request is dispatched to its slice in the same cycle (port 0 and port 1 take priority in
   turn),
-- a result bus is free in cycle D + 11, which it then reserves,
-- for a derivative request, its slice holds fewer than two derivative halves not yet given a slot,
-- for a last request, no other request of its handle is held in either port's skid buffer.
+- for a derivative request, its slice holds fewer than three derivative halves not yet given a
+  slot,
+- for a last request, no earlier request of its handle is held in the other port.
+
+A port's value beats always use that port's result bus, so the bus slot in cycle D + 11 is free
+for every dispatched request, and derivative halves take the positions that value beats leave.
+Requests behind a last request on its own port are younger, so they do not hold it. A request is
+judged at acceptance: it is dropped if its handle was not announced when it entered the skid
+buffer, or if a last request of that handle was accepted before it. The ready bit of a handle is
+set two cycles after its announcement, before any request for it can arrive.
 
 A derivative half enters its slice's half queue at D + 13. The router grants halves from its own
 grant register, which, like the dispatch register, reaches the slice input register one cycle
@@ -317,7 +326,7 @@ are held in the beat register, and pixel 3 is taken from the lane's output regis
 AND-OR level in the cycle of the beat, so the beat reaches the pins at D + 11. This is the one
 slice output that is not taken straight from a register, and the slice's output budget allows for
 it. The ddx and
-ddy of a derivative request go into a two-entry half queue, and the oldest leaves when the router's
+ddy of a derivative request go into a three-entry half queue, and the oldest leaves when the router's
 half grant names its cycle.
 
 Quads, slots and handles
@@ -351,3 +360,108 @@ Every flop is a scan flop and every clock gate (``bci_clock_gate``) has its test
 ``scan_out[15:0]`` (slice s, chain c at 2s + c). The top's own ``clk`` flops form chains 16 to 18,
 and its ``reg_clk`` flops chain 19, so no chain mixes the two clocks. Scan ports stand in the RTL
 with their outputs tied low, and chains are stitched after the first global placement.
+
+Slice port budgets
+------------------
+
+Every slice input is launched by a top register and crosses up to about 450 um of spine to the
+farthest slice, and every output is captured by a top register after the same distance and the
+result OR tree. At SS with the 5% derate a flop takes about 70 ps from clock to output, repeated
+wire about 0.55 ps/um (250 ps for 450 um), the request fan-out about 40 ps, the OR tree about
+45 ps and setup about 20 ps. The top therefore needs about 360 ps of the cycle ahead of a slice
+input and 315 ps after a slice output. The slice's budgets give 600 ps outside the slice in each
+direction, which leaves each side more than 200 ps of margin, and 300 ps on ``rst_n``, which
+comes from a top register beside the slice and fans out to every flop inside it. The sign-off
+configuration of ``bci_slice`` holds these budgets.
+
+Floorplan
+---------
+
+.. image:: images/goldeye_bci.png
+   :width: 100%
+
+The block is a 2:1 rectangle, 524.9 by 262.4 um. The slices stand in two rows of four, the south
+row placed R0 with its pins on the north edge and the north row mirrored (MX), so that every
+slice's pins face the horizontal spine between the rows. The spine is 34.6 um wide. It carries
+the setup broadcast, the request dispatch, the two result buses, completions and ready messages
+and their repeaters, about 865 wires on M2, M4 and M6, and is top logic, not a plain channel. The
+plain channels between slice columns are 10.0 um. A west column of 20.7 um holds the quad and
+setup pins, and an east column of 21.4 um the request, announcement and result pins. The register
+port is fenced in the south-west corner, beside its pins on the south edge. Placement spreads the
+intake, allocator, steering and router along the spine, since fencing them into the columns
+overflowed routing at the spine's ends.
+
+.. image:: images/bci_slice.png
+   :width: 50%
+
+The slice is 113.2 by 113.9 um at 52.9% starting utilization (cell area over the core less the
+banks and their 2 um keep-outs). Its four sub-banks stand along the south edge, away from the
+pins, in two mirrored pairs (MY and R0) whose pin edges face a shared channel. The bank select,
+the write queue, the lane and the barycentric buffer lie between the banks and the pins on the
+north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signal layers
+     - supply
+     - static IR drop share
+   * - ``bci_slice``
+     - M2 to M6
+     - rails on M1, straps on M5 (1.8 um pitch, also over the SRAMs) and M6, pins on M6
+     - 1.0%
+   * - ``goldeye_bci``
+     - M2 to M7
+     - M7 straps at 5.4 um pitch, M8 and M9 at 10.8 um, joined to each slice's M6 pins
+     - 1.5%
+
+Clocking
+--------
+
+``clk`` enters at the south edge and is distributed along the spine to the eight slice clock pins
+and the top's registers. Port budgets count from the mean clock arrival at the top's registers, so
+the tree holds the east and west port registers within 5% of the period or 30 ps of the mean
+rather than minimizing insertion. ``reg_clk`` serves only the register port in the south-west
+corner. The SRAM clock pins hang on the register tree of their slice. Register accesses cross
+between the clocks only through the four-phase handshake of the register port, whose paths are
+bounded by ``set_max_delay`` of one ``clk`` period in both directions.
+
+Sizes
+-----
+
+The planned sizes were first estimates. The first synthesis with ``QUADS_IN_FLIGHT`` = 4 counted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - planned
+     - synthesized
+   * - ``u_lane``
+     - 8,000
+     - 6,322
+   * - ``u_barycentric``
+     - 12,000
+     - 19,561
+   * - ``u_buffer``
+     - 3,000
+     - 4,052
+   * - ``u_store``, ``u_queue``, ``u_control``
+     - 3,000
+     - 8,243
+   * - ``bci_slice``
+     - 26,000
+     - 38,195
+   * - ``goldeye_bci`` own logic
+     - 15,000
+     - 13,274
+
+The barycentric unit already shares its operators over the four cycles of a quad (four
+multipliers, six adders and one reciprocal for fourteen products and twenty-two sums a quad), so
+its size follows from one quad every four cycles. The store, queue and control exceed their plan
+because the store's forwarding and bank select, the write queue of eight beats and the quad queue
+of six entries were not counted in it. Lowering ``QUADS_IN_FLIGHT`` to 2 removes two buffer
+entries (about 1,000 cells), which leaves the slice far from 26,000 in any case, so the planned
+slice size is corrected to 38,000 cells, within the locked limit of 52,000. No function was cut or
+added to reach a size.

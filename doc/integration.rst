@@ -1,0 +1,52 @@
+Integration notes
+=================
+
+Goldeye-BCI is delivered as the top level ``goldeye_bci`` with eight placed copies of the
+hardened partition ``bci_slice``. This page lists what you need to place it in the shader core.
+The ports and the rules for driving them are in the interface document (Goldeye-BCI interface).
+
+Outline and pins
+----------------
+
+The block is 524.9 by 262.4 um. Pins are on M4 to M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+   * - west
+     - ``quad_*``, ``setup_*`` (rasterizer)
+   * - east
+     - ``vary0_*``, ``vary1_*``, ``vary_handle*``, ``result0_*``, ``result1_*`` (shader)
+   * - south
+     - ``reg_*``, ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, ``scan_*``
+
+M8 and M9 carry power only. The block's supply mesh runs on M7 to M9, and the bumps or the
+core's grid must feed it from M9.
+
+Clocks, resets and budgets
+--------------------------
+
+``clk`` is 943 ps and ``reg_clk`` 5 ns, asynchronous to each other. Both resets are asynchronous
+at the pins and synchronized inside, so you may drive them from any source. Hold ``rst_n`` low for
+at least 16 ``clk`` cycles and ``reg_rst_n`` for at least 4 ``reg_clk`` cycles, with the clocks
+running. The block's port budgets leave outside it 424 ps for the quad intake, 377 ps for the
+setup stream, 613 ps for the varying requests and their ready outputs, 472 ps for the results and
+half the period for the register port, counted from the mean clock arrival at the block's port
+registers. Every input is driven by at most a ``BUFx4_ASAP7_75t_R`` and every output may see 5 fF.
+
+Scan
+----
+
+In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` high. Chains 0 to 15 run through
+the slices (slice s, chain c on ``scan_in[2s + c]`` and ``scan_out[2s + c]``), chains 16 to 18
+through the top's ``clk`` flops and chain 19 through its ``reg_clk`` flops. No chain mixes the
+clocks.
+
+Hand-off views
+--------------
+
+The hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels) are
+made by the flow from placement onwards. The current state of each view and the open items are
+listed in the README and in ``signoff/pending``.
