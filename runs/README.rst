@@ -1,0 +1,41 @@
+Runs
+====
+
+Each row is one run of the flow or of the testbench that decided something. The records beside
+this file give the failing paths or report lines, the diagnosis, the fix that followed and the
+figures before and after. Timing figures are at SS with 5% derates and the specification's
+uncertainty. Figures that depend on the SRAMs' single abstract timing view are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cell area (um²)
+     - record
+   * - r01
+     - ``bci_slice``
+     - detailed placement
+     - +28.9
+     - 0
+     - not run
+     - 5 gcell edges (free tracks left)
+     - not run
+     - see record
+     - `r01_first_placement.rst`
+   * - r01
+     - ``goldeye_bci``
+     - detailed placement
+     - +19.3
+     - 0
+     - not run
+     - 814 gcell edges (free tracks left)
+     - not run
+     - see record
+     - `r01_first_placement.rst`
