@@ -16,11 +16,14 @@ module bci_register_driver (
   localparam int TIMEOUT_CYCLES = 200;
   localparam int RESET_EDGES_TO_ACT = 4;
   localparam int PRINTED_ERRORS = 20;
+  localparam logic [7:0] ADDRESS_SCRATCH = 8'h01;
+  localparam logic [7:0] ADDRESS_SLICE_ENABLE = 8'h10;
 
   // controls and status
   int           errors = 0;
   bit           checks_on = 1'b0;
   int           accesses = 0;
+  int unsigned  random_state = 32'h2545_F491;
 
   // command from the testbench
   bit           command_pending = 1'b0;
@@ -65,6 +68,26 @@ module bci_register_driver (
       reset_edges = 0;
     end
   end
+
+  function automatic int unsigned next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  // Drive write data and addresses while reg_req is low, mostly writes to SCRATCH and
+  // SLICE_ENABLE. The block must ignore them until reg_req rises.
+  function automatic void drive_idle_inputs();
+    int unsigned pick = next_random();
+    reg_write = pick[0] | pick[1];
+    case (pick[3:2])
+      2'd0, 2'd1: reg_addr = ADDRESS_SCRATCH;
+      2'd2:       reg_addr = ADDRESS_SLICE_ENABLE;
+      default:    reg_addr = pick[11:4];
+    endcase
+    reg_wdata = next_random();
+  endfunction
 
   function automatic void finish_access(bit with_ack);
     reg_req = 1'b0;
@@ -143,6 +166,9 @@ module bci_register_driver (
         state = STATE_IDLE;
       end
     endcase
+    if (reg_req !== 1'b1) begin
+      drive_idle_inputs();
+    end
   end
 
   // Accesses for the testbench

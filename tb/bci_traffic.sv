@@ -64,6 +64,7 @@ module bci_traffic (
   localparam int POLICY_SLICE = 2;
   localparam int POLICY_OVERTAKE = 3;
   localparam int POLICY_SINGLE = 4;
+  localparam int POLICY_PAIR = 5;
 
   // what a port does in one cycle
   localparam int CYCLE_TRANSFER = 0;
@@ -78,6 +79,17 @@ module bci_traffic (
   localparam int PORT_SETUP = 2;
   localparam int PORT_QUAD = 3;
   localparam int PORTS = 4;
+
+  // value beat latency of a request accepted while the block is idle
+  localparam int UNCONTENDED_LATENCY = 14;
+
+  // A last request that stands after a request of a quad TURN_DISTANCE or more places later keeps
+  // its quad in flight while intake goes once round the handles. Hold it until TURN_HOLD cycles
+  // after the quad HANDLES places later, which needs the same handle, was transferred on the quad
+  // port. A block that took that quad at once would announce it well within that time, even
+  // behind a full slice, so an early reuse of the handle is seen.
+  localparam int TURN_DISTANCE = 56;
+  localparam int TURN_HOLD = 128;
 
   // progress limits
   localparam int STALL_CYCLES = 4000;
@@ -98,6 +110,7 @@ module bci_traffic (
   int           primitive_tag [MAX_BEATS];
   int           quad_primitive [MAX_QUADS];
   int           quad_line_total [MAX_QUADS];
+  int           line_turn_quad [MAX_LINES];
 
   // controls set by the testbench
   int           policy = POLICY_ALTERNATE;
@@ -139,6 +152,8 @@ module bci_traffic (
   int           window_end_requests = 0;
   int           window_end_slices = 0;
   int           pairs_seen = 0;
+  int           pairs_together = 0;
+  int           pairs_apart = 0;
   int           last_requests_ahead = 0;
   int           pass_cycles [PORTS][CYCLE_KINDS];
   int           window_cycles [PORTS][CYCLE_KINDS];
@@ -156,6 +171,7 @@ module bci_traffic (
   int           line_accept_cycle [MAX_LINES];
   int           line_value_cycle [MAX_LINES];
   bit           quad_accepted [MAX_QUADS];
+  int           quad_transfer_cycle [MAX_QUADS];
   int           quad_handle [MAX_QUADS];
   bit           quad_announced [MAX_QUADS];
   int           quad_announce_cycle [MAX_QUADS];
@@ -164,6 +180,7 @@ module bci_traffic (
   int           quad_values_seen [MAX_QUADS];
   int           quad_last_line [MAX_QUADS];
   int           handle_owner [HANDLES];
+  int           handle_previous [HANDLES];
   int           drop_pending [HANDLES];
   int           tag_owner [TAGS];
   int           next_tag = 0;
@@ -180,6 +197,8 @@ module bci_traffic (
   logic [23:0]  port_word [2];
   int           single_next = 0;
   int           single_ready_cycle = 0;
+  bit           pair_open = 1'b0;
+  int           pair_first = 0;
   int           outstanding = 0;
   int           last_event_cycle = 0;
 
@@ -218,6 +237,7 @@ module bci_traffic (
     end
     for (int handle = 0; handle < HANDLES; handle++) begin
       handle_owner[handle] = -1;
+      handle_previous[handle] = -1;
       drop_pending[handle] = 0;
     end
     for (int tag = 0; tag < TAGS; tag++) begin
@@ -301,6 +321,8 @@ module bci_traffic (
     int primitive_index;
     bit [15:0] tag;
     int quad;
+    int latest;
+    int turns;
     bit last_seen [MAX_QUADS];
 
     case_name = name;
@@ -394,8 +416,23 @@ module bci_traffic (
       end
     end
 
-    $display("case %s: %0d primitives, %0d setup beats, %0d quads, %0d requests", name,
-             primitive_total, beat_total, quad_total, line_total);
+    // Find the last requests that keep their quad in flight for a turn of the handles
+    latest = -1;
+    turns = 0;
+    for (int line = 0; line < line_total; line++) begin
+      quad = line_quad(line);
+      line_turn_quad[line] = -1;
+      if (line_last(line) && latest >= quad + TURN_DISTANCE && quad + HANDLES < quad_total) begin
+        line_turn_quad[line] = quad + HANDLES;
+        turns++;
+      end
+      if (quad > latest) begin
+        latest = quad;
+      end
+    end
+
+    $display("case %s: %0d primitives, %0d setup beats, %0d quads, %0d requests, %0d held for a turn of the handles",
+             name, primitive_total, beat_total, quad_total, line_total, turns);
     return 1'b1;
   endfunction
 
@@ -467,6 +504,7 @@ module bci_traffic (
     end
     for (int handle = 0; handle < HANDLES; handle++) begin
       handle_owner[handle] = -1;
+      handle_previous[handle] = -1;
       drop_pending[handle] = 0;
     end
     for (int tag = 0; tag < TAGS; tag++) begin
@@ -493,6 +531,7 @@ module bci_traffic (
     outstanding = 0;
     single_next = 0;
     single_ready_cycle = cycle;
+    pair_open = 1'b0;
     window_start_cycle = -1;
     window_end_cycle = -1;
     in_window = 1'b0;
@@ -513,6 +552,8 @@ module bci_traffic (
     latency_max = 0;
     latency_min = 0;
     pairs_seen = 0;
+    pairs_together = 0;
+    pairs_apart = 0;
     last_requests_ahead = 0;
   endfunction
 
@@ -613,8 +654,8 @@ module bci_traffic (
     return candidates[next_random() % candidates.size()];
   endfunction
 
-  // Say what a request line waits for, or CYCLE_TRANSFER when it may be presented
-  function automatic int line_wait(int line);
+  // Say what the interface lets a request line wait for, or CYCLE_TRANSFER when it may be presented
+  function automatic int line_rule_wait(int line);
     int quad = line_quad(line);
     if (!quad_announced[quad] || quad_announce_cycle[quad] >= cycle) begin
       return CYCLE_ANNOUNCEMENT;
@@ -623,10 +664,45 @@ module bci_traffic (
         (quad_lines_accepted[quad] != quad_line_total[quad] - 1 || quad_others_cycle[quad] >= cycle)) begin
       return CYCLE_EARLIER;
     end
+    return CYCLE_TRANSFER;
+  endfunction
+
+  // Add the pacing of the single and paired runs
+  function automatic int line_wait(int line);
+    int kind = line_rule_wait(line);
+    if (kind != CYCLE_TRANSFER) begin
+      return kind;
+    end
+    if (line_turn_quad[line] >= 0 && (!quad_accepted[line_turn_quad[line]] ||
+                                      cycle < quad_transfer_cycle[line_turn_quad[line]] + TURN_HOLD)) begin
+      return CYCLE_BENCH;
+    end
     if (policy == POLICY_SINGLE && (line != single_next || outstanding != 0 || cycle < single_ready_cycle)) begin
       return CYCLE_BENCH;
     end
+    if (policy == POLICY_PAIR && (!pair_open || (line != pair_first && line != pair_first + 1))) begin
+      return CYCLE_BENCH;
+    end
     return CYCLE_TRANSFER;
+  endfunction
+
+  // Open the next pair of lines when the block is idle and both may be presented in this cycle
+  function automatic void open_pair();
+    pair_open = 1'b0;
+    if (policy != POLICY_PAIR || outstanding != 0 || cycle < single_ready_cycle) begin
+      return;
+    end
+    if (single_next >= line_total) begin
+      return;
+    end
+    if (line_rule_wait(single_next) != CYCLE_TRANSFER) begin
+      return;
+    end
+    if (single_next + 1 < line_total && line_rule_wait(single_next + 1) != CYCLE_TRANSFER) begin
+      return;
+    end
+    pair_first = single_next;
+    pair_open = 1'b1;
   endfunction
 
   // Present a request for a handle that no quad holds, when one is free
@@ -658,7 +734,7 @@ module bci_traffic (
                        line_words[item][15:12], quad_handle[quad][5:0]};
     port_active[port] = 1'b1;
     outstanding++;
-    if (policy == POLICY_SINGLE) begin
+    if (policy == POLICY_SINGLE || policy == POLICY_PAIR) begin
       single_next++;
     end
   endfunction
@@ -889,8 +965,12 @@ module bci_traffic (
                      describe_line(line), expected, sampled_data[port]));
     end
     latency = cycle - line_accept_cycle[line];
-    if (policy == POLICY_SINGLE) begin
+    if (policy == POLICY_SINGLE || policy == POLICY_PAIR) begin
       $display("cycle %0d: %s: value beat %0d cycles after acceptance", cycle, describe_line(line), latency);
+      if (latency != UNCONTENDED_LATENCY) begin
+        fail($sformatf("port %0d: value beat of tag %0d for %s arrives %0d cycles after acceptance, expected %0d",
+                       port, tag, describe_line(line), latency, UNCONTENDED_LATENCY));
+      end
     end
     if (latency_count == 0 || latency > latency_max) begin
       latency_max = latency;
@@ -979,15 +1059,23 @@ module bci_traffic (
   function automatic void take_announcement();
     int handle;
     int quad;
+    int previous;
     if (vary_handle_valid !== 1'b1) begin
       return;
     end
     handle = int'(vary_handle);
     quad = handle_owner[handle];
+    previous = handle_previous[handle];
     last_event_cycle = cycle;
     if (quad < 0 || !quad_accepted[quad]) begin
       fail($sformatf("handle %0d announced, but no accepted quad holds it", handle));
       return;
+    end
+
+    // The quad that held the handle before keeps it until its last request is accepted
+    if (previous >= 0 && line_state[quad_last_line[previous]] < LINE_ACCEPTED) begin
+      fail($sformatf("handle %0d announced for quad %0d while quad %0d still holds it, with its last request not accepted",
+                     handle, quad, previous));
     end
     if (quad_announced[quad]) begin
       fail($sformatf("handle %0d (quad %0d) announced a second time", handle, quad));
@@ -1036,8 +1124,10 @@ module bci_traffic (
       fail($sformatf("quad %0d enters intake with handle %0d while quad %0d with that handle is not announced",
                      quad_next, handle, previous));
     end
+    handle_previous[handle] = previous;
     handle_owner[handle] = quad_next;
     quad_accepted[quad_next] = 1'b1;
+    quad_transfer_cycle[quad_next] = cycle;
     quad_handle[quad_next] = handle;
     quad_active = 1'b0;
     quad_next++;
@@ -1220,6 +1310,7 @@ module bci_traffic (
 
     // Present, then record the transfers of this cycle
     choose_setup();
+    open_pair();
     choose_request(0);
     choose_request(1);
     choose_quad();
@@ -1243,6 +1334,16 @@ module bci_traffic (
     end
     if (port_active[1] && vary1_ready === 1'b1) begin
       accept_request(1);
+    end
+
+    // Count the pairs that both ports took in the cycle they were presented
+    if (pair_open && pair_first + 1 < line_total) begin
+      if (line_state[pair_first] == LINE_ACCEPTED && line_state[pair_first + 1] == LINE_ACCEPTED &&
+          line_accept_cycle[pair_first] == cycle && line_accept_cycle[pair_first + 1] == cycle) begin
+        pairs_together++;
+      end else begin
+        pairs_apart++;
+      end
     end
 
     // Watch progress

@@ -519,6 +519,9 @@ module goldeye_bci_tb;
   endtask
 
   task automatic run_latency();
+    int largest;
+
+    // Present one request at a time
     load("latency");
     u_traffic.policy = u_traffic.POLICY_SINGLE;
     run_pass();
@@ -526,7 +529,26 @@ module goldeye_bci_tb;
       fail("not every request of the latency case was measured");
       return;
     end
-    $display("FIGURE request_latency_cycles %0d", u_traffic.latency_max);
+    largest = u_traffic.latency_max;
+
+    // Present two requests of different slices in one cycle, one on each port
+    u_traffic.policy = u_traffic.POLICY_PAIR;
+    u_traffic.change_tags();
+    run_pass();
+    $display("cycle %0d: %0d pairs of requests were accepted in one cycle, %0d were not", u_traffic.cycle,
+             u_traffic.pairs_together, u_traffic.pairs_apart);
+    if (u_traffic.latency_count != u_traffic.line_total) begin
+      fail("not every request of the paired pass was measured");
+      return;
+    end
+    if (u_traffic.pairs_apart != 0 || u_traffic.pairs_together != u_traffic.line_total / 2) begin
+      fail($sformatf("only %0d of %0d pairs of requests were accepted in the cycle they were presented",
+                     u_traffic.pairs_together, u_traffic.line_total / 2));
+    end
+    if (u_traffic.latency_max > largest) begin
+      largest = u_traffic.latency_max;
+    end
+    $display("FIGURE request_latency_cycles %0d", largest);
   endtask
 
   task automatic run_plain(input string name, input int policy);
@@ -898,9 +920,11 @@ module goldeye_bci_tb;
       seed = 1;
     end
     u_traffic.random_state = 32'h9E37_79B9 ^ 32'(seed * 32'h85EB_CA6B);
+    u_registers.random_state = 32'h2545_F491 ^ 32'(seed * 32'hC2B2_AE35);
     case (test_name)
       "workload":   watchdog_cycles = 12000;
       "derivative": watchdog_cycles = 10000;
+      "large":      watchdog_cycles = 30000;
       "mixed":      watchdog_cycles = 20000;
       "drop":       watchdog_cycles = 20000;
       "registers":  watchdog_cycles = 20000;
