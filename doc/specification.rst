@@ -292,16 +292,17 @@ register is one cycle.
 Quad queue and barycentric unit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The quad queue holds every accepted quad that has no buffer entry yet, up to the slice's credits
-(``QUADS_IN_FLIGHT`` + 2), since quads can arrive before their primitive's planes while entries are
-free. The barycentric unit takes the head quad when its primitive's planes are in the store or the
-write queue (beat 2 accepted) and a buffer entry is free, reads the planes in two windows, and
-writes the quad's 12 words into the entry, one pixel a cycle. It evaluates each plane's products
-once at pixel 0 and shares one reciprocal unit over the four pixels. It accepts a new quad every
-four cycles at most, and the queue holds the planes and the quad's fields stable until the next
-start, because the unit reads them up to two cycles after it starts. Pixels leave the unit 14
-cycles after the start and the differences 21 cycles after it. The unit feeds the sum A + B
-straight from one adder into the next, so it relies on ``ADD_LATENCY`` being 2.
+The quad queue holds every accepted quad whose barycentrics have not started, up to the slice's
+credits, since all of a slice's quads can arrive before their primitive's planes. The barycentric
+unit takes the head quad as soon as its primitive's planes are in the store or the write queue (beat
+2 accepted), gives it the lowest free buffer entry, reads the planes in two windows, and writes the
+quad's 12 words into the entry, one pixel a cycle. The buffer has an entry for every credit, so the
+head never waits for one. The unit evaluates each plane's products once at pixel 0 and shares one
+reciprocal unit over the four pixels. It accepts a new quad every four cycles at most, and the queue
+holds the planes and the quad's fields stable until the next start, because the unit reads them up
+to two cycles after it starts. Pixels leave the unit 14 cycles after the start and the differences
+21 cycles after it. The unit feeds the sum A + B straight from one adder into the next, so it relies
+on ``ADD_LATENCY`` being 2.
 
 The reciprocal unit takes one operand a cycle and returns rcp(a), correctly rounded,
 ``RCP_LATENCY`` (4) cycles later. It forms a linear seed for each 1/64 of the significand, refines
@@ -310,12 +311,29 @@ it with one multiply and decides the rounding exactly from the remainder at the 
 Barycentric buffer
 ~~~~~~~~~~~~~~~~~~
 
-The buffer has ``QUADS_IN_FLIGHT`` entries. Each holds a handle, the coverage, the slot, b1_p and
-b2_p for four pixels and the four differences, and is found by handle. The slice sends a ready
-message for the entry once it is written and the primitive's last setup beat has been accepted into
-the write queue. A last request frees its entry after its final read of the entry: pixel 3 for a
-plain request, the ddy pass for a derivative request. The completion then goes to the allocator,
-and a queued quad may take the entry at once.
+The buffer has one entry for each credit of the slice, ``SLICE_CREDITS`` = ``QUADS_IN_FLIGHT`` +
+``QUEUE_DEPTH`` with ``QUEUE_DEPTH`` = 3, which gives 5 to 8 entries for ``QUADS_IN_FLIGHT`` from 2
+to 5. Each entry holds a handle, the coverage, the slot, b1_p and b2_p for four pixels and the four
+differences (12 words). Any entry can hold any quad, and a request finds its entry by handle. The
+slice sends a ready message for an entry once it is written and the primitive's last setup beat has
+been accepted into the write queue, one entry a cycle. A last request frees its entry after its
+final read of the entry: pixel 3 for a plain request, the ddy pass for a derivative request. The
+completion then goes to the allocator, which returns the credit. Entries are numbered in three
+bits, so ``SLICE_CREDITS`` must not exceed 8.
+
+Intake is in order, so a slice that has used all its credits holds up the quads of every slice
+behind the next quad for it. The credits beyond ``QUADS_IN_FLIGHT`` let a slice take the quads of
+its next primitive while it still serves a four-quad primitive, early enough that they are
+computed and announced before its lane runs dry. With two such credits at ``QUADS_IN_FLIGHT`` = 2,
+the next primitive's last quad would enter only as the current primitive ends, and the sustained
+workload falls to 7.0 pixel-components a cycle. Three hold it at 8.0 for every ``QUADS_IN_FLIGHT``
+from 2 to 5.
+
+The credits also bound the rate of quads with few requests. A freed credit comes back as an
+announced quad only after the completion has gone west, the next quad has passed in-order intake
+and the spine, and its barycentrics are computed. At ``QUADS_IN_FLIGHT`` = 2 a slice therefore keeps
+its lane busy only with quads of about eight requests or more, as in the sustained workload, and
+quads with fewer requests need a larger ``QUADS_IN_FLIGHT``.
 
 Slice control and derivatives
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -338,8 +356,8 @@ Quads, slots and handles
    to the slice. It reaches the slice's pins no earlier than its primitive's header beat, so that
    the slot's flags for planes and setup belong to its own primitive and not to the slot's
    previous one.
-3. The slice queues the quad, computes its barycentrics as soon as the planes are in and an entry
-   is free, and sends the ready message once its primitive's setup is complete.
+3. The slice queues the quad, gives it a buffer entry and computes its barycentrics as soon as the
+   planes are in, and sends the ready message once its primitive's setup is complete.
 4. The router announces the handle and dispatches its requests. A last request frees the entry
    after its final read; the completion frees the handle, the credit and the slot's count.
 5. A slot is written again only when it is closed and its count is zero.

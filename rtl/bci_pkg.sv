@@ -9,7 +9,10 @@ package bci_pkg;
 `endif
   localparam int SLICE_COUNT = 8;
   localparam int SLOTS_PER_SLICE = 32;
-  localparam int QUEUE_DEPTH = 2;
+  // Every credit has a buffer entry. Three credits beyond QUADS_IN_FLIGHT are the fewest that
+  // hold the sustained throughput at QUADS_IN_FLIGHT = 2, and entries are indexed in three bits,
+  // so SLICE_CREDITS must stay at 8 or below.
+  localparam int QUEUE_DEPTH = 3;
   localparam int SLICE_CREDITS = QUADS_IN_FLIGHT + QUEUE_DEPTH;
   localparam int WRITE_QUEUE_DEPTH = 8;
   localparam int OPEN_LIST_DEPTH = 8;

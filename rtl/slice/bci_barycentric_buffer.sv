@@ -11,7 +11,6 @@ module bci_barycentric_buffer
   input  logic [HANDLE_BITS-1:0] alloc_handle,
   input  logic [SLOT_BITS-1:0]   alloc_slot,
   input  logic                   alloc_complete,
-  output logic                   free_available,
   output logic [2:0]             free_index,
 
   // setup beats entering the write queue
@@ -57,38 +56,39 @@ module bci_barycentric_buffer
   output logic [HANDLE_BITS-1:0] done_handle
 );
 
+  // Every credit of the slice has an entry, so the queue head always finds one free and its
+  // barycentrics are computed as soon as its planes are in.
+  localparam int ENTRIES = SLICE_CREDITS;
   localparam int PAIRS = 6;
 
   // entry state
-  logic [QUADS_IN_FLIGHT-1:0] entry_valid;
-  logic [QUADS_IN_FLIGHT-1:0] entry_written;
-  logic [QUADS_IN_FLIGHT-1:0] entry_announced;
-  logic [QUADS_IN_FLIGHT-1:0] entry_complete;
-  logic [HANDLE_BITS-1:0]     entry_handle [QUADS_IN_FLIGHT];
-  logic [SLOT_BITS-1:0]       entry_slot [QUADS_IN_FLIGHT];
-  logic [3:0]                 entry_coverage [QUADS_IN_FLIGHT];
+  logic [ENTRIES-1:0]     entry_valid;
+  logic [ENTRIES-1:0]     entry_written;
+  logic [ENTRIES-1:0]     entry_announced;
+  logic [ENTRIES-1:0]     entry_complete;
+  logic [HANDLE_BITS-1:0] entry_handle [ENTRIES];
+  logic [SLOT_BITS-1:0]   entry_slot [ENTRIES];
+  logic [3:0]             entry_coverage [ENTRIES];
 
-  logic [QUADS_IN_FLIGHT-1:0] alloc_select;
-  logic [QUADS_IN_FLIGHT-1:0] free_select;
-  logic [QUADS_IN_FLIGHT-1:0] pixel_select;
-  logic [QUADS_IN_FLIGHT-1:0] diff_select;
-  logic [QUADS_IN_FLIGHT-1:0] ready_candidate;
-  logic [QUADS_IN_FLIGHT-1:0] ready_pick;
+  logic [ENTRIES-1:0]     alloc_select;
+  logic [ENTRIES-1:0]     free_select;
+  logic [ENTRIES-1:0]     pixel_select;
+  logic [ENTRIES-1:0]     diff_select;
+  logic [ENTRIES-1:0]     ready_candidate;
+  logic [ENTRIES-1:0]     ready_pick;
 
   // Take the lowest free entry
   always_comb begin
-    free_available = 1'b0;
     free_index = 3'd0;
-    for (int entry = QUADS_IN_FLIGHT - 1; entry >= 0; entry--) begin
+    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
       if (!entry_valid[entry]) begin
-        free_available = 1'b1;
         free_index = 3'(entry);
       end
     end
   end
 
   always_comb begin
-    for (int entry = 0; entry < QUADS_IN_FLIGHT; entry++) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
       alloc_select[entry] = alloc_valid && free_index == 3'(entry);
       free_select[entry] = free_valid && free_entry == 3'(entry);
       pixel_select[entry] = pixel_valid && pixel_entry == 3'(entry);
@@ -97,7 +97,7 @@ module bci_barycentric_buffer
   end
 
   always_ff @(posedge clk) begin
-    for (int entry = 0; entry < QUADS_IN_FLIGHT; entry++) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
       if (alloc_select[entry]) begin
         entry_handle[entry] <= alloc_handle;
         entry_slot[entry] <= alloc_slot;
@@ -115,7 +115,7 @@ module bci_barycentric_buffer
       entry_announced <= '0;
       entry_complete <= '0;
     end else begin
-      for (int entry = 0; entry < QUADS_IN_FLIGHT; entry++) begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
         if (alloc_select[entry]) begin
           entry_valid[entry] <= 1'b1;
           entry_written[entry] <= 1'b0;
@@ -140,10 +140,10 @@ module bci_barycentric_buffer
   end
 
   // barycentric words, one clock gate per pixel pair and one for the differences
-  logic [31:0] pair_b1 [QUADS_IN_FLIGHT][PAIRS];
-  logic [31:0] pair_b2 [QUADS_IN_FLIGHT][PAIRS];
+  logic [31:0] pair_b1 [ENTRIES][PAIRS];
+  logic [31:0] pair_b2 [ENTRIES][PAIRS];
 
-  for (genvar entry = 0; entry < QUADS_IN_FLIGHT; entry++) begin : g_entry
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     for (genvar pixel = 0; pixel < 4; pixel++) begin : g_pixel
       logic        pixel_clk;
       logic [31:0] b1;
@@ -192,13 +192,13 @@ module bci_barycentric_buffer
   end
 
   // Find the request's entry by handle
-  logic [QUADS_IN_FLIGHT-1:0] lookup_match;
+  logic [ENTRIES-1:0] lookup_match;
 
   always_comb begin
     lookup_entry = 3'd0;
     lookup_slot = '0;
     lookup_coverage = '0;
-    for (int entry = 0; entry < QUADS_IN_FLIGHT; entry++) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
       lookup_match[entry] = entry_valid[entry] && entry_handle[entry] == lookup_handle;
       if (lookup_match[entry]) begin
         lookup_entry = lookup_entry | 3'(entry);
@@ -212,7 +212,7 @@ module bci_barycentric_buffer
   always_comb begin
     read_b1 = '0;
     read_b2 = '0;
-    for (int entry = 0; entry < QUADS_IN_FLIGHT; entry++) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
       for (int pair = 0; pair < PAIRS; pair++) begin
         if (read_entry == 3'(entry) && read_pair == 3'(pair)) begin
           read_b1 = read_b1 | pair_b1[entry][pair];
@@ -245,7 +245,7 @@ module bci_barycentric_buffer
   always_comb begin
     ready_next_handle = '0;
     done_next_handle = '0;
-    for (int entry = 0; entry < QUADS_IN_FLIGHT; entry++) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
       if (ready_pick[entry]) begin
         ready_next_handle = ready_next_handle | entry_handle[entry];
       end
@@ -262,20 +262,23 @@ module bci_barycentric_buffer
 
   // A slot is set up again only after its quads have left, and its quads arrive after
   // its header beat, so no entry holds the slot when a header beat enters.
-  logic [QUADS_IN_FLIGHT-1:0] header_slot_match;
+  logic [ENTRIES-1:0] header_slot_match;
 
   always_comb begin
-    for (int entry = 0; entry < QUADS_IN_FLIGHT; entry++) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
       header_slot_match[entry] = entry_slot[entry] == enter_slot;
     end
   end
+
+  // Entries are indexed in three bits
+  a_entry_count: assert property (@(posedge clk) ENTRIES <= 8);
 
   // A request hits exactly one written entry
   a_lookup_hit: assert property (@(posedge clk) disable iff (!rst_n)
     lookup_valid |-> (lookup_match != '0 && (lookup_match & (lookup_match - 1'b1)) == '0
                       && (lookup_match & ~entry_written) == '0));
   a_alloc_free: assert property (@(posedge clk) disable iff (!rst_n)
-    alloc_valid |-> free_available);
+    alloc_valid |-> (alloc_select != '0 && (alloc_select & entry_valid) == '0));
   a_free_valid: assert property (@(posedge clk) disable iff (!rst_n)
     free_valid |-> (free_select & entry_valid) != '0);
   a_pixel_entry: assert property (@(posedge clk) disable iff (!rst_n)

@@ -28,7 +28,6 @@ module bci_quad_queue
   input  logic [7:0][31:0]       line_words,
 
   // buffer entry for the head
-  input  logic                   free_available,
   input  logic [2:0]             free_index,
   output logic                   alloc_valid,
   output logic [HANDLE_BITS-1:0] alloc_handle,
@@ -67,8 +66,8 @@ module bci_quad_queue
     quad_coverage_q <= quad_coverage;
   end
 
-  // Queue every quad that has no buffer entry yet. The head can wait for its planes
-  // while entries are free, so the queue takes the slice's full credit count.
+  // Queue every quad that has not started. All of the slice's quads can wait for their
+  // planes together, so the queue takes the slice's full credit count.
   localparam int DEPTH = SLICE_CREDITS;
   localparam int POINTER_BITS = $clog2(DEPTH);
 
@@ -155,8 +154,8 @@ module bci_quad_queue
   logic                 request_next_valid;
   logic                 request_next_high;
 
-  // Start the head once its planes are in and an entry is free
-  assign head_eligible = head_valid & query_planes_ready & free_available & ~low_data;
+  // Start the head once its planes are in
+  assign head_eligible = head_valid & query_planes_ready & ~low_data;
 
   // Request from registers: word 8 first, then words 0 to 7 with the quad's start
   assign planes_read_valid = request_valid;

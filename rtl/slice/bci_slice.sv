@@ -106,7 +106,6 @@ module bci_slice
   );
 
   // quad queue and plane fetch
-  logic                   free_available;
   logic [2:0]             free_index;
   logic                   alloc_valid;
   logic [HANDLE_BITS-1:0] alloc_handle;
@@ -137,7 +136,6 @@ module bci_slice
     .planes_read_high   (planes_read_high),
     .planes_read_grant  (planes_read_grant),
     .line_words         (line_words),
-    .free_available     (free_available),
     .free_index         (free_index),
     .alloc_valid        (alloc_valid),
     .alloc_handle       (alloc_handle),
@@ -208,7 +206,6 @@ module bci_slice
     .alloc_handle       (alloc_handle),
     .alloc_slot         (alloc_slot),
     .alloc_complete     (query_complete),
-    .free_available     (free_available),
     .free_index         (free_index),
     .header_enter_valid (header_enter_valid),
     .last_enter_valid   (last_enter_valid),
