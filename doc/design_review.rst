@@ -49,9 +49,10 @@ the reason for none, and the test or run that covers it. Runs named here are the
        round trip of about 27 cycles, so throughput falls to 82%, and below 50% for
        two-component quads.
      - high
-     - The slice queues two quads ahead of the barycentric unit on credits, computes their
-       barycentrics ahead and fills a freed entry at once. Completions go west only for handle,
-       credit and slot counting.
+     - Every credit of a slice has a buffer entry, and a queued quad's barycentrics are computed
+       as soon as its planes are in, so a freed entry's successor is already announced. Three
+       credits beyond ``QUADS_IN_FLIGHT`` keep in-order intake moving at primitive boundaries.
+       The interface states the requests per quad that the throughput figure needs.
      - ``workload`` run built with ``QUADS_IN_FLIGHT`` set to 2 and to 5 (``make bench-sizes``)
    * - R5
      - A primitive's quads all go to one slice, so one with more quads than the buffer holds

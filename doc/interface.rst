@@ -293,8 +293,10 @@ Each slice completes a plain request every four cycles and a derivative request 
 eight slices give eight pixel-components a cycle at the result ports. These rates hold while every
 slice has requests waiting, which needs:
 
-- Primitives of at most ``QUADS_IN_FLIGHT`` + 2 quads, or work for other slices while one holds a
+- Primitives of at most ``QUADS_IN_FLIGHT`` + 3 quads, or work for other slices while one holds a
   large primitive, since all quads of a primitive use one slice.
+- At least eight requests for each quad at ``QUADS_IN_FLIGHT`` = 2, and four at 4 or 5, since a
+  slice's freed credit returns as an announced quad only after about 40 cycles.
 - At least two requests for each setup beat of the primitive.
 - Quads requested in a mix that keeps every slice busy.
 

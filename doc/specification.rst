@@ -448,7 +448,41 @@ bounded by ``set_max_delay`` of one ``clk`` period in both directions.
 Sizes
 -----
 
-The planned sizes were first estimates. The first synthesis with ``QUADS_IN_FLIGHT`` = 4 counted:
+The planned sizes were first estimates. Synthesis at SS, with ``QUADS_IN_FLIGHT`` set to each
+value the requirements accept, counted these slice instances:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``QUADS_IN_FLIGHT``
+     - buffer entries
+     - ``u_buffer``
+     - ``u_queue``
+     - ``bci_slice``
+   * - 2
+     - 5
+     - 3,455
+     - 1,214
+     - 38,237
+   * - 3
+     - 6
+     - 4,043
+     - 1,252
+     - 38,780
+   * - 4
+     - 7
+     - 4,734
+     - 1,345
+     - 39,156
+   * - 5
+     - 8
+     - 5,360
+     - 1,386
+     - 40,332
+
+``QUADS_IN_FLIGHT`` is set to 2, the value nearest the planned 26,000 instances. The sustained
+workload keeps its throughput there (8.000 pixel-components a cycle at 2, 4 and 5). At 2 the units
+count:
 
 .. list-table::
    :header-rows: 1
@@ -458,28 +492,27 @@ The planned sizes were first estimates. The first synthesis with ``QUADS_IN_FLIG
      - synthesized
    * - ``u_lane``
      - 8,000
-     - 6,322
+     - 6,528
    * - ``u_barycentric``
      - 12,000
-     - 19,561
+     - 20,084
    * - ``u_buffer``
      - 3,000
-     - 4,052
+     - 3,455
    * - ``u_store``, ``u_queue``, ``u_control``
      - 3,000
-     - 8,243
+     - 8,162
    * - ``bci_slice``
      - 26,000
-     - 38,195
+     - 38,237
    * - ``goldeye_bci`` own logic
      - 15,000
-     - 13,274
+     - 13,211
 
 The barycentric unit already shares its operators over the four cycles of a quad (four
 multipliers, six adders and one reciprocal for fourteen products and twenty-two sums a quad), so
 its size follows from one quad every four cycles. The store, queue and control exceed their plan
 because the store's forwarding and bank select, the write queue of eight beats and the quad queue
-of six entries were not counted in it. Lowering ``QUADS_IN_FLIGHT`` to 2 removes two buffer
-entries (about 1,000 cells), which leaves the slice far from 26,000 in any case, so the planned
-slice size is corrected to 38,000 cells, within the locked limit of 52,000. No function was cut or
-added to reach a size.
+were not counted in it. No value of ``QUADS_IN_FLIGHT`` brings the slice near 26,000, so the
+planned slice size is corrected to 38,000 instances, within the locked limit of 52,000. No function
+was cut or added to reach a size.

@@ -5,7 +5,7 @@ package bci_pkg;
 `ifdef BCI_QUADS_IN_FLIGHT
   localparam int QUADS_IN_FLIGHT = `BCI_QUADS_IN_FLIGHT;
 `else
-  localparam int QUADS_IN_FLIGHT = 4;
+  localparam int QUADS_IN_FLIGHT = 2;
 `endif
   localparam int SLICE_COUNT = 8;
   localparam int SLOTS_PER_SLICE = 32;
