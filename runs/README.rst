@@ -39,3 +39,23 @@ uncertainty. Figures that depend on the SRAMs' single abstract timing view are e
      - not run
      - see record
      - `r01_first_placement.rst`
+   * - r02
+     - ``bci_slice``
+     - detailed placement
+     - +43.7
+     - 0
+     - not run
+     - not judged
+     - not run
+     - 9,081 (66% of the core)
+     - `r02_quads_in_flight_two.rst`
+   * - r02
+     - ``goldeye_bci``
+     - detailed placement
+     - +47.5
+     - 0
+     - not run
+     - not judged
+     - not run
+     - see record
+     - `r02_quads_in_flight_two.rst`
