@@ -34,7 +34,8 @@ goldeye_bci_SCAN_CHAINS := clk:16,17,18 reg_clk:19
 # Stage scripts and what each reads besides the last stage's database
 FLOOR_SCRIPTS = flow/place/floorplan.tcl flow/place/views.tcl flow/floorplan/$(1).tcl \
   flow/scan/insert_scan.tcl flow/pdn/$(1).tcl
-GLOBAL_SCRIPTS = flow/place/global_place.tcl flow/place/views.tcl flow/scan/stitch_scan.tcl
+GLOBAL_SCRIPTS = flow/place/global_place.tcl flow/place/views.tcl flow/scan/stitch_scan.tcl \
+  flow/place/flow_checks.tcl
 REPAIR_SCRIPTS = flow/place/repair.tcl flow/place/views.tcl
 DETAIL_SCRIPTS = flow/place/detail_place.tcl flow/place/views.tcl
 

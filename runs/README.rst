@@ -59,3 +59,13 @@ uncertainty. Figures that depend on the SRAMs' single abstract timing view are e
      - not run
      - see record
      - `r02_quads_in_flight_two.rst`
+   * - r03
+     - ``bci_slice``
+     - global placement
+     - +6.6
+     - 0
+     - not run
+     - not judged
+     - not run
+     - as r02
+     - `r03_placement_gate.rst`

@@ -24,6 +24,7 @@ foreach region [$block getRegions] {
 
 # Report and write the stage
 estimate_parasitics -placement
+source $flow_dir/place/flow_checks.tcl
 puts [format "placed: global placement, worst slack %.1f ps, total negative slack %.1f ps" \
   [sta::worst_slack -max] [sta::total_negative_slack -max]]
 write_db $::env(RESULTS_DIR)/3_place_global.odb
