@@ -11,7 +11,7 @@ bci_slice_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 bci_slice_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 goldeye_bci_NETLIST := $(BUILD)/goldeye_bci/synth/goldeye_bci.v
 goldeye_bci_LEFS := $(BUILD)/bci_slice/bci_slice.lef
-goldeye_bci_LIBS := $(wildcard $(BUILD)/bci_slice/views/bci_slice_slow.lib)
+goldeye_bci_LIBS := $(BUILD)/bci_slice/views/bci_slice_slow.lib
 
 # Floorplan settings
 bci_slice_CORE_UTILIZATION := 53
@@ -70,6 +70,14 @@ define layout_run
 	  $(BUILD)/$(1)/logs/$(2).log || true
 endef
 
+# Run the abstract stage with the view's constraints: level, stage, script
+define layout_run_view
+	@echo "layout: $(1) $(2), log in $(BUILD)/$(1)/logs/$(2).log"
+	@$(call layout_env,$(1)) VIEW_WITHOUT_DRIVERS=1 $(PNR) -log $(BUILD)/$(1)/logs/$(2).log $(3) \
+	  > /dev/null 2>&1 || { tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
+	@grep -E '^placed:' $(BUILD)/$(1)/logs/$(2).log || true
+endef
+
 # Stages of one level: level
 define layout_rules
 $(BUILD)/$(1)/2_floorplan.sha256: $$($(1)_NETLIST) FORCE | $(PLATFORM_STAMP)
@@ -104,7 +112,9 @@ $(BUILD)/bci_slice/abstract.sha256: $(BUILD)/bci_slice/3_place_detail.odb FORCE
 	$(call layout_stamp,bci_slice,abstract,flow/place/abstract.tcl flow/place/views.tcl $(BUILD)/bci_slice/3_place_detail.odb)
 
 $(BUILD)/bci_slice/bci_slice.lef: $(BUILD)/bci_slice/abstract.sha256
-	$(call layout_run,bci_slice,abstract,flow/place/abstract.tcl)
+	$(call layout_run_view,bci_slice,abstract,flow/place/abstract.tcl)
+
+$(BUILD)/bci_slice/views/bci_slice_slow.lib: $(BUILD)/bci_slice/bci_slice.lef
 
 # Level targets
 .PHONY: floorplan-slice place-global-slice place-slice floorplan-top place-global-top place-top \

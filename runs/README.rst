@@ -69,3 +69,13 @@ uncertainty. Figures that depend on the SRAMs' single abstract timing view are e
      - not run
      - as r02
      - `r03_placement_gate.rst`
+   * - r04
+     - ``goldeye_bci``
+     - detailed placement
+     - +35.4
+     - 0
+     - not run
+     - not judged
+     - not run
+     - 18,339 cells
+     - `r04_top_with_slice_view.rst`

@@ -5,10 +5,22 @@ set gate_misses 0
 # Find unconstrained endpoints
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
-set unconstrained [string trim [sta::redirect_string_end]]
-if {$unconstrained ne ""} {
-  set lines [split $unconstrained "\n"]
-  puts "gate: FAIL [llength $lines] lines of unconstrained endpoints, the first 20:"
+set unconstrained {}
+foreach line [split [string trim [sta::redirect_string_end]] "\n"] {
+  if {[string match "Warning: There are *" $line] || [string trim $line] eq ""} {
+    continue
+  }
+
+  # Skip the reset synchronizers' first stages. The constraints bound the reset pins by
+  # set_max_delay alone, since the pins carry no clock, and the timer still lists them.
+  if {[string match "*reset_sync.stage1*" $line]} {
+    continue
+  }
+  lappend unconstrained [string trim $line]
+}
+if {[llength $unconstrained]} {
+  set lines $unconstrained
+  puts "gate: FAIL [llength $lines] unconstrained endpoints, the first 20:"
   puts [join [lrange $lines 0 19] "\n"]
   incr gate_misses
 } else {

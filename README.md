@@ -16,18 +16,18 @@ stand in `signoff/pending`.
 ## Targets and results
 
 Figures come from the RTL of commit 87a4a7e, with testbench runs in Verilator and placement in
-run r02 (`runs/`), before the clock tree and routing. The top was placed without a timing view of
-the slice, so its figure leaves out paths into and out of the slices.
+runs r02 and r04 (`runs/`), before the clock tree and routing. The top was timed with the
+slice's slow-corner view written from the placed slice, so its boundary figures are estimates.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
 | clock at SS with OCV, slice | 943 ps | WNS +43.7 ps, placed | run r02 |
-| clock at SS with OCV, top | 943 ps | WNS +47.5 ps, placed, slice boundary untimed | run r02 |
+| clock at SS with OCV, top | 943 ps | WNS +35.4 ps, placed, with the slice's placed timing view | run r04 |
 | request pin to first result pin | at most 16 cycles | 14 | testbench `latency` run |
 | throughput, plain requests | 8 pixel-components a cycle | 8.000 | testbench `workload` run |
 | throughput, derivative requests | at most 6.0 cycles a request per slice | 6.000 | testbench `derivative` run |
 | throughput at `QUADS_IN_FLIGHT` 2, 4 and 5 | unchanged | 8.000, 8.000, 8.000 | `scripts/bench_sizes.sh` |
-| SLVT share | at most 35% per level | slice 26.8%, top 5.1%, placed | run r02 |
+| SLVT share | at most 35% per level | slice 26.8%, top 9.5%, placed | runs r02, r04 |
 | slice starting utilization | 53% | 53.0% | run r02 |
 | plain channels between slices | at most 12 um | 10.0 um | run r02 |
 | outline | 2:1, two rows of four | 542.2 by 271.1 um | run r02 |
