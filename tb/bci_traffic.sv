@@ -108,6 +108,8 @@ module bci_traffic (
   int           primitive_total = 0;
   bit           beat_is_header [MAX_BEATS];
   int           primitive_tag [MAX_BEATS];
+  int           primitive_end_beat [MAX_BEATS];
+  bit           beat_stall [MAX_BEATS];
   int           quad_primitive [MAX_QUADS];
   int           quad_line_total [MAX_QUADS];
   int           line_turn_quad [MAX_LINES];
@@ -115,6 +117,8 @@ module bci_traffic (
   // controls set by the testbench
   int           policy = POLICY_ALTERNATE;
   int           setup_gap_percent = 0;
+  int           setup_stall_cycles = 0;
+  int           setup_stall_left = 0;
   int           quad_gap_percent = 0;
   int           vary_gap_percent = 0;
   int           drop_percent = 0;
@@ -365,8 +369,10 @@ module bci_traffic (
       primitive_tag[primitive_index] = int'(setup_words[beat][15:0]);
       for (int index = 0; index < beats && beat + index < MAX_BEATS; index++) begin
         beat_is_header[beat + index] = (index == 0);
+        beat_stall[beat + index] = (index == 3) && (beats > 4) && (primitive_index % 4 == 3);
       end
       beat += beats;
+      primitive_end_beat[primitive_index] = beat;
       primitive_index++;
     end
     primitive_total = primitive_index;
@@ -487,6 +493,7 @@ module bci_traffic (
 
   function automatic void clear_traffic();
     setup_next = 0;
+    setup_stall_left = 0;
     quad_next = 0;
     setup_active = 1'b0;
     quad_active = 1'b0;
@@ -1081,6 +1088,12 @@ module bci_traffic (
       fail($sformatf("handle %0d (quad %0d) announced a second time", handle, quad));
       return;
     end
+
+    // Check that the primitive's last setup beat was sent
+    if (setup_next < primitive_end_beat[quad_primitive[quad]]) begin
+      fail($sformatf("handle %0d (quad %0d) announced with %0d setup beats of its primitive still to send",
+                     handle, quad, primitive_end_beat[quad_primitive[quad]] - setup_next));
+    end
     quad_announced[quad] = 1'b1;
     quad_announce_cycle[quad] = cycle;
     quads_announced++;
@@ -1092,6 +1105,12 @@ module bci_traffic (
       return;
     end
     port_idle_kind[PORT_SETUP] = (setup_next < beat_total) ? CYCLE_BENCH : CYCLE_EMPTY;
+
+    // Hold a stalled primitive's remaining beats
+    if (setup_stall_left > 0) begin
+      setup_stall_left--;
+      return;
+    end
     if (setup_next < beat_total && !(setup_gap_percent > 0 && chance(setup_gap_percent))) begin
       setup_active = 1'b1;
     end
@@ -1099,6 +1118,9 @@ module bci_traffic (
 
   function automatic void accept_setup();
     setup_active = 1'b0;
+    if (setup_next < MAX_BEATS && beat_stall[setup_next]) begin
+      setup_stall_left = setup_stall_cycles;
+    end
     setup_next++;
     last_event_cycle = cycle;
   endfunction

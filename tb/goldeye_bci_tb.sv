@@ -572,6 +572,7 @@ module goldeye_bci_tb;
     load("mixed");
     u_traffic.policy = u_traffic.POLICY_RANDOM;
     set_gaps(25);
+    u_traffic.setup_stall_cycles = 80;
     background_registers = 1'b1;
     fork
       register_background();

@@ -551,6 +551,90 @@ def difference_primitives(rng, tag):
     return result, tag
 
 
+# Lane sums a0 + d1 + d2 at b1 = b2 = 1 that round to the largest finite value or overflow,
+# with and without a carry out of the significand sum
+LANE_EDGE_COMPONENTS = [
+    (POSITIVE_ZERO, 0x7F7FFFFF, 0x73000000),
+    (POSITIVE_ZERO, 0x7F7FFFFF, 0x73800000),
+    (POSITIVE_ZERO, 0x7F000000, 0x7EFFFFFF),
+    (POSITIVE_ZERO, 0xFF7FFFFF, 0xF3000000),
+    (POSITIVE_ZERO, 0x7F7FFFFF, 0x72FFFFFF),
+    (POSITIVE_ZERO, 0x7F7FFFFE, 0x73000000),
+    (POSITIVE_ZERO, 0x7EFFFFFF, 0x7EFFFFFF),
+    (POSITIVE_ZERO, 0x7F7FFFFF, 0x7F7FFFFF),
+]
+
+
+# C words added to A·x + B·y = 1.0 whose last one meets the sticky bit: shifted out by one
+# place, or lying just at the round bit of a one-bit cancellation, for every odd count of
+# trailing zeros from 1 to 23
+STICKY_BASES = [
+    0x33900000, 0xBE000001, 0x33B00000, 0xBD000008,
+    0x33F00000, 0xBC000020, 0x33D00000, 0xBB000080,
+    0xBA000200, 0xB9000800, 0xB8002000, 0xB7008000,
+    0xB6020000, 0xB5080000, 0xB4200000, 0xB3000000,
+]
+
+
+def alignment_plane(rng, variant):
+    """A plane whose pixel sums add operands 32 to 57 binades apart, the far smaller one
+    first: A + B with B far below A, or v0 + A and v0 + B with v0 far below both."""
+    scale = 2.0 ** -rng.between(32, 57)
+    fraction = 1.0 + rng.below(1 << 10) / 1024.0
+    if variant == 0:
+        return [from_float(0.5 * fraction), from_float(scale * fraction), POSITIVE_ZERO]
+    return [ONE, MINUS_ONE, from_float(scale * fraction)]
+
+
+def edge_primitives(rng, tag):
+    """Three sets of eight primitives. In the first, at row 0, the planes of b1/w and b2/w
+    add operands far apart. In the second, at column 0, their base sums round on a sticky bit
+    of C alone. In the third b1 = b2 = 1, and the components' sums reach the top of the
+    range."""
+    primitives = []
+
+    # far apart operands in the pixel sums, quads on row 0 and at column 0
+    for index in range(SLICES):
+        column = 0 if index % 2 else rng.between(1, MAX_COORD - 1)
+        quads = [Quad(column, 0, 0xF), Quad(column + 1, 0, 0xF)]
+        inverse_w = ordinary_planes(rng, quads)[0:3]
+        words = inverse_w + alignment_plane(rng, index % 2) + alignment_plane(rng, (index // 2) % 2)
+        primitives.append((quads, words + difference_components(rng)))
+
+    # sticky bit of C in A·x + B·y + C, with A·x = 1.0 at column 0
+    for index in range(SLICES):
+        row = rng.between(0, MAX_COORD - 1)
+        quads = [Quad(0, row, 0xF), Quad(0, row + 1, 0xF)]
+        unit = [POSITIVE_ZERO, POSITIVE_ZERO, ONE]
+        first = STICKY_BASES[index]
+        second = STICKY_BASES[index + SLICES]
+        words = unit + [from_float(2.0), POSITIVE_ZERO, first] + [from_float(2.0), POSITIVE_ZERO, second]
+        primitives.append((quads, words + difference_components(rng)))
+
+    # largest sums in the lane
+    for index in range(SLICES):
+        quads = [Quad(column, row, 0xF) for column, row in quad_block(rng, 1, 1)]
+        unit = [POSITIVE_ZERO, POSITIVE_ZERO, ONE]
+        components = []
+        for a0, d1, d2 in LANE_EDGE_COMPONENTS:
+            components += [a0, d1, d2] if index % 2 == 0 else [a0, d2, d1]
+        primitives.append((quads, unit * 3 + components))
+
+    # request every component, alternately with derivatives
+    result = []
+    for quads, words in primitives:
+        tag = (tag + 1 + rng.below(100)) & 0xFFFF
+        primitive = Primitive(tag, words)
+        components = (len(words) - bci_model.PLANE_WORDS) // 3
+        for quad_index, quad in enumerate(quads):
+            quad.requests = [
+                (component, (component + quad_index) % 2 == 0) for component in range(components)
+            ]
+        primitive.quads = quads
+        result.append(primitive)
+    return result, tag
+
+
 def case_special():
     rng = Random(104)
     primitives = []
@@ -585,6 +669,10 @@ def case_special():
 
     # add the difference sets
     more, tag = difference_primitives(rng, tag)
+    primitives += more
+
+    # add the edge sets
+    more, tag = edge_primitives(rng, tag)
     primitives += more
     return primitives, sequential_order(primitives)
 
