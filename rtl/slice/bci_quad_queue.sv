@@ -133,11 +133,28 @@ module bci_quad_queue
   logic [COORD_BITS-1:0]  head_column;
   logic [COORD_BITS-1:0]  head_row;
 
+  logic [3:0]             head_coverage;
+
   assign head_valid = count != '0;
-  assign head_slot = entry_slot[read_pointer];
-  assign head_column = entry_column[read_pointer];
-  assign head_row = entry_row[read_pointer];
-  assign alloc_handle = entry_handle[read_pointer];
+
+  // Select the head entry by comparison, since the pointer's width can name entries past the end
+  always_comb begin
+    head_slot = entry_slot[0];
+    head_column = entry_column[0];
+    head_row = entry_row[0];
+    head_coverage = entry_coverage[0];
+    alloc_handle = entry_handle[0];
+    for (int entry = 1; entry < DEPTH; entry++) begin
+      if (read_pointer == POINTER_BITS'(entry)) begin
+        head_slot = entry_slot[entry];
+        head_column = entry_column[entry];
+        head_row = entry_row[entry];
+        head_coverage = entry_coverage[entry];
+        alloc_handle = entry_handle[entry];
+      end
+    end
+  end
+
   assign alloc_slot = head_slot;
   assign query_slot = head_slot;
 
@@ -235,7 +252,7 @@ module bci_quad_queue
     bary_entry <= free_index;
     bary_column <= head_column;
     bary_row <= head_row;
-    bary_coverage <= entry_coverage[read_pointer];
+    bary_coverage <= head_coverage;
   end
 
   // No queued quad belongs to a slot whose header beat enters
