@@ -568,6 +568,20 @@ module goldeye_bci_tb;
     end
   endtask
 
+  task automatic run_empty();
+    run_plain("empty", u_traffic.POLICY_ALTERNATE);
+
+    // Repeat the case on slice 0 alone. Every setup beat then goes through one write queue,
+    // which fills behind the lane reads, so planes are read while their beats are queued.
+    write_register(ADDRESS_SLICE_ENABLE, 32'h0000_0001);
+    $display("cycle %0d: case empty again with only slice 0 enabled", u_traffic.cycle);
+    load("empty");
+    u_traffic.policy = u_traffic.POLICY_ALTERNATE;
+    u_traffic.change_tags();
+    run_pass();
+    write_register(ADDRESS_SLICE_ENABLE, 32'h0000_00FF);
+  endtask
+
   task automatic run_mixed();
     load("mixed");
     u_traffic.policy = u_traffic.POLICY_RANDOM;
@@ -944,7 +958,7 @@ module goldeye_bci_tb;
       "large":      run_plain("large", u_traffic.POLICY_ALTERNATE);
       "warp":       run_plain("warp", u_traffic.POLICY_ALTERNATE);
       "overtake":   run_overtake();
-      "empty":      run_plain("empty", u_traffic.POLICY_ALTERNATE);
+      "empty":      run_empty();
       "mixed":      run_mixed();
       "drop":       run_drop();
       "registers":  run_registers();

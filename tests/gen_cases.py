@@ -755,6 +755,27 @@ def case_overtake():
     return primitives, sequential_order(primitives)
 
 
+def forwarding_primitives(rng, tag, count):
+    """Primitives of 15 beats with one quad and a few requests each. On one slice the lane reads
+    of components 0 and 1 hold back the write queue's head while the next primitive's beats
+    stream in, so the quad waits for beat 2 and reads the planes while the beat is still
+    queued. Bit 3 of the b2/w plane's A is cleared, so that a forwarded word with it set is seen."""
+    primitives = []
+    for index in range(count):
+        tag = (tag + 1) & 0xFFFF
+        quads = [Quad(column, row, 0xF) for column, row in scattered_quads(rng, 1)]
+        while True:
+            words = ordinary_planes(rng, quads)
+            words[6] &= ~0x8
+            if sensible(words, quads):
+                break
+        primitive = Primitive(tag, words + ordinary_components(rng, 16))
+        quads[0].requests = [(position % 2, False) for position in range(3 + index % 3)]
+        primitive.quads = quads
+        primitives.append(primitive)
+    return primitives
+
+
 def case_empty():
     rng = Random(108)
     tag = rng.bits(16)
@@ -767,6 +788,7 @@ def case_empty():
     for _ in range(6):
         tag = (tag + 1) & 0xFFFF
         primitives.append(small_primitive(rng, tag, 2, 2, 2, 0.25))
+    primitives += forwarding_primitives(Random(113), tag, 24)
     return primitives, sequential_order(primitives)
 
 
