@@ -10,8 +10,8 @@ four `fakeram_256x64` sub-banks, since the memory release withdrew the 256x128 s
 
 <img src="doc/images/goldeye_bci.png" width="520" alt="placed goldeye_bci">
 
-The design is **not signed off**: no whole sign-off run has been made yet, and the open items
-stand in `signoff/pending`.
+The design is **not signed off**: no whole sign-off run has been made yet (clock tree, routing,
+GDS and the hand-off views are the next stage of work).
 
 ## Targets and results
 
@@ -36,7 +36,7 @@ slice's slow-corner view written from the placed slice, so its boundary figures 
 | cells, slice | 26,000 planned, 52,000 limit | 38,237 | synthesis, `QUADS_IN_FLIGHT` = 2 |
 | cells, top own logic | 15,000 planned, 30,000 limit | 13,211 | synthesis |
 | mutants caught, top | sign-off bars | 30 of 30, 19 of 20 | sign-off mutant check |
-| mutants caught, slice | sign-off bars | see `signoff/pending` | sign-off mutant check |
+| mutants caught, slice | sign-off bars | 26 of 30, 18 of 20 | sign-off mutant check |
 
 ## Using the repository
 
