@@ -8,7 +8,7 @@ The ports and the rules for driving them are in the interface document (Goldeye-
 Outline and pins
 ----------------
 
-The block is 542.2 by 271.1 um. Pins are on M4 to M7.
+The block is 543.2 by 271.6 um. Pins are on M4 to M7.
 
 .. list-table::
    :header-rows: 1

@@ -398,7 +398,7 @@ Floorplan
 .. image:: images/goldeye_bci.png
    :width: 100%
 
-The block is a 2:1 rectangle, 542.2 by 271.1 um. The slices stand in two rows of four, the south
+The block is a 2:1 rectangle, 543.2 by 271.6 um. The slices stand in two rows of four, the south
 row placed R0 with its pins on the north edge and the north row mirrored (MX), so that every
 slice's pins face the horizontal spine between the rows. The spine is 34.6 um wide. It carries
 the setup broadcast, the request dispatch, the two result buses, completions and ready messages
@@ -412,7 +412,7 @@ overflowed routing at the spine's ends.
 .. image:: images/bci_slice.png
    :width: 50%
 
-The slice is 117.9 by 118.3 um at 53.0% starting utilization (cell area over the core less the
+The slice is 117.5 by 118.5 um at 53.0% starting utilization (cell area over the core less the
 banks and their 2 um keep-outs). Its four sub-banks stand along the south edge, away from the
 pins, in two mirrored pairs (MY and R0) whose pin edges face a shared channel. The bank select,
 the write queue, the lane and the barycentric buffer lie between the banks and the pins on the

@@ -79,3 +79,23 @@ uncertainty. Figures that depend on the SRAMs' single abstract timing view are e
      - not run
      - 18,339 cells
      - `r04_top_with_slice_view.rst`
+   * - r05
+     - ``bci_slice``
+     - detailed placement
+     - +39.5
+     - 0
+     - not run
+     - not judged
+     - not run
+     - 39,678 cells
+     - `r05_landing_placement.rst`
+   * - r05
+     - ``goldeye_bci``
+     - detailed placement
+     - +26.7
+     - 0
+     - not run
+     - not judged
+     - not run
+     - 18,538 cells
+     - `r05_landing_placement.rst`

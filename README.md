@@ -15,26 +15,26 @@ GDS and the hand-off views are the next stage of work).
 
 ## Targets and results
 
-Figures come from the RTL of commit 87a4a7e, with testbench runs in Verilator and placement in
-runs r02 and r04 (`runs/`), before the clock tree and routing. The top was timed with the
+Figures come from the landing commit of this stage: testbench runs in Verilator, and synthesis and
+placement in run r05 (`runs/`), before the clock tree and routing. The top was timed with the
 slice's slow-corner view written from the placed slice, so its boundary figures are estimates.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| clock at SS with OCV, slice | 943 ps | WNS +43.7 ps, placed | run r02 |
-| clock at SS with OCV, top | 943 ps | WNS +35.4 ps, placed, with the slice's placed timing view | run r04 |
+| clock at SS with OCV, slice | 943 ps | WNS +39.5 ps, placed | run r05 |
+| clock at SS with OCV, top | 943 ps | WNS +26.7 ps, placed, with the slice's placed timing view | run r05 |
 | request pin to first result pin | at most 16 cycles | 14 | testbench `latency` run |
 | throughput, plain requests | 8 pixel-components a cycle | 8.000 | testbench `workload` run |
 | throughput, derivative requests | at most 6.0 cycles a request per slice | 6.000 | testbench `derivative` run |
 | throughput at `QUADS_IN_FLIGHT` 2, 4 and 5 | unchanged | 8.000, 8.000, 8.000 | `scripts/bench_sizes.sh` |
-| SLVT share | at most 35% per level | slice 26.8%, top 9.5%, placed | runs r02, r04 |
-| slice starting utilization | 53% | 53.0% | run r02 |
-| plain channels between slices | at most 12 um | 10.0 um | run r02 |
-| outline | 2:1, two rows of four | 542.2 by 271.1 um | run r02 |
-| static IR drop (estimate) | 1.0% slice, 1.5% top | 0.67% slice, 1.20% top | run r02 |
+| SLVT share | at most 35% per level | slice 30.2%, top 8.1%, placed | run r05 |
+| slice starting utilization | 53% | 53.0% | run r05 |
+| plain channels between slices | at most 12 um | 10.0 um | run r05 |
+| outline | 2:1, two rows of four | 543.2 by 271.6 um | run r05 |
+| static IR drop (estimate) | 1.0% slice, 1.5% top | 0.72% slice, 1.24% top | run r05 |
 | no `fakeram_256x128` | none | none | `make check-shape` |
-| cells, slice | 26,000 planned, 52,000 limit | 38,237 | synthesis, `QUADS_IN_FLIGHT` = 2 |
-| cells, top own logic | 15,000 planned, 30,000 limit | 13,211 | synthesis |
+| cells, slice | 26,000 planned, 52,000 limit | 38,128 | synthesis, `QUADS_IN_FLIGHT` = 2 |
+| cells, top own logic | 15,000 planned, 30,000 limit | 13,246 | synthesis |
 | mutants caught, top | sign-off bars | 30 of 30, 19 of 20 | sign-off mutant check |
 | mutants caught, slice | sign-off bars | 26 of 30, 18 of 20 | sign-off mutant check |
 
