@@ -15,7 +15,7 @@ GDS and the hand-off views are the next stage of work).
 
 ## Targets and results
 
-Figures come from commit 983e978, the RTL and flow of this stage: testbench runs in Verilator,
+Figures come from commit 64695a3, the RTL and flow of this stage: testbench runs in Verilator,
 and synthesis and placement in run r05 (`runs/`), before the clock tree and routing. The top was
 timed with the slice's slow-corner view written from the placed slice, so its boundary figures are
 estimates, and so are all timing figures that rest on the SRAMs' single typical view.
