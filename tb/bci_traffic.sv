@@ -54,6 +54,10 @@ module bci_traffic (
   localparam int TAG_FREE = -1;
   localparam int TAG_DROPPED = -2;
 
+  // A dropped request's tag returns to the pool this long after its acceptance. A result under it
+  // fails in either state, since the tag is then dropped or free.
+  localparam int DROPPED_TAG_HOLD = 1000;
+
   // port queue items other than a line
   localparam int ITEM_DROP = -1;
   localparam int ITEM_NONE = -2;
@@ -199,6 +203,8 @@ module bci_traffic (
   int           port_idle_kind [PORTS];
   bit           in_window = 1'b0;
   logic [23:0]  port_word [2];
+  int           dropped_tags [$];
+  int           dropped_tag_cycles [$];
   int           single_next = 0;
   int           single_ready_cycle = 0;
   bit           pair_open = 1'b0;
@@ -887,6 +893,8 @@ module bci_traffic (
     if (item == ITEM_DROP) begin
       drops_accepted++;
       drops_since_reset++;
+      dropped_tags.push_back(int'(port_word[port][23:12]));
+      dropped_tag_cycles.push_back(cycle);
       return;
     end
     begin
@@ -927,6 +935,17 @@ module bci_traffic (
         void'(port_fifo_item[port].pop_front());
         void'(port_fifo_cycle[port].pop_front());
       end
+    end
+  endfunction
+
+  // Return the tags of dropped requests to the pool once they are old
+  function automatic void release_dropped_tags();
+    while (dropped_tags.size() > 0 && cycle >= dropped_tag_cycles[0] + DROPPED_TAG_HOLD) begin
+      if (tag_owner[dropped_tags[0]] == TAG_DROPPED) begin
+        tag_owner[dropped_tags[0]] = TAG_FREE;
+      end
+      void'(dropped_tags.pop_front());
+      void'(dropped_tag_cycles.pop_front());
     end
   endfunction
 
@@ -1235,6 +1254,8 @@ module bci_traffic (
     for (int tag = 0; tag < TAGS; tag++) begin
       tag_owner[tag] = TAG_FREE;
     end
+    dropped_tags.delete();
+    dropped_tag_cycles.delete();
   endfunction
 
   function automatic void drive_pins();
@@ -1317,6 +1338,7 @@ module bci_traffic (
     check_results();
     take_announcement();
     retire_drops();
+    release_dropped_tags();
     track_window();
 
     if (!pass_active) begin

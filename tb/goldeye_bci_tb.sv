@@ -17,6 +17,7 @@ module goldeye_bci_tb;
   localparam int REGISTER_RESET_CYCLES = 4;
   localparam real REGISTER_PERIOD_NS = 5.0;
   localparam real REGISTER_PHASE_NS = 1.37;
+  localparam int SATURATING_DROPS = 65600;
 
   // clocks and resets
   logic         clk = 1'b0;
@@ -620,6 +621,23 @@ module goldeye_bci_tb;
     write_register(ADDRESS_DROP_COUNT, 32'hFFFF_FFFF);
     u_registers.read_check(ADDRESS_DROP_COUNT, 32'd0, "DROP_COUNT after its write");
     check_quiet_registers(32'h2);
+
+    // Saturate the count with a flood of dropped requests ahead of a small case
+    load("warp");
+    u_traffic.policy = u_traffic.POLICY_ALTERNATE;
+    set_gaps(0);
+    u_traffic.drops_to_inject = 0;
+    @(posedge clk);
+    u_traffic.start_pass();
+    for (int index = 0; index < SATURATING_DROPS; index++) begin
+      u_traffic.queue_drop(index % 2);
+    end
+    $display("cycle %0d: %0d dropped requests queued ahead of case warp", u_traffic.cycle, SATURATING_DROPS);
+    wait_pass();
+    u_registers.read_check(ADDRESS_DROP_COUNT, 32'h0000_FFFF, "DROP_COUNT after saturation");
+    check_quiet_registers(32'h2);
+    write_register(ADDRESS_DROP_COUNT, 32'd0);
+    u_registers.read_check(ADDRESS_DROP_COUNT, 32'd0, "DROP_COUNT cleared after saturation");
   endtask
 
   task automatic run_registers();
@@ -941,7 +959,7 @@ module goldeye_bci_tb;
       "derivative": watchdog_cycles = 10000;
       "large":      watchdog_cycles = 30000;
       "mixed":      watchdog_cycles = 20000;
-      "drop":       watchdog_cycles = 20000;
+      "drop":       watchdog_cycles = 60000;
       "registers":  watchdog_cycles = 20000;
       "resets":     watchdog_cycles = 60000;
       default:      watchdog_cycles = 10000;

@@ -457,6 +457,13 @@ def special_planes(rng, quads):
 
         # ordinary planes with special attributes
         ordinary,
+
+        # 1/w an infinity or a NaN, and 1/w of 2^126 or more whose w falls below 2^-126
+        [POSITIVE_ZERO, POSITIVE_ZERO, POSITIVE_INFINITY] + s_ordinary + t_ordinary,
+        [POSITIVE_ZERO, POSITIVE_ZERO, NEGATIVE_INFINITY] + s_ordinary + t_ordinary,
+        [POSITIVE_ZERO, POSITIVE_ZERO, QUIET_NAN] + s_ordinary + t_ordinary,
+        [POSITIVE_ZERO, POSITIVE_ZERO, 0x7EC00000] + s_ordinary + t_ordinary,
+        [POSITIVE_ZERO, POSITIVE_ZERO, 0xFF400000] + s_ordinary + t_ordinary,
     ]
 
 
@@ -639,7 +646,7 @@ def case_special():
     rng = Random(104)
     primitives = []
     tag = rng.bits(16)
-    for set_index in range(15):
+    for set_index in range(20):
         places = quad_block(rng, 2, 2)
         if set_index == 14:
             places = [(MAX_COORD - 1, MAX_COORD), (MAX_COORD, MAX_COORD)]
@@ -776,6 +783,23 @@ def forwarding_primitives(rng, tag, count):
     return primitives
 
 
+def reuse_primitives(rng, tag, count):
+    """Groups of three primitives. The first has one quad whose plane and lane reads hold back
+    the write queue of a single enabled slice. The second has no quads and is closed by the quad
+    of the third, so the third takes the second one's slot while the second one's beats can
+    still be queued. A plane read of the slot can then meet two queued beats for one word pair."""
+    primitives = []
+    for _ in range(count):
+        tag = (tag + 1) & 0xFFFF
+        primitives.append(small_primitive(rng, tag, 1, 6, 2, 0.0))
+        tag = (tag + 1) & 0xFFFF
+        words = ordinary_planes(rng, [Quad(0, 0, 0xF)]) + ordinary_components(rng, 1)
+        primitives.append(Primitive(tag, words))
+        tag = (tag + 1) & 0xFFFF
+        primitives.append(small_primitive(rng, tag, 1, 2, 2, 0.0))
+    return primitives
+
+
 def case_empty():
     rng = Random(108)
     tag = rng.bits(16)
@@ -789,6 +813,7 @@ def case_empty():
         tag = (tag + 1) & 0xFFFF
         primitives.append(small_primitive(rng, tag, 2, 2, 2, 0.25))
     primitives += forwarding_primitives(Random(113), tag, 24)
+    primitives += reuse_primitives(Random(115), primitives[-1].tag, 48)
     return primitives, sequential_order(primitives)
 
 
