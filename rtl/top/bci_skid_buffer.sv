@@ -66,9 +66,12 @@ module bci_skid_buffer #(
     .gated_clk   (head_clk)
   );
 
+  // Clock the spare on every push
+  // Its data counts only once spare_valid is set, which takes a push in the same cycle. The late
+  // pop thus stays off the gate's enable, whose check comes before the registers' clock.
   bci_clock_gate u_spare_gate (
     .clk         (clk),
-    .enable      (spare_load),
+    .enable      (push),
     .test_enable (scan_en),
     .gated_clk   (spare_clk)
   );
