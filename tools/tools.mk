@@ -21,8 +21,19 @@ define simulate
 	$(POPPY) sim -f $(1) --top $(2) --seed $(3) $(4)
 endef
 
-# Layout stages, which add a log file and a script
+# Layout stages, which add a log file and a script; detailed routing takes more threads
 PNR = $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit
+PNR_WIDE = $(LAYPNR) -threads 8 -no_splash -exit
+
+# Repair settings that only the router reads
+REPAIR_SETTINGS_TCL := tools/layout_settings.tcl
+
+# Clock tree options of each level
+# The skew bound keeps the port registers near the mean arrival that the port budgets count from.
+CLOCK_BUFFERS := -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_L
+bci_slice_CTS_ARGS := $(CLOCK_BUFFERS) -max_skew 25
+goldeye_bci_CTS_ARGS := $(CLOCK_BUFFERS) -max_skew 25
 
 # Equivalence of a netlist with the RTL, clock gates as their cell: level, netlist, clocks, folder
 EQCHECK_LIBS = $(foreach vt,LVT RVT SLVT,$(call slow_libs,$(vt))) \
