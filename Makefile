@@ -33,6 +33,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help sim technology synth synth-slice synth-top check-shape equiv-clock-gate equiv-slice \
+  scan-shift scan-shift-slice scan-shift-top signoff \
   signoff-early signoff-early-slice signoff-early-top lock ci clean FORCE
 
 help:
@@ -44,7 +45,7 @@ help:
 	@echo "  synth-top            synthesis of goldeye_bci, bci_slice as a black box, into $(BUILD)/goldeye_bci/synth"
 	@echo "  floorplan-slice      floorplan of bci_slice, $(BUILD)/bci_slice/2_floorplan.odb (and .def)"
 	@echo "  place-global-slice   global placement and scan chains of bci_slice, 3_place_global.odb"
-	@echo "  place-slice          repair, detailed placement and abstract of bci_slice"
+	@echo "  place-slice          repair and detailed placement of bci_slice"
 	@echo "  floorplan-top, place-global-top, place-top, place"
 	@echo "                       the same stages of goldeye_bci, and both levels"
 	@echo "  equiv-slice        equivalence of a slice netlist with the RTL (NETLIST=..., default the synthesized one)"
@@ -52,6 +53,12 @@ help:
 	@echo "  check-shape          no instance or view of the withdrawn SRAM in the kit copy, RTL or build outputs"
 	@echo "  check-floorplan      placed levels against the floorplan and scan targets (-slice, -top)"
 	@echo "  signoff-early        sign-off constraint checks, slice on its global placement if it exists, top on its netlist"
+	@echo "  cts-slice, route-slice, final-slice"
+	@echo "                       clock tree, routing, timing ECO, GDS and hand-off views of bci_slice"
+	@echo "  cts-top, route-top, final-top, final"
+	@echo "                       the same stages of goldeye_bci, and both levels"
+	@echo "  scan-shift           shift through every scan chain of the routed netlists (-slice, -top)"
+	@echo "  signoff              both levels from a clean checkout to GDS, sign-off and the own checks"
 	@echo "  lock                 locked limits against the shared copy"
 	@echo "  ci                   the checks that run on every landing (.ci/run)"
 	@echo "  clean                remove the build outputs of both levels"
@@ -90,7 +97,7 @@ $(BUILD)/bci_slice/synth/bci_slice.v: $(BUILD)/bci_slice/synth/inputs.sha256 | $
 	  macro_lefs=$(PLATFORM_DIR)/lef/fakeram_256x64.lef)
 
 # The top times its slices by their Liberty once the slice has views, else by guessed port times
-SLICE_VIEW := $(wildcard $(BUILD)/bci_slice/views/bci_slice_slow.lib)
+SLICE_VIEW := $(wildcard $(BUILD)/bci_slice/final/views/bci_slice_slow.lib)
 
 $(BUILD)/goldeye_bci/synth/goldeye_bci.v: $(BUILD)/goldeye_bci/synth/inputs.sha256 $(SLICE_VIEW) \
   | $(PLATFORM_STAMP)
@@ -130,6 +137,23 @@ signoff-early-top: $(BUILD)/goldeye_bci/synth/goldeye_bci.v
 
 lock:
 	signoff lock
+
+# Scan shift through every chain of the routed netlists
+SLICE_NETLIST ?= $(BUILD)/bci_slice/final/bci_slice.v
+TOP_NETLIST ?= $(BUILD)/goldeye_bci/final/goldeye_bci.v
+
+scan-shift: scan-shift-slice scan-shift-top
+
+scan-shift-slice: $(PLATFORM_STAMP)
+	scripts/scan_shift.sh bci_slice $(SLICE_NETLIST)
+	scripts/scan_shift.sh --faults bci_slice $(SLICE_NETLIST)
+
+scan-shift-top: $(PLATFORM_STAMP)
+	scripts/scan_shift.sh goldeye_bci $(TOP_NETLIST) $(SLICE_NETLIST)
+
+# Sign-off of both levels from a clean checkout, and the project's own checks
+signoff:
+	scripts/run_signoff.sh
 
 ci:
 	bash .ci/run

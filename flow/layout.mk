@@ -10,8 +10,8 @@ bci_slice_NETLIST := $(BUILD)/bci_slice/synth/bci_slice.v
 bci_slice_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 bci_slice_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 goldeye_bci_NETLIST := $(BUILD)/goldeye_bci/synth/goldeye_bci.v
-goldeye_bci_LEFS := $(BUILD)/bci_slice/bci_slice.lef
-goldeye_bci_LIBS := $(BUILD)/bci_slice/views/bci_slice_slow.lib
+goldeye_bci_LEFS := $(BUILD)/bci_slice/final/bci_slice.lef
+goldeye_bci_LIBS := $(BUILD)/bci_slice/final/views/bci_slice_slow.lib
 
 # Floorplan settings
 bci_slice_CORE_UTILIZATION := 53
@@ -27,6 +27,11 @@ goldeye_bci_MAX_ROUTING_LAYER := M7
 bci_slice_PLACE_DENSITY := 0.65
 goldeye_bci_PLACE_DENSITY := 0.60
 
+# Repair margins after the tree, in ps
+SETUP_SLACK_MARGIN := 10
+HOLD_SLACK_MARGIN := 10
+ECO_HOLD_MARGIN := 5
+
 # Scan chains of each clock
 bci_slice_SCAN_CHAINS := clk:0,1
 goldeye_bci_SCAN_CHAINS := clk:16,17,18 reg_clk:19
@@ -38,9 +43,17 @@ GLOBAL_SCRIPTS = flow/place/global_place.tcl flow/place/views.tcl flow/scan/stit
   flow/place/flow_checks.tcl
 REPAIR_SCRIPTS = flow/place/repair.tcl flow/place/views.tcl
 DETAIL_SCRIPTS = flow/place/detail_place.tcl flow/place/views.tcl
+CTS_SCRIPTS = flow/cts/clock_tree.tcl flow/cts/corners.tcl
+GRT_SCRIPTS = flow/route/global_route.tcl flow/cts/corners.tcl
+ROUTE_SCRIPTS = flow/route/detail_route.tcl flow/cts/corners.tcl
+ECO_SCRIPTS = flow/route/eco.tcl flow/cts/corners.tcl
+FINAL_SCRIPTS = flow/route/finish.tcl flow/cts/corners.tcl
 
 layout_settings = $(foreach name,NETLIST LEFS LIBS CORE_UTILIZATION MIN_ROUTING_LAYER \
   MAX_ROUTING_LAYER PLACE_DENSITY SCAN_CHAINS,'$(name)=$($(1)_$(name))')
+late_settings = $(call layout_settings,$(1)) 'CTS_ARGS=$($(1)_CTS_ARGS)' \
+  'SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN)' 'HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN)' \
+  'ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)'
 
 layout_env = DESIGN_NAME=$(1) PLATFORM_DIR=$(PLATFORM_DIR) PLACE_SITE=asap7sc7p5t \
   SYNTH_NETLIST_FILES='$($(1)_NETLIST)' SDC_FILE=flow/constraints/$(1).sdc \
@@ -48,14 +61,27 @@ layout_env = DESIGN_NAME=$(1) PLATFORM_DIR=$(PLATFORM_DIR) PLACE_SITE=asap7sc7p5
   CORE_UTILIZATION='$($(1)_CORE_UTILIZATION)' \
   MIN_ROUTING_LAYER=$($(1)_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$($(1)_MAX_ROUTING_LAYER) \
   PLACE_DENSITY=$($(1)_PLACE_DENSITY) SCAN_CHAINS='$($(1)_SCAN_CHAINS)' \
+  CTS_ARGS='$($(1)_CTS_ARGS)' REPAIR_SETTINGS_TCL=$(REPAIR_SETTINGS_TCL) \
+  SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) \
+  HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   RESULTS_DIR=$(BUILD)/$(1) REPORTS_DIR=$(BUILD)/$(1)/reports SIGNOFF_MODE=func \
   SLICE_POWER=$$(awk '/^Total power/ {print $$4; exit}' $(BUILD)/bci_slice/logs/ir_drop.log 2>/dev/null)
 
 # Write a stage's input sums, touching the file only when they change: level, stage, inputs
 define layout_stamp
 	@mkdir -p $(BUILD)/$(1)/logs
-	@{ sha256sum $(3) flow/constraints/$(1).sdc flow/layout.mk $(PLATFORM_STAMP); \
+	@{ sha256sum $(3) flow/constraints/$(1).sdc flow/layout.mk $(REPAIR_SETTINGS_TCL) $(PLATFORM_STAMP); \
 	  printf '%s\n' $(call layout_settings,$(1)); } > $(BUILD)/$(1)/$(2).sha256.new
+	@if cmp -s $(BUILD)/$(1)/$(2).sha256.new $(BUILD)/$(1)/$(2).sha256; \
+	  then rm $(BUILD)/$(1)/$(2).sha256.new; \
+	  else mv $(BUILD)/$(1)/$(2).sha256.new $(BUILD)/$(1)/$(2).sha256; fi
+endef
+
+# The same for the stages after placement, which also take the tree and repair settings
+define late_stamp
+	@mkdir -p $(BUILD)/$(1)/logs
+	@{ sha256sum $(3) flow/constraints/$(1).sdc flow/layout.mk $(REPAIR_SETTINGS_TCL) $(PLATFORM_STAMP); \
+	  printf '%s\n' $(call late_settings,$(1)); } > $(BUILD)/$(1)/$(2).sha256.new
 	@if cmp -s $(BUILD)/$(1)/$(2).sha256.new $(BUILD)/$(1)/$(2).sha256; \
 	  then rm $(BUILD)/$(1)/$(2).sha256.new; \
 	  else mv $(BUILD)/$(1)/$(2).sha256.new $(BUILD)/$(1)/$(2).sha256; fi
@@ -66,16 +92,16 @@ define layout_run
 	@echo "layout: $(1) $(2), log in $(BUILD)/$(1)/logs/$(2).log"
 	@$(call layout_env,$(1)) $(PNR) -log $(BUILD)/$(1)/logs/$(2).log $(3) > /dev/null 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
-	@grep -E '^(slice floorplan|top floorplan|insert_scan|stitch_scan|placed):' \
+	@grep -E '^(slice floorplan|top floorplan|insert_scan|stitch_scan|placed|clock_tree|global_route|detail_route|finish):' \
 	  $(BUILD)/$(1)/logs/$(2).log || true
 endef
 
-# Run the abstract stage with the view's constraints: level, stage, script
-define layout_run_view
+# The same with more threads, for detailed routing: level, stage, script
+define layout_run_wide
 	@echo "layout: $(1) $(2), log in $(BUILD)/$(1)/logs/$(2).log"
-	@$(call layout_env,$(1)) VIEW_WITHOUT_DRIVERS=1 $(PNR) -log $(BUILD)/$(1)/logs/$(2).log $(3) \
-	  > /dev/null 2>&1 || { tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
-	@grep -E '^placed:' $(BUILD)/$(1)/logs/$(2).log || true
+	@$(call layout_env,$(1)) $(PNR_WIDE) -log $(BUILD)/$(1)/logs/$(2).log $(3) > /dev/null 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
+	@grep -E '^(detail_route|eco):' $(BUILD)/$(1)/logs/$(2).log || true
 endef
 
 # Stages of one level: level
@@ -103,33 +129,113 @@ $(BUILD)/$(1)/3_place_detail.sha256: $(BUILD)/$(1)/3_place_repair.odb FORCE
 
 $(BUILD)/$(1)/3_place_detail.odb: $(BUILD)/$(1)/3_place_detail.sha256
 	$$(call layout_run,$(1),3_place_detail,flow/place/detail_place.tcl)
+
+$(BUILD)/$(1)/4_cts.sha256: $(BUILD)/$(1)/3_place_detail.odb FORCE
+	$$(call late_stamp,$(1),4_cts,$$(CTS_SCRIPTS) $(BUILD)/$(1)/3_place_detail.odb $$($(1)_LIBS))
+
+$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/4_cts.sha256
+	$$(call layout_run,$(1),4_cts,flow/cts/clock_tree.tcl)
+
+$(BUILD)/$(1)/5_1_grt.sha256: $(BUILD)/$(1)/4_cts.odb FORCE
+	$$(call late_stamp,$(1),5_1_grt,$$(GRT_SCRIPTS) $(BUILD)/$(1)/4_cts.odb)
+
+$(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/5_1_grt.sha256
+	$$(call layout_run,$(1),5_1_grt,flow/route/global_route.tcl)
+
+$(BUILD)/$(1)/5_2_route.sha256: $(BUILD)/$(1)/5_1_grt.odb FORCE
+	$$(call late_stamp,$(1),5_2_route,$$(ROUTE_SCRIPTS) $(BUILD)/$(1)/5_1_grt.odb)
+
+$(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_2_route.sha256
+	$$(call layout_run_wide,$(1),5_2_route,flow/route/detail_route.tcl)
+
+$(BUILD)/$(1)/5_3_eco.sha256: $(BUILD)/$(1)/5_2_route.odb FORCE
+	$$(call late_stamp,$(1),5_3_eco,$$(ECO_SCRIPTS) $(BUILD)/$(1)/5_2_route.odb)
+
+$(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_3_eco.sha256
+	$$(call layout_run_wide,$(1),5_3_eco,flow/route/eco.tcl)
+
+$(BUILD)/$(1)/6_final.sha256: $(BUILD)/$(1)/5_3_eco.odb FORCE
+	$$(call late_stamp,$(1),6_final,$$(FINAL_SCRIPTS) $(BUILD)/$(1)/5_3_eco.odb)
+
+$(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/6_final.sha256
+	$$(call layout_run,$(1),6_final,flow/route/finish.tcl)
+
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def $$($(1)_GDS)
+	$$(call merge_gds,$(1))
 endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_rules,$(level))))
 
-# Abstract of the placed slice for the top
-$(BUILD)/bci_slice/abstract.sha256: $(BUILD)/bci_slice/3_place_detail.odb FORCE
-	$(call layout_stamp,bci_slice,abstract,flow/place/abstract.tcl flow/place/views.tcl $(BUILD)/bci_slice/3_place_detail.odb)
+# GDS of a level: the cells' layouts merged into the final DEF
+# The technology file names the LEFs relative to the DEF's folder, which the merge reads them from.
+LAYOUT_GDS := $(sort $(wildcard $(PLATFORM_DIR)/gds/*.gds))
+bci_slice_GDS := $(LAYOUT_GDS)
+goldeye_bci_GDS := $(LAYOUT_GDS) $(BUILD)/bci_slice/final/bci_slice.gds
+KLAYOUT ?= klayout
+PYTHON_EXE ?= python3
 
-$(BUILD)/bci_slice/bci_slice.lef: $(BUILD)/bci_slice/abstract.sha256
-	$(call layout_run_view,bci_slice,abstract,flow/place/abstract.tcl)
+define merge_gds
+	@echo "layout: $(1) GDS, log in $(BUILD)/$(1)/logs/6_gds.log"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(BUILD)/$(1)/final/$(1).lyt \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	  $($(1)_LEFS) --reference-dir $(BUILD)/$(1)/final > $(BUILD)/$(1)/logs/6_gds.log 2>&1
+	@GDS_ALLOW_EMPTY="fakeram.*" $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/final/$(1).def \
+	  -rd in_files="$($(1)_GDS)" -rd seal_file="" \
+	  -rd out_file=$(BUILD)/$(1)/final/$(1).gds -rd tech_file=$(BUILD)/$(1)/final/$(1).lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD)/$(1)/logs/6_gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/6_gds.log; exit 1; }
+	@grep -iE 'error|warning' $(BUILD)/$(1)/logs/6_gds.log | head -5 || true
+endef
 
-$(BUILD)/bci_slice/views/bci_slice_slow.lib: $(BUILD)/bci_slice/bci_slice.lef
+# Hand-off views of the routed slice for the top
+# Each corner's timing view is written in a session of its own, from the constraints without
+# driving cells: with several corners loaded, every view would take the slow clock-to-output.
+SLICE_FINAL := $(BUILD)/bci_slice/final
+SLICE_VIEW_CORNERS := slow typical fast
+
+$(SLICE_FINAL)/views.sha256: $(SLICE_FINAL)/bci_slice.def FORCE
+	$(call late_stamp,bci_slice,final/views,flow/route/slice_views.tcl $(SLICE_FINAL)/bci_slice.def)
+
+define layout_run_corner
+	@echo "layout: bci_slice $(1) view, log in $(BUILD)/bci_slice/logs/6_view_$(1).log"
+	@$(call layout_env,bci_slice) VIEW_WITHOUT_DRIVERS=1 VIEW_CORNER=$(1) $(PNR) \
+	  -log $(BUILD)/bci_slice/logs/6_view_$(1).log flow/route/slice_views.tcl > /dev/null 2>&1 \
+	  || { tail -30 $(BUILD)/bci_slice/logs/6_view_$(1).log; exit 1; }
+	@grep -E '^views:' $(BUILD)/bci_slice/logs/6_view_$(1).log || true
+endef
+
+$(SLICE_FINAL)/bci_slice.lef: $(SLICE_FINAL)/views.sha256
+	@mkdir -p $(SLICE_FINAL)/views
+	$(call layout_run_corner,slow)
+	$(call layout_run_corner,typical)
+	$(call layout_run_corner,fast)
+
+$(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_FINAL)/views/bci_slice_$(corner).lib): $(SLICE_FINAL)/bci_slice.lef
 
 # Level targets
 .PHONY: floorplan-slice place-global-slice place-slice floorplan-top place-global-top place-top \
+  cts-slice route-slice final-slice cts-top route-top final-top final \
   place check-floorplan check-floorplan-slice check-floorplan-top ir-slice ir-top layout-pictures
 
 floorplan-slice: $(BUILD)/bci_slice/2_floorplan.odb
 place-global-slice: $(BUILD)/bci_slice/3_place_global.odb
-place-slice: $(BUILD)/bci_slice/3_place_detail.odb $(BUILD)/bci_slice/bci_slice.lef
+place-slice: $(BUILD)/bci_slice/3_place_detail.odb
 floorplan-top: $(BUILD)/goldeye_bci/2_floorplan.odb
 place-global-top: $(BUILD)/goldeye_bci/3_place_global.odb
 place-top: $(BUILD)/goldeye_bci/3_place_detail.odb
 place: place-slice place-top
+cts-slice: $(BUILD)/bci_slice/4_cts.odb
+route-slice: $(BUILD)/bci_slice/5_2_route.odb
+final-slice: $(BUILD)/bci_slice/final/bci_slice.gds $(SLICE_FINAL)/bci_slice.lef
+cts-top: $(BUILD)/goldeye_bci/4_cts.odb
+route-top: $(BUILD)/goldeye_bci/5_2_route.odb
+final-top: $(BUILD)/goldeye_bci/final/goldeye_bci.gds
+final: final-slice final-top
 
-# The top's floorplan reads the slice's abstract
-$(BUILD)/goldeye_bci/2_floorplan.sha256: $(BUILD)/bci_slice/bci_slice.lef
+# The top's floorplan reads the routed slice's abstract
+$(BUILD)/goldeye_bci/2_floorplan.sha256: $(SLICE_FINAL)/bci_slice.lef
 
 # Floorplan and scan targets of the placed levels
 check_env = $(call layout_env,$(1)) PLACED_DEF=$(BUILD)/$(1)/3_place_detail.def \

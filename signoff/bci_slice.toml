@@ -28,6 +28,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after the first global placement"
 
+# each bank at the specification's figure for IR analysis, an estimate at full read rate
+[power]
+macro_mw.fakeram_256x64 = 2.5
+
 # port budgets, functional mode, derived in flow/constraints/bci_slice.sdc from the top's timing
 [[timing.port]]
 name = ["rst_n"]

@@ -25,9 +25,9 @@ model = ["tb/models/fakeram_256x64.v"]
 # the hardened slice, placed eight times
 [[macro]]
 name = "bci_slice"
-lef = "build/bci_slice/bci_slice.lef"
+lef = "build/bci_slice/final/bci_slice.lef"
 gds = "build/bci_slice/final/bci_slice.gds"
-lib = { slow = "build/bci_slice/views/bci_slice_slow.lib", typical = "build/bci_slice/views/bci_slice_typical.lib", fast = "build/bci_slice/views/bci_slice_fast.lib" }
+lib = { slow = "build/bci_slice/final/views/bci_slice_slow.lib", typical = "build/bci_slice/final/views/bci_slice_typical.lib", fast = "build/bci_slice/final/views/bci_slice_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -186,4 +186,13 @@ set excluded {}
 foreach x $column_x {
   lappend excluded -exclude [format "bottom:%.3f-%.3f" [expr {$x - 1.0}] [expr {$x + $slice_width + 1.0}]]
 }
+
+# Keep the south pins off the via stacks of the VSS straps
+# The bottom row's VSS rail lies on the die edge, and the grid joins it to each M7 VSS strap
+# (0.544 um wide, centred 2.0 um from the edge and every 5.4 um) by a stack through M5, which
+# a pin there would short.
+set die_width [expr {[[[ord::get_db_block] getDieArea] xMax] / double([[ord::get_db_block] getDefUnits])}]
+for {set centre 2.0} {$centre < $die_width} {set centre [expr {$centre + 5.4}]} {
+  lappend excluded -exclude [format "bottom:%.3f-%.3f" [expr {max(0.0, $centre - 0.5)}] [expr {$centre + 0.5}]]
+}
 place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 2 -min_distance_in_tracks {*}$excluded

@@ -3,6 +3,9 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/place/views.tcl
 read_db $::env(RESULTS_DIR)/3_place_global.odb
+if {[info exists ::env(REPAIR_SETTINGS_TCL)]} {
+  source $::env(REPAIR_SETTINGS_TCL)
+}
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -11,10 +14,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_placement
 estimate_parasitics -placement
 
-# Buffer long and heavy nets, scan_en among them
-# The constraints hold scan_en at 0 in the functional mode, which hides its load, so the case
-# analysis is lifted while the electrical repair runs.
+# Buffer every port, then long and heavy nets, scan_en among them
+# The constraints hold scan_en at 0 in the functional mode, which hides its load and keeps its
+# port from a buffer, so the case analysis is lifted while the electrical repair runs.
 unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 

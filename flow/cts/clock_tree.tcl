@@ -1,0 +1,132 @@
+# Clock tree stage
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/cts/corners.tcl
+read_db $::env(RESULTS_DIR)/3_place_detail.odb
+if {[info exists ::env(REPAIR_SETTINGS_TCL)]} {
+  source $::env(REPAIR_SETTINGS_TCL)
+}
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set block [ord::get_db_block]
+
+# Estimate clock wires on M5
+# The kit's estimate takes 51 ohm/um for every clock wire, while the tree's long wires run on
+# M5 at about 19.
+set_wire_rc -clock -layer M5
+
+# Take the SRAM clock pins off the clock net for the tree
+# The tree builder puts macros on a tree of their own, which clocks them well before the
+# registers that capture their read data. Each bank is hung on the register tree afterwards.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    set pin [$inst findITerm clk]
+    lappend srams [list $inst [$pin getNet]]
+    $pin disconnect
+  }
+}
+
+# Build the trees
+clock_tree_synthesis {*}$::env(CTS_ARGS)
+
+# Hang each SRAM on the register tree through a buffer of its own
+# The buffer takes the input of the leaf buffer nearest the bank's clock pin, so the bank is
+# clocked about when the registers of that leaf are. A bank's clock pin loads 25 fF, which on a
+# register leaf net broke the clock slew limit.
+proc nearest_leaf_buffer {block x y} {
+  set best NULL
+  set best_distance 1e30
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver NULL
+    set registers 0
+    foreach pin [$net getITerms] {
+      set master [[[$pin getInst] getMaster] getName]
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      } elseif {[string match *DFF* $master] || [string match SDF* $master]} {
+        incr registers
+      }
+    }
+    if {$driver eq "NULL" || !$registers} continue
+    if {![string match BUF* [[$driver getMaster] getName]]} continue
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set index 0
+foreach entry $srams {
+  lassign $entry inst source
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found x y
+  set leaf [nearest_leaf_buffer $block $x $y]
+  if {$leaf eq "NULL"} {
+    error "clock_tree: no register leaf buffer for [$inst getName]"
+  }
+  set buffer [odb::dbInst_create $block $sram_buffer "sram_clock_buffer_$index"]
+  lassign [$leaf getLocation] leaf_x leaf_y
+  $buffer setLocation [expr {($leaf_x + $x) / 2}] [expr {($leaf_y + $y) / 2}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  set net [odb::dbNet_create $block "sram_clock_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  puts "clock_tree: [$inst getName] clocked by [$buffer getName] beside [$leaf getName]"
+  incr index
+}
+global_connect
+
+# Read the constraints again with the tree built
+# Port delays then count from the mean arrival at the registers through the built tree.
+set ::clock_tree_built 1
+source $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# Legalize the tree
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+puts [format "clock_tree: after the tree, worst setup slack %.1f ps, worst hold slack %.1f ps" \
+  [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Repair setup, then hold at both corners
+# Placement repair left SLVT just under its share of 35%, so later repairs use LVT and RVT only.
+set_dont_use *_ASAP7_75t_SL
+# Lift the scan enable's case analysis for the electrical repair, which would skip its net
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis [expr {$::env(SIGNOFF_MODE) eq "shift" ? 1 : 0}] [get_ports scan_en]
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# Report the stage
+estimate_parasitics -placement
+set reports $::env(REPORTS_DIR)
+file mkdir $reports
+report_checks -path_delay max -group_path_count 20 -fields {slew cap input_pins fanout} \
+  -format full_clock_expanded -digits 1 > $reports/4_cts_setup.rpt
+report_checks -path_delay min -group_path_count 20 -fields {slew cap input_pins fanout} \
+  -format full_clock_expanded -digits 1 > $reports/4_cts_hold.rpt
+report_clock_skew -setup -digits 1 > $reports/4_cts_skew.rpt
+report_clock_skew -hold -digits 1 >> $reports/4_cts_skew.rpt
+puts [format "clock_tree: repaired, worst setup slack %.1f ps, total negative slack %.1f ps, worst hold slack %.1f ps" \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+
+# Write the stage
+write_db $::env(RESULTS_DIR)/4_cts.odb
+write_def $::env(RESULTS_DIR)/4_cts.def

@@ -1,0 +1,52 @@
+# Final stage
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/cts/corners.tcl
+read_db $::env(RESULTS_DIR)/5_3_eco.odb
+
+# Read the constraints as after the tree, with port delays from the mean register arrival
+set ::clock_tree_built 1
+source $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set reports [file normalize $::env(REPORTS_DIR)]
+set final $::env(RESULTS_DIR)/final
+file mkdir $reports $final
+
+# Give M8 and M9 the resistance of the extraction rules
+# The kit's setup leaves these supply-only layers without one.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+# Write the layout before extraction, which drops the router's patches
+global_connect
+write_db $final/$::env(DESIGN_NAME).odb
+write_def $final/$::env(DESIGN_NAME).def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $final/$::env(DESIGN_NAME).v
+write_sdc -no_timestamp $final/$::env(DESIGN_NAME).sdc
+
+# Extract and time at both corners
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $final/$::env(DESIGN_NAME).spef
+read_spef $final/$::env(DESIGN_NAME).spef
+report_checks -path_delay max -group_path_count 20 -fields {slew cap input_pins fanout} \
+  -format full_clock_expanded -digits 1 > $reports/6_setup.rpt
+report_checks -path_delay min -group_path_count 20 -fields {slew cap input_pins fanout} \
+  -format full_clock_expanded -digits 1 > $reports/6_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_electrical.rpt
+report_clock_skew -setup -digits 1 > $reports/6_skew.rpt
+report_clock_skew -hold -digits 1 >> $reports/6_skew.rpt
+report_design_area > $reports/6_area.rpt
+puts [format "finish: extracted, worst setup slack %.1f ps, total negative slack %.1f ps, worst hold slack %.1f ps" \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+
+# Count the SLVT share of the standard cells, taps and fill left out
+set cells 0
+set fast_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+  incr cells
+  if {[string match *_SL $master]} { incr fast_cells }
+}
+puts [format "finish: %d standard cells, %.1f%% of them SLVT" $cells [expr {100.0 * $fast_cells / $cells}]]
