@@ -33,7 +33,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help sim technology synth synth-slice synth-top check-shape equiv-clock-gate equiv-slice \
-  scan-shift scan-shift-slice scan-shift-top signoff \
+  scan-shift scan-shift-slice scan-shift-top flat-timing check-levels signoff \
   signoff-early signoff-early-slice signoff-early-top lock ci clean FORCE
 
 help:
@@ -58,6 +58,8 @@ help:
 	@echo "  cts-top, route-top, final-top, final"
 	@echo "                       the same stages of goldeye_bci, and both levels"
 	@echo "  scan-shift           shift through every scan chain of the routed netlists (-slice, -top)"
+	@echo "  flat-timing          flat timing, port register skew and clock slew across both levels"
+	@echo "  check-levels         SLVT share per level and the static drops of both levels per rail"
 	@echo "  signoff              both levels from a clean checkout to GDS, sign-off and the own checks"
 	@echo "  lock                 locked limits against the shared copy"
 	@echo "  ci                   the checks that run on every landing (.ci/run)"
@@ -150,6 +152,15 @@ scan-shift-slice: $(PLATFORM_STAMP)
 
 scan-shift-top: $(PLATFORM_STAMP)
 	scripts/scan_shift.sh goldeye_bci $(TOP_NETLIST) $(SLICE_NETLIST)
+
+# Flat timing across both levels, clock insertion, port register skew and clock pin slew, read
+# from the sign-off runs' final netlists and parasitics
+flat-timing:
+	scripts/flat_timing.sh --jobs 2
+
+# SLVT share of each level and the static drops of both levels added per rail
+check-levels:
+	python3 scripts/check_levels.py
 
 # Sign-off of both levels from a clean checkout, and the project's own checks
 signoff:

@@ -427,11 +427,12 @@ north edge.
      - static IR drop share
    * - ``bci_slice``
      - M2 to M6
-     - rails on M1, straps on M5 (1.8 um pitch, also over the SRAMs) and M6, pins on M6
+     - rails on M1 and M2, straps on M5 (1.8 um pitch, also over the SRAMs) and M6, pins on M6
      - 1.0%
    * - ``goldeye_bci``
      - M2 to M7
-     - M7 straps at 5.4 um pitch, M8 and M9 at 10.8 um, joined to each slice's M6 pins
+     - rails on M1 and M2, M7 straps at 5.4 um pitch, M8 and M9 at 10.8 um, joined to each
+       slice's M6 pins
      - 1.5%
 
 Clocking

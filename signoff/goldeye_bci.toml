@@ -35,18 +35,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after the first global placement"
 
+# reserved quad bits
+[[allow]]
+what = "unread_input"
+names = [
+  "quad_data[46]", "quad_data[47]", "quad_data[48]", "quad_data[49]", "quad_data[50]", "quad_data[51]",
+  "quad_data[52]", "quad_data[53]", "quad_data[54]", "quad_data[55]", "quad_data[56]", "quad_data[57]",
+  "quad_data[58]", "quad_data[59]", "quad_data[60]", "quad_data[61]", "quad_data[62]", "quad_data[63]",
+]
+reason = "bits 63:46 of a quad are reserved and ignored by the interface"
+
 # reset pins
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous at the pin and each enters a two-stage synchronizer in its own clock"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "in scan shift the reset pins reach only the first stage of their synchronizers, as in func"
 
 # register port handshake
 [[crossing]]

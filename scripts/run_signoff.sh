@@ -1,0 +1,64 @@
+#!/usr/bin/env bash
+# Sign-off of both levels
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+log_dir=build/signoff_logs
+mkdir -p "$log_dir"
+passed=0
+failed=0
+results=()
+
+# Run one step, log it and count it
+step() {
+  local name=$1
+  shift
+  local log=$log_dir/$name.log
+  echo "signoff: $name: $*, log in $log"
+  local start=$SECONDS
+  "$@" > "$log" 2>&1
+  local status=$?
+  local result=PASS
+  [[ $status -eq 0 ]] || result=FAIL
+  results+=("$(printf '%-16s %s (%d s)' "$name" "$result" $((SECONDS - start)))")
+  echo "signoff: $name: $result, exit status $status, $((SECONDS - start)) s"
+  if [[ $result == PASS ]]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    tail -5 "$log"
+  fi
+}
+
+# Run the sign-off command on one level and judge its verdict
+# Only SIGNOFF PASS counts. An open verdict exits 0 with every miss on the pending list, so the
+# verdict in the run's report decides here.
+signoff_level() {
+  signoff run "signoff/$1.toml" || return 1
+  local verdict
+  verdict=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+    "build/signoff/$1/report.json") || return 1
+  echo "verdict of $1: SIGNOFF $verdict"
+  [[ $verdict == PASS ]]
+}
+
+# Build both levels to GDS
+# The top is built in a make run of its own, so that its synthesis reads the slice's views.
+step layout-slice make final-slice
+step layout-top make final-top
+
+# Run the sign-off command on each level, the slice first
+step signoff-slice signoff_level bci_slice
+step signoff-top signoff_level goldeye_bci
+
+# Run the project's own checks
+step scan-shift make scan-shift
+step four-state scripts/four_state_check.sh
+step flat-timing make flat-timing
+step levels make check-levels
+step floorplan make check-floorplan
+step withdrawn-shape make check-shape
+
+printf '%s\n' "${results[@]}"
+echo "signoff: $passed passed, $failed failed"
+[[ $failed -eq 0 ]]
