@@ -33,7 +33,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help sim technology synth synth-slice synth-top check-shape equiv-clock-gate equiv-slice \
-  scan-shift scan-shift-slice scan-shift-top flat-timing check-levels signoff \
+  scan-shift scan-shift-slice scan-shift-top flat-timing check-levels bump-sources signoff \
   signoff-early signoff-early-slice signoff-early-top lock ci clean FORCE
 
 help:
@@ -60,6 +60,7 @@ help:
 	@echo "  scan-shift           shift through every scan chain of the routed netlists (-slice, -top)"
 	@echo "  flat-timing          flat timing, port register skew and clock slew across both levels"
 	@echo "  check-levels         SLVT share per level and the static drops of both levels per rail"
+	@echo "  bump-sources         the top's supply feed points under the assumed bump map, for sign-off"
 	@echo "  signoff              both levels from a clean checkout to GDS, sign-off and the own checks"
 	@echo "  lock                 locked limits against the shared copy"
 	@echo "  ci                   the checks that run on every landing (.ci/run)"
@@ -161,6 +162,10 @@ flat-timing:
 # SLVT share of each level and the static drops of both levels added per rail
 check-levels:
 	python3 scripts/check_levels.py
+
+# Supply feed points of the top for sign-off's drop analysis, from its final DEF
+bump-sources: $(BUILD)/goldeye_bci/final/goldeye_bci.def
+	python3 scripts/bump_sources.py $< signoff/goldeye_bci.bumps.toml --width 543.24 --height 271.62
 
 # Sign-off of both levels from a clean checkout, and the project's own checks
 signoff:

@@ -438,13 +438,44 @@ north edge.
 Clocking
 --------
 
-``clk`` enters at the south edge and is distributed along the spine to the eight slice clock pins
-and the top's registers. Port budgets count from the mean clock arrival at the top's registers, so
-the tree holds the east and west port registers within 5% of the period or 30 ps of the mean
-rather than minimizing insertion. ``reg_clk`` serves only the register port in the south-west
-corner. The SRAM clock pins hang on the register tree of their slice. Register accesses cross
-between the clocks only through the four-phase handshake of the register port, whose paths are
-bounded by ``set_max_delay`` of one ``clk`` period in both directions.
+``clk`` enters at the middle of the south edge. Each level's tree is built by the layout flow
+with LVT buffers, a skew bound of 25 ps and clock wires estimated on M5. The slice's tree reaches
+its registers 185 ps after the slice clock pin at SS. The top's tree carries ``clk`` along the
+spine to the eight slice clock pins and the top's registers, and it allows for the slices' own
+latency that their timing views give. In run r07 the slice clock pins are reached 170 to 208 ps
+after the top's clock pin at SS and the top's registers at a mean of 374 ps, so that the registers
+inside the slices and those of the top are clocked together.
+Port budgets count from the mean clock arrival at each level's registers, so the tree holds the
+port registers within 5% of the period or 30 ps of that mean rather than minimizing insertion.
+``reg_clk`` serves only the register port in the south-west corner.
+
+The SRAM clock pins are taken off the tree while it is built, since the tree builder would give
+the macros a tree of their own that clocks them well ahead of the registers that capture their
+read data. Each bank is then hung on the register tree through a buffer of its own, fed from the
+input of the register leaf buffer nearest the bank's clock pin. A bank's clock pin loads 25 fF,
+which on a register leaf net broke the clock slew limit.
+
+Register accesses cross between the clocks only through the four-phase handshake of the register
+port, whose paths are bounded by ``set_max_delay`` of one ``clk`` period in both directions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, sign-off at SS (run r07)
+     - ``bci_slice``
+     - ``goldeye_bci``
+   * - mean register latency
+     - 185 ps
+     - 374 ps
+   * - register skew
+     - 19 ps
+     - 38 ps
+   * - port registers, largest distance from the mean
+     - 9 ps
+     - 15 ps
+   * - largest clock pin slew (typical corner)
+     - 31 ps
+     - 26 ps
 
 Sizes
 -----
@@ -517,3 +548,12 @@ because the store's forwarding and bank select, the write queue of eight beats a
 were not counted in it. No value of ``QUADS_IN_FLIGHT`` brings the slice near 26,000, so the
 planned slice size is corrected to 38,000 instances, within the locked limit of 52,000. No function
 was cut or added to reach a size.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit d7b5888, in which the request skid buffer's spare entry is clocked
+on every push. That change was the last that the clock tree, routing and sign-off runs called for
+(run r06: the spare clock gate's enable failed its gating check by 43.5 ps after routing). After
+the freeze, an RTL change needs a reason from a report, a review or a failing test, and the
+coverage check runs on every landing.

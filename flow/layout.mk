@@ -189,30 +189,38 @@ define merge_gds
 	@grep -iE 'error|warning' $(BUILD)/$(1)/logs/6_gds.log | head -5 || true
 endef
 
-# Hand-off views of the routed slice for the top
+# Hand-off views of a routed level: LEF, and Liberty of each corner
 # Each corner's timing view is written in a session of its own, from the constraints without
 # driving cells: with several corners loaded, every view would take the slow clock-to-output.
+# The top reads the slice's views.
 SLICE_FINAL := $(BUILD)/bci_slice/final
-SLICE_VIEW_CORNERS := slow typical fast
+VIEW_CORNERS := slow typical fast
 
-$(SLICE_FINAL)/views.sha256: $(SLICE_FINAL)/bci_slice.def FORCE
-	$(call late_stamp,bci_slice,final/views,flow/route/slice_views.tcl $(SLICE_FINAL)/bci_slice.def)
-
+# Write one corner's views of one level: level, corner
 define layout_run_corner
-	@echo "layout: bci_slice $(1) view, log in $(BUILD)/bci_slice/logs/6_view_$(1).log"
-	@$(call layout_env,bci_slice) VIEW_WITHOUT_DRIVERS=1 VIEW_CORNER=$(1) $(PNR) \
-	  -log $(BUILD)/bci_slice/logs/6_view_$(1).log flow/route/slice_views.tcl > /dev/null 2>&1 \
-	  || { tail -30 $(BUILD)/bci_slice/logs/6_view_$(1).log; exit 1; }
-	@grep -E '^views:' $(BUILD)/bci_slice/logs/6_view_$(1).log || true
+	@echo "layout: $(1) $(2) view, log in $(BUILD)/$(1)/logs/6_view_$(2).log"
+	@$(call layout_env,$(1)) VIEW_WITHOUT_DRIVERS=1 VIEW_CORNER=$(2) $(PNR) \
+	  -log $(BUILD)/$(1)/logs/6_view_$(2).log flow/route/views.tcl > /dev/null 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/logs/6_view_$(2).log; exit 1; }
+	@grep -E '^views:' $(BUILD)/$(1)/logs/6_view_$(2).log || true
 endef
 
-$(SLICE_FINAL)/bci_slice.lef: $(SLICE_FINAL)/views.sha256
-	@mkdir -p $(SLICE_FINAL)/views
-	$(call layout_run_corner,slow)
-	$(call layout_run_corner,typical)
-	$(call layout_run_corner,fast)
+# Views of one level: level
+define view_rules
+$(BUILD)/$(1)/final/views.sha256: $(BUILD)/$(1)/final/$(1).def $$($(1)_LIBS) FORCE
+	$$(call late_stamp,$(1),final/views,flow/route/views.tcl $(BUILD)/$(1)/final/$(1).def \
+	  $$(foreach corner,$$(VIEW_CORNERS),$$(subst _slow.lib,_$$(corner).lib,$$($(1)_LIBS))))
 
-$(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_FINAL)/views/bci_slice_$(corner).lib): $(SLICE_FINAL)/bci_slice.lef
+$(BUILD)/$(1)/final/$(1).lef: $(BUILD)/$(1)/final/views.sha256
+	@mkdir -p $(BUILD)/$(1)/final/views
+	$$(call layout_run_corner,$(1),slow)
+	$$(call layout_run_corner,$(1),typical)
+	$$(call layout_run_corner,$(1),fast)
+
+$$(foreach corner,$$(VIEW_CORNERS),$(BUILD)/$(1)/final/views/$(1)_$$(corner).lib): $(BUILD)/$(1)/final/$(1).lef
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call view_rules,$(level))))
 
 # Level targets
 .PHONY: floorplan-slice place-global-slice place-slice floorplan-top place-global-top place-top \
@@ -231,7 +239,7 @@ route-slice: $(BUILD)/bci_slice/5_2_route.odb
 final-slice: $(BUILD)/bci_slice/final/bci_slice.gds $(SLICE_FINAL)/bci_slice.lef
 cts-top: $(BUILD)/goldeye_bci/4_cts.odb
 route-top: $(BUILD)/goldeye_bci/5_2_route.odb
-final-top: $(BUILD)/goldeye_bci/final/goldeye_bci.gds
+final-top: $(BUILD)/goldeye_bci/final/goldeye_bci.gds $(BUILD)/goldeye_bci/final/goldeye_bci.lef
 final: final-slice final-top
 
 # The top's floorplan reads the routed slice's abstract
@@ -268,7 +276,7 @@ ir-top: $(BUILD)/goldeye_bci/3_place_detail.odb ir-slice
 	$(call layout_run,goldeye_bci,ir_drop,flow/pdn/ir_drop.tcl)
 	@grep -E '^(Net|Total power|Percentage drop) ' $(BUILD)/goldeye_bci/logs/ir_drop.log
 
-# Pictures of the placed levels for the README
+# Pictures of the routed levels for the README
 # The slice shows its cells and the top the pin density of its own cells. Sixteen colours keep
 # each picture small.
 bci_slice_PICTURE := PICTURE_WIDTH=600 PICTURE_DENSITY=0
@@ -279,12 +287,12 @@ define layout_picture
 	@echo "layout: picture of $(1) in doc/images/$(1).png"
 	@mkdir -p doc/images $(BUILD)/pictures
 	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) ADDITIONAL_LEFS='$($(1)_LEFS)' \
-	  PICTURE_DEF=$(BUILD)/$(1)/3_place_detail.def PICTURE_FILE=$(BUILD)/pictures/$(1).png \
+	  PICTURE_DEF=$(BUILD)/$(1)/final/$(1).def PICTURE_FILE=$(BUILD)/pictures/$(1).png \
 	  $($(1)_PICTURE) $(OPENROAD) -no_splash -exit -log $(BUILD)/pictures/$(1).log \
 	  scripts/layout_picture.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/pictures/$(1).log; exit 1; }
 	@$(CONVERT) $(BUILD)/pictures/$(1).png -dither None -colors 16 doc/images/$(1).png
 endef
 
-layout-pictures: $(BUILD)/bci_slice/3_place_detail.odb $(BUILD)/goldeye_bci/3_place_detail.odb
+layout-pictures: $(BUILD)/bci_slice/final/bci_slice.def $(BUILD)/goldeye_bci/final/goldeye_bci.def
 	$(call layout_picture,bci_slice)
 	$(call layout_picture,goldeye_bci)

@@ -99,3 +99,43 @@ uncertainty. Figures that depend on the SRAMs' single abstract timing view are e
      - not run
      - 18,538 cells
      - `r05_landing_placement.rst`
+   * - r06
+     - ``bci_slice``
+     - GDS, whole sign-off (FAIL)
+     - +34.1
+     - 0
+     - +9.1 ps
+     - not read
+     - 141 V1.S.3 markers, 0 router violations
+     - 6,491 um²
+     - `r06_first_routing.rst`
+   * - r06
+     - ``goldeye_bci``
+     - GDS
+     - -43.5 (own extraction)
+     - -95.7
+     - +6.2 ps (own extraction)
+     - not read
+     - 22 router violations, then 0
+     - not read
+     - `r06_first_routing.rst`
+   * - r07
+     - ``bci_slice``
+     - GDS, whole sign-off (PASS)
+     - +31.8
+     - 0
+     - +9.5 ps
+     - none short of tracks
+     - 0
+     - 6,507 um²
+     - `r07_whole_signoff.rst`
+   * - r07
+     - ``goldeye_bci``
+     - GDS, whole sign-off (FAIL: structure, crossings, ir)
+     - +33.6
+     - 0
+     - +7.3 ps
+     - 2,506 gcell edges over the adjusted capacity, none short of tracks
+     - 0
+     - 3,152 um² of its own
+     - `r07_whole_signoff.rst`

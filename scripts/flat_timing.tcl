@@ -121,7 +121,42 @@ if {$estimate} {
   set stream [open $listing_file w]
   puts $stream $listing
   close $stream
-  give_up "$unannotated drivers without parasitics and $partial with part of their nets, listed in $listing_file"
+
+  # Set aside drivers that drive nothing
+  # Unused adder outputs and the reserved quad bits have no wire, so the extraction lists no
+  # net for them. Any driver with a load and no parasitics still fails.
+  set loaded {}
+  set dangling 0
+  foreach line [split $listing "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[llength [get_ports -quiet $name]]} {
+      set net [get_nets -quiet $name]
+    } else {
+      give_up "unannotated driver $name is neither a pin nor a port"
+    }
+    set loads 0
+    if {[llength $net] && $net ne "NULL"} {
+      set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+      foreach port [get_ports -quiet [get_full_name $net]] {
+        if {$port ne "NULL" && [get_property $port direction] eq "output"} {
+          incr loads
+        }
+      }
+    }
+    if {$loads} {
+      lappend loaded $name
+    } else {
+      incr dangling
+    }
+  }
+  if {[llength $loaded] || $partial} {
+    give_up "[llength $loaded] loaded drivers without parasitics and $partial with part of their nets, listed in $listing_file"
+  }
+  progress "every loaded driver has parasitics; $dangling drivers without a load have none"
 } else {
   progress "every driver has parasitics"
 }

@@ -1,5 +1,5 @@
 # Goldeye-BCI top level, as implemented
-include = "signoff/goldeye_bci.limits.toml"
+include = ["signoff/goldeye_bci.limits.toml", "signoff/goldeye_bci.bumps.toml"]
 design = "designs/goldeye_bci.json"
 
 [files]

@@ -1,4 +1,4 @@
-# Slice hand-off views of one corner
+# Hand-off views of one corner
 
 set corner $::env(VIEW_CORNER)
 set code [dict get {slow SS typical TT fast FF} $corner]
@@ -19,18 +19,18 @@ foreach flavour {RVT LVT SLVT} {
   }
 }
 foreach lib $::env(ADDITIONAL_LIBS) {
-  read_liberty $lib
+  read_liberty [regsub {_slow\.lib$} $lib _$corner.lib]
 }
 read_db $final/$::env(DESIGN_NAME).odb
 
 # Write the abstract once
-# Every layer that the slice uses is blocked, so the top routes over it on M7 only.
+# Every layer that the level uses is blocked, so a level above routes only over it.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $final/$::env(DESIGN_NAME).lef
   puts "views: abstract $final/$::env(DESIGN_NAME).lef"
 }
 
-# Time the routed slice through its tree and extracted wires
+# Time the routed level through its tree and extracted wires
 set ::clock_tree_built 1
 source $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -8,34 +8,43 @@ and their quad derivatives on two 128-bit result ports. The block is eight ident
 ASAP7 for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C. Each slice stores its primitives' attributes in
 four `fakeram_256x64` sub-banks, since the memory release withdrew the 256x128 shape.
 
-<img src="doc/images/goldeye_bci.png" width="520" alt="placed goldeye_bci">
+<img src="doc/images/goldeye_bci.png" width="520" alt="routed goldeye_bci">
 
-The design is **not signed off**: no whole sign-off run has been made yet (clock tree, routing,
-GDS and the hand-off views are the next stage of work).
+The slice `bci_slice` is signed off: its whole sign-off run in run r07 gave SIGNOFF PASS. The top
+`goldeye_bci` is **not signed off**: its whole run in r07 failed three checks (unread reserved
+inputs, a reset crossing entry that matched nothing, and a drop analysis fed only at the die's
+edge), each a fault of its sign-off configuration that a partial run then passed. The RTL is
+frozen from commit d7b5888: after it, an RTL change needs a reason from a report, a review or a
+failing test.
 
 ## Targets and results
 
-Figures come from commit 64695a3, the RTL and flow of this stage: testbench runs in Verilator,
-and synthesis and placement in run r05 (`runs/`), before the clock tree and routing. The top was
-timed with the slice's slow-corner view written from the placed slice, so its boundary figures are
-estimates, and so are all timing figures that rest on the SRAMs' single typical view.
+Figures come from run r07 (`runs/`), on the RTL of commit d7b5888 with the flow of commit
+45ed463, sign-off figures from the installed `signoff` command. Timing that rests on the SRAMs'
+single typical view, power and static drop are estimates.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| clock at SS with OCV, slice | 943 ps | WNS +39.5 ps, placed | run r05 |
-| clock at SS with OCV, top | 943 ps | WNS +26.7 ps, placed, with the slice's placed timing view | run r05 |
+| clock at SS with OCV, slice | 943 ps | setup +31.8 ps, hold at FF +9.5 ps | sign-off, r07 |
+| clock at SS with OCV, top | 943 ps | setup +33.6 ps, hold at FF +7.3 ps, slices by their views | sign-off, r07 |
+| flat timing across both levels | no negative slack | see `runs/r07_whole_signoff.rst` | `make flat-timing` |
+| scan shift at 10 ns | setup and hold met | slice +6,584 ps, top +6,008 ps | sign-off, r07 |
 | request pin to first result pin | at most 16 cycles | 14 | testbench `latency` run |
 | throughput, plain requests | 8 pixel-components a cycle | 8.000 | testbench `workload` run |
 | throughput, derivative requests | at most 6.0 cycles a request per slice | 6.000 | testbench `derivative` run |
 | throughput at `QUADS_IN_FLIGHT` 2, 4 and 5 | unchanged | 8.000, 8.000, 8.000 | `scripts/bench_sizes.sh` |
-| SLVT share | at most 35% per level | slice 30.2%, top 8.1%, placed | run r05 |
-| slice starting utilization | 53% | 53.0% | run r05 |
-| plain channels between slices | at most 12 um | 10.0 um | run r05 |
-| outline | 2:1, two rows of four | 543.2 by 271.6 um | run r05 |
-| static IR drop (estimate) | 1.0% slice, 1.5% top | 0.72% slice, 1.24% top | run r05 |
+| SLVT share | at most 35% per level | slice 22.7%, top 1.0% | `make check-levels`, r07 |
+| static IR drop per rail (estimate) | 2.5%: slice 1.0%, top 1.5% | VDD 0.19% + 1.32% = 1.51%, VSS 0.15% + 1.32% = 1.46% | sign-off and `make check-levels`, r07 |
+| port registers off the mean clock arrival | 5% of the period or 30 ps | slice 9 ps, top 15 ps | sign-off, r07 |
+| clock pin slew, typical corner | at most 60 ps | slice 31.2 ps, top 25.5 ps | sign-off, r07 |
+| slice starting utilization | 53% | 53.0% | `make check-floorplan` |
+| plain channels between slices | at most 12 um | 10.0 um | `make check-floorplan` |
+| outline | 2:1, two rows of four | 543.2 by 271.6 um | `make check-floorplan` |
+| DRC and LVS | no marker beyond a stock block's | 0 judged markers (on the sampled windows), LVS clean | sign-off, r07 |
 | no `fakeram_256x128` | none | none | `make check-shape` |
-| cells, slice | 26,000 planned, 52,000 limit | 38,128 | synthesis, `QUADS_IN_FLIGHT` = 2 |
-| cells, top own logic | 15,000 planned, 30,000 limit | 13,246 | synthesis |
+| cells, slice | 26,000 planned, 52,000 limit | 38,124 synthesized, 42,929 placed | sign-off, r07 |
+| cells, top own logic | 15,000 planned, 30,000 limit | 13,683 synthesized, 23,910 placed | sign-off, r07 |
+| coverage | 90% of lines and branches | slice 100% / 100%, top 99.9% / 99.7% | sign-off coverage check |
 | mutants caught, top | sign-off bars | 30 of 30, 19 of 20 | sign-off mutant check |
 | mutants caught, slice | sign-off bars | 26 of 30, 18 of 20 | sign-off mutant check |
 
@@ -47,12 +56,19 @@ OpenROAD and Python 3. `make help` lists the targets.
 
 | command | what it does |
 | --- | --- |
-| `bash .ci/run` | the landing checks (the test command): lock, design and testbench checks and mutants at both levels, synthesis, the slice through global placement, equivalence, early constraint checks, the floorplan and scan check, the withdrawn-shape check, the model and case checks |
+| `bash .ci/run` | the landing checks (the test command): lock, design and testbench checks, mutants and coverage at both levels, synthesis, the slice through global placement, equivalence, early constraint checks, the floorplan and scan check, the withdrawn-shape check, the model and case checks |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, and the project's own checks below |
 | `make technology` | the run-time copy of the kit without the withdrawn shape |
-| `make synth`, `make place` | synthesis and placement of both levels |
+| `make synth`, `make place`, `make final` | synthesis, placement, and the clock tree, routing, ECO, GDS and hand-off views of both levels |
+| `make scan-shift` | shift through every scan chain of the routed netlists |
+| `make flat-timing` | flat timing of both routed levels at SS and FF in both modes, with port register skew, clock insertion and clock pin slew |
+| `make check-levels` | SLVT share per level and the two levels' static drops added per rail |
 | `make sim TEST=workload` | one testbench run on the RTL |
 | `scripts/bench_sizes.sh` | the workload at `QUADS_IN_FLIGHT` 2, 4 and 5 |
 | `scripts/four_state_check.sh` | a short four-state simulation with no unknown control output after reset |
+
+The hand-off views of each level are written to `build/LEVEL/final/`: GDS, DEF, netlist, SPEF and
+SDC, and the LEF and a Liberty view for each corner (`views/`).
 
 `build/` should be a link to a folder outside the checkout. Nothing built is committed.
 
