@@ -73,7 +73,7 @@ $(PLATFORM_STAMP): FORCE
 	@scripts/setup_technology.sh
 
 # Content stamps of the synthesis inputs
-$(BUILD)/%/synth/inputs.sha256: FORCE
+$(BUILD)/%/synth/inputs.sha256: FORCE | $(PLATFORM_STAMP)
 	@mkdir -p $(@D)
 	@printf '%s\n' $(call synthesis_files,$*) > $(@D)/files.f
 	@sha256sum $(call synthesis_files,$*) $(@D)/files.f designs/$*.json flow/constraints/$*.sdc \

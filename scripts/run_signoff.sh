@@ -44,6 +44,7 @@ signoff_level() {
 
 # Build both levels to GDS
 # The top is built in a make run of its own, so that its synthesis reads the slice's views.
+step technology make technology
 step layout-slice make final-slice
 step layout-top make final-top
 
