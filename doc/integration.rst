@@ -42,11 +42,65 @@ Scan
 In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` high. Chains 0 to 15 run through
 the slices (slice s, chain c on ``scan_in[2s + c]`` and ``scan_out[2s + c]``), chains 16 to 18
 through the top's ``clk`` flops and chain 19 through its ``reg_clk`` flops. No chain mixes the
-clocks.
+clocks. Every scan flop drives the next one's scan input from its inverting output, so a chain
+inverts its data when it holds an odd number of flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops in each
+     - data at ``scan_out``
+   * - 0 to 15
+     - ``clk``
+     - 3,742
+     - as shifted in
+   * - 16, 17
+     - ``clk``
+     - 953
+     - inverted
+   * - 18
+     - ``clk``
+     - 952
+     - as shifted in
+   * - 19
+     - ``reg_clk``
+     - 126
+     - as shifted in
+
+Supply
+------
+
+The top's static drop of 1.32% (run r07) assumes bumps in a 50 um checkerboard, VDD and VSS
+alternating, each with a 16 um pad over the M9 straps. Replace ``signoff/goldeye_bci.bumps.toml``
+with feed points from the package's bump map (``make bump-sources`` writes the assumed ones) and
+run the sign-off again.
 
 Hand-off views
 --------------
 
-The hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels) are
-made by the flow from placement onwards. The current state of each view and the open items are
-listed in the README and in ``signoff/pending``.
+``make final`` writes the views of each level to ``build/LEVEL/final/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - layout
+     - ``LEVEL.gds``, ``LEVEL.def``
+   * - abstract
+     - ``LEVEL.lef``, every layer that the level uses blocked
+   * - timing
+     - ``views/LEVEL_slow.lib``, ``views/LEVEL_typical.lib``, ``views/LEVEL_fast.lib``
+   * - netlist
+     - ``LEVEL.v``, without taps and fill
+   * - parasitics
+     - ``LEVEL.spef``
+   * - constraints
+     - ``LEVEL.sdc``, as the final stage read them, and ``flow/constraints/LEVEL.sdc`` with both
+       modes
+
+Each timing view is written in a session of its own with that corner's libraries, from the
+constraints without driving cells. The SRAM has a typical timing view only, so every timing
+view's SRAM-related arcs are estimates.
