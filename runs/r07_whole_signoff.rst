@@ -95,3 +95,38 @@ by ``scripts/bump_sources.py`` from the final DEF. A partial run (``--only
 ir,structure,crossings``) on the same layout then passed all three checks, with a drop of 1.32%
 against the top's share of 1.5%. With the slice's 0.19%, the two levels add to 1.51% of the 2.5%
 per rail.
+
+Flat timing
+-----------
+
+``make flat-timing`` read both levels' final netlists from these runs, each slice instance with
+the slice's SPEF by path, under the top's constraints. All four sessions passed, in 19 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS
+     - hold WNS
+     - port registers off the top's mean (window 47.2 ps)
+   * - func, SS
+     - +31.8 ps
+     - +4.2 ps
+     - 0 outside
+   * - func, FF
+     - +144.1 ps
+     - +2.8 ps
+     - 0 outside, worst 13.4 ps
+   * - shift, SS
+     - +6,007.8 ps
+     - +4.2 ps
+     - 0 outside
+   * - shift, FF
+     - +6,484.0 ps
+     - +2.8 ps
+     - 0 outside
+
+Flat hold at FF is 2.8 ps, on the top's request inputs into the skid buffers' spare entries,
+against 7.3 ps at the top's own sign-off. At FF the registers of all levels arrive at 209 to
+241 ps. The constraints set no clock-path transition limit, so the clock slew script had nothing
+to judge beyond sign-off's own clock check.

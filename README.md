@@ -27,7 +27,7 @@ single typical view, power and static drop are estimates.
 | --- | --- | --- | --- |
 | clock at SS with OCV, slice | 943 ps | setup +31.8 ps, hold at FF +9.5 ps | sign-off, r07 |
 | clock at SS with OCV, top | 943 ps | setup +33.6 ps, hold at FF +7.3 ps, slices by their views | sign-off, r07 |
-| flat timing across both levels | no negative slack | see `runs/r07_whole_signoff.rst` | `make flat-timing` |
+| flat timing across both levels | no negative slack | setup +31.8 ps at SS, hold +2.8 ps at FF (func); both modes pass | `make flat-timing`, r07 |
 | scan shift at 10 ns | setup and hold met | slice +6,584 ps, top +6,008 ps | sign-off, r07 |
 | request pin to first result pin | at most 16 cycles | 14 | testbench `latency` run |
 | throughput, plain requests | 8 pixel-components a cycle | 8.000 | testbench `workload` run |
