@@ -11,13 +11,14 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Draw cells, macros and pins without the supply grid
+# Draw cells, macros and pins without the supply grid, taps and fill
 # Cells of a large die are too small to draw, so their pin density stands in for them there.
 set options [list \
   {Nets/Power false} \
   {Nets/Ground false} \
   {Misc/Instances/* false} \
-  [list "Shape Types/Routing/*" false]]
+  [list "Shape Types/Routing/*" false] \
+  {Instances/Physical/* false}]
 if {$::env(PICTURE_DENSITY)} {
   lappend options [list "Heat Maps/Pin Density" true] {Blockages/* false}
 }
