@@ -139,3 +139,13 @@ uncertainty. Figures that depend on the SRAMs' single abstract timing view are e
      - 0
      - 3,152 um² of its own
      - `r07_whole_signoff.rst`
+   * - r08
+     - both
+     - GDS, ``make signoff`` from a clean checkout (PASS at both levels)
+     - +31.8 slice, +33.6 top
+     - 0
+     - +9.5 ps slice, +7.3 ps top
+     - as r07
+     - 0
+     - as r07
+     - `r08_make_signoff.rst`

@@ -10,18 +10,26 @@ four `fakeram_256x64` sub-banks, since the memory release withdrew the 256x128 s
 
 <img src="doc/images/goldeye_bci.png" width="520" alt="routed goldeye_bci">
 
-The slice `bci_slice` is signed off: its whole sign-off run in run r07 gave SIGNOFF PASS. The top
-`goldeye_bci` is **not signed off**: its whole run in r07 failed three checks (unread reserved
-inputs, a reset crossing entry that matched nothing, and a drop analysis fed only at the die's
-edge), each a fault of its sign-off configuration that a partial run then passed. The RTL is
-frozen from commit d7b5888: after it, an RTL change needs a reason from a report, a review or a
-failing test.
+Both levels are signed off. `make signoff`, run from a clean checkout of commit 0ef8f26 (run r08
+in `runs/`), built the slice and the top to GDS, gave SIGNOFF PASS from the installed `signoff`
+command at both levels, and passed every own check: scan shift through all 22 chains, the
+four-state run, flat timing of both levels at SS and FF in both modes with port register skew and
+clock slew, the SLVT share and the summed static drop per rail, the floorplan check and the
+withdrawn-shape check. The RTL is frozen from commit d7b5888: after it, an RTL change needs a
+reason from a report, a review or a failing test.
+
+Three things rest on assumptions and are stated with the figures below: the SRAMs have a single
+typical timing view, so their paths, power and drop are estimates; the top's drop assumes a bump
+map (50 um checkerboard, 16 um pads) until the package's exists; and DRC is judged, as the
+sign-off command does on ASAP7, on a sample of 10 um windows (36 of the slice's 144 and 308 of the
+top's 1,540; two further slice samples were clean too).
 
 ## Targets and results
 
 Figures come from run r07 (`runs/`), on the RTL of commit d7b5888 with the flow of commit
-45ed463, sign-off figures from the installed `signoff` command. Timing that rests on the SRAMs'
-single typical view, power and static drop are estimates.
+45ed463, and were repeated to the last digit by the clean-checkout run r08 (commit 0ef8f26).
+Sign-off figures are from the installed `signoff` command. Timing that rests on the SRAMs' single
+typical view, power and static drop are estimates.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
