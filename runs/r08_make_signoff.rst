@@ -66,3 +66,7 @@ sign-off runs, whose record check passed against ``runs/signoff.csv``.
 
 The lock check is not applicable in a clone that has no locked copy beside it. It passes in the
 working repository (``make lock``) and in the landing checks.
+
+DRC is judged on a sample of 10 um windows on ASAP7. Besides the runs above, partial runs with
+other seeds (``--only drc --seed N``) were clean on the same layouts: seeds 2 and 3 on the slice
+(36 windows each) and seed 2 on the top (308 windows).

@@ -22,7 +22,7 @@ Three things rest on assumptions and are stated with the figures below: the SRAM
 typical timing view, so their paths, power and drop are estimates; the top's drop assumes a bump
 map (50 um checkerboard, 16 um pads) until the package's exists; and DRC is judged, as the
 sign-off command does on ASAP7, on a sample of 10 um windows (36 of the slice's 144 and 308 of the
-top's 1,540; two further slice samples were clean too).
+top's 1,540; two further slice samples and one further top sample were clean too).
 
 ## Targets and results
 
