@@ -26,32 +26,32 @@ top's 1,540; two further slice samples and one further top sample were clean too
 
 ## Targets and results
 
-Figures come from run r07 (`runs/`), on the RTL of commit d7b5888 with the flow of commit
-45ed463, and were repeated to the last digit by the clean-checkout run r08 (commit 0ef8f26).
-Sign-off figures are from the installed `signoff` command. Timing that rests on the SRAMs' single
+Figures come from run r08 (`runs/`), `make signoff` from a clean checkout of commit 0ef8f26 on
+the RTL frozen at d7b5888; the earlier run r07 gave the same figures to the last digit. Sign-off
+figures are from the installed `signoff` command. Timing that rests on the SRAMs' single
 typical view, power and static drop are estimates.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| clock at SS with OCV, slice | 943 ps | setup +31.8 ps, hold at FF +9.5 ps | sign-off, r07 |
-| clock at SS with OCV, top | 943 ps | setup +33.6 ps, hold at FF +7.3 ps, slices by their views | sign-off, r07 |
-| flat timing across both levels | no negative slack | setup +31.8 ps at SS, hold +2.8 ps at FF (func); both modes pass | `make flat-timing`, r07 |
-| scan shift at 10 ns | setup and hold met | slice +6,584 ps, top +6,008 ps | sign-off, r07 |
+| clock at SS with OCV, slice | 943 ps | setup +31.8 ps, hold at FF +9.5 ps | sign-off, r08 |
+| clock at SS with OCV, top | 943 ps | setup +33.6 ps, hold at FF +7.3 ps, slices by their views | sign-off, r08 |
+| flat timing across both levels | no negative slack | setup +31.8 ps at SS, hold +2.8 ps at FF (func); both modes pass | `make flat-timing`, r08 |
+| scan shift at 10 ns | setup and hold met | slice +6,584 ps, top +6,008 ps | sign-off, r08 |
 | request pin to first result pin | at most 16 cycles | 14 | testbench `latency` run |
 | throughput, plain requests | 8 pixel-components a cycle | 8.000 | testbench `workload` run |
 | throughput, derivative requests | at most 6.0 cycles a request per slice | 6.000 | testbench `derivative` run |
 | throughput at `QUADS_IN_FLIGHT` 2, 4 and 5 | unchanged | 8.000, 8.000, 8.000 | `scripts/bench_sizes.sh` |
-| SLVT share | at most 35% per level | slice 22.7%, top 1.0% | `make check-levels`, r07 |
-| static IR drop per rail (estimate) | 2.5%: slice 1.0%, top 1.5% | VDD 0.19% + 1.32% = 1.51%, VSS 0.15% + 1.32% = 1.46% | sign-off and `make check-levels`, r07 |
-| port registers off the mean clock arrival | 5% of the period or 30 ps | slice 9 ps, top 15 ps | sign-off, r07 |
-| clock pin slew, typical corner | at most 60 ps | slice 31.2 ps, top 25.5 ps | sign-off, r07 |
+| SLVT share | at most 35% per level | slice 22.7%, top 1.0% | `make check-levels`, r08 |
+| static IR drop per rail (estimate) | 2.5%: slice 1.0%, top 1.5% | VDD 0.19% + 1.32% = 1.51%, VSS 0.15% + 1.32% = 1.46% | sign-off and `make check-levels`, r08 |
+| port registers off the mean clock arrival | 5% of the period or 30 ps | slice 9 ps, top 15 ps | sign-off, r08 |
+| clock pin slew, typical corner | at most 60 ps | slice 31.2 ps, top 25.5 ps | sign-off, r08 |
 | slice starting utilization | 53% | 53.0% | `make check-floorplan` |
 | plain channels between slices | at most 12 um | 10.0 um | `make check-floorplan` |
 | outline | 2:1, two rows of four | 543.2 by 271.6 um | `make check-floorplan` |
-| DRC and LVS | no marker beyond a stock block's | 0 judged markers (on the sampled windows), LVS clean | sign-off, r07 |
+| DRC and LVS | no marker beyond a stock block's | 0 judged markers (on the sampled windows), LVS clean | sign-off, r08 |
 | no `fakeram_256x128` | none | none | `make check-shape` |
-| cells, slice | 26,000 planned, 52,000 limit | 38,124 synthesized, 42,929 placed | sign-off, r07 |
-| cells, top own logic | 15,000 planned, 30,000 limit | 13,683 synthesized, 23,910 placed | sign-off, r07 |
+| cells, slice | 26,000 planned, 52,000 limit | 38,124 synthesized, 42,929 placed | sign-off, r08 |
+| cells, top own logic | 15,000 planned, 30,000 limit | 13,683 synthesized, 23,910 placed | sign-off, r08 |
 | coverage | 90% of lines and branches | slice 100% / 100%, top 99.9% / 99.7% | sign-off coverage check |
 | mutants caught, top | sign-off bars | 30 of 30, 19 of 20 | sign-off mutant check |
 | mutants caught, slice | sign-off bars | 26 of 30, 18 of 20 | sign-off mutant check |
