@@ -23,3 +23,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# outline at RTL freeze: 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 13930

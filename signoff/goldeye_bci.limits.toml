@@ -91,3 +91,8 @@ max = 6.0
 [[goal]]
 figure = "bench_max_request_latency_cycles"
 max = 16
+
+# outline at RTL freeze: slices at 53% starting utilization, two rows of four, 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 147560
