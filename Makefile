@@ -157,7 +157,7 @@ scan-shift-top: $(PLATFORM_STAMP)
 # Flat timing across both levels, clock insertion, port register skew and clock pin slew, read
 # from the sign-off runs' final netlists and parasitics
 flat-timing:
-	scripts/flat_timing.sh --jobs 2
+	scripts/flat_timing.sh --jobs 3
 
 # SLVT share of each level and the static drops of both levels added per rail
 check-levels:

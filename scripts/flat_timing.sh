@@ -10,7 +10,7 @@ top_netlist=""
 sdc=flow/constraints/goldeye_bci.sdc
 report_dir=build/checks/flat
 modes="func shift"
-corners="SS FF"
+corners="SS TT FF"
 estimate=0
 ideal=0
 jobs=2
@@ -18,7 +18,7 @@ timer=${TIMER:-sta}
 
 usage() {
   echo "usage: $0 [--slice-out DIR] [--top-out DIR] [--slice-netlist FILE] [--top-netlist FILE] [--sdc FILE]" >&2
-  echo "       [--reports DIR] [--modes 'func shift'] [--corners 'SS FF'] [--jobs N]" >&2
+  echo "       [--reports DIR] [--modes 'func shift'] [--corners 'SS TT FF'] [--jobs N]" >&2
   echo "       [--estimate [--ideal-clocks]]" >&2
   exit 2
 }
@@ -95,7 +95,7 @@ run_session() {
   local mode=$1 corner=$2
   local dir=$report_dir/${mode}_$corner
   mkdir -p "$dir"
-  SIGNOFF_MODE=$mode CORNER=$corner PLATFORM_DIR=$report_dir/platform \
+  SIGNOFF_MODE=$mode SIGNOFF_CORNER=$corner CORNER=$corner PLATFORM_DIR=$report_dir/platform \
     SLICE_NETLIST=$slice_netlist TOP_NETLIST=$top_netlist \
     SLICE_SPEF=$slice_out/parasitics/$corner.spef TOP_SPEF=$top_out/parasitics/$corner.spef \
     SDC_FILE=$sdc SLICE_COUNT=8 REPORT_DIR=$dir \

@@ -6,6 +6,14 @@ if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
 if {[info exists ::SIGNOFF_MODE]} { set mode $::SIGNOFF_MODE }
 if {$mode ni {func shift}} { error "goldeye_bci.sdc: unknown mode $mode" }
 
+# Pick the corner
+# Sign-off names the corner of each session. The flow loads its corners in one session and takes
+# the slow corner's limits.
+set timing_corner SS
+if {[info exists ::env(SIGNOFF_CORNER)]} { set timing_corner $::env(SIGNOFF_CORNER) }
+if {[info exists ::SIGNOFF_CORNER]} { set timing_corner $::SIGNOFF_CORNER }
+if {$timing_corner ni {SS TT FF}} { error "goldeye_bci.sdc: unknown corner $timing_corner" }
+
 # Clocks
 if {$mode eq "func"} {
   set clk_period 943
@@ -18,6 +26,13 @@ create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name reg_clk -period $reg_clk_period [get_ports reg_clk]
 set_clock_uncertainty -setup 28 [get_clocks {clk reg_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk reg_clk}]
+
+# Clock slew
+# The limit is 60 ps at the typical corner. From typical, a clock pin's slew grows 1.13 to 1.46
+# times at SS (long leaf wires least) and falls to at most 0.96 times at FF, so a tree within
+# 68 ps at SS is within 60 ps at typical.
+set clock_slew_limit [dict get {SS 68 TT 60 FF 57} $timing_corner]
+set_max_transition -clock_path $clock_slew_limit [get_clocks {clk reg_clk}]
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
