@@ -30,8 +30,11 @@ REPAIR_SETTINGS_TCL := tools/layout_settings.tcl
 
 # Clock tree options of each level
 # The skew bound keeps the port registers near the mean arrival that the port budgets count from.
+# The tree builder aims at the constraints' clock-path slew limit when no -max_slew is given,
+# which at 68 ps gave both trees a slower edge and 25 to 35 ps more latency than its own aim of
+# 37.5 ps: the limit is a ceiling, and the aim stays at 37.5 ps.
 CLOCK_BUFFERS := -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -root_buf BUFx16f_ASAP7_75t_L
+  -root_buf BUFx16f_ASAP7_75t_L -max_slew 37.5
 bci_slice_CTS_ARGS := $(CLOCK_BUFFERS) -max_skew 25
 goldeye_bci_CTS_ARGS := $(CLOCK_BUFFERS) -max_skew 25
 
