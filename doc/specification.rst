@@ -458,6 +458,69 @@ which on a register leaf net broke the clock slew limit.
 Register accesses cross between the clocks only through the four-phase handshake of the register
 port, whose paths are bounded by ``set_max_delay`` of one ``clk`` period in both directions.
 
+Clock trunk
+~~~~~~~~~~~
+
+The floorplan fixes where the top's clock has to go. ``clk`` enters at the middle of the south
+edge, in the channel between the second and third slice columns, and the eight slice clock pins
+stand on the spine in four pairs, one pair at the middle of each column (x = 78.9, 206.4, 333.9
+and 461.4 um), the south slice's pin 17 um below the spine's centre line and the north slice's
+17 um above it. The pairs lie symmetric about the channel, so a balanced trunk can be planned as
+follows:
+
+- The pin's wire runs up the middle channel on M5 to a root buffer (BUFx24) at the middle of the
+  spine. The channels hold no cells, so this 135 um run has no repeater.
+- The root drives two equal branches on M6 along the spine, west and east, to a branch buffer
+  (BUFx16f) midway between the columns of each pair, 127 um from the root.
+- Each branch buffer drives two equal 64 um branches to a tap buffer (BUFx16f) at each column.
+- Each tap drives the clock pins of its two slices and the top's registers and clock gates
+  nearest to it, the west column's port registers on the westmost tap and the east column's on
+  the eastmost. The register port's ``reg_clk`` has a tree of its own.
+- The trunk nets are routed on M5 and M6 at double width and spacing.
+- Under each tap and each clock gate the tree builder builds the leaves and balances the top's
+  registers against the slices, which it takes at their clock pins plus the insertion delay of
+  their timing views (185 ps at SS).
+
+``flow/cts/top_trunk.tcl`` builds this trunk from the database: it finds the clock pin and the
+slice pins, groups the pins into columns, places and fixes the buffers, moves the sinks to the
+taps and lists the nets for the tree builder. Built and routed in run r09, the trunk lost to the
+tree builder's own tree, which is kept. The tree builder balances each listed net on its own, so
+the four tap trees ended up to 49 ps apart and the top's registers spread over 161 ps, against
+24 ps for its own tree, and the slice pins came no earlier (238 to 245 ps at SS, against 221 to
+235 ps). ``goldeye_bci_CLOCK_TRUNK`` in ``flow/layout.mk`` selects the planned trunk again.
+
+Clock slew
+~~~~~~~~~~
+
+Both levels' constraints limit the slew on every clock path with ``set_max_transition
+-clock_path``. Sign-off allows 60 ps at clock pins at the typical corner. From typical to SS the
+slew at a clock pin of the routed slice grows by 1.13 times (at the end of long leaf wires) to
+1.46 times (where a buffer's edge dominates), and from typical to FF it falls to at most 0.96
+times. The limits are therefore:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clock-path slew limit
+     - reason
+   * - SS
+     - 68 ps
+     - 60 ps times 1.13, so that a tree within it at SS is within 60 ps at typical
+   * - typical
+     - 60 ps
+     - the sign-off limit
+   * - FF
+     - 57 ps
+     - 60 ps times 0.96
+
+The constraints pick the limit by the sign-off corner and take the SS limit in the layout flow,
+which loads both corners in one session. The tree builder would take the SS limit as its aim,
+which gave slower edges and 25 to 35 ps more latency, so it keeps its own aim of 37.5 ps at the
+register clock pins. ``make flat-timing`` reads the slew at every clock pin of both levels
+(buffers, clock gates, register and SRAM clock pins) in both modes at SS, typical and FF, and
+fails where one is over its corner's limit.
+
 .. list-table::
    :header-rows: 1
 

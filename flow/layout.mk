@@ -32,6 +32,11 @@ SETUP_SLACK_MARGIN := 10
 HOLD_SLACK_MARGIN := 10
 ECO_HOLD_MARGIN := 5
 
+# Planned clock trunk of each level, in flow/cts, or empty for the tree builder's own
+# The top's planned trunk lost to the tree builder's tree (run r09), so neither level uses one.
+bci_slice_CLOCK_TRUNK :=
+goldeye_bci_CLOCK_TRUNK :=
+
 # Scan chains of each clock
 bci_slice_SCAN_CHAINS := clk:0,1
 goldeye_bci_SCAN_CHAINS := clk:16,17,18 reg_clk:19
@@ -43,7 +48,7 @@ GLOBAL_SCRIPTS = flow/place/global_place.tcl flow/place/views.tcl flow/scan/stit
   flow/place/flow_checks.tcl
 REPAIR_SCRIPTS = flow/place/repair.tcl flow/place/views.tcl
 DETAIL_SCRIPTS = flow/place/detail_place.tcl flow/place/views.tcl
-CTS_SCRIPTS = flow/cts/clock_tree.tcl flow/cts/corners.tcl
+CTS_SCRIPTS = flow/cts/clock_tree.tcl flow/cts/corners.tcl flow/cts/top_trunk.tcl
 GRT_SCRIPTS = flow/route/global_route.tcl flow/cts/corners.tcl
 ROUTE_SCRIPTS = flow/route/detail_route.tcl flow/cts/corners.tcl
 ECO_SCRIPTS = flow/route/eco.tcl flow/cts/corners.tcl
@@ -52,6 +57,7 @@ FINAL_SCRIPTS = flow/route/finish.tcl flow/cts/corners.tcl
 layout_settings = $(foreach name,NETLIST LEFS LIBS CORE_UTILIZATION MIN_ROUTING_LAYER \
   MAX_ROUTING_LAYER PLACE_DENSITY SCAN_CHAINS,'$(name)=$($(1)_$(name))')
 late_settings = $(call layout_settings,$(1)) 'CTS_ARGS=$($(1)_CTS_ARGS)' \
+  'CLOCK_TRUNK=$($(1)_CLOCK_TRUNK)' \
   'SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN)' 'HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN)' \
   'ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)'
 
@@ -61,7 +67,7 @@ layout_env = DESIGN_NAME=$(1) PLATFORM_DIR=$(PLATFORM_DIR) PLACE_SITE=asap7sc7p5
   CORE_UTILIZATION='$($(1)_CORE_UTILIZATION)' \
   MIN_ROUTING_LAYER=$($(1)_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$($(1)_MAX_ROUTING_LAYER) \
   PLACE_DENSITY=$($(1)_PLACE_DENSITY) SCAN_CHAINS='$($(1)_SCAN_CHAINS)' \
-  CTS_ARGS='$($(1)_CTS_ARGS)' REPAIR_SETTINGS_TCL=$(REPAIR_SETTINGS_TCL) \
+  CTS_ARGS='$($(1)_CTS_ARGS)' CLOCK_TRUNK='$($(1)_CLOCK_TRUNK)' REPAIR_SETTINGS_TCL=$(REPAIR_SETTINGS_TCL) \
   SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) \
   HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   RESULTS_DIR=$(BUILD)/$(1) REPORTS_DIR=$(BUILD)/$(1)/reports SIGNOFF_MODE=func \

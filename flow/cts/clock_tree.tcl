@@ -28,8 +28,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Build the trees
-clock_tree_synthesis {*}$::env(CTS_ARGS)
+# Build the trees, under a planned trunk where the level has one
+if {[info exists ::env(CLOCK_TRUNK)] && $::env(CLOCK_TRUNK) ne ""} {
+  source $flow_dir/cts/$::env(CLOCK_TRUNK)
+  clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $clock_tree_nets
+} else {
+  clock_tree_synthesis {*}$::env(CTS_ARGS)
+}
 
 # Hang each SRAM on the register tree through a buffer of its own
 # The buffer takes the input of the leaf buffer nearest the bank's clock pin, so the bank is
