@@ -33,7 +33,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help sim technology synth synth-slice synth-top check-shape equiv-clock-gate equiv-slice \
-  scan-shift scan-shift-slice scan-shift-top flat-timing check-levels bump-sources signoff \
+  scan-shift scan-shift-slice scan-shift-top scan-boundary flat-timing check-levels bump-sources signoff \
   signoff-early signoff-early-slice signoff-early-top lock ci clean FORCE
 
 help:
@@ -58,6 +58,7 @@ help:
 	@echo "  cts-top, route-top, final-top, final"
 	@echo "                       the same stages of goldeye_bci, and both levels"
 	@echo "  scan-shift           shift through every scan chain of the routed netlists (-slice, -top)"
+	@echo "  scan-boundary        timing of every scan pin of the top and the slices, both modes"
 	@echo "  flat-timing          flat timing, port register skew and clock slew across both levels"
 	@echo "  check-levels         SLVT share per level and the static drops of both levels per rail"
 	@echo "  bump-sources         the top's supply feed points under the assumed bump map, for sign-off"
@@ -153,6 +154,10 @@ scan-shift-slice: $(PLATFORM_STAMP)
 
 scan-shift-top: $(PLATFORM_STAMP)
 	scripts/scan_shift.sh goldeye_bci $(TOP_NETLIST) $(SLICE_NETLIST)
+
+# Scan pins across the slice boundary, from the top's final netlist and the slice views
+scan-boundary:
+	scripts/scan_boundary.sh $(BUILD)
 
 # Flat timing across both levels, clock insertion, port register skew and clock pin slew, read
 # from the sign-off runs' final netlists and parasitics

@@ -98,9 +98,10 @@ Hand-off views
    * - parasitics
      - ``LEVEL.spef``
    * - constraints
-     - ``LEVEL.sdc``, as the final stage read them, and ``flow/constraints/LEVEL.sdc`` with both
-       modes
+     - ``LEVEL_func.sdc`` and ``LEVEL_shift.sdc``, as the final stage read them in each mode, and
+       ``flow/constraints/LEVEL.sdc`` with both modes
 
 Each timing view is written in a session of its own with that corner's libraries, from the
-constraints without driving cells. The SRAM has a typical timing view only, so every timing
+constraints without driving cells. Each timing view serves both modes, since it is written with
+``scan_en`` free and the level above holds ``scan_en`` by case analysis in each mode. The SRAM has a typical timing view only, so every timing
 view's SRAM-related arcs are estimates.

@@ -379,6 +379,59 @@ Every flop is a scan flop and every clock gate (``bci_clock_gate``) has its test
 and its ``reg_clk`` flops chain 19, so no chain mixes the two clocks. Scan ports stand in the RTL
 with their outputs tied low, and chains are stitched after the first global placement.
 
+Scan modes across the hierarchy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level is timed in two modes, functional (``func``) and scan shift (``shift``), which its
+constraints select. Both hold ``scan_en`` by case analysis, at 0 in ``func`` and at 1 in
+``shift``.
+
+The top times each slice by the slice's timing view of the corner, and one view serves both
+modes. It is written from the slice's functional constraints with ``scan_en`` left free, so it
+holds these arcs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice pins
+     - arcs against ``clk``
+   * - functional inputs and outputs
+     - setup and hold checks, clock to output
+   * - ``scan_in[1:0]``
+     - setup and hold checks of the first flop of each chain
+   * - ``scan_out[1:0]``
+     - clock to output of the last flop of each chain
+   * - ``scan_en``
+     - setup and hold checks of the scan flops and clock gates
+
+The clock period does not enter these arcs, so the same view serves the 943 ps clock of ``func``
+and the 10 ns clock of ``shift``. What the top times at the slice pins then follows from its own
+case analysis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_in`` and ``scan_out`` of each slice
+     - ``scan_en`` of each slice
+   * - ``func``
+     - timed at 943 ps, with 0.3 of the period outside the top's scan ports
+     - held at 0, not timed
+   * - ``shift``
+     - timed at 10 ns, with 0.3 of the period outside the top's scan ports
+     - held at 1, not timed
+
+Neither mode times a change of ``scan_en``. Its checks in the views serve an analysis that
+leaves ``scan_en`` free, as the scan boundary check does in ``shift``. At SS they ask for
+``scan_en`` to be stable at the slice pin from up to 0.89 ns before a rising edge at the slice's
+``clk`` pin to up to 205 ps after it. A change of ``scan_en`` between the last shift edge and
+the capture edge therefore needs about 1.1 ns, more than one functional cycle.
+
+The final stage writes one constraints file a mode for each level, ``LEVEL_func.sdc`` and
+``LEVEL_shift.sdc``. Each is the level's constraints as read after the clock tree, with the
+port delays resolved against the routed layout's mean register arrival, and needs no script of
+the project to be read.
+
 Slice port budgets
 ------------------
 

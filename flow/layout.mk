@@ -198,7 +198,8 @@ endef
 # Hand-off views of a routed level: LEF, and Liberty of each corner
 # Each corner's timing view is written in a session of its own, from the constraints without
 # driving cells: with several corners loaded, every view would take the slow clock-to-output.
-# The top reads the slice's views.
+# Each view serves both modes, since it is written with scan_en free. The top reads the slice's
+# views.
 SLICE_FINAL := $(BUILD)/bci_slice/final
 VIEW_CORNERS := slow typical fast
 

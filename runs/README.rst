@@ -149,3 +149,23 @@ uncertainty. Figures that depend on the SRAMs' single abstract timing view are e
      - 0
      - as r07
      - `r08_make_signoff.rst`
+   * - r09
+     - ``goldeye_bci``
+     - GDS twice, sign-off timing and clocks only (planned trunk against the tree builder's tree)
+     - +29.1 tree builder's, −42.1 trunk
+     - 0 tree builder's, see record for the trunk
+     - +6.1 ps, +7.8 ps
+     - not judged
+     - not run
+     - see record
+     - `r09_top_clock_trunk.rst`
+   * - r11
+     - ``goldeye_bci``
+     - timing only, on the r08 databases with views that carry ``scan_en``
+     - +33.6
+     - 0
+     - +7.3 ps
+     - not run
+     - not run
+     - not run
+     - `r11_shift_through_hierarchy.rst`

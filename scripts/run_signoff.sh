@@ -56,6 +56,7 @@ step signoff-top signoff_level goldeye_bci
 step scan-shift make scan-shift
 step four-state scripts/four_state_check.sh
 step flat-timing make flat-timing
+step scan-boundary make scan-boundary
 step levels make check-levels
 step floorplan make check-floorplan
 step withdrawn-shape make check-shape

@@ -4,14 +4,26 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/cts/corners.tcl
 read_db $::env(RESULTS_DIR)/5_3_eco.odb
 
-# Read the constraints as after the tree, with port delays from the mean register arrival
-set ::clock_tree_built 1
-source $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
 set reports [file normalize $::env(REPORTS_DIR)]
 set final $::env(RESULTS_DIR)/final
 file mkdir $reports $final
+
+# Write the shift constraints as after the tree, with port delays from the mean register arrival
+# The hand-off takes one plain SDC a mode, resolved against this layout. Shift is written first
+# because the session goes on to time the functional mode.
+set ::clock_tree_built 1
+set ::SIGNOFF_MODE shift
+source $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+write_sdc -no_timestamp $final/$::env(DESIGN_NAME)_shift.sdc
+
+# Replace them with the functional constraints
+set_mode func
+set ::SIGNOFF_MODE func
+source $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+write_sdc -no_timestamp $final/$::env(DESIGN_NAME)_func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Give M8 and M9 the resistance of the extraction rules
 # The kit's setup leaves these supply-only layers without one.
@@ -23,7 +35,6 @@ global_connect
 write_db $final/$::env(DESIGN_NAME).odb
 write_def $final/$::env(DESIGN_NAME).def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $final/$::env(DESIGN_NAME).v
-write_sdc -no_timestamp $final/$::env(DESIGN_NAME).sdc
 
 # Extract and time at both corners
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
