@@ -38,6 +38,11 @@ CLOCK_BUFFERS := -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_7
 bci_slice_CTS_ARGS := $(CLOCK_BUFFERS) -max_skew 25
 goldeye_bci_CTS_ARGS := $(CLOCK_BUFFERS) -max_skew 25
 
+# Mutant proofs: view, level, unit, mutant patch, folder, further options
+define mutant_proof
+	@THREADS=$(THREADS) tools/mutant_proof.sh $(6) --view $(1) $(2) $(3) $(4) $(5)
+endef
+
 # Equivalence of a netlist with the RTL, clock gates as their cell: level, netlist, clocks, folder
 EQCHECK_LIBS = $(foreach vt,LVT RVT SLVT,$(call slow_libs,$(vt))) \
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
