@@ -665,6 +665,135 @@ were not counted in it. No value of ``QUADS_IN_FLIGHT`` brings the slice near 26
 planned slice size is corrected to 38,000 instances, within the locked limit of 52,000. No function
 was cut or added to reach a size.
 
+Verification
+------------
+
+The testbench, its twelve runs and the reference model are described with the testbench. This
+section gives the arguments that the mutant and coverage checks leave to the design.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The mutant checks of sign-off leave seven changes that no bench run catches, and the coverage
+check of the top leaves one line that no run reaches. None of them is a fault of the design. Each
+is answered below in one of three ways: a proof that the change is not seen at the ports, a check
+that fails if a run reaches the state in which the change would be seen, or a reason why the
+change stays within what the interface document allows. Mutant numbers are those of the draw of
+each level's mutant check, whose ``mutants.csv`` gives the place and the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutant
+     - place
+     - answer
+   * - ``bci_slice``
+     - 16, 17, 20
+     - newest match of the store's write queue
+     - unreachable from the ports; the store checks fail if a run reaches it
+   * - ``bci_slice``
+     - 21
+     - overflow flag of the lane's final adder
+     - proved equivalent
+   * - ``bci_slice``
+     - 94, 99
+     - pass registers of the slice control
+     - not seen at the ports, by the argument below; not proved
+   * - ``goldeye_bci``
+     - 90
+     - request of the register port's crossing
+     - reached only when ``reg_rst_n`` cuts an access, with an allowed outcome; the bench checks
+       the four-phase rule
+   * - ``goldeye_bci``
+     - line 103 of ``bci_clk_registers``
+     - default arm of the read multiplexer
+     - unreachable; the ``registers`` run fails if an unused address crosses to ``clk``
+
+Write queue newest match (16, 17, 20)
+"""""""""""""""""""""""""""""""""""""
+
+A read takes, for each sub-bank, the newest queued beat that holds its words (Attribute store). The
+three mutants break the age comparison of one pair of queue entries, in the case where the older of
+two matching beats stands three entries (16, 17) or two entries (20) ahead of the newer. The read
+then takes neither beat.
+
+Two queued beats hold the same words only when they are beat k of two primitives that were given
+the same slot. Every beat of the earlier primitive after beat k, and every beat of the later one
+before beat k, stands between them in the slice's write queue, because the setup steering sends a
+primitive's beats to its slice in order and sends no other primitive in between. A primitive of n
+components has 1 + ceil((7 + 3n) / 4) beats, at least four, so two such beats stand at least four
+entries apart. The steering counts the beats from n itself, so no input at the ports of
+``goldeye_bci``, legal or not, places them closer, and the three mutants cannot be seen there.
+
+The ``empty`` run reaches the bound: with only slice 0 enabled, eight plane reads meet two queued
+beats for one word pair four entries apart. ``tools/mutant_store_reach.sh`` binds
+``tb/bci_store_checks.sv`` into every store, runs the twelve bench runs, and fails when a read meets
+two such beats fewer than four entries apart, or when no run places two of them under a read at
+all. Driven at its own write port with frames of three beats, which the top never sends, the store
+reads the newer beat at four, three and two entries apart, the check fires at three and two, and
+the mutants return zero words there (16 and 17 at three entries, 20 at two) and the right words at
+four.
+
+Adder overflow (21)
+"""""""""""""""""""
+
+The mutant ties the overflow flag of the adder's middle normalization (leading one of the sum at
+bit 26) to zero. That flag is set only when the exponent field is 254 and the rounding carries out
+of the significand. The carry leaves the 23 fraction bits zero and raises the exponent field to
+255, so the packed result is already the infinity that the flag selects. The change is equivalent
+in every instance of the adder, the lane's final adder among them. The proof compares the adder
+with its stage register made transparent, because that register is loaded from the operands in
+every cycle and its power-up state is not reachable one cycle later. A mutant of the same adder
+that the bench catches (13, the hidden bit of the second operand tied low) is found different by
+the same job.
+
+Pass registers (94, 99)
+"""""""""""""""""""""""
+
+Mutant 99 loads ``pass_tag`` from ``request_tag_q`` in every cycle without a new request, and holds
+it in the cycle of a new request. Its pass 0 then carries the previous request's tag, but only the
+tags of pass 2 (the value beat) and of the ddy pass (the derivative half) are read. From pass 1 on,
+``request_tag_q`` still holds the request's own tag, because the router's dispatch register changes
+the slice's request fields only in the cycle in which it raises ``request_valid``, and the router
+reserves the lane for four or six cycles, so no request reaches the slice before its previous one
+is in its final pass (assertion ``a_lane_overlap``). A half grant comes only for a queued or
+arriving half and never with a value beat (assertions ``a_half_grant`` and ``a_beat_and_half``), so
+no other cycle's tag reaches a beat.
+
+Mutant 94 loads ``pass_coverage`` from the buffer's lookup in every cycle. The lookup keeps the
+request's handle for the same reason, and the handle's entry is valid with its coverage unchanged
+until the final pass of a last request: the coverage is written with the differences before the
+quad is announced, the entry is freed only after the last request's final read, and no other entry
+holds the handle, since intake gives a handle again only after its completion.
+
+Both arguments rest on the router and the allocator, so neither mutant can be seen at the ports of
+``goldeye_bci``, while both can at the slice's own ports. No proof of them was obtained. A proof of
+the slice control alone, with its environment written into a view shared by both sides, found no
+difference but ended without an answer, which counts as a failure and not as a pass.
+
+Register port crossing (90)
+"""""""""""""""""""""""""""
+
+The mutant drops the crossing request as soon as the registered ``reg_req`` falls during a
+crossing. The four-phase rule (Goldeye-BCI interface, Register port) lets ``reg_req`` fall before
+``reg_ack`` only when ``reg_rst_n`` cuts the access, and then only in the two ``reg_clk`` cycles
+before the synchronized reset clears the crossing anyway. The crossing then ends one ``reg_clk``
+cycle sooner, so a cut write to a ``clk`` register may be dropped where the design would perform
+it. Both outcomes meet the rule that a cut write takes effect at most once (Goldeye-BCI interface,
+Where events meet), so the change is not a fault and no legal test can tell it apart. The bench
+checks the four-phase rule at every ``reg_clk`` edge.
+
+Read multiplexer default (``bci_clk_registers``, line 103)
+""""""""""""""""""""""""""""""""""""""""""""""""""""""""""
+
+``cross_index`` is loaded only when a crossing starts, and only the addresses 0x10 to 0x14 cross,
+so it holds 0 to 4 whenever read data is captured. The default arm would be reached only by a
+crossing of 0x15, 0x16 or 0x17, which the address decode does not start. The ``registers`` run
+reads those addresses among the unused ones and fails unless every access to ``IDENT``,
+``SCRATCH`` or an unused address is acknowledged in fewer ``reg_clk`` cycles than the fastest
+access to a ``clk`` register (3 against 5 in the design). A decode widened to 0x17 fails it.
+
 RTL freeze
 ----------
 

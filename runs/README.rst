@@ -169,3 +169,13 @@ uncertainty. Figures that depend on the SRAMs' single abstract timing view are e
      - not run
      - not run
      - `r11_shift_through_hierarchy.rst`
+   * - r13
+     - both
+     - testbench and proofs only (mutant survivors)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `r13_mutant_survivors.rst`

@@ -18,6 +18,7 @@ module bci_register_driver (
   localparam int PRINTED_ERRORS = 20;
   localparam logic [7:0] ADDRESS_SCRATCH = 8'h01;
   localparam logic [7:0] ADDRESS_SLICE_ENABLE = 8'h10;
+  localparam logic [7:0] ADDRESS_REQUEST_COUNT = 8'h14;
 
   // controls and status
   int           errors = 0;
@@ -45,6 +46,14 @@ module bci_register_driver (
   int           reset_edges = 0;
   real          last_rise_ns = 0.0;
 
+  // acknowledge times of reg_clk and clk registers, in reg_clk cycles
+  int           local_cycles_max = 0;
+  int           crossing_cycles_min = 0;
+
+  // pin state for the four-phase check
+  logic         request_previous = 1'b0;
+  bit           request_acknowledged = 1'b0;
+
   initial begin
     reg_req = 1'b0;
     reg_write = 1'b0;
@@ -69,6 +78,21 @@ module bci_register_driver (
     end
   end
 
+  // Check the four-phase rule on the pins, as the block samples them. Only reg_rst_n may end an
+  // access before reg_ack rises, and the register port's handshake relies on that.
+  always @(posedge reg_clk) begin
+    if (request_previous !== 1'b1 && reg_req === 1'b1) begin
+      request_acknowledged = 1'b0;
+    end
+    if (reg_ack === 1'b1) begin
+      request_acknowledged = 1'b1;
+    end
+    if (request_previous === 1'b1 && reg_req !== 1'b1 && !request_acknowledged && reg_rst_n === 1'b1) begin
+      fail("reg_req falls before reg_ack rises, outside reg_rst_n");
+    end
+    request_previous = reg_req;
+  end
+
   function automatic int unsigned next_random();
     random_state = random_state ^ (random_state << 13);
     random_state = random_state ^ (random_state >> 17);
@@ -87,6 +111,36 @@ module bci_register_driver (
       default:    reg_addr = pick[11:4];
     endcase
     reg_wdata = next_random();
+  endfunction
+
+  function automatic bit clk_register(logic [7:0] address);
+    return address >= ADDRESS_SLICE_ENABLE && address <= ADDRESS_REQUEST_COUNT;
+  endfunction
+
+  // Record the reg_clk cycles from reg_req to reg_ack
+  function automatic void record_acknowledge(int cycles);
+    if (clk_register(reg_addr)) begin
+      if (crossing_cycles_min == 0 || cycles < crossing_cycles_min) begin
+        crossing_cycles_min = cycles;
+      end
+    end else if (cycles > local_cycles_max) begin
+      local_cycles_max = cycles;
+    end
+  endfunction
+
+  // An access to a reg_clk register or an unused address must not cross to clk, so it is
+  // acknowledged sooner than any access to a clk register
+  function automatic void check_acknowledge_times();
+    if (local_cycles_max == 0 || crossing_cycles_min == 0) begin
+      fail($sformatf("acknowledge times not measured (reg_clk side %0d cycles, clk registers %0d cycles)",
+                     local_cycles_max, crossing_cycles_min));
+    end else if (local_cycles_max >= crossing_cycles_min) begin
+      fail($sformatf("a reg_clk register or unused address took %0d reg_clk cycles to reg_ack, a clk register %0d",
+                     local_cycles_max, crossing_cycles_min));
+    end else begin
+      $display("register port: reg_clk registers and unused addresses acknowledged within %0d reg_clk cycles, clk registers after %0d or more",
+               local_cycles_max, crossing_cycles_min);
+    end
   endfunction
 
   function automatic void finish_access(bit with_ack);
@@ -143,6 +197,7 @@ module bci_register_driver (
         if (in_reset) begin
           finish_access(1'b0);
         end else if (reg_ack === 1'b1) begin
+          record_acknowledge(wait_cycles);
           read_data = reg_rdata;
           ack_ns = last_rise_ns;
           reg_req = 1'b0;

@@ -643,7 +643,7 @@ module goldeye_bci_tb;
   task automatic run_registers();
     logic [31:0] patterns [6] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_5A5A, 32'h5A5A_A5A5, 32'h8000_0001,
                                   32'h0123_4567};
-    logic [7:0] unmapped [7] = '{8'h02, 8'h0F, 8'h15, 8'h1F, 8'h20, 8'h80, 8'hFF};
+    logic [7:0] unmapped [9] = '{8'h02, 8'h0F, 8'h15, 8'h16, 8'h17, 8'h1F, 8'h20, 8'h80, 8'hFF};
     logic [31:0] status;
     int open_quads;
 
@@ -714,6 +714,9 @@ module goldeye_bci_tb;
     write_register(ADDRESS_SLICE_ENABLE, 32'h0000_00FF);
     wait_pass();
     check_quiet_registers(32'h2);
+
+    // Check that no access to a reg_clk register or an unused address crossed to clk
+    u_registers.check_acknowledge_times();
   endtask
 
   // Register accesses crossing to clk while rst_n is asserted in each of their cycles. A negative
