@@ -33,7 +33,8 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help sim technology synth synth-slice synth-top check-shape equiv-clock-gate equiv-slice \
-  scan-shift scan-shift-slice scan-shift-top scan-boundary flat-timing check-levels bump-sources signoff \
+  scan-shift scan-shift-slice scan-shift-top scan-boundary flat-timing cell-breakdown \
+  mutant-proofs mutant-store-reach check-levels bump-sources signoff \
   signoff-early signoff-early-slice signoff-early-top lock ci clean FORCE
 
 help:
@@ -59,6 +60,9 @@ help:
 	@echo "                       the same stages of goldeye_bci, and both levels"
 	@echo "  scan-shift           shift through every scan chain of the routed netlists (-slice, -top)"
 	@echo "  scan-boundary        timing of every scan pin of the top and the slices, both modes"
+	@echo "  mutant-proofs        equivalence of the surviving adder mutant, and a caught one found different"
+	@echo "  mutant-store-reach   store checks bound into every run: no read meets beats of one word pair closer than four"
+	@echo "  cell-breakdown       cells of each final layout by purpose, against its synthesis netlist"
 	@echo "  flat-timing          flat timing, port register skew and clock slew across both levels"
 	@echo "  check-levels         SLVT share per level and the static drops of both levels per rail"
 	@echo "  bump-sources         the top's supply feed points under the assumed bump map, for sign-off"
@@ -158,6 +162,23 @@ scan-shift-top: $(PLATFORM_STAMP)
 # Scan pins across the slice boundary, from the top's final netlist and the slice views
 scan-boundary:
 	scripts/scan_boundary.sh $(BUILD)
+
+# Surviving mutants: the proof of the equivalent one, and the reach check of the store's newest match
+MUTANT_VIEW := tests/cases/mutants/bci_fp32_add_transparent_stage.patch
+
+mutant-proofs: $(PLATFORM_STAMP)
+	$(call mutant_proof,$(MUTANT_VIEW),bci_slice,bci_fp32_add,tests/cases/mutants/bci_slice_21.patch,$(BUILD)/mutant_proofs/bci_slice_21)
+	$(call mutant_proof,$(MUTANT_VIEW),bci_slice,bci_fp32_add,tests/cases/mutants/bci_slice_13.patch,$(BUILD)/mutant_proofs/bci_slice_13,--expect-difference)
+
+mutant-store-reach:
+	tools/mutant_store_reach.sh $(BUILD)/mutant_store_reach
+
+# Cells of each level's final layout by purpose
+cell-breakdown:
+	scripts/cell_breakdown.sh --netlist $(BUILD)/bci_slice/synth/bci_slice.v \
+	  $(BUILD)/bci_slice/final/bci_slice.def
+	scripts/cell_breakdown.sh --netlist $(BUILD)/goldeye_bci/synth/goldeye_bci.v \
+	  $(BUILD)/goldeye_bci/final/goldeye_bci.def
 
 # Flat timing across both levels, clock insertion, port register skew and clock pin slew, read
 # from the sign-off runs' final netlists and parasitics

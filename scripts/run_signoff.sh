@@ -55,6 +55,8 @@ step signoff-top signoff_level goldeye_bci
 # Run the project's own checks
 step scan-shift make scan-shift
 step four-state scripts/four_state_check.sh
+step mutant-proofs make mutant-proofs
+step mutant-store-reach make mutant-store-reach
 step flat-timing make flat-timing
 step scan-boundary make scan-boundary
 step levels make check-levels
