@@ -95,10 +95,34 @@ run_session() {
   local mode=$1 corner=$2
   local dir=$report_dir/${mode}_$corner
   mkdir -p "$dir"
+
+  # Count port budgets from the top's own registers, as the top's sign-off does
+  # In the flat netlist the slices' registers join the mean arrival and move the reference pin
+  # about 5 ps earlier, which the integration notes do not ask for.
+  local session_sdc=$dir/top_reference.sdc
+  local effective=$top_out/timing/$mode/$corner/effective.sdc
+  cp "$sdc" "$session_sdc"
+  for clock in clk reg_clk; do
+    local pin
+    pin=$(grep -o -m1 "clock \[get_clocks {$clock}\] .*-reference_pin \[get_pins {[^}]*}\]" "$effective" 2> /dev/null \
+      | sed 's/.*-reference_pin \[get_pins {\([^}]*\)}\]/\1/')
+    if [[ -z $pin ]]; then
+      echo "flat_timing: $mode $corner FAIL, no reference pin of $clock in $effective"
+      echo 1 > "$dir/status"
+      return
+    fi
+    sed -i "s|\[at_mean_arrival $clock\]|[list -clock $clock -reference_pin [get_pins {$pin}]]|" "$session_sdc"
+  done
+  if grep -q at_mean_arrival "$session_sdc"; then
+    echo "flat_timing: $mode $corner FAIL, $session_sdc still counts from the mean arrival"
+    echo 1 > "$dir/status"
+    return
+  fi
+
   SIGNOFF_MODE=$mode SIGNOFF_CORNER=$corner CORNER=$corner PLATFORM_DIR=$report_dir/platform \
     SLICE_NETLIST=$slice_netlist TOP_NETLIST=$top_netlist \
     SLICE_SPEF=$slice_out/parasitics/$corner.spef TOP_SPEF=$top_out/parasitics/$corner.spef \
-    SDC_FILE=$sdc SLICE_COUNT=8 REPORT_DIR=$dir \
+    SDC_FILE=$session_sdc SLICE_COUNT=8 REPORT_DIR=$dir \
     ESTIMATE=$estimate IDEAL_CLOCKS=$ideal \
     $timer -threads 1 -no_init -no_splash -exit scripts/flat_timing.tcl 2>&1 \
     | tee "$dir/session.log" | grep --line-buffered -E "^($pattern): "
