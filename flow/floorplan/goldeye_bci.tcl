@@ -144,21 +144,44 @@ foreach inst [$block getInsts] {
 puts [format "top floorplan: register port fence %.1f x %.1f um holds %d cells" \
   $west_column $corner_height [llength [$group getInsts]]]
 
+# Find the clock entry area at the foot of the middle channel
+# The clk pin stands at the middle of the south edge, in a channel that holds no cells. Its wire
+# ran 135 um up the channel to the tree's first buffer, which the port's BUFx4 driver then
+# reached at 79 ps of slew at SS. Four short rows beside the pin, 1 um clear of each slice's
+# edge, let the tree builder put its first buffer right at the pin.
+set middle_left [expr {[lindex $column_x 1] + $slice_width}]
+set middle_right [expr {$middle_left + $channel}]
+set site_width [$site getWidth]
+set entry_left [expr {int(ceil(($middle_left + 1.0) * $dbu / $site_width)) * $site_width}]
+set entry_sites [expr {int((($middle_right - 1.0) * $dbu - $entry_left) / $site_width)}]
+set entry_right [expr {$entry_left + $entry_sites * $site_width}]
+set entry_top [expr {4 * [$site getHeight]}]
+
 # Keep cells off the slices and the channels
 # A keep-out of half a channel beside each slice's east and west edges covers every channel,
 # which stays plain: it carries wires only. Along the spine the keep-out is 2 um. Rows are cut
 # there, and a placement blockage over each slice and its keep-out holds global placement to
-# the same area.
+# the same area. The clock entry area is left out of the blockages.
 set keep_out_x [expr {$channel / 2}]
 set keep_out_y 2.0
 set die [$block getDieArea]
 foreach inst $slices {
   set box [$inst getBBox]
-  odb::dbBlockage_create $block \
-    [expr {max([$die xMin], [$box xMin] - round($keep_out_x * $dbu))}] \
-    [expr {max([$die yMin], [$box yMin] - round($keep_out_y * $dbu))}] \
-    [expr {min([$die xMax], [$box xMax] + round($keep_out_x * $dbu))}] \
-    [expr {min([$die yMax], [$box yMax] + round($keep_out_y * $dbu))}]
+  set x0 [expr {max([$die xMin], [$box xMin] - round($keep_out_x * $dbu))}]
+  set y0 [expr {max([$die yMin], [$box yMin] - round($keep_out_y * $dbu))}]
+  set x1 [expr {min([$die xMax], [$box xMax] + round($keep_out_x * $dbu))}]
+  set y1 [expr {min([$die yMax], [$box yMax] + round($keep_out_y * $dbu))}]
+  if {$x0 < $entry_right && $x1 > $entry_left && $y0 < $entry_top} {
+    odb::dbBlockage_create $block $x0 $entry_top $x1 $y1
+    if {$x0 < $entry_left} {
+      odb::dbBlockage_create $block $x0 $y0 $entry_left $entry_top
+    }
+    if {$x1 > $entry_right} {
+      odb::dbBlockage_create $block $entry_right $y0 $x1 $entry_top
+    }
+  } else {
+    odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+  }
 }
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_R \
@@ -167,6 +190,27 @@ tapcell -distance 25 \
   -halo_width_y $keep_out_y \
   -row_min_width 1.0
 
+# Open the clock entry rows, with a tap at each end
+set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]
+set row_orients {}
+foreach row [$block getRows] {
+  dict set row_orients [lindex [$row getOrigin] 1] [$row getOrient]
+}
+for {set index 0} {$index < 4} {incr index} {
+  set y [expr {$index * [$site getHeight]}]
+  set orient [dict get $row_orients $y]
+  odb::dbRow_create $block clock_entry_$index $site $entry_left $y $orient HORIZONTAL \
+    $entry_sites $site_width
+  foreach {name x} [list west $entry_left east [expr {$entry_right - [$tap_master getWidth]}]] {
+    set tap [odb::dbInst_create $block $tap_master clock_entry_tap_${name}_$index]
+    $tap setOrient $orient
+    $tap setLocation $x $y
+    $tap setPlacementStatus FIRM
+  }
+}
+puts [format "top floorplan: clock entry rows of %d sites at x %.3f um" $entry_sites \
+  [expr {double($entry_left) / $dbu}]]
+
 # Place the pins on their edges
 # Quads and setup enter on the west edge, requests and results leave on the east edge. The
 # register port sits at the south-west corner, the clocks and resets enter at the middle of the
@@ -174,8 +218,6 @@ tapcell -distance 25 \
 proc port_names {patterns} {
   lmap port [get_ports $patterns] { get_full_name $port }
 }
-set middle_left [expr {[lindex $column_x 1] + $slice_width}]
-set middle_right [expr {$middle_left + $channel}]
 set_io_pin_constraint -pin_names [port_names {quad_* setup_*}] -region left:*
 set_io_pin_constraint -pin_names [port_names {vary* result*}] -region right:*
 set_io_pin_constraint -pin_names [port_names {reg_*}] -region [format "bottom:0-%.3f" $west_column]
