@@ -37,6 +37,10 @@ ECO_HOLD_MARGIN := 5
 bci_slice_CLOCK_TRUNK :=
 goldeye_bci_CLOCK_TRUNK :=
 
+# Scan chain order of each level: by place alone, or by clock branch and then place
+bci_slice_SCAN_ORDER := branch
+goldeye_bci_SCAN_ORDER := place
+
 # Scan chains of each clock
 bci_slice_SCAN_CHAINS := clk:0,1
 goldeye_bci_SCAN_CHAINS := clk:16,17,18 reg_clk:19
@@ -55,7 +59,7 @@ ECO_SCRIPTS = flow/route/eco.tcl flow/cts/corners.tcl
 FINAL_SCRIPTS = flow/route/finish.tcl flow/cts/corners.tcl
 
 layout_settings = $(foreach name,NETLIST LEFS LIBS CORE_UTILIZATION MIN_ROUTING_LAYER \
-  MAX_ROUTING_LAYER PLACE_DENSITY SCAN_CHAINS,'$(name)=$($(1)_$(name))')
+  MAX_ROUTING_LAYER PLACE_DENSITY SCAN_CHAINS SCAN_ORDER,'$(name)=$($(1)_$(name))')
 late_settings = $(call layout_settings,$(1)) 'CTS_ARGS=$($(1)_CTS_ARGS)' \
   'CLOCK_TRUNK=$($(1)_CLOCK_TRUNK)' \
   'SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN)' 'HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN)' \
@@ -66,7 +70,7 @@ layout_env = DESIGN_NAME=$(1) PLATFORM_DIR=$(PLATFORM_DIR) PLACE_SITE=asap7sc7p5
   ADDITIONAL_LEFS='$($(1)_LEFS)' ADDITIONAL_LIBS='$($(1)_LIBS)' \
   CORE_UTILIZATION='$($(1)_CORE_UTILIZATION)' \
   MIN_ROUTING_LAYER=$($(1)_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$($(1)_MAX_ROUTING_LAYER) \
-  PLACE_DENSITY=$($(1)_PLACE_DENSITY) SCAN_CHAINS='$($(1)_SCAN_CHAINS)' \
+  PLACE_DENSITY=$($(1)_PLACE_DENSITY) SCAN_CHAINS='$($(1)_SCAN_CHAINS)' SCAN_ORDER=$($(1)_SCAN_ORDER) \
   CTS_ARGS='$($(1)_CTS_ARGS)' CLOCK_TRUNK='$($(1)_CLOCK_TRUNK)' REPAIR_SETTINGS_TCL=$(REPAIR_SETTINGS_TCL) \
   SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) \
   HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \

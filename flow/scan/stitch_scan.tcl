@@ -80,7 +80,25 @@ proc order_by_place {flops port_x port_y dbu} {
     set members [lsort -real -index 1 [expr {$downward ? "-decreasing" : "-increasing"}] $members]
     lappend order {*}[lmap place $members { lindex $place 2 }]
   }
-  return $order
+
+  # Keep each clock branch's flops together, in place order, where the walk first meets them
+  # Flops on different clock gates see the gates' skew against each other, and a chain that
+  # crossed between branches at every step needed a hold buffer at one crossing in three.
+  if {$::env(SCAN_ORDER) ne "branch"} {
+    return $order
+  }
+  set branches {}
+  foreach inst $order {
+    dict lappend branches [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set grouped {}
+  foreach inst $order {
+    set branch [[[$inst findITerm CLK] getNet] getName]
+    if {![dict exists $branches $branch]} continue
+    lappend grouped {*}[dict get $branches $branch]
+    dict unset branches $branch
+  }
+  return $grouped
 }
 
 # Find the net of a port or of a flop's output, making one if there is none
