@@ -44,11 +44,13 @@ puts [format "eco: routed, worst setup slack %.1f ps, total negative slack %.1f 
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis [expr {$::env(SIGNOFF_MODE) eq "shift" ? 1 : 0}] [get_ports scan_en]
-if {[sta::worst_slack -max] < 0} {
-  repair_timing -setup -setup_margin 0
+# Setup is repaired up to the flow's margin, since the routed top's port paths came out of routing
+# within a picosecond of their budgets (r12).
+if {[sta::worst_slack -max] < $::env(SETUP_SLACK_MARGIN)} {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 }
 if {[sta::worst_slack -min] < $::env(ECO_HOLD_MARGIN)} {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
 }
 
 # Legalize the new and resized cells alone
