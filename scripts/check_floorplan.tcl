@@ -117,8 +117,26 @@ set die [$block getDieArea]
 set macros [lmap inst [$block getInsts] { if {![is_macro $inst]} continue; set inst }]
 
 # Check the keep-outs around macros
-# Rows are cut on whole sites, so a keep-out may come up to a site (0.054 um) short.
-set rows [lmap row [$block getRows] { $row getBBox }]
+# Rows are cut on whole sites, so a keep-out may come up to a site (0.054 um) short. The top's
+# clock entry rows beside its clk pin, which only their taps and the clock tree's first buffer
+# may use, are left out.
+set entry_rows [lmap row [$block getRows] {
+  if {![string match clock_entry_* [$row getName]]} continue
+  $row getBBox
+}]
+proc in_entry_rows {cell} {
+  foreach row $::entry_rows {
+    if {[$cell xMin] >= [$row xMin] && [$cell xMax] <= [$row xMax]
+        && [$cell yMin] >= [$row yMin] && [$cell yMax] <= [$row yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+set rows [lmap row [$block getRows] {
+  if {[string match clock_entry_* [$row getName]]} continue
+  $row getBBox
+}]
 set worst_x 1e9
 set worst_y 1e9
 foreach inst $macros {
@@ -136,6 +154,7 @@ set cells_inside 0
 foreach inst [$block getInsts] {
   if {[is_macro $inst]} continue
   set cell [$inst getBBox]
+  if {[in_entry_rows $cell] && [string match TAPCELL* [[$inst getMaster] getName]]} continue
   foreach macro $macros {
     set box [$macro getBBox]
     if {[$cell xMax] > [$box xMin] - $reach_x && [$cell xMin] < [$box xMax] + $reach_x
@@ -236,6 +255,7 @@ if {[dict exists $targets $level channel_limit]} {
       if {[is_macro $inst]} continue
       set cell [$inst getBBox]
       if {[$cell xMax] <= $right || [$cell xMin] >= $left} continue
+      if {[in_entry_rows $cell] && [string match TAPCELL* [[$inst getMaster] getName]]} continue
       foreach macro $macros {
         set box [$macro getBBox]
         if {[$cell yMax] > [$box yMin] && [$cell yMin] < [$box yMax]} {

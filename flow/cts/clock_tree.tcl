@@ -28,6 +28,28 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Open the clock entry rows beside the clock pin to the tree
+# The floorplan keeps placement out of them with a blockage, which goes now.
+set entry_box {}
+foreach row [$block getRows] {
+  if {![string match clock_entry_* [$row getName]]} continue
+  set box [$row getBBox]
+  if {![llength $entry_box]} {
+    set entry_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  lset entry_box 3 [expr {max([lindex $entry_box 3], [$box yMax])}]
+}
+if {[llength $entry_box]} {
+  lassign $entry_box x0 y0 x1 y1
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+      odb::dbBlockage_destroy $blockage
+      puts "clock_tree: clock entry rows opened"
+    }
+  }
+}
+
 # Build the trees, under a planned trunk where the level has one
 if {[info exists ::env(CLOCK_TRUNK)] && $::env(CLOCK_TRUNK) ne ""} {
   source $flow_dir/cts/$::env(CLOCK_TRUNK)

@@ -208,6 +208,11 @@ for {set index 0} {$index < 4} {incr index} {
     $tap setPlacementStatus FIRM
   }
 }
+
+# Keep placement out of the entry rows until the clock tree stage lifts this blockage
+set tap_width [$tap_master getWidth]
+odb::dbBlockage_create $block [expr {$entry_left + $tap_width}] 0 \
+  [expr {$entry_right - $tap_width}] $entry_top
 puts [format "top floorplan: clock entry rows of %d sites at x %.3f um" $entry_sites \
   [expr {double($entry_left) / $dbu}]]
 
