@@ -179,3 +179,13 @@ uncertainty. Figures that depend on the SRAMs' single abstract timing view are e
      - not run
      - not run
      - `r13_mutant_survivors.rst`
+   * - r12
+     - both
+     - reading of r08, then stage experiments on copies (margins and cell growth)
+     - see record
+     - see record
+     - see record
+     - not judged
+     - 0 routing violations in every experiment
+     - see record
+     - `r12_margins_and_growth.rst`
