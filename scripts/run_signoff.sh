@@ -31,10 +31,12 @@ step() {
 }
 
 # Run the sign-off command on one level and judge its verdict
+# With SIGNOFF_RECORD set, each level's run also writes its figures into runs/signoff.csv, to be
+# committed after a change that moves them.
 # Only SIGNOFF PASS counts. An open verdict exits 0 with every miss on the pending list, so the
 # verdict in the run's report decides here.
 signoff_level() {
-  signoff run "signoff/$1.toml" || return 1
+  signoff run "signoff/$1.toml" ${SIGNOFF_RECORD:+--record} || return 1
   local verdict
   verdict=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
     "build/signoff/$1/report.json") || return 1
