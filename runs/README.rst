@@ -189,3 +189,33 @@ uncertainty. Figures that depend on the SRAMs' single abstract timing view are e
      - 0 routing violations in every experiment
      - see record
      - `r12_margins_and_growth.rst`
+   * - r10
+     - both
+     - GDS, flat clock slew at three corners
+     - see record
+     - 0
+     - see record
+     - not judged
+     - 0
+     - see record
+     - `r10_clock_slew_limit.rst`
+   * - r14
+     - both
+     - landing checks only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `r14_landing_checks.rst`
+   * - r15
+     - both
+     - GDS, ``make signoff`` from a clean checkout (PASS at both levels)
+     - +32.0 slice, +6.4 top
+     - 0
+     - +9.6 ps slice, +7.9 ps top
+     - not judged
+     - 0
+     - 6,522 um² slice, 3,132 um² top
+     - `r15_make_signoff.rst`

@@ -10,11 +10,11 @@ four `fakeram_256x64` sub-banks, since the memory release withdrew the 256x128 s
 
 <img src="doc/images/goldeye_bci.png" width="520" alt="routed goldeye_bci">
 
-Both levels are signed off. `make signoff`, run from a clean checkout of commit 0ef8f26 (run r08
+Both levels are signed off. `make signoff`, run from a clean checkout of commit 60602cf (run r15
 in `runs/`), built the slice and the top to GDS, gave SIGNOFF PASS from the installed `signoff`
 command at both levels, and passed every own check: scan shift through all 22 chains, the
-four-state run, flat timing of both levels at SS and FF in both modes with port register skew and
-clock slew, the SLVT share and the summed static drop per rail, the floorplan check and the
+four-state run, the mutant proofs and store reach check, flat timing of both levels at SS, typical
+and FF in both modes with port register skew and the clock-path slew limit, the scan boundary check, the SLVT share and the summed static drop per rail, the floorplan check and the
 withdrawn-shape check. The RTL is frozen from commit d7b5888: after it, an RTL change needs a
 reason from a report, a review or a failing test.
 
@@ -26,32 +26,33 @@ top's 1,540; two further slice samples and one further top sample were clean too
 
 ## Targets and results
 
-Figures come from run r08 (`runs/`), `make signoff` from a clean checkout of commit 0ef8f26 on
-the RTL frozen at d7b5888; the earlier run r07 gave the same figures to the last digit. Sign-off
+Figures come from run r15 (`runs/`), `make signoff` from a clean checkout of commit 60602cf on
+the RTL frozen at d7b5888. Sign-off
 figures are from the installed `signoff` command. Timing that rests on the SRAMs' single
 typical view, power and static drop are estimates.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| clock at SS with OCV, slice | 943 ps | setup +31.8 ps, hold at FF +9.5 ps | sign-off, r08 |
-| clock at SS with OCV, top | 943 ps | setup +33.6 ps, hold at FF +7.3 ps, slices by their views | sign-off, r08 |
-| flat timing across both levels | no negative slack | setup +31.8 ps at SS, hold +2.8 ps at FF (func); both modes pass | `make flat-timing`, r08 |
-| scan shift at 10 ns | setup and hold met | slice +6,584 ps, top +6,008 ps | sign-off, r08 |
+| clock at SS with OCV, slice | 943 ps | setup +32.0 ps, hold at FF +9.6 ps | sign-off, r15 |
+| clock at SS with OCV, top | 943 ps | setup +6.4 ps, hold at FF +7.9 ps, slices by their views | sign-off, r15 |
+| flat timing across both levels | no negative slack | setup +6.4 ps at SS, hold +7.9 ps at FF (func); both modes pass | `make flat-timing`, r15 |
+| scan shift at 10 ns | setup and hold met | slice +6,502 ps, top +5,778 ps | sign-off, r15 |
 | request pin to first result pin | at most 16 cycles | 14 | testbench `latency` run |
 | throughput, plain requests | 8 pixel-components a cycle | 8.000 | testbench `workload` run |
 | throughput, derivative requests | at most 6.0 cycles a request per slice | 6.000 | testbench `derivative` run |
 | throughput at `QUADS_IN_FLIGHT` 2, 4 and 5 | unchanged | 8.000, 8.000, 8.000 | `scripts/bench_sizes.sh` |
-| SLVT share | at most 35% per level | slice 22.7%, top 1.0% | `make check-levels`, r08 |
-| static IR drop per rail (estimate) | 2.5%: slice 1.0%, top 1.5% | VDD 0.19% + 1.32% = 1.51%, VSS 0.15% + 1.32% = 1.46% | sign-off and `make check-levels`, r08 |
-| port registers off the mean clock arrival | 5% of the period or 30 ps | slice 9 ps, top 15 ps | sign-off, r08 |
-| clock pin slew, typical corner | at most 60 ps | slice 31.2 ps, top 25.5 ps | sign-off, r08 |
+| SLVT share | at most 35% per level | slice 20.8%, top 0.75% | `make check-levels`, r15 |
+| static IR drop per rail (estimate) | 2.5%: slice 1.0%, top 1.5% | VDD 1.478%, VSS 1.471% over both levels | sign-off and `make check-levels`, r15 |
+| port registers off the mean clock arrival | 5% of the period or 30 ps | slice 7 ps, top 17 ps | sign-off, r15 |
+| clock pin slew, typical corner | at most 60 ps | slice 27.1 ps, top 26.1 ps | sign-off, r15 |
+| clock-path slew at every clock pin, flat | 68 ps SS, 60 typical, 57 FF | 60.0, 51.5, 48.3 ps | `make flat-timing`, r15 |
 | slice starting utilization | 53% | 53.0% | `make check-floorplan` |
 | plain channels between slices | at most 12 um | 10.0 um | `make check-floorplan` |
 | outline | 2:1, two rows of four | 543.2 by 271.6 um | `make check-floorplan` |
-| DRC and LVS | no marker beyond a stock block's | 0 judged markers (on the sampled windows), LVS clean | sign-off, r08 |
+| DRC and LVS | no marker beyond a stock block's | 0 judged markers (on the sampled windows), LVS clean | sign-off, r15 |
 | no `fakeram_256x128` | none | none | `make check-shape` |
-| cells, slice | 26,000 planned, 52,000 limit | 38,124 synthesized, 42,929 placed | sign-off, r08 |
-| cells, top own logic | 15,000 planned, 30,000 limit | 13,683 synthesized, 23,910 placed | sign-off, r08 |
+| cells, slice | 26,000 planned, 52,000 limit | 38,124 synthesized, 42,474 placed | sign-off, r15 |
+| cells, top own logic | 15,000 planned, 30,000 limit | 13,154 synthesized, 23,844 placed | sign-off, r15 |
 | coverage | 90% of lines and branches | slice 100% / 100%, top 99.9% / 99.7% | sign-off coverage check |
 | mutants caught, top | sign-off bars | 30 of 30, 19 of 20 | sign-off mutant check |
 | mutants caught, slice | sign-off bars | 26 of 30, 18 of 20 | sign-off mutant check |
@@ -69,14 +70,17 @@ OpenROAD and Python 3. `make help` lists the targets.
 | `make technology` | the run-time copy of the kit without the withdrawn shape |
 | `make synth`, `make place`, `make final` | synthesis, placement, and the clock tree, routing, ECO, GDS and hand-off views of both levels |
 | `make scan-shift` | shift through every scan chain of the routed netlists |
-| `make flat-timing` | flat timing of both routed levels at SS and FF in both modes, with port register skew, clock insertion and clock pin slew |
+| `make flat-timing` | flat timing of both routed levels at SS, typical and FF in both modes, with port register skew and the slew at every clock pin |
+| `make scan-boundary` | every scan pin of the top and the slices timed in both modes |
+| `make mutant-proofs`, `make mutant-store-reach` | the answers to the surviving mutants |
+| `make cell-breakdown` | cells of each final layout by purpose |
 | `make check-levels` | SLVT share per level and the two levels' static drops added per rail |
 | `make sim TEST=workload` | one testbench run on the RTL |
 | `scripts/bench_sizes.sh` | the workload at `QUADS_IN_FLIGHT` 2, 4 and 5 |
 | `scripts/four_state_check.sh` | a short four-state simulation with no unknown control output after reset |
 
 The hand-off views of each level are written to `build/LEVEL/final/`: GDS, DEF, netlist, SPEF and
-SDC, and the LEF and a Liberty view for each corner (`views/`).
+SDC of each mode (`LEVEL_func.sdc`, `LEVEL_shift.sdc`), and the LEF and a Liberty view for each corner (`views/`).
 
 `build/` should be a link to a folder outside the checkout. Nothing built is committed.
 
