@@ -24,6 +24,39 @@ map (50 um checkerboard, 16 um pads) until the package's exists; and DRC is judg
 sign-off command does on ASAP7, on a sample of 10 um windows (36 of the slice's 144 and 308 of the
 top's 1,540; two further slice samples and one further top sample were clean too).
 
+## Closed and open
+
+Closed in this stage, each with its run record in `runs/` and every figure from run r15 (`make
+signoff` from a clean checkout of commit 60602cf) unless another run is named:
+
+- Clock trunk of the top: planned in the specification, built by `flow/cts/top_trunk.tcl`, and
+  beaten by the tree builder's tree, which is kept (r09: register skew 160.8 ps against 23.7 ps,
+  setup −42.1 ps against +29.1 ps).
+- Clock-path slew limit at both levels (68 ps SS, 60 typical, 57 FF), judged at every clock pin,
+  flat: worst 60.0, 51.5 and 48.3 ps (r10, r15).
+- Slice views that carry `scan_en` for both modes, a hand-off SDC per mode, and every scan pin
+  across the slice boundary timed in both modes (r11, r15).
+- Thin margins and growth read at the cause: flat hold now counts from the top's own reference
+  register (+7.86 ps at FF), and the slice's chains are stitched by clock branch (596 hold
+  buffers in place of 1,903) (r12, r15).
+- Every surviving mutant and the unreached line answered by a proof, a reach check or a bench
+  check (r13).
+- Landing checks in three lanes: 9 min 21 s on a quiet machine, 10 min 29 s beside `make signoff`
+  (r14).
+
+Open, each a row of `signoff/pending` with its figure:
+
+- The top's setup margin is +6.4 ps (r15, against +33.6 ps in r08). Its worst paths are the
+  request inputs into the skid buffers, whose slack moved between +0.5 and +44.1 ps across the
+  layouts of this stage.
+- Slice mutants 94 and 99 are argued, not proved. The proof of 99 gave no answer after 406 s.
+- The router's noise-cure repeaters (4,564 at the top) are kept, and crosstalk is not measured.
+- No mode times a change of `scan_en`.
+- DRC is judged on sampled windows, the top's drop rests on an assumed bump map, and the SRAM
+  figures are estimates.
+- The hand-off package, the release bars (`signoff run --release`) and release 1.0 are not
+  started.
+
 ## Targets and results
 
 Figures come from run r15 (`runs/`), `make signoff` from a clean checkout of commit 60602cf on
