@@ -34,7 +34,7 @@ include tools/tools.mk
 .DEFAULT_GOAL := help
 .PHONY: help sim technology synth synth-slice synth-top check-shape equiv-clock-gate equiv-slice \
   scan-shift scan-shift-slice scan-shift-top scan-boundary flat-timing cell-breakdown \
-  mutant-proofs mutant-store-reach check-levels bump-sources signoff \
+  mutant-proofs mutant-store-reach check-levels bump-sources package package-readback signoff \
   signoff-early signoff-early-slice signoff-early-top lock ci clean FORCE
 
 help:
@@ -66,7 +66,10 @@ help:
 	@echo "  flat-timing          flat timing, port register skew and clock slew across both levels"
 	@echo "  check-levels         SLVT share per level and the static drops of both levels per rail"
 	@echo "  bump-sources         the top's supply feed points under the assumed bump map, for sign-off"
+	@echo "  package              hand-off package of each level in $(BUILD)/package, with manifest and checksums"
+	@echo "  package-readback     the top's package timed in fresh sessions, both modes at SS and FF, against sign-off"
 	@echo "  signoff              both levels from a clean checkout to GDS, sign-off and the own checks"
+	@echo "                       (SIGNOFF_RECORD=1 records the figures, SIGNOFF_RELEASE=1 applies the release bars)"
 	@echo "  lock                 locked limits against the shared copy"
 	@echo "  ci                   the checks that run on every landing (.ci/run)"
 	@echo "  clean                remove the build outputs of both levels"
@@ -192,6 +195,15 @@ check-levels:
 # Supply feed points of the top for sign-off's drop analysis, from its final DEF
 bump-sources: $(BUILD)/goldeye_bci/final/goldeye_bci.def
 	python3 scripts/bump_sources.py $< signoff/goldeye_bci.bumps.toml --width 543.24 --height 271.62
+
+# Hand-off package of each level, with its manifest and checksums
+package: final
+	scripts/package.sh $(BUILD) $(BUILD)/package
+
+# Read the top's package back in fresh sessions and compare with the sign-off run
+package-readback:
+	scripts/package_readback.sh $(BUILD)/package/goldeye_bci $(PLATFORM_DIR) \
+	  --signoff $(BUILD)/signoff/goldeye_bci/report.json
 
 # Sign-off of both levels from a clean checkout, and the project's own checks
 signoff:

@@ -32,11 +32,13 @@ step() {
 
 # Run the sign-off command on one level and judge its verdict
 # With SIGNOFF_RECORD set, each level's run also writes its figures into runs/signoff.csv, to be
-# committed after a change that moves them.
+# committed after a change that moves them. SIGNOFF_RELEASE applies the release bars, under which
+# an open item fails.
 # Only SIGNOFF PASS counts. An open verdict exits 0 with every miss on the pending list, so the
 # verdict in the run's report decides here.
 signoff_level() {
-  signoff run "signoff/$1.toml" ${SIGNOFF_RECORD:+--record} || return 1
+  signoff run "signoff/$1.toml" --out "build/signoff/$1" ${SIGNOFF_RECORD:+--record} \
+    ${SIGNOFF_RELEASE:+--release} || return 1
   local verdict
   verdict=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
     "build/signoff/$1/report.json") || return 1
@@ -53,6 +55,10 @@ step layout-top make final-top
 # Run the sign-off command on each level, the slice first
 step signoff-slice signoff_level bci_slice
 step signoff-top signoff_level goldeye_bci
+
+# Write the hand-off package and read the top's back
+step package make package
+step package-readback make package-readback
 
 # Run the project's own checks
 step scan-shift make scan-shift

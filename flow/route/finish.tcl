@@ -8,6 +8,20 @@ set reports [file normalize $::env(REPORTS_DIR)]
 set final $::env(RESULTS_DIR)/final
 file mkdir $reports $final
 
+# Write the constraints of one mode without naming a corner's library
+# write_sdc names the slow library in every set_driving_cell, which the fast and typical
+# libraries then fail to resolve.
+proc write_handoff_sdc {path} {
+  write_sdc -no_timestamp $path
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  regsub -all -- {-library \S+ } $text {} text
+  set stream [open $path w]
+  puts -nonewline $stream $text
+  close $stream
+}
+
 # Write the shift constraints as after the tree, with port delays from the mean register arrival
 # The hand-off takes one plain SDC a mode, resolved against this layout. Shift is written first
 # because the session goes on to time the functional mode.
@@ -15,14 +29,14 @@ set ::clock_tree_built 1
 set ::SIGNOFF_MODE shift
 source $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-write_sdc -no_timestamp $final/$::env(DESIGN_NAME)_shift.sdc
+write_handoff_sdc $final/$::env(DESIGN_NAME)_shift.sdc
 
 # Replace them with the functional constraints
 set_mode func
 set ::SIGNOFF_MODE func
 source $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-write_sdc -no_timestamp $final/$::env(DESIGN_NAME)_func.sdc
+write_handoff_sdc $final/$::env(DESIGN_NAME)_func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Give M8 and M9 the resistance of the extraction rules
