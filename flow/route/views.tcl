@@ -30,6 +30,69 @@ if {$view_corner eq "slow"} {
   puts "views: abstract $final/$::env(DESIGN_NAME).lef"
 }
 
+# Add the supply straps of the highest supply layer as pins
+# The abstract takes only a level's supply pins, and the top's grid has none on M9, where the
+# bumps land. Its M9 straps are added as ports of VDD and VSS, so that the level above sees where
+# to join them. A level whose highest straps are already pins, as the slice's M6 ones, is left as
+# written.
+proc supply_straps {net} {
+  set layers {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      set layer [$box getTechLayer]
+      dict lappend layers [$layer getRoutingLevel] \
+        [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {![dict size $layers]} {
+    return {}
+  }
+  return [dict get $layers [tcl::mathfunc::max {*}[dict keys $layers]]]
+}
+
+if {$view_corner eq "slow"} {
+  set block [ord::get_db_block]
+  set micron [expr {double([$block getDbUnitsPerMicron])}]
+  set lef_file $final/$::env(DESIGN_NAME).lef
+  set stream [open $lef_file]
+  set lef [read $stream]
+  close $stream
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set straps [supply_straps $net]
+    if {![llength $straps]} {
+      error "views: $net_name has no supply straps"
+    }
+    set layer_name [lindex $straps 0 0]
+    set pin_layers {}
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend pin_layers [[$box getTechLayer] getName]
+        }
+      }
+    }
+    if {$layer_name in $pin_layers} continue
+    set port "    PORT\n      LAYER $layer_name ;\n"
+    foreach strap $straps {
+      lassign $strap layer x_min y_min x_max y_max
+      append port [format "        RECT %.3f %.3f %.3f %.3f ;\n" [expr {$x_min / $micron}] \
+        [expr {$y_min / $micron}] [expr {$x_max / $micron}] [expr {$y_max / $micron}]]
+    }
+    append port "    END\n"
+    set end_of_pin [string first "  END $net_name\n" $lef]
+    if {$end_of_pin < 0} {
+      error "views: no pin $net_name in $lef_file"
+    }
+    set lef [string range $lef 0 [expr {$end_of_pin - 1}]]$port[string range $lef $end_of_pin end]
+    puts "views: $net_name takes [llength $straps] $layer_name straps as pins"
+  }
+  set stream [open $lef_file w]
+  puts -nonewline $stream $lef
+  close $stream
+}
+
 # Time the routed level through its tree and extracted wires
 # The constraints take this corner's name for their corner-dependent limits.
 set ::env(SIGNOFF_CORNER) $code
