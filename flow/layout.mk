@@ -288,22 +288,23 @@ ir-top: $(BUILD)/goldeye_bci/3_place_detail.odb ir-slice
 	@grep -E '^(Net|Total power|Percentage drop) ' $(BUILD)/goldeye_bci/logs/ir_drop.log
 
 # Pictures of the routed levels for the README
-# The slice shows its cells and the top the pin density of its own cells. Sixteen colours keep
-# each picture small.
-bci_slice_PICTURE := PICTURE_WIDTH=600 PICTURE_DENSITY=0
-goldeye_bci_PICTURE := PICTURE_WIDTH=800 PICTURE_DENSITY=1
+# The banks are drawn from the SRAM abstract, because the kit has no layout for them.
+PYTHON_EXE ?= python3
+bci_slice_PICTURE_WIDTH := 560
+goldeye_bci_PICTURE_WIDTH := 800
 
 # Draw one level: level
 define layout_picture
-	@echo "layout: picture of $(1) in doc/images/$(1).png"
+	@echo "layout: picture of $(1) in doc/images/$(1).png, log in $(BUILD)/pictures/$(1).log"
 	@mkdir -p doc/images $(BUILD)/pictures
-	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) ADDITIONAL_LEFS='$($(1)_LEFS)' \
-	  PICTURE_DEF=$(BUILD)/$(1)/final/$(1).def PICTURE_FILE=$(BUILD)/pictures/$(1).png \
-	  $($(1)_PICTURE) $(OPENROAD) -no_splash -exit -log $(BUILD)/pictures/$(1).log \
-	  scripts/layout_picture.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/pictures/$(1).log; exit 1; }
-	@$(CONVERT) $(BUILD)/pictures/$(1).png -dither None -colors 16 doc/images/$(1).png
+	@$(PYTHON_EXE) scripts/gds_picture.py --gds $(BUILD)/$(1)/final/$(1).gds --lef $(bci_slice_LEFS) \
+	  --top $(1) --output $(BUILD)/pictures/$(1).png --width $($(1)_PICTURE_WIDTH) \
+	  > $(BUILD)/pictures/$(1).log 2>&1 || { tail -5 $(BUILD)/pictures/$(1).log; exit 1; }
+	@tail -1 $(BUILD)/pictures/$(1).log
+	@$(CONVERT) $(BUILD)/pictures/$(1).png -dither None -colors 32 -strip doc/images/$(1).png
 endef
 
-layout-pictures: $(BUILD)/bci_slice/final/bci_slice.def $(BUILD)/goldeye_bci/final/goldeye_bci.def
+layout-pictures: $(BUILD)/bci_slice/final/bci_slice.gds $(BUILD)/goldeye_bci/final/goldeye_bci.gds \
+  scripts/gds_picture.py $(bci_slice_LEFS)
 	$(call layout_picture,bci_slice)
 	$(call layout_picture,goldeye_bci)
