@@ -1,40 +1,142 @@
 Integration notes
 =================
 
-Goldeye-BCI is delivered as the top level ``goldeye_bci`` with eight placed copies of the
-hardened partition ``bci_slice``. This page lists what you need to place it in the shader core.
-The ports and the rules for driving them are in the interface document (Goldeye-BCI interface).
+Goldeye-BCI is delivered as the hard block ``goldeye_bci``: the top logic with eight placed copies
+of the hardened partition ``bci_slice``. This page gives what you need to place, connect, time and
+verify it in the shader core. The ports and the rules for driving them are in the interface
+document (Goldeye-BCI interface). Figures are from run r16, the release run, unless another run is
+named.
 
-Outline and pins
+Hand-off package
 ----------------
 
-The block is 543.2 by 271.6 um. Pins are on M4 to M7.
+``make package`` writes one folder for each level under ``build/package/``. Each folder holds a
+``manifest.txt`` with the commit that the views were built from and a line for every file (size,
+SHA-256 and content), and a ``SHA256SUMS`` that ``sha256sum -c`` reads.
 
 .. list-table::
    :header-rows: 1
 
-   * - edge
-     - ports
-   * - west
-     - ``quad_*``, ``setup_*`` (rasterizer)
-   * - east
-     - ``vary0_*``, ``vary1_*``, ``vary_handle*``, ``result0_*``, ``result1_*`` (shader)
-   * - south
-     - ``reg_*``, ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, ``scan_*``
+   * - view
+     - ``goldeye_bci/``
+     - ``bci_slice/``
+   * - layout
+     - ``goldeye_bci.gds``, merged with the slices' layout and the kit's cells
+     - ``bci_slice.gds``
+   * - abstract
+     - ``goldeye_bci.lef``, ``bci_slice.lef``
+     - ``bci_slice.lef``
+   * - timing
+     - ``goldeye_bci_slow.lib``, ``_typical.lib``, ``_fast.lib``, and the slice's three views
+     - ``bci_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
+   * - netlist
+     - ``goldeye_bci.v`` with ``bci_slice`` as a module, and ``goldeye_bci_top.v`` with
+       ``bci_slice`` as a cell of its views
+     - ``bci_slice.v``
+   * - parasitics
+     - ``goldeye_bci.spef`` of the top, and ``bci_slice.spef`` for each of the eight instances
+     - ``bci_slice.spef``
+   * - constraints
+     - ``goldeye_bci_func.sdc``, ``goldeye_bci_shift.sdc``
+     - ``bci_slice_func.sdc``, ``bci_slice_shift.sdc``
 
-M8 and M9 carry power only. The block's supply mesh runs on M7 to M9, and the bumps or the
-core's grid must feed it from M9.
+The netlists hold no taps or fill. Each Liberty view serves both modes, since it is written with
+``scan_en`` free and your constraints hold ``scan_en`` in each mode. The SRAM ``fakeram_256x64``
+and the standard cells are read from the ASAP7 kit, and the SRAM layout is the kit's abstract
+only, so its cell in the GDS is empty.
 
-Clocks, resets and budgets
---------------------------
+Outline and pins
+----------------
 
-``clk`` is 943 ps and ``reg_clk`` 5 ns, asynchronous to each other. Both resets are asynchronous
-at the pins and synchronized inside, so you may drive them from any source. Hold ``rst_n`` low for
-at least 16 ``clk`` cycles and ``reg_rst_n`` for at least 4 ``reg_clk`` cycles, with the clocks
-running. The block's port budgets leave outside it 424 ps for the quad intake, 377 ps for the
-setup stream, 613 ps for the varying requests and their ready outputs, 472 ps for the results and
-half the period for the register port, counted from the mean clock arrival at the block's port
-registers. Every input is driven by at most a ``BUFx4_ASAP7_75t_R`` and every output may see 5 fF.
+The block is 543.24 by 271.62 um. Signal pins are on M4 and M6 on the east and west edges and on
+M5 on the south edge. The abstract blocks every layer from M1 to M9 over the whole outline, so
+nothing may be routed across the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - clock
+     - budget outside the block
+   * - ``quad_valid``, ``quad_data``, ``quad_ready``
+     - west
+     - ``clk``
+     - 424 ps
+   * - ``setup_valid``, ``setup_data``, ``setup_ready``
+     - west, middle
+     - ``clk``
+     - 377 ps
+   * - ``vary0_*``, ``vary1_*``, ``vary_handle_valid``, ``vary_handle``
+     - east, middle
+     - ``clk``
+     - 613 ps
+   * - ``result0_*``, ``result1_*``
+     - east, middle
+     - ``clk``
+     - 472 ps
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+     - south, west end
+     - ``reg_clk``
+     - 2,500 ps
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - ``clk``, chain 19 on ``reg_clk``
+     - 283 ps, chain 19 1,500 ps
+   * - ``clk``, ``rst_n``
+     - south, x = 268.1 and 266.0 um
+     -
+     -
+   * - ``reg_clk``, ``reg_rst_n``
+     - south, west end
+     -
+     -
+
+A budget is the longest delay allowed outside the block, counted from the mean clock arrival at
+the block's port registers, on the inputs before the pin and on the outputs after it. The shortest
+is 0 in both directions. Every input is driven by at most a ``BUFx4_ASAP7_75t_R`` and every output
+may see 5 fF. The hand-off SDCs write the mean arrival as a ``-reference_pin`` on the register
+whose clock pin was nearest to it in the final layout (``u_allocator/choice_slot[0]$_DFF_P_``).
+
+Clocks
+------
+
+``clk`` is 943 ps and ``reg_clk`` 5 ns, asynchronous to each other. Each is one pin on the south
+edge. ``clk`` enters at the foot of the middle channel, where four rows are kept for the first
+clock buffers, and the tree builder's tree serves the top's registers and the eight slices' clock
+pins. A planned trunk along the spine was built and lost to it (run r09). The block was closed with
+each clock pin driven by a ``BUFx4_ASAP7_75t_R``, and every clock pin inside it stays within 68 ps
+of transition at SS, 60 ps at typical and 57 ps at FF. The hand-off SDCs carry the SS limit.
+
+The timing views give the insertion delay from each clock pin to the earliest and the latest
+register inside the block, including the slices' registers, at 10 ps input transition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - typical
+     - FF
+   * - ``clk``
+     - 349 to 401 ps
+     - 265 to 304 ps
+     - 218 to 250 ps
+   * - ``reg_clk``
+     - 78 to 90 ps
+     - 59 to 67 ps
+     - 48 to 54 ps
+
+The mean arrival at the top's ``clk`` registers is 385 ps at SS, 290 ps at typical and 237 ps at
+FF (sign-off). The SS figures rest partly on the SRAMs' view and are estimates (see Estimates).
+
+Resets
+------
+
+Both resets are asynchronous at the pins and enter a two-stage synchronizer in their own domain,
+so you may drive them from any source. Hold ``rst_n`` low for at least 16 ``clk`` cycles and
+``reg_rst_n`` low for at least 4 ``reg_clk`` cycles, with the clocks running. The constraints bound
+each reset's wire inside the block to one ``clk`` period and time no hold on it.
 
 Scan
 ----
@@ -69,39 +171,97 @@ inverts its data when it holds an odd number of flops.
      - 126
      - as shifted in
 
+No sign-off mode times a change of ``scan_en`` itself. Allow about 1.1 ns at SS between the last
+shift edge and the capture edge (run r11).
+
 Supply
 ------
 
-The top's static drop of 1.32% (run r07) assumes bumps in a 50 um checkerboard, VDD and VSS
-alternating, each with a 16 um pad over the M9 straps. Replace ``signoff/goldeye_bci.bumps.toml``
-with feed points from the package's bump map (``make bump-sources`` writes the assumed ones) and
-run the sign-off again.
+The block has one supply, ``VDD`` and ``VSS`` at 0.7 V nominal. Its grid has rails on M1 and M2
+and straps on M7, M8 and M9. The M8 and M9 straps are 2.0 um wide at a 10.8 um pitch, and the
+abstract gives the M9 straps as the ``VDD`` and ``VSS`` pins. M8 and M9 carry no signal.
 
-Hand-off views
---------------
+The static drop of 1.33% at the top and 0.15% in a slice (1.48% summed on ``VDD`` against a limit
+of 2.5%) assumes bumps in a 50 um checkerboard, ``VDD`` and ``VSS`` alternating, each a 16 um pad
+over the M9 straps. Once the package's bump map exists, replace ``signoff/goldeye_bci.bumps.toml``
+with its feed points (``make bump-sources`` writes the assumed ones) and run the sign-off again.
 
-``make final`` writes the views of each level to ``build/LEVEL/final/``:
+Timing the block
+----------------
+
+Read the kit's cells of one corner, the block's or the slices' timing views of the same corner,
+the netlist, the SPEF and the SDC of the mode, one corner a session. ``make package-readback``
+does this for the top in fresh sessions from the package alone and compares the figures with the
+sign-off run:
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - file
-   * - layout
-     - ``LEVEL.gds``, ``LEVEL.def``
-   * - abstract
-     - ``LEVEL.lef``, every layer that the level uses blocked
-   * - timing
-     - ``views/LEVEL_slow.lib``, ``views/LEVEL_typical.lib``, ``views/LEVEL_fast.lib``
-   * - netlist
-     - ``LEVEL.v``, without taps and fill
-   * - parasitics
-     - ``LEVEL.spef``
-   * - constraints
-     - ``LEVEL_func.sdc`` and ``LEVEL_shift.sdc``, as the final stage read them in each mode, and
-       ``flow/constraints/LEVEL.sdc`` with both modes
+   * - mode, corner
+     - setup, read back
+     - setup, sign-off
+     - hold, read back
+     - hold, sign-off
+   * - functional, SS
+     - +15.2 ps
+     - +6.4 ps
+     - +31.1 ps
+     - +30.9 ps
+   * - functional, FF
+     - +143.2 ps
+     - +137.0 ps
+     - +8.1 ps
+     - +7.9 ps
+   * - shift, SS
+     - +5,733.7 ps
+     - +5,778.2 ps
+     - +31.1 ps
+     - +30.9 ps
+   * - shift, FF
+     - +6,388.9 ps
+     - +6,404.8 ps
+     - +8.1 ps
+     - +7.9 ps
 
-Each timing view is written in a session of its own with that corner's libraries, from the
-constraints without driving cells. Each timing view serves both modes, since it is written with
-``scan_en`` free and the level above holds ``scan_en`` by case analysis in each mode. The SRAM has a typical timing view only, so every timing
-view's SRAM-related arcs are estimates.
+The setup figures differ because sign-off extracts the layout itself and picks its own reference
+register for the port budgets, while the package carries the flow's SPEF and names the flow's
+reference register. The read-back fails when the two lie more than 2% of the period apart.
+
+Two traps were met. In the shift mode the kit's ``ICGx`` views, read by OpenSTA, pass no clock
+edge when ``SE`` is held at 1, which leaves every gated register untimed. The read-back therefore
+reads a copy of the sequential views without the enable condition on the ``CLK`` to ``GCLK`` arc.
+A session that loads several corners at once gives the fast view the slow clock-to-output, which
+hides hold misses, so the views are written one corner a session and should be read so too.
+
+Estimates
+---------
+
+The SRAM ``fakeram_256x64`` has a typical timing view only, which stands in at every corner. The
+slice constraints derate its delays and checks by 10% (0.90 early, 1.10 late) in place of the
+missing corners, so every figure on a path through an SRAM, the slices' power and their static
+drop are estimates. DRC is judged on the windows that the sign-off command samples on ASAP7, not
+on the whole layout.
+
+Rebuilding the views
+--------------------
+
+Every view is built from a clean checkout by make, with the tools listed in the tools document
+(Tools):
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - what it builds
+   * - ``make technology``
+     - the run-time copy of the kit without the withdrawn SRAM shape
+   * - ``make final-slice``
+     - the slice to GDS, with its LEF, timing views, netlist, SPEF and mode SDCs in
+       ``build/bci_slice/final/``
+   * - ``make final-top``
+     - the same for the top, which reads the slice's views, in ``build/goldeye_bci/final/``
+   * - ``make package``
+     - both packages from those, with manifests and checksums
+   * - ``make signoff``
+     - all of the above, sign-off of both levels, the package read-back and the project's own
+       checks

@@ -54,6 +54,10 @@ barycentric unit and the write queue share the rest.
 
 On this arrangement the testbench measures a request latency of 14 cycles against the limit of
 16, 8.000 pixel-components a cycle against 8.0, and 6.000 cycles a derivative request against
-6.0 (the ``latency``, ``workload`` and ``derivative`` runs, also inside each sign-off run of
-r07). No ``fakeram_256x128`` instance or view is left in the run-time kit, the RTL or any built
-netlist, DEF or GDS (``make check-shape``).
+6.0. These are the ``latency``, ``workload`` and ``derivative`` runs, repeated inside every
+sign-off run since r07 and last in the release run r16. The same runs give 8.000 at
+``QUADS_IN_FLIGHT`` 2, 4 and 5 (``scripts/bench_sizes.sh``).
+
+No ``fakeram_256x128`` instance or view is left in the run-time kit, the RTL, or any netlist, DEF,
+LEF, Liberty view or GDS under ``build/``, the hand-off packages included. ``make check-shape``
+runs after ``make package`` in every ``make signoff``, and passed in r16.
