@@ -54,8 +54,6 @@ Open, each a row of `signoff/pending` with its figure:
 - No mode times a change of `scan_en`.
 - DRC is judged on sampled windows, the top's drop rests on an assumed bump map, and the SRAM
   figures are estimates.
-- The hand-off package, the release bars (`signoff run --release`) and release 1.0 are not
-  started.
 
 ## Targets and results
 
@@ -108,12 +106,16 @@ OpenROAD and Python 3. `make help` lists the targets.
 | `make mutant-proofs`, `make mutant-store-reach` | the answers to the surviving mutants |
 | `make cell-breakdown` | cells of each final layout by purpose |
 | `make check-levels` | SLVT share per level and the two levels' static drops added per rail |
+| `make package` | the hand-off package of each level in `build/package/`, with manifest and checksums |
+| `make package-readback` | the top's package timed in fresh sessions in both modes at SS and FF, against sign-off |
+| `make layout-pictures` | the layout pictures in `doc/images/`, from the merged GDS |
 | `make sim TEST=workload` | one testbench run on the RTL |
 | `scripts/bench_sizes.sh` | the workload at `QUADS_IN_FLIGHT` 2, 4 and 5 |
 | `scripts/four_state_check.sh` | a short four-state simulation with no unknown control output after reset |
 
-The hand-off views of each level are written to `build/LEVEL/final/`: GDS, DEF, netlist, SPEF and
-SDC of each mode (`LEVEL_func.sdc`, `LEVEL_shift.sdc`), and the LEF and a Liberty view for each corner (`views/`).
+The hand-off views of each level are written to `build/LEVEL/final/`, and `make package` gathers
+them into `build/package/LEVEL/` with a manifest that names the commit: GDS, LEF, a Liberty view
+for each corner, netlist, SPEF and the SDC of each mode. The integration notes list the contents.
 
 `build/` should be a link to a folder outside the checkout. Nothing built is committed.
 
