@@ -219,3 +219,13 @@ uncertainty. Figures that depend on the SRAMs' single abstract timing view are e
      - 0
      - 6,522 um² slice, 3,132 um² top
      - `r15_make_signoff.rst`
+   * - r16
+     - both
+     - GDS, ``make signoff`` under the release bars from a clean checkout (release 1.0, PASS at both levels)
+     - +32.0 slice, +6.4 top
+     - 0
+     - +9.6 ps slice, +7.9 ps top
+     - not judged
+     - 0
+     - 6,522 um² slice, 3,132 um² top
+     - `r16_release.rst`
