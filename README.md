@@ -27,39 +27,52 @@ Closed in this release:
 
 - The hand-off package of each level (`make package`): GDS, LEF, Liberty at SS, typical and FF
   for both modes, netlist, SPEF and the SDC of each mode, with a manifest of checksums and the
-  commit. The top's GDS holds the slices' layout, and its block netlist holds `bci_slice` as a
-  module.
+  commit. The top's GDS holds the slices' layout (8 placements), and its block netlist holds
+  `bci_slice` as a module (r16, commit 61354b3).
 - The package read back as a new user would (`make package-readback`): the top's netlist, SPEF,
   abstract and the slice's views with the hand-off SDCs, timed in both modes at SS and FF, within
-  2% of the period of sign-off (table in the integration notes).
+  2% of the period of sign-off: func setup +15.2 ps at SS against sign-off's +6.4 ps, hold +8.1 ps
+  at FF against +7.9 ps (r16, table in the integration notes).
 - The top's abstract gives its M9 straps as supply pins, and the hand-off SDCs no longer name the
   slow library, which had stopped the fast corner from reading them.
-- Both levels pass the release bars, with nothing on the sign-off command's pending list.
-- Everything closed before this release stands, each with its record in `runs/` (r01 to r15):
-  among them the clock-path slew limit (r10), slice views that serve both modes and the scan pins
-  timed across the slice boundary (r11), flat hold counted from the top's own reference register
-  and the slice's chains stitched by clock branch (r12), and the answers to the surviving mutants
-  (r13).
+- Both levels pass the release bars, with nothing on the sign-off command's pending list (r16:
+  slice 29 checks passed, top 30).
+- Everything closed before this release stands, each with its record and commit in `runs/` (r01
+  to r15). Among them are the clock-path slew limit (r10, commit e211b90), slice views that serve
+  both modes and the scan pins timed across the slice boundary (r11, commit 54b259b), flat hold
+  counted from the top's own reference register and the slice's chains stitched by clock branch
+  (r12, commits 38aa117 and 694e5a9), and the answers to the surviving mutants (r13, commit
+  5ce4f3a).
 
-Open or estimated, each a row of `signoff/pending` (none of them a sign-off check) with its reason:
+Open or estimated, each a row of `signoff/pending` (none of them a sign-off check) with its figure,
+run and commit:
 
-- The top's setup margin is +6.4 ps at SS. Its worst paths are the request inputs into the skid
-  buffers, whose budgets count from a reference register with no common-path credit. On the
-  worst one, two buffers placed by hold repair take 92 ps and the capture clock arrives 43 ps
-  before the reference's with the derates applied (r16). The slack moved between +0.5 and
-  +44.1 ps across the layouts of run r12, and no fix at the cause was found.
+- The top's setup margin is +6.4 ps at SS (r16, commit 61354b3, as in r15). Its worst paths are
+  the request inputs into the skid buffers, whose budgets count from a reference register with no
+  common-path credit. On the worst one, two buffers placed by hold repair take 92 ps and the
+  capture clock arrives 43 ps before the reference's with the derates applied (r16). The slack
+  moved between +0.5 and +44.1 ps across the layouts of run r12 (commit 25932e7), and no fix at
+  the cause was found.
 - Slice mutants 94 and 99 are argued, not proved. The equivalence proof of 99 gave no answer
-  after 406 s (run r13).
-- The router's noise-cure repeaters (4,564 at the top, run r12) are kept, and crosstalk is not
-  measured, since sign-off has no crosstalk analysis.
+  after 406 s (run r13, commit 5ce4f3a).
+- The router's noise-cure repeaters (4,564 at the top, run r12, commit 25932e7) are kept, and
+  crosstalk is not measured, since sign-off has no crosstalk analysis.
 - No mode times a change of `scan_en`. The slice views ask about 1.1 ns at SS between the last
-  shift edge and capture (run r11).
-- The planned clock trunk lost to the tree builder's tree (run r09).
-- Estimates: the SRAMs have a single typical timing view, so their paths, power and drop are
-  estimates (10% derate on the SRAM cells); the top's drop assumes a bump map (50 um
-  checkerboard, 16 um pads) until the package's exists; and DRC is judged, as the sign-off
-  command does on ASAP7, on a sample of windows (36 of the slice's 144 and 308 of the top's
-  1,540).
+  shift edge and capture (run r11, commit 54b259b).
+- The planned clock trunk lost to the tree builder's tree: 160.8 ps of register skew and
+  −42.1 ps of setup against 23.7 ps and +29.1 ps (run r09, commit ac2c35e).
+- The hand-off SDCs carry only the SS clock-path slew limit of 68 ps. The integration notes give
+  60 ps at typical and 57 ps at FF (r16).
+- The GDS of each build differs in its structures' time stamps, so its checksum does not repeat
+  between builds (1,120 bytes of the top's GDS, r16). The other package files repeat byte for
+  byte.
+- The package's block netlist was not linked on its own in the read-back (r16). Flat timing
+  reads the same two netlists.
+- Estimates (r16, commit 61354b3): the SRAMs have a single typical timing view, so their paths,
+  power and drop are estimates (10% derate on the SRAM cells); the top's drop of 1.33% assumes a
+  bump map (50 um checkerboard, 16 um pads) until the package's exists; and DRC is judged, as the
+  sign-off command does on ASAP7, on a sample of windows (36 of the slice's 144 and 308 of the
+  top's 1,540, 0 judged markers).
 
 ## Targets and results
 
