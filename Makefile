@@ -33,7 +33,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help sim technology synth synth-slice synth-top check-shape equiv-clock-gate equiv-slice \
-  scan-shift scan-shift-slice scan-shift-top scan-boundary flat-timing cell-breakdown \
+  scan-shift scan-shift-slice scan-shift-top scan-boundary flat-timing cell-breakdown power-breakdown \
   mutant-proofs mutant-store-reach check-levels bump-sources package package-readback signoff \
   signoff-early signoff-early-slice signoff-early-top lock ci clean FORCE
 
@@ -63,6 +63,7 @@ help:
 	@echo "  mutant-proofs        equivalence of the surviving adder mutant, and a caught one found different"
 	@echo "  mutant-store-reach   store checks bound into every run: no read meets beats of one word pair closer than four"
 	@echo "  cell-breakdown       cells of each final layout by purpose, against its synthesis netlist"
+	@echo "  power-breakdown      power by unit and class from each level's sign-off run, and the RTL's register classes"
 	@echo "  flat-timing          flat timing, port register skew and clock slew across both levels"
 	@echo "  check-levels         SLVT share per level and the static drops of both levels per rail"
 	@echo "  bump-sources         the top's supply feed points under the assumed bump map, for sign-off"
@@ -177,6 +178,12 @@ mutant-store-reach:
 	tools/mutant_store_reach.sh $(BUILD)/mutant_store_reach
 
 # Cells of each level's final layout by purpose
+# Power by unit and class from the sign-off power check of each level, and the RTL's register classes
+power-breakdown:
+	python3 scripts/power_breakdown.py $(BUILD)/signoff/bci_slice
+	python3 scripts/power_breakdown.py $(BUILD)/signoff/goldeye_bci
+	scripts/register_classes.sh bci_slice $(BUILD)/register_classes
+
 cell-breakdown:
 	scripts/cell_breakdown.sh --netlist $(BUILD)/bci_slice/synth/bci_slice.v \
 	  $(BUILD)/bci_slice/final/bci_slice.def

@@ -229,3 +229,13 @@ uncertainty. Figures that depend on the SRAMs' single abstract timing view are e
      - 0
      - 6,522 um² slice, 3,132 um² top
      - `r16_release.rst`
+   * - r17
+     - both
+     - power breakdown of release 1.0 from r16's sign-off power check (nothing rebuilt)
+     - as r16
+     - 0
+     - as r16
+     - not judged
+     - not run
+     - as r16
+     - `r17_power_breakdown.rst`
