@@ -379,6 +379,72 @@ Every flop is a scan flop and every clock gate (``bci_clock_gate``) has its test
 and its ``reg_clk`` flops chain 19, so no chain mixes the two clocks. Scan ports stand in the RTL
 with their outputs tied low, and chains are stitched after the first global placement.
 
+Clock gating for power (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds clock gates where the power of release 1.0 went to registers and banks that are
+clocked at every edge while they hold (run r17). No port, latency or cycle of any port changes,
+and every new gate is a ``bci_clock_gate`` with its test enable on ``scan_en``.
+
+- Each SRAM bank is clocked through a gate inside ``bci_sram_256x64``, enabled by the bank's chip
+  enable (read or write enable of the bank), the same signal that drives ``ce_in``. The gate's
+  latch passes the enable of cycle k to the edge that ends cycle k, the edge at which the macro
+  samples ``ce_in``, so the bank sees every edge at which it reads or writes, with the same
+  address, data and write enable as before. An idle cycle now gives the bank no edge, so its read
+  data holds where the macro's model leaves it unknown; the store takes a bank's read data only in
+  the cycle after a read of that bank, and forwarded words from the write queue replace it where
+  they match, as before. In shift mode ``scan_en`` opens every bank gate, as the free clock did.
+- The barycentric unit's datapath is clocked in three groups, each through one gate whose enable
+  is an OR over the quad timing register ``quad_age`` and ``in_valid`` (``quad_at``, in cycles
+  from the start):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - group
+       - registers
+       - captures a quad's data in cycles
+       - clocked in cycles
+     * - front
+       - pixel centres, plane lines ``a_line``, ``b_line``, ``c_line``, the plane products and
+         both adders of v0
+       - 0 to 8
+       - 0 to 9
+     * - middle
+       - the three pixel-sum units, the reciprocal, ``s_line``, ``t_line``, the b1 and b2
+         multipliers
+       - 5 to 16
+       - 4 to 17
+     * - back
+       - ``negated_b1_0``, ``negated_b2_0``, ``b2_line``, ``diff_a``, ``diff_b``, the difference
+         adder, ``diff_line``
+       - 14 to 20
+       - 13 to 21
+
+  A group's registers load, outside its window, words that no output takes: ``pixel_b1`` and
+  ``pixel_b2`` are read only while ``pixel_valid`` is high (cycles 14 to 17) and the differences
+  only while ``diff_valid`` is (cycle 21), and each of those words was captured inside its group's
+  window. ``quad_age``, the quad fields ``quad_info`` and the pixel valid and index stay on the
+  free clock. Quads overlap in the unit, up to one start every four cycles; the windows of
+  overlapping quads join, so each group is clocked through the union. Narrowing the front window
+  to end at cycle 7, or the back window to end at cycle 19, fails the unit test
+  (``tests/unit/bci_barycentric_tb.sv``), which sends quads with gaps of up to 45 cycles so that
+  every window closes between quads.
+- The slice control's pass operands ``lane_d1``, ``lane_d2`` and ``lane_a0`` are clocked through
+  one gate enabled at a request's first pass or its ddx pass, the two cycles in which any of them
+  loads, and the held pixels ``hold_first`` and ``hold_second`` through one enabled by
+  ``lane_out_valid``, which each of their load conditions contains. The load conditions stay
+  inside, so each register takes the same value in every cycle as in release 1.0.
+
+The lane, the store's slot flags, the slice's port input registers and the top are left as they
+were; run r17 gives the reasons.
+
+The bank gates sit in the bank clock's place in the tree: each bank's gate is taken off the clock
+net while the tree is built and hung, like the bank buffer of release 1.0, on the input of the
+register leaf buffer nearest the bank's clock pin, sized up to ICGx5 so that it alone drives the
+bank's 25 fF clock pin. The other new gates are sinks of the register tree, and the tree builder
+builds and balances the leaves behind each of them.
+
 Scan modes across the hierarchy
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -504,8 +570,9 @@ port registers within 5% of the period or 30 ps of that mean rather than minimiz
 
 The SRAM clock pins are taken off the tree while it is built, since the tree builder would give
 the macros a tree of their own that clocks them well ahead of the registers that capture their
-read data. Each bank is then hung on the register tree through a buffer of its own, fed from the
-input of the register leaf buffer nearest the bank's clock pin. A bank's clock pin loads 25 fF,
+read data. Each bank is then hung on the register tree through its clock gate (release 1.1; a
+buffer of its own in release 1.0), fed from the input of the register leaf buffer nearest the
+bank's clock pin. A bank's clock pin loads 25 fF,
 which on a register leaf net broke the clock slew limit.
 
 Register accesses cross between the clocks only through the four-phase handshake of the register
@@ -802,3 +869,8 @@ on every push. That change was the last that the clock tree, routing and sign-of
 (run r06: the spare clock gate's enable failed its gating check by 43.5 ps after routing). After
 the freeze, an RTL change needs a reason from a report, a review or a failing test, and the
 coverage check runs on every landing.
+
+Release 1.1 changes the slice RTL for power, with run r17 as its reason: the clock gates of
+Clock gating for power. The change keeps every port's cycle behaviour. ``make equiv-release``
+compares the slice RTL with that of release 1.0 in the functional mode, with clock gates read as
+enables, and run r18 gives its outcome. The top's RTL is unchanged.

@@ -296,6 +296,7 @@ module bci_attribute_store
 
   bci_store_banks u_banks (
     .clk            (clk),
+    .scan_en        (scan_en),
     .read_enable    (read_enable),
     .read_slot      (read_slot),
     .read_line      (read_line),

@@ -4,6 +4,7 @@ module bci_barycentric_unit
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   in_valid,
   input  logic [2:0]             in_entry,
   input  logic [COORD_BITS-1:0]  in_column,
@@ -34,6 +35,19 @@ module bci_barycentric_unit
   localparam int PAIR_TAP = BASE_READY - 2;
   localparam int LATE_TAP = BASE_READY;
   localparam int BASE_TAP = BASE_START - 1;
+
+  // Clock windows, in cycles from in_valid (quad_at index), in which each group of the datapath
+  // captures data of a quad. The front (centres, plane lines, plane products and v0) captures in
+  // cycles 0 to LATE_TAP + 2, the last plane on b_line[LATE_TAP]; the middle (pixel sums,
+  // reciprocal, b1 and b2) in BASE_READY - 1 to BARY_PIXEL_LATENCY + 2, from the first pixel
+  // operand to the last pixel product; the back (differences) in BARY_PIXEL_LATENCY to
+  // BARY_DIFF_LATENCY - 1, from the held pixel 0 to the last difference. Each window is one cycle
+  // wider than that at each end, except the front's start, which is in_valid itself.
+  localparam int FRONT_LAST = LATE_TAP + 3;
+  localparam int MIDDLE_FIRST = BASE_READY - 2;
+  localparam int MIDDLE_LAST = BARY_PIXEL_LATENCY + 3;
+  localparam int BACK_FIRST = BARY_PIXEL_LATENCY - 1;
+  localparam int BACK_LAST = BARY_DIFF_LATENCY;
 
   // quad fields held for the outputs
   localparam int INFO_PIXEL_STAGES = BARY_PIXEL_LATENCY / 4 + 1;
@@ -93,6 +107,9 @@ module bci_barycentric_unit
   logic [31:0] diff_b;
   logic [31:0] difference;
   logic [31:0] diff_line [1:3];
+  logic        front_clk;
+  logic        middle_clk;
+  logic        back_clk;
 
   // quad timing
   always_ff @(posedge clk) begin
@@ -104,6 +121,30 @@ module bci_barycentric_unit
   end
 
   assign quad_at = {quad_age, in_valid};
+
+  // The datapath is clocked only while a quad is in its window. Outside it, the registers of a
+  // group hold, where they would load data that no output takes: every output word is read only
+  // while its valid is high, and that word was captured inside its group's window.
+  bci_clock_gate u_front_gate (
+    .clk         (clk),
+    .enable      (|quad_at[FRONT_LAST:0]),
+    .test_enable (scan_en),
+    .gated_clk   (front_clk)
+  );
+
+  bci_clock_gate u_middle_gate (
+    .clk         (clk),
+    .enable      (|quad_at[MIDDLE_LAST:MIDDLE_FIRST]),
+    .test_enable (scan_en),
+    .gated_clk   (middle_clk)
+  );
+
+  bci_clock_gate u_back_gate (
+    .clk         (clk),
+    .enable      (|quad_at[BACK_LAST:BACK_FIRST]),
+    .test_enable (scan_en),
+    .gated_clk   (back_clk)
+  );
 
   // The quad fields and planes are read up to two cycles after in_valid, so the caller
   // must hold them that long. The unit keeps no copy of its own.
@@ -125,13 +166,13 @@ module bci_barycentric_unit
 
   // Only the exponent and the leading fraction bits of each centre are registered, so
   // that the multipliers see the sign and the low fraction bits as constant zeros.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge front_clk) begin
     centre_x <= pixel_centre(in_column);
     centre_y <= pixel_centre(in_row);
   end
 
   // plane words, one plane a cycle into the multipliers and on down the lines
-  always_ff @(posedge clk) begin
+  always_ff @(posedge front_clk) begin
     if (in_valid) begin
       a_line[0] <= in_planes[0 +: 32];
       b_line[0] <= in_planes[32 +: 32];
@@ -158,28 +199,28 @@ module bci_barycentric_unit
 
   // plane products and v0
   bci_fp32_mul u_mul_ax (
-    .clk     (clk),
+    .clk     (front_clk),
     .a       (a_line[0]),
     .b       ({1'b0, centre_x, {(22 - COORD_BITS){1'b0}}}),
     .product (product_ax)
   );
 
   bci_fp32_mul u_mul_by (
-    .clk     (clk),
+    .clk     (front_clk),
     .a       (b_line[0]),
     .b       ({1'b0, centre_y, {(22 - COORD_BITS){1'b0}}}),
     .product (product_by)
   );
 
   bci_fp32_add u_add_sum (
-    .clk (clk),
+    .clk (front_clk),
     .a   (product_ax),
     .b   (product_by),
     .sum (plane_sum)
   );
 
   bci_fp32_add u_add_base (
-    .clk (clk),
+    .clk (front_clk),
     .a   (plane_sum),
     .b   (c_line[BASE_TAP]),
     .sum (plane_base)
@@ -189,7 +230,7 @@ module bci_barycentric_unit
   // straight from the adder output as the v3 operand, which needs ADD_LATENCY = 2.
   for (genvar plane = 0; plane < 3; plane++) begin : g_plane
     bci_barycentric_pixels u_pixels (
-      .clk          (clk),
+      .clk          (middle_clk),
       .load_pair    (quad_at[BASE_READY - 1 + plane]),
       .load_base    (quad_at[BASE_READY + plane]),
       .load_b       (quad_at[BASE_READY + 1 + plane]),
@@ -205,13 +246,13 @@ module bci_barycentric_unit
 
   // w per pixel
   bci_reciprocal u_reciprocal (
-    .clk        (clk),
+    .clk        (middle_clk),
     .a          (plane_value[0]),
     .reciprocal (weight)
   );
 
   // align b1/w and b2/w with w
-  always_ff @(posedge clk) begin
+  always_ff @(posedge middle_clk) begin
     s_line[1] <= plane_value[1];
     t_line[1] <= plane_value[2];
     for (int i = 2; i <= RCP_LATENCY - 1; i++) begin
@@ -224,14 +265,14 @@ module bci_barycentric_unit
 
   // b1 and b2
   bci_fp32_mul u_mul_b1 (
-    .clk     (clk),
+    .clk     (middle_clk),
     .a       (s_line[RCP_LATENCY-1]),
     .b       (weight),
     .product (pixel_b1)
   );
 
   bci_fp32_mul u_mul_b2 (
-    .clk     (clk),
+    .clk     (middle_clk),
     .a       (t_line[RCP_LATENCY-2]),
     .b       (weight),
     .product (pixel_b2)
@@ -252,7 +293,7 @@ module bci_barycentric_unit
   assign pixel_entry = quad_info[INFO_PIXEL_STAGES][6:4];
 
   // hold pixel 0 negated and pixels 1 and 2 of b2
-  always_ff @(posedge clk) begin
+  always_ff @(posedge back_clk) begin
     if (quad_at[BARY_PIXEL_LATENCY]) begin
       negated_b1_0 <= {~pixel_b1[31], pixel_b1[30:0]};
       negated_b2_0 <= {~pixel_b2[31], pixel_b2[30:0]};
@@ -264,7 +305,7 @@ module bci_barycentric_unit
   // differences in the order dxb1, dyb1, dxb2, dyb2
   assign take_b1 = quad_at[BARY_PIXEL_LATENCY+1] | quad_at[BARY_PIXEL_LATENCY+2];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge back_clk) begin
     if (take_b1) begin
       diff_a <= pixel_b1;
       diff_b <= negated_b1_0;
@@ -275,13 +316,13 @@ module bci_barycentric_unit
   end
 
   bci_fp32_add u_sub (
-    .clk (clk),
+    .clk (back_clk),
     .a   (diff_a),
     .b   (diff_b),
     .sum (difference)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge back_clk) begin
     diff_line[1] <= difference;
     diff_line[2] <= diff_line[1];
     diff_line[3] <= diff_line[2];

@@ -165,6 +165,7 @@ module bci_slice
   bci_barycentric_unit u_barycentric (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .in_valid      (bary_valid),
     .in_entry      (bary_entry),
     .in_column     (bary_column),

@@ -165,6 +165,20 @@ module bci_slice_control
   always_ff @(posedge clk) begin
     lane_b1 <= read_b1;
     lane_b2 <= read_b2;
+  end
+
+  // The pass operands change only at a request's first pass and its ddx pass, so their
+  // registers are clocked only then; the hold conditions inside stay as they were.
+  logic operand_clk;
+
+  bci_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (pass_first | pass_ddx),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
     if (pass_first) begin
       lane_d1 <= window_words[1];
       lane_d2 <= window_words[2];
@@ -212,7 +226,20 @@ module bci_slice_control
   logic [31:0] hold_first;
   logic [31:0] hold_second;
 
-  always_ff @(posedge clk) begin
+  // Clocked only in the passes whose results are held
+  logic hold_load;
+  logic hold_clk;
+
+  assign hold_load = lane_out_valid && (out_pass == 3'd0 || out_pass == 3'd1 || out_pass == DDX_PASS);
+
+  bci_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (hold_load),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
     if (lane_out_valid && out_pass == 3'd0) begin
       hold_first <= out_pixel;
     end

@@ -1,6 +1,7 @@
 // Attribute store sub-banks
 module bci_store_banks (
   input  logic             clk,
+  input  logic             scan_en,
 
   // read window within one slot
   input  logic [3:0]       read_enable,
@@ -42,6 +43,7 @@ module bci_store_banks (
 
     bci_sram_256x64 u_sram (
       .clk          (clk),
+      .test_enable  (scan_en),
       .chip_enable  (read_enable[bank] | write_enable[bank]),
       .write_enable (write_enable[bank]),
       .address      (address),

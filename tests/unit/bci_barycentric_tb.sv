@@ -47,6 +47,7 @@ module bci_barycentric_tb;
   bci_barycentric_unit dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .in_valid      (in_valid),
     .in_entry      (in_entry),
     .in_column     (in_column),
@@ -264,9 +265,17 @@ module bci_barycentric_tb;
 
     // random gaps of four to nine cycles
     $display("phase 2: random gaps");
-    for (; sent < case_count - 40; sent++) begin
+    for (; sent < case_count - 240; sent++) begin
       send_quad(sent);
       idle($urandom_range(0, 5));
+    end
+
+    // long gaps, so that each clock window of the datapath closes between quads and its
+    // registers hold stale words while the inputs change
+    $display("phase 2b: gaps of 18 to 45 cycles");
+    for (; sent < case_count - 40; sent++) begin
+      send_quad(sent);
+      idle($urandom_range(14, 41));
     end
     idle(FLUSH_CYCLES);
 
