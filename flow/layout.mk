@@ -178,9 +178,11 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_rules,$(level))))
 
 # GDS of a level: the cells' layouts merged into the final DEF
 # The technology file names the LEFs relative to the DEF's folder, which the merge reads them from.
-LAYOUT_GDS := $(sort $(wildcard $(PLATFORM_DIR)/gds/*.gds))
-bci_slice_GDS := $(LAYOUT_GDS)
-goldeye_bci_GDS := $(LAYOUT_GDS) $(BUILD)/bci_slice/final/bci_slice.gds
+# The cell layouts are listed when the merge runs, since a build from nothing has no kit copy yet
+# when make reads this file.
+LAYOUT_GDS = $(sort $(wildcard $(PLATFORM_DIR)/gds/*.gds))
+bci_slice_GDS = $(LAYOUT_GDS)
+goldeye_bci_GDS = $(LAYOUT_GDS) $(BUILD)/bci_slice/final/bci_slice.gds
 KLAYOUT ?= klayout
 PYTHON_EXE ?= python3
 

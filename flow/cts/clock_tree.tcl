@@ -16,16 +16,24 @@ set block [ord::get_db_block]
 # M5 at about 19.
 set_wire_rc -clock -layer M5
 
-# Take the SRAM clock pins off the clock net for the tree
+# Take the SRAM banks' clock gates off the clock net for the tree
 # The tree builder puts macros on a tree of their own, which clocks them well before the
-# registers that capture their read data. Each bank is hung on the register tree afterwards.
+# registers that capture their read data. Each bank is clocked through its own clock gate, whose
+# clock pin comes off the net here and is hung on the register tree afterwards.
 set srams {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
-    set pin [$inst findITerm clk]
-    lappend srams [list $inst [$pin getNet]]
-    $pin disconnect
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+  set gate NULL
+  foreach driver [[[$inst findITerm clk] getNet] getITerms] {
+    if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set gate [$driver getInst]
+    }
   }
+  if {$gate eq "NULL"} {
+    error "clock_tree: [$inst getName] is not clocked by a clock gate of its own"
+  }
+  [$gate findITerm CLK] disconnect
+  lappend srams [list $inst $gate]
 }
 
 # Open the clock entry rows beside the clock pin to the tree
@@ -58,10 +66,32 @@ if {[info exists ::env(CLOCK_TRUNK)] && $::env(CLOCK_TRUNK) ne ""} {
   clock_tree_synthesis {*}$::env(CTS_ARGS)
 }
 
-# Hang each SRAM on the register tree through a buffer of its own
-# The buffer takes the input of the leaf buffer nearest the bank's clock pin, so the bank is
+# Hang each SRAM's clock gate on the register tree
+# The gate takes the input of the leaf buffer nearest the bank's clock pin, so the bank is
 # clocked about when the registers of that leaf are. A bank's clock pin loads 25 fF, which on a
-# register leaf net broke the clock slew limit.
+# register leaf net broke the clock slew limit, so the gate is sized up to drive it alone.
+# A leaf counts only where its input goes back to the clock port through buffers and
+# inverters alone, since a leaf behind a register clock gate is clocked only with its enable.
+proc on_free_tree {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]]} { return 1 }
+    set driver NULL
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+    }
+    if {$driver eq "NULL"} { return 0 }
+    set master [[$driver getMaster] getName]
+    if {![string match BUF* $master] && ![string match *INV* $master]} { return 0 }
+    set input NULL
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { set input [$pin getNet] }
+    }
+    if {$input eq "NULL"} { return 0 }
+    set net $input
+  }
+  return 0
+}
+
 proc nearest_leaf_buffer {block x y} {
   set best NULL
   set best_distance 1e30
@@ -79,6 +109,7 @@ proc nearest_leaf_buffer {block x y} {
     }
     if {$driver eq "NULL" || !$registers} continue
     if {![string match BUF* [[$driver getMaster] getName]]} continue
+    if {![on_free_tree [[$driver findITerm A] getNet]]} continue
     lassign [$driver getLocation] driver_x driver_y
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
     if {$distance < $best_distance} {
@@ -89,27 +120,17 @@ proc nearest_leaf_buffer {block x y} {
   return $best
 }
 
-set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set index 0
+set sram_gate [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
 foreach entry $srams {
-  lassign $entry inst source
-  set pin [$inst findITerm clk]
-  lassign [$pin getAvgXY] found x y
+  lassign $entry inst gate
+  lassign [[$inst findITerm clk] getAvgXY] found x y
   set leaf [nearest_leaf_buffer $block $x $y]
   if {$leaf eq "NULL"} {
     error "clock_tree: no register leaf buffer for [$inst getName]"
   }
-  set buffer [odb::dbInst_create $block $sram_buffer "sram_clock_buffer_$index"]
-  lassign [$leaf getLocation] leaf_x leaf_y
-  $buffer setLocation [expr {($leaf_x + $x) / 2}] [expr {($leaf_y + $y) / 2}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
-  set net [odb::dbNet_create $block "sram_clock_$index"]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  puts "clock_tree: [$inst getName] clocked by [$buffer getName] beside [$leaf getName]"
-  incr index
+  $gate swapMaster $sram_gate
+  [$gate findITerm CLK] connect [[$leaf findITerm A] getNet]
+  puts "clock_tree: [$inst getName] clocked by its gate [$gate getName] from beside [$leaf getName]"
 }
 global_connect
 
