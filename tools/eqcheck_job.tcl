@@ -53,6 +53,9 @@ if {[info exists arg(reset)]} {
 # partner cell, or where several clocks meet; sign-off's crossing check covers the crossings
 if {[info exists arg(control_rule)]} { puts "control_rule: $arg(control_rule)" }
 
+# Let a library clock gate stand for an enable where the two sides gate different registers
+if {[info exists arg(clock_gates)]} { puts "clock_gates: $arg(clock_gates)" }
+
 puts "budget_wall_s: 1800"
 puts "threads: $arg(threads)"
 puts "report_json: 'report.json'"

@@ -63,6 +63,39 @@ define equivalence
 	  grep -E 'Verdict' eqcheck.out || tail -5 eqcheck.out; exit $$status
 endef
 
+# Equivalence of the slice RTL with that of a release, in the functional mode: release commit,
+# folder. Both sides build each bank from the model flow/equivalence/fakeram_256x64.v, which
+# holds its read data in an idle cycle, so that a bank's clock edge is compared by what it does;
+# clock gates count as enables. The release's RTL is the reference and a netlist of the current
+# RTL the candidate, which takes the files named in the third argument from the release.
+RELEASE_EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(call slow_libs,$(vt)))
+release_files = $(patsubst rtl/lib/bci_clock_gate.sv,flow/synthesis/bci_clock_gate.sv,$(1)) \
+  flow/equivalence/fakeram_256x64.v
+
+define release_equivalence
+	@echo "eqcheck: bci_slice RTL against release $(1), in $(2)$(if $(3), with $(3) of the release)"
+	@rm -rf $(2) && mkdir -p $(2)/in $(2)/release
+	@git archive $(1) rtl designs flow/synthesis | tar -x -C $(2)/release
+	@cp flow/equivalence/fakeram_256x64.v $(2)/release/fakeram_256x64.v
+	@cd $(2)/release && $(GATESYN) ref --top bci_slice \
+	  $(addprefix --lib ,$(realpath $(RELEASE_EQUIV_LIBS))) --remove-port scan_out \
+	  -o ../in/reference.v --findings ../in/findings.txt \
+	  $$(python3 -c 'import json; print(" ".join(json.load(open("designs/bci_slice.json"))["files"]))' \
+	    | sed 's#rtl/lib/bci_clock_gate.sv#flow/synthesis/bci_clock_gate.sv#') \
+	  fakeram_256x64.v > ../reference.log 2>&1 || { tail -20 ../reference.log; exit 1; }
+	@$(GATESYN) tools/equiv_candidate.tcl top=bci_slice threads=$(THREADS) out=$(2)/in/candidate.v \
+	  libraries=$(subst $(space),$(comma),$(realpath $(RELEASE_EQUIV_LIBS))) \
+	  files=$(subst $(space),$(comma),$(foreach file,$(call release_files,$(RTL_bci_slice)),$\
+	    $(if $(filter $(file),$(3)),$(2)/release/$(file),$(file)))) \
+	  > $(2)/candidate.log 2>&1 || { tail -20 $(2)/candidate.log; exit 1; }
+	@tclsh tools/strip_outputs.tcl $(2)/in/candidate.v $(2)/in/netlist.v bci_slice scan_out
+	@tclsh tools/eqcheck_job.tcl top=bci_slice clocks=clk threads=$(THREADS) \
+	  findings=$(2)/in/findings.txt constants='scan_en: 0' reset='rst_n: 0' clock_gates=as_enables \
+	  libraries=$(subst $(space),$(comma),$(realpath $(RELEASE_EQUIV_LIBS))) > $(2)/job.yaml
+	@cd $(2) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	  grep -E 'Verdict' eqcheck.out || tail -5 eqcheck.out; exit $$status
+endef
+
 # Equivalence of the clock gate model with its synthesis cell: folder
 CLOCK_GATE_LIBS = $(call slow_libs,LVT)
 
