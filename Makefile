@@ -32,7 +32,7 @@ slow_libs = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
 include tools/tools.mk
 
 .DEFAULT_GOAL := help
-.PHONY: help sim technology synth synth-slice synth-top check-shape equiv-clock-gate equiv-slice \
+.PHONY: help sim unit-tests technology synth synth-slice synth-top check-shape equiv-clock-gate equiv-slice equiv-release \
   scan-shift scan-shift-slice scan-shift-top scan-boundary flat-timing cell-breakdown power-breakdown \
   mutant-proofs mutant-store-reach check-levels bump-sources package package-readback signoff \
   signoff-early signoff-early-slice signoff-early-top lock ci clean FORCE
@@ -41,6 +41,7 @@ help:
 	@echo "Goldeye-BCI make targets (THREADS=$(THREADS)):"
 	@echo "  technology           run-time copy of the kit in $(PLATFORM_DIR), without the withdrawn SRAM"
 	@echo "  sim                  one testbench run on the RTL (TEST=workload SEED=1)"
+	@echo "  unit-tests           unit tests of the barycentric unit, the reciprocal and the FP32 operators"
 	@echo "  synth                synth-slice and synth-top"
 	@echo "  synth-slice          synthesis of bci_slice into $(BUILD)/bci_slice/synth"
 	@echo "  synth-top            synthesis of goldeye_bci, bci_slice as a black box, into $(BUILD)/goldeye_bci/synth"
@@ -50,6 +51,7 @@ help:
 	@echo "  floorplan-top, place-global-top, place-top, place"
 	@echo "                       the same stages of goldeye_bci, and both levels"
 	@echo "  equiv-slice        equivalence of a slice netlist with the RTL (NETLIST=..., default the synthesized one)"
+	@echo "  equiv-release      the slice RTL against release 1.0's (RELEASE_COMMIT), in the functional mode"
 	@echo "  equiv-clock-gate   equivalence of the clock gate model with the kit cell that synthesis maps it to"
 	@echo "  check-shape          no instance or view of the withdrawn SRAM in the kit copy, RTL or build outputs"
 	@echo "  check-floorplan      placed levels against the floorplan and scan targets (-slice, -top)"
@@ -98,6 +100,28 @@ sim:
 	@printf '%s\n' $(RTL_goldeye_bci) tb/models/fakeram_256x64.v $(BENCH_FILES) > $(BUILD)/sim/files.f
 	$(call simulate,$(BUILD)/sim/files.f,goldeye_bci_tb,$(SEED),+test=$(TEST))
 
+# Unit tests of the datapath units
+# The FP32 test expects a zero lane result right after reset, where data flops without reset hold
+# an unknown value in four states, so it runs from a random two-state start.
+UNIT_barycentric := rtl/bci_pkg.sv rtl/fp/bci_fp32_add.sv rtl/fp/bci_fp32_mul.sv rtl/lib/bci_clock_gate.sv \
+  rtl/slice/bci_barycentric_pixels.sv rtl/slice/bci_reciprocal.sv rtl/slice/bci_barycentric_unit.sv
+UNIT_reciprocal := rtl/bci_pkg.sv rtl/slice/bci_reciprocal.sv
+UNIT_fp32 := rtl/bci_pkg.sv rtl/fp/bci_fp32_add.sv rtl/fp/bci_fp32_mul.sv rtl/slice/bci_lane.sv
+UNIT_OPTIONS_fp32 := --two-state=random:1
+
+unit-tests:
+	@mkdir -p $(BUILD)/unit
+	@for unit in barycentric reciprocal fp32; do \
+	  options=""; \
+	  case $$unit in barycentric) files="$(UNIT_barycentric)";; reciprocal) files="$(UNIT_reciprocal)";; \
+	    fp32) files="$(UNIT_fp32)"; options="$(UNIT_OPTIONS_fp32)";; esac; \
+	  printf '%s\n' tests/unit/bci_$${unit}_tb.sv $$files > $(BUILD)/unit/$$unit.f; \
+	  echo "unit test: $$unit"; \
+	  $(call simulate,$(BUILD)/unit/$$unit.f,bci_$${unit}_tb,1,$$options) > $(BUILD)/unit/$$unit.log 2>&1; \
+	  status=$$?; tail -1 $(BUILD)/unit/$$unit.log; \
+	  grep -q '^PASS\|passed, 0 failed' $(BUILD)/unit/$$unit.log && [ $$status -eq 0 ] || exit 1; \
+	done
+
 # Synthesis
 synth: synth-slice synth-top
 synth-slice: $(BUILD)/bci_slice/synth/bci_slice.v
@@ -130,6 +154,12 @@ equiv-clock-gate: $(PLATFORM_STAMP)
 
 equiv-slice: equiv-clock-gate $(BUILD)/bci_slice/synth/bci_slice.v
 	$(call equivalence,bci_slice,$(abspath $(NETLIST)),clk,$(realpath $(BUILD))/bci_slice/equiv)
+
+# Slice RTL against release 1.0's, clock gates as enables
+RELEASE_COMMIT ?= 61354b38e798ebc70ab5c9cb0607f82628db774f
+RELEASE_FILES ?=
+equiv-release: equiv-clock-gate
+	$(call release_equivalence,$(RELEASE_COMMIT),$(realpath $(BUILD))/equiv_release$(if $(RELEASE_FILES),_parts),$(RELEASE_FILES))
 
 # Withdrawn SRAM shape
 check-shape: $(PLATFORM_STAMP)
