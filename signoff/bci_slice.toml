@@ -62,3 +62,9 @@ output_pct = [0.0, 30.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# release 1.1 power target: standard cells at the workload, at most 85% of release 1.0's 12.07 mW
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 10.3

@@ -62,3 +62,8 @@ reason = "four-phase request and acknowledge, each through a two-stage synchroni
 scheme = "qualified"
 from = ["u_registers.cross_write", "u_registers.cross_index", "u_registers.cross_write_data", "u_registers.u_clk_registers.cross_read_data"]
 reason = "held in flops without reset while the synchronized request or acknowledge is pending"
+
+# release 1.1 power target: the block at the workload, at most 85% of release 1.0's 285.1 mW
+[[goal]]
+figure = "power_mw"
+max = 242
