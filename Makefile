@@ -41,7 +41,7 @@ help:
 	@echo "Goldeye-BCI make targets (THREADS=$(THREADS)):"
 	@echo "  technology           run-time copy of the kit in $(PLATFORM_DIR), without the withdrawn SRAM"
 	@echo "  sim                  one testbench run on the RTL (TEST=workload SEED=1)"
-	@echo "  unit-tests           unit tests of the barycentric unit, the reciprocal and the FP32 operators"
+	@echo "  unit-tests           unit tests of the barycentric unit, the reciprocal, the FP32 operators and the store's sub-banks"
 	@echo "  synth                synth-slice and synth-top"
 	@echo "  synth-slice          synthesis of bci_slice into $(BUILD)/bci_slice/synth"
 	@echo "  synth-top            synthesis of goldeye_bci, bci_slice as a black box, into $(BUILD)/goldeye_bci/synth"
@@ -107,14 +107,16 @@ UNIT_barycentric := rtl/bci_pkg.sv rtl/fp/bci_fp32_add.sv rtl/fp/bci_fp32_mul.sv
   rtl/slice/bci_barycentric_pixels.sv rtl/slice/bci_reciprocal.sv rtl/slice/bci_barycentric_unit.sv
 UNIT_reciprocal := rtl/bci_pkg.sv rtl/slice/bci_reciprocal.sv
 UNIT_fp32 := rtl/bci_pkg.sv rtl/fp/bci_fp32_add.sv rtl/fp/bci_fp32_mul.sv rtl/slice/bci_lane.sv
+UNIT_store_banks := rtl/lib/bci_clock_gate.sv rtl/lib/bci_sram_256x64.sv rtl/slice/bci_store_banks.sv
 UNIT_OPTIONS_fp32 := --two-state=random:1
 
 unit-tests:
 	@mkdir -p $(BUILD)/unit
-	@for unit in barycentric reciprocal fp32; do \
+	@for unit in barycentric reciprocal fp32 store_banks; do \
 	  options=""; \
 	  case $$unit in barycentric) files="$(UNIT_barycentric)";; reciprocal) files="$(UNIT_reciprocal)";; \
-	    fp32) files="$(UNIT_fp32)"; options="$(UNIT_OPTIONS_fp32)";; esac; \
+	    fp32) files="$(UNIT_fp32)"; options="$(UNIT_OPTIONS_fp32)";; \
+	    store_banks) files="$(UNIT_store_banks)";; esac; \
 	  printf '%s\n' tests/unit/bci_$${unit}_tb.sv $$files > $(BUILD)/unit/$$unit.f; \
 	  echo "unit test: $$unit"; \
 	  $(call simulate,$(BUILD)/unit/$$unit.f,bci_$${unit}_tb,1,$$options) > $(BUILD)/unit/$$unit.log 2>&1; \

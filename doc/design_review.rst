@@ -116,3 +116,104 @@ the reason for none, and the test or run that covers it. Runs named here are the
        after it leaves reset and acknowledges it exactly once. Only ``reg_rst_n`` may leave an
        access unacknowledged.
      - ``resets`` run, ``rst_n`` in each cycle of a crossing
+
+Review of the clock gating change (release 1.1)
+-----------------------------------------------
+
+Before the change was committed, a reviewer who had no part in it read the specification's
+Clock gating for power and the draft RTL and layout script against the specification and the
+interface, worked the cases below cycle by cycle, ran the twelve runs of the testbench and the
+barycentric unit test at seed 1 on a copy of the change, and timed the bank gate's cells from the
+kit's views. The reviewer did not run layout, shift-mode timing, the scan shift or four-state
+runs, seeds other than 1, or the top. Rows C1 to C6 are the cases that were asked for, and F1 to
+F5 the faults. F5 was not found by the review but by the first sign-off power run on the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - case or fault
+     - severity
+     - finding and fix
+     - covered by
+   * - C1
+     - Hold at the bank clock pins, which need about 50 ps at every corner, and at the registers
+       that capture the banks' read data, with the bank clocked through an ICGx5 in place of
+       release 1.0's BUFx12f.
+     - medium
+     - The gate is 21 ps slower than the buffer at SS and 10 ps at FF, so the bank is clocked that
+       much later. Release 1.0's worst FF hold at a bank input (``wd_in``, +22.4 ps) falls to
+       about +12 ps before wire, and hold repair after routing has to keep it. Setup at the bank
+       inputs gains as much. The read-data paths into ``lane_d1``, ``lane_d2``, ``lane_a0`` and
+       ``bary_planes`` lose about 22 ps at SS of at least 81 ps.
+     - sign-off hold at FF and setup at SS of the routed slice (runs r18 and r19)
+   * - C2
+     - The gating check of each new enable at SS.
+     - low
+     - Each enable comes from registers a few gates away: the bank gates from the store's
+       arbitration, whose ``ce_in`` had 300 ps of setup in release 1.0; the barycentric gates from
+       ``bary_valid`` and ``quad_age``; the control's from ``pass_active``, ``pass_index`` and the
+       lane's valid and pass fields. None is at risk.
+     - sign-off setup at SS, which times every clock gate's enable (runs r18 and r19)
+   * - C3
+     - A bank enable that rises with a write from the write queue, with a forwarded read, after
+       an idle cycle of the bank, or with a read and a write of one bank back to back.
+     - none found
+     - Each gives the bank an edge with the same ``ce_in``, ``we_in``, address and data as in
+       release 1.0. Every reader takes a bank's data only in the cycle after a read of that bank,
+       and forwarding is qualified by the registered read enable.
+     - the testbench's runs; the workload run on the final netlist in sign-off's power check
+   * - C4
+     - The barycentric windows against the unit's schedule, with quads every four cycles, a
+       reset in mid-traffic and the first quad after reset.
+     - none found
+     - The captures fall in cycles 0 to 8, 5 to 16 and 14 to 20, as the specification gives, and
+       each window has one spare cycle at each end. Narrowing any bound by one cycle still passes
+       every run, so such a change is equivalent; narrowing by two, or dropping ``in_valid`` from
+       the front enable, fails the unit test.
+     - ``make unit-tests`` (barycentric unit test with gaps of up to 45 cycles)
+   * - C5
+     - The control's operand and hold gates.
+     - none found
+     - Each load condition lies inside its gate's enable, so every register takes the same value
+       in every cycle as in release 1.0.
+     - ``make equiv-release`` with the release's barycentric unit (run r18)
+   * - C6
+     - Scan: test enables, chains, capture and shift.
+     - none found
+     - All new gates take ``scan_en`` as test enable, so every gate is open in shift, as the free
+       clock was, and the gated flops stay on their chains.
+     - ``make scan-shift`` and ``make scan-boundary`` in ``make signoff`` (run r19)
+   * - F1
+     - The specification cited an equivalence proof that no target ran.
+     - medium
+     - ``make equiv-release`` was added and the text now gives the run with its outcome.
+     - run r18
+   * - F2
+     - An ICGx5 gives a rising slew of 65.1 ps at SS on the bank's bare 25 fF clock pin, against
+       the 68 ps clock-path limit, with nothing left for wire.
+     - high until measured
+     - In the routed slice of run r18 the bank clock pins see 48.7 to 48.8 ps at SS. The gate is
+       placed beside the bank's pins by the placer.
+     - ``make flat-timing``, which judges every clock pin at SS, typical and FF (run r19)
+   * - F3
+     - The layout script fell back silently to a free-running bank buffer when a bank had no gate
+       of its own, leaving the gate driving nothing.
+     - low
+     - The clock tree stage now stops on such a bank.
+     - the clock tree stage itself
+   * - F4
+     - In release 1.0 the macro's model gave unknown read data after an idle cycle, which showed
+       any read of stale data in four states. A gated bank holds its data, which can hide one.
+     - low
+     - Kept as a weakness. Dropping one bank's read enable is still caught by all twelve runs.
+     - the testbench's runs (review, seed 1)
+   * - F5
+     - The first layout hung banks 0 and 1 on a leaf buffer behind the barycentric front gate,
+       the nearest leaf to their pins, so they were clocked only in the front window.
+     - high
+     - Found by sign-off's power check, whose workload run on the final netlist gave NaN from
+       cycle 77. The clock tree stage now takes only leaves whose input goes back to the clock
+       port through buffers and inverters.
+     - sign-off's power check and gate-level runs on the final netlist (runs r18 and r19)
