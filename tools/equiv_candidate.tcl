@@ -4,7 +4,7 @@ foreach word $argv {
   set at [string first = $word]
   set arg([string range $word 0 $at-1]) [string range $word $at+1 end]
 }
-foreach key {top libraries files out threads} {
+foreach key {top libraries files out stages threads} {
   if {![info exists arg($key)]} { error "equiv_candidate.tcl: missing argument $key=" }
 }
 
@@ -22,5 +22,5 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_rtl -top $arg(top) {*}[split $arg(files) ,]
-synthesize
+synthesize -stages $arg(stages)
 write_netlist $arg(out)

@@ -84,6 +84,7 @@ define release_equivalence
 	    | sed 's#rtl/lib/bci_clock_gate.sv#flow/synthesis/bci_clock_gate.sv#') \
 	  fakeram_256x64.v > ../reference.log 2>&1 || { tail -20 ../reference.log; exit 1; }
 	@$(GATESYN) tools/equiv_candidate.tcl top=bci_slice threads=$(THREADS) out=$(2)/in/candidate.v \
+	  stages=$(2)/in/stages \
 	  libraries=$(subst $(space),$(comma),$(realpath $(RELEASE_EQUIV_LIBS))) \
 	  files=$(subst $(space),$(comma),$(foreach file,$(call release_files,$(RTL_bci_slice)),$\
 	    $(if $(filter $(file),$(3)),$(2)/release/$(file),$(file)))) \
@@ -91,6 +92,7 @@ define release_equivalence
 	@tclsh tools/strip_outputs.tcl $(2)/in/candidate.v $(2)/in/netlist.v bci_slice scan_out
 	@tclsh tools/eqcheck_job.tcl top=bci_slice clocks=clk threads=$(THREADS) \
 	  findings=$(2)/in/findings.txt constants='scan_en: 0' reset='rst_n: 0' clock_gates=as_enables \
+	  hints=in/stages \
 	  libraries=$(subst $(space),$(comma),$(realpath $(RELEASE_EQUIV_LIBS))) > $(2)/job.yaml
 	@cd $(2) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	  grep -E 'Verdict' eqcheck.out || tail -5 eqcheck.out; exit $$status
