@@ -98,6 +98,33 @@ define release_equivalence
 	  grep -E 'Verdict' eqcheck.out || tail -5 eqcheck.out; exit $$status
 endef
 
+# Equivalence of the store's sub-banks with a release's: release commit, folder. Each side is
+# wrapped in the current ports (flow/equivalence/store_banks_*.sv), each bank is built from the
+# holding model, and clock gates count as enables.
+BANK_FILES := rtl/lib/bci_sram_256x64.sv rtl/slice/bci_store_banks.sv flow/equivalence/fakeram_256x64.v
+
+define release_bank_equivalence
+	@echo "eqcheck: bci_store_banks against release $(1), in $(2)"
+	@rm -rf $(2) && mkdir -p $(2)/in $(2)/release
+	@git archive $(1) rtl flow/synthesis | tar -x -C $(2)/release
+	@cp flow/equivalence/fakeram_256x64.v flow/equivalence/store_banks_release.sv $(2)/release/
+	@cd $(2)/release && $(GATESYN) ref --top bci_store_banks_compared \
+	  $(addprefix --lib ,$(realpath $(RELEASE_EQUIV_LIBS))) \
+	  -o ../in/reference.v --findings ../in/findings.txt flow/synthesis/bci_clock_gate.sv \
+	  rtl/lib/bci_sram_256x64.sv rtl/slice/bci_store_banks.sv fakeram_256x64.v store_banks_release.sv \
+	  > ../reference.log 2>&1 || { tail -20 ../reference.log; exit 1; }
+	@$(GATESYN) tools/equiv_candidate.tcl top=bci_store_banks_compared threads=$(THREADS) \
+	  out=$(2)/in/netlist.v stages=$(2)/in/stages \
+	  libraries=$(subst $(space),$(comma),$(realpath $(RELEASE_EQUIV_LIBS))) \
+	  files=$(subst $(space),$(comma),flow/synthesis/bci_clock_gate.sv $(BANK_FILES) flow/equivalence/store_banks_current.sv) \
+	  > $(2)/candidate.log 2>&1 || { tail -20 $(2)/candidate.log; exit 1; }
+	@tclsh tools/eqcheck_job.tcl top=bci_store_banks_compared clocks=clk threads=$(THREADS) \
+	  findings=$(2)/in/findings.txt constants='scan_en: 0' clock_gates=as_enables hints=in/stages \
+	  libraries=$(subst $(space),$(comma),$(realpath $(RELEASE_EQUIV_LIBS))) > $(2)/job.yaml
+	@cd $(2) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	  grep -E 'Verdict' eqcheck.out || tail -5 eqcheck.out; exit $$status
+endef
+
 # Equivalence of the clock gate model with its synthesis cell: folder
 CLOCK_GATE_LIBS = $(call slow_libs,LVT)
 
