@@ -98,6 +98,31 @@ define release_equivalence
 	  grep -E 'Verdict' eqcheck.out || tail -5 eqcheck.out; exit $$status
 endef
 
+# Equivalence of the slice control with a release's, clock gates as enables: release commit,
+# folder
+CONTROL_FILES := rtl/bci_pkg.sv flow/synthesis/bci_clock_gate.sv rtl/slice/bci_slice_control.sv
+
+define release_control_equivalence
+	@echo "eqcheck: bci_slice_control against release $(1), in $(2)"
+	@rm -rf $(2) && mkdir -p $(2)/in $(2)/release
+	@git archive $(1) rtl flow/synthesis | tar -x -C $(2)/release
+	@cd $(2)/release && $(GATESYN) ref --top bci_slice_control \
+	  $(addprefix --lib ,$(realpath $(RELEASE_EQUIV_LIBS))) \
+	  -o ../in/reference.v --findings ../in/findings.txt $(CONTROL_FILES) \
+	  > ../reference.log 2>&1 || { tail -20 ../reference.log; exit 1; }
+	@$(GATESYN) tools/equiv_candidate.tcl top=bci_slice_control threads=$(THREADS) \
+	  out=$(2)/in/netlist.v stages=$(2)/in/stages \
+	  libraries=$(subst $(space),$(comma),$(realpath $(RELEASE_EQUIV_LIBS))) \
+	  files=$(subst $(space),$(comma),$(CONTROL_FILES)) \
+	  > $(2)/candidate.log 2>&1 || { tail -20 $(2)/candidate.log; exit 1; }
+	@tclsh tools/eqcheck_job.tcl top=bci_slice_control clocks=clk threads=$(THREADS) \
+	  findings=$(2)/in/findings.txt constants='scan_en: 0' reset='rst_n: 0' clock_gates=as_enables \
+	  hints=in/stages libraries=$(subst $(space),$(comma),$(realpath $(RELEASE_EQUIV_LIBS))) \
+	  > $(2)/job.yaml
+	@cd $(2) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	  grep -E 'Verdict' eqcheck.out || tail -5 eqcheck.out; exit $$status
+endef
+
 # Equivalence of the store's sub-banks with a release's: release commit, folder. Each side is
 # wrapped in the current ports (flow/equivalence/store_banks_*.sv), each bank is built from the
 # holding model, and clock gates count as enables.
