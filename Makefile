@@ -32,7 +32,7 @@ slow_libs = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
 include tools/tools.mk
 
 .DEFAULT_GOAL := help
-.PHONY: help sim unit-tests technology synth synth-slice synth-top check-shape equiv-clock-gate equiv-slice equiv-release equiv-release-banks \
+.PHONY: help sim unit-tests technology synth synth-slice synth-top check-shape equiv-clock-gate equiv-slice equiv-release equiv-release-banks equiv-release-control \
   scan-shift scan-shift-slice scan-shift-top scan-boundary flat-timing cell-breakdown power-breakdown \
   mutant-proofs mutant-store-reach check-levels bump-sources package package-readback signoff \
   signoff-early signoff-early-slice signoff-early-top lock ci clean FORCE
@@ -53,6 +53,7 @@ help:
 	@echo "  equiv-slice        equivalence of a slice netlist with the RTL (NETLIST=..., default the synthesized one)"
 	@echo "  equiv-release      the slice RTL against release 1.0's (RELEASE_COMMIT), in the functional mode"
 	@echo "  equiv-release-banks  the store's sub-banks against release 1.0's, banks clocked through their gates"
+	@echo "  equiv-release-control  the slice control against release 1.0's, with its two new clock gates"
 	@echo "  equiv-clock-gate   equivalence of the clock gate model with the kit cell that synthesis maps it to"
 	@echo "  check-shape          no instance or view of the withdrawn SRAM in the kit copy, RTL or build outputs"
 	@echo "  check-floorplan      placed levels against the floorplan and scan targets (-slice, -top)"
@@ -166,6 +167,9 @@ equiv-release: equiv-clock-gate
 
 equiv-release-banks: equiv-clock-gate
 	$(call release_bank_equivalence,$(RELEASE_COMMIT),$(realpath $(BUILD))/equiv_release_banks)
+
+equiv-release-control: equiv-clock-gate
+	$(call release_control_equivalence,$(RELEASE_COMMIT),$(realpath $(BUILD))/equiv_release_control)
 
 # Withdrawn SRAM shape
 check-shape: $(PLATFORM_STAMP)
