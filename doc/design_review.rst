@@ -178,7 +178,7 @@ F5 the faults. F5 was not found by the review but by the first sign-off power ru
      - none found
      - Each load condition lies inside its gate's enable, so every register takes the same value
        in every cycle as in release 1.0.
-     - ``make equiv-release`` with the release's barycentric unit (run r18)
+     - ``make equiv-release-control`` (run r18)
    * - C6
      - Scan: test enables, chains, capture and shift.
      - none found
@@ -188,8 +188,11 @@ F5 the faults. F5 was not found by the review but by the first sign-off power ru
    * - F1
      - The specification cited an equivalence proof that no target ran.
      - medium
-     - ``make equiv-release`` was added and the text now gives the run with its outcome.
-     - run r18
+     - ``make equiv-release`` was added and the text now gives the run with its outcome: no answer
+       on the barycentric unit, so the item stands open; the bank and control gates are proved
+       unit by unit.
+     - ``make equiv-release``, ``make equiv-release-banks``, ``make equiv-release-control`` (run
+       r18)
    * - F2
      - An ICGx5 gives a rising slew of 65.1 ps at SS on the bank's bare 25 fF clock pin, against
        the 68 ps clock-path limit, with nothing left for wire.

@@ -119,16 +119,23 @@ register inside the block, including the slices' registers, at 10 ps input trans
      - typical
      - FF
    * - ``clk``
-     - 349 to 401 ps
-     - 265 to 304 ps
-     - 218 to 250 ps
+     - 357 to 435 ps
+     - 270 to 327 ps
+     - 221 to 265 ps
    * - ``reg_clk``
-     - 78 to 90 ps
-     - 59 to 67 ps
-     - 48 to 54 ps
+     - 98 to 108 ps
+     - 73 to 80 ps
+     - 59 to 64 ps
 
-The mean arrival at the top's ``clk`` registers is 385 ps at SS, 290 ps at typical and 237 ps at
+The mean arrival at the top's ``clk`` registers is 418 ps at SS, 313 ps at typical and 254 ps at
 FF (sign-off). The SS figures rest partly on the SRAMs' view and are estimates (see Estimates).
+Release 1.0 gave 349 to 401 ps for ``clk`` at SS and a mean of 385 ps: the clock gates of release
+1.1 deepen each slice's tree by about 20 ps.
+
+The clock gates of release 1.1 lie inside the slices. None of them is at a port, and the block
+has no clock output. Each gate's test enable is ``scan_en``, so every gated register is clocked
+in shift mode as before. Each slice holds 52 clock gates: one for each of its four SRAM banks,
+three for the barycentric unit's datapath, two in the slice control, and the 43 of release 1.0.
 
 Resets
 ------
@@ -232,6 +239,18 @@ edge when ``SE`` is held at 1, which leaves every gated register untimed. The re
 reads a copy of the sequential views without the enable condition on the ``CLK`` to ``GCLK`` arc.
 A session that loads several corners at once gives the fast view the slow clock-to-output, which
 hides hold misses, so the views are written one corner a session and should be read so too.
+
+Power
+-----
+
+At the testbench's workload (func mode, typical corner, routed parasitics), each slice takes
+21.60 mW and the block 185.28 mW, against 34.11 mW and 285.14 mW in release 1.0. The slice's
+standard cells take 8.87 mW, against 12.07 mW. Its four SRAM banks take 12.73 mW: 2.73 mW from
+the SRAM view's clock-pin energy, now spent only in the cycles that read or write a bank (18 to
+21% of the workload's cycles), and a fixed 2.5 mW a bank. The SRAM share is an estimate, since
+the typical-only view's clock-pin energy ignores ``ce_in``: a compiled macro would save most of
+it by its chip enable alone, with or without the bank gates. The top's own cells take 12.48 mW.
+The figures come from the sign-off power check of run r18, which the release run repeats.
 
 Estimates
 ---------

@@ -873,4 +873,6 @@ coverage check runs on every landing.
 Release 1.1 changes the slice RTL for power, with run r17 as its reason: the clock gates of
 Clock gating for power. The change keeps every port's cycle behaviour. ``make equiv-release``
 compares the slice RTL with that of release 1.0 in the functional mode, with clock gates read as
-enables, and run r18 gives its outcome. The top's RTL is unchanged.
+enables, and ``make equiv-release-banks`` and ``make equiv-release-control`` compare the sub-banks
+and the slice control alone. In run r18 the two unit jobs proved the bank and control gates, and
+the slice and its barycentric unit were not decided. The top's RTL is unchanged.

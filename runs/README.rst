@@ -239,3 +239,13 @@ uncertainty. Figures that depend on the SRAMs' single abstract timing view are e
      - not run
      - as r16
      - `r17_power_breakdown.rst`
+   * - r18
+     - both
+     - GDS, clock gating of release 1.1, whole sign-off in the working tree (OPEN: slice mutants, top levels)
+     - +31.0 slice, +0.3 top
+     - 0
+     - +10.4 ps slice, +8.9 ps top
+     - not judged
+     - 0
+     - 6,545 um² slice, 3,133 um² top
+     - `r18_clock_gating.rst`
