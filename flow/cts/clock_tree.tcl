@@ -69,7 +69,8 @@ if {[info exists ::env(CLOCK_TRUNK)] && $::env(CLOCK_TRUNK) ne ""} {
 # Hang each SRAM's clock gate on the register tree
 # The gate takes the input of the leaf buffer nearest the bank's clock pin, so the bank is
 # clocked about when the registers of that leaf are. A bank's clock pin loads 25 fF, which on a
-# register leaf net broke the clock slew limit, so the gate is sized up to drive it alone.
+# register leaf net broke the clock slew limit, so the gate is sized up to drive it alone. An ICGx5
+# gave the bank pins up to 72.4 ps at SS in flat timing, over the 68 ps limit.
 # A leaf counts only where its input goes back to the clock port through buffers and
 # inverters alone, since a leaf behind a register clock gate is clocked only with its enable.
 proc on_free_tree {net} {
@@ -120,7 +121,7 @@ proc nearest_leaf_buffer {block x y} {
   return $best
 }
 
-set sram_gate [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+set sram_gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 foreach entry $srams {
   lassign $entry inst gate
   lassign [[$inst findITerm clk] getAvgXY] found x y
