@@ -139,8 +139,8 @@ F5 the faults. F5 was not found by the review but by the first sign-off power ru
      - covered by
    * - C1
      - Hold at the bank clock pins, which need about 50 ps at every corner, and at the registers
-       that capture the banks' read data, with the bank clocked through an ICGx5 in place of
-       release 1.0's BUFx12f.
+       that capture the banks' read data, with the bank clocked through a clock gate (ICGx5 as
+       reviewed, ICGx8DC after F2) in place of release 1.0's BUFx12f.
      - medium
      - The gate is 21 ps slower than the buffer at SS and 10 ps at FF, so the bank is clocked that
        much later. Release 1.0's worst FF hold at a bank input (``wd_in``, +22.4 ps) falls to
@@ -196,10 +196,11 @@ F5 the faults. F5 was not found by the review but by the first sign-off power ru
    * - F2
      - An ICGx5 gives a rising slew of 65.1 ps at SS on the bank's bare 25 fF clock pin, against
        the 68 ps clock-path limit, with nothing left for wire.
-     - high until measured
-     - In the routed slice of run r18 the bank clock pins see 48.7 to 48.8 ps at SS. The gate is
-       placed beside the bank's pins by the placer.
-     - ``make flat-timing``, which judges every clock pin at SS, typical and FF (run r19)
+     - high
+     - Confirmed by flat timing in run r19: 70.8 to 72.4 ps at SS on all 32 banks of the block.
+       The gates are now sized to ICGx8DC, which drives 30 fF with 34.8 ps at SS against
+       ICGx5's 56.6 ps.
+     - ``make flat-timing``, which judges every clock pin at SS, typical and FF (runs r19 and r20)
    * - F3
      - The layout script fell back silently to a free-running bank buffer when a bank had no gate
        of its own, leaving the gate driving nothing.

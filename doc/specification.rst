@@ -441,7 +441,7 @@ were; run r17 gives the reasons.
 
 The bank gates sit in the bank clock's place in the tree: each bank's gate is taken off the clock
 net while the tree is built and hung, like the bank buffer of release 1.0, on the input of the
-register leaf buffer nearest the bank's clock pin, sized up to ICGx5 so that it alone drives the
+register leaf buffer nearest the bank's clock pin, sized up to ICGx8DC so that it alone drives the
 bank's 25 fF clock pin. The other new gates are sinks of the register tree, and the tree builder
 builds and balances the leaves behind each of them.
 

@@ -249,3 +249,13 @@ uncertainty. Figures that depend on the SRAMs' single abstract timing view are e
      - 0
      - 6,545 um² slice, 3,133 um² top
      - `r18_clock_gating.rst`
+   * - r19
+     - both
+     - GDS, ``make signoff`` under the release bars from a clean checkout of f89bae9 (FAIL: slice mutants, top levels, flat clock slew at the banks)
+     - +31.0 slice, +0.3 top
+     - 0
+     - +10.4 ps slice, +8.9 ps top
+     - not judged
+     - 0
+     - 6,545 um² slice, 3,133 um² top
+     - `r19_release_candidate.rst`
