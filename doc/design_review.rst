@@ -200,7 +200,9 @@ F5 the faults. F5 was not found by the review but by the first sign-off power ru
      - Confirmed by flat timing in run r19: 70.8 to 72.4 ps at SS on all 32 banks of the block.
        The gates are now sized to ICGx8DC, which drives 30 fF with 34.8 ps at SS against
        ICGx5's 56.6 ps.
-     - ``make flat-timing``, which judges every clock pin at SS, typical and FF (runs r19 and r20)
+     - ``make flat-timing``, which judges every clock pin at SS, typical and FF: in run r20 the
+       bank pins pass, and the larger gates' clock pins push the leaf net that feeds the gates of
+       banks 0 and 1 to 72.2 to 76.3 ps at SS, which stays open
    * - F3
      - The layout script fell back silently to a free-running bank buffer when a bank had no gate
        of its own, leaving the gate driving nothing.

@@ -4,8 +4,10 @@ Integration notes
 Goldeye-BCI is delivered as the hard block ``goldeye_bci``: the top logic with eight placed copies
 of the hardened partition ``bci_slice``. This page gives what you need to place, connect, time and
 verify it in the shader core. The ports and the rules for driving them are in the interface
-document (Goldeye-BCI interface). Figures are from run r16, the release run, unless another run is
-named.
+document (Goldeye-BCI interface). Figures are from run r20, which built the release 1.1
+candidate (commit f5528ae) under the release bars, unless another run is named. Release 1.1 is not
+signed off (see the README), so release 1.0's package, built in run r16 from commit 61354b3, is
+the one to integrate; where the two differ, this page gives release 1.0's figure beside.
 
 Hand-off package
 ----------------
@@ -106,7 +108,9 @@ edge. ``clk`` enters at the foot of the middle channel, where four rows are kept
 clock buffers, and the tree builder's tree serves the top's registers and the eight slices' clock
 pins. A planned trunk along the spine was built and lost to it (run r09). The block was closed with
 each clock pin driven by a ``BUFx4_ASAP7_75t_R``, and every clock pin inside it stays within 68 ps
-of transition at SS, 60 ps at typical and 57 ps at FF. The hand-off SDCs carry the SS limit.
+of transition at SS, 60 ps at typical and 57 ps at FF. The hand-off SDCs carry the SS limit. In
+the release 1.1 candidate 8 clock pins in each slice, on the tree net that feeds the gates of
+banks 0 and 1, reach 72.2 to 76.3 ps at SS (run r20).
 
 The timing views give the insertion delay from each clock pin to the earliest and the latest
 register inside the block, including the slices' registers, at 10 ps input transition:
@@ -119,18 +123,17 @@ register inside the block, including the slices' registers, at 10 ps input trans
      - typical
      - FF
    * - ``clk``
-     - 357 to 435 ps
-     - 270 to 327 ps
-     - 221 to 265 ps
+     - 371 to 440 ps
+     - 284 to 329 ps
+     - 233 to 267 ps
    * - ``reg_clk``
      - 98 to 108 ps
      - 73 to 80 ps
      - 59 to 64 ps
 
-The mean arrival at the top's ``clk`` registers is 418 ps at SS, 313 ps at typical and 254 ps at
-FF (sign-off). The SS figures rest partly on the SRAMs' view and are estimates (see Estimates).
-Release 1.0 gave 349 to 401 ps for ``clk`` at SS and a mean of 385 ps: the clock gates of release
-1.1 deepen each slice's tree by about 20 ps.
+The mean arrival at the top's ``clk`` registers is 430 ps at SS (sign-off). The SS figures rest partly on the SRAMs' view and are estimates (see Estimates).
+Release 1.0 gave 349 to 401 ps for ``clk`` and 78 to 90 ps for ``reg_clk`` at SS, and a mean of
+385 ps: the clock gates of release 1.1 deepen each slice's tree by about 20 ps.
 
 The clock gates of release 1.1 lie inside the slices. None of them is at a port, and the block
 has no clock output. Each gate's test enable is ``scan_en``, so every gated register is clocked
@@ -188,8 +191,8 @@ The block has one supply, ``VDD`` and ``VSS`` at 0.7 V nominal. Its grid has rai
 and straps on M7, M8 and M9. The M8 and M9 straps are 2.0 um wide at a 10.8 um pitch, and the
 abstract gives the M9 straps as the ``VDD`` and ``VSS`` pins. M8 and M9 carry no signal.
 
-The static drop of 1.33% at the top and 0.15% in a slice (1.48% summed on ``VDD`` against a limit
-of 2.5%) assumes bumps in a 50 um checkerboard, ``VDD`` and ``VSS`` alternating, each a 16 um pad
+The static drop of 0.85% at the top and 0.13% in a slice (0.98% summed on ``VDD`` against a limit
+of 2.5%; 1.48% in release 1.0) assumes bumps in a 50 um checkerboard, ``VDD`` and ``VSS`` alternating, each a 16 um pad
 over the M9 straps. Once the package's bump map exists, replace ``signoff/goldeye_bci.bumps.toml``
 with its feed points (``make bump-sources`` writes the assumed ones) and run the sign-off again.
 
@@ -210,25 +213,28 @@ sign-off run:
      - hold, read back
      - hold, sign-off
    * - functional, SS
-     - +15.2 ps
-     - +6.4 ps
-     - +31.1 ps
-     - +30.9 ps
+     - +10.9 ps
+     - +5.5 ps
+     - +35.3 ps
+     - +35.1 ps
    * - functional, FF
-     - +143.2 ps
-     - +137.0 ps
-     - +8.1 ps
-     - +7.9 ps
+     - +138.1 ps
+     - +135.8 ps
+     - +8.9 ps
+     - +9.3 ps
    * - shift, SS
-     - +5,733.7 ps
-     - +5,778.2 ps
-     - +31.1 ps
-     - +30.9 ps
+     - +5,670.9 ps
+     - +5,742.9 ps
+     - +35.3 ps
+     - +35.1 ps
    * - shift, FF
-     - +6,388.9 ps
-     - +6,404.8 ps
-     - +8.1 ps
-     - +7.9 ps
+     - +6,352.7 ps
+     - +6,378.2 ps
+     - +8.9 ps
+     - +9.3 ps
+
+Release 1.0's package read back with setup +15.2 ps at SS (sign-off +6.4 ps) and hold +8.1 ps at
+FF (+7.9 ps), run r16.
 
 The setup figures differ because sign-off extracts the layout itself and picks its own reference
 register for the port budgets, while the package carries the flow's SPEF and names the flow's
@@ -244,13 +250,13 @@ Power
 -----
 
 At the testbench's workload (func mode, typical corner, routed parasitics), each slice takes
-21.60 mW and the block 185.28 mW, against 34.11 mW and 285.14 mW in release 1.0. The slice's
-standard cells take 8.87 mW, against 12.07 mW. Its four SRAM banks take 12.73 mW: 2.73 mW from
+21.58 mW and the block 185.03 mW, against 34.11 mW and 285.14 mW in release 1.0. The slice's
+standard cells take 8.84 mW, against 12.07 mW. Its four SRAM banks take 12.73 mW: 2.73 mW from
 the SRAM view's clock-pin energy, now spent only in the cycles that read or write a bank (18 to
 21% of the workload's cycles), and a fixed 2.5 mW a bank. The SRAM share is an estimate, since
 the typical-only view's clock-pin energy ignores ``ce_in``: a compiled macro would save most of
-it by its chip enable alone, with or without the bank gates. The top's own cells take 12.48 mW.
-The figures come from the sign-off power check of run r18, which the release run repeats.
+it by its chip enable alone, with or without the bank gates. The top's own cells take 12.42 mW
+(12.26 mW in release 1.0). The figures come from the sign-off power check of run r20.
 
 Estimates
 ---------

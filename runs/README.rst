@@ -259,3 +259,13 @@ uncertainty. Figures that depend on the SRAMs' single abstract timing view are e
      - 0
      - 6,545 um² slice, 3,133 um² top
      - `r19_release_candidate.rst`
+   * - r20
+     - both
+     - GDS, ``make signoff`` under the release bars from a clean checkout of f5528ae, the release 1.1 candidate (FAIL: slice mutants, top levels, flat clock slew on the bank gates' tree net)
+     - +31.2 slice, +5.5 top
+     - 0
+     - +10.2 ps slice, +9.3 ps top
+     - not judged
+     - 0
+     - 6,508 um² slice, 3,150 um² top
+     - `r20_release_candidate.rst`

@@ -12,7 +12,48 @@ four `fakeram_256x64` sub-banks, since the memory release withdrew the 256x128 s
 
 The picture shows the routed top from its merged GDS: each slice's four SRAM banks in orange,
 drawn from their abstract, the slices' cells in blue and the top's own cells in green along the
-middle channel (`make layout-pictures`).
+middle channel (`make layout-pictures`, drawn from the release 1.1 layout of run r18).
+
+## Release 1.1, not signed off
+
+Release 1.1 recovers power by clock gating (Goldeye-BCI specification, Clock gating for power),
+with run r17's breakdown of release 1.0 as its reason. Each SRAM bank is clocked only in the
+cycles that read or write it, the barycentric unit's datapath only while a quad is in it, and the
+slice control's pass operands and held pixels only when they load. No port, latency or cycle of
+any port changes, and the top's RTL is unchanged. Its candidate is commit f5528ae, built by
+`make signoff SIGNOFF_RELEASE=1` from a clean clone in run r20. It is not signed off: release 1.0
+below stays the signed-off release.
+
+Met in run r20 (figures that rest on the SRAMs' typical-only view are estimates):
+
+- The slice takes 21.58 mW at the workload against 34.11 mW, and its standard cells 8.84 mW
+  against 12.07 mW (goal at most 10.3 mW), which rests on no SRAM figure. The SRAM share falls
+  from 22.04 to 12.73 mW, an estimate from the view's clock-pin energy and a fixed 2.5 mW a bank.
+- The block takes 185.03 mW against 285.14 mW (goal at most 242 mW), an estimate by its SRAM
+  share. The top's own cells take 12.42 mW.
+- The slice gives setup +31.2 ps at SS and hold +10.2 ps at FF, the top +5.5 ps and
+  +9.3 ps (+6.4 ps and +7.9 ps in release 1.0).
+- Latency 14 cycles, throughput 8.000 and 6.000 (8.000 at `QUADS_IN_FLIGHT` 2, 4 and 5), die
+  areas, static drop (VDD 0.13% in a slice, 0.85% at the top), DRC and LVS, every other sign-off
+  check, the package and its read-back (func setup +10.9 ps at SS against sign-off's +5.5 ps),
+  scan shift and boundary, and every own check but flat timing's clock slew below.
+- The bank gates and the control's gates are proved equal to release 1.0 unit by unit
+  (`make equiv-release-banks`, `make equiv-release-control`).
+
+Open:
+
+- The release bars. The slice's mutant check caught 25 of 30 against 26: the new survivor, bank
+  0's gate stuck open, changes only that bank's clock in idle cycles, which sign-off's rule sets
+  aside, but its analysis stops at its time limit. It stands as a `tool:` row of
+  `signoff/pending`, which `--release` does not allow, and it holds the top's levels check. The
+  store sub-bank unit test (`make unit-tests`) catches it.
+- The slice RTL is not proved equal to release 1.0's: the equivalence tool gave no answer on the
+  barycentric unit's gated datapath or on the whole slice (run r18).
+- Flat timing's clock-path slew at SS: 64 clock pins of the block (8 a slice) reach 72.2 to
+  76.3 ps against 68 ps, on the register tree net that feeds the gates of banks 0 and 1 (run
+  r20). The first bank gates, ICGx5, had broken the limit at the banks' own clock pins (run r19).
+  A buffer of its own before each bank gate is planned and not yet run.
+- The top's setup margin, +5.5 ps at SS, on a request input into a skid buffer.
 
 ## Release 1.0
 
@@ -118,7 +159,7 @@ OpenROAD and Python 3. `make help` lists the targets.
 
 | command | what it does |
 | --- | --- |
-| `bash .ci/run` | the landing checks (the test command): lock, design and testbench checks, mutants and coverage at both levels, synthesis, the slice through global placement, equivalence, early constraint checks, the floorplan and scan check, the withdrawn-shape check, the model and case checks |
+| `bash .ci/run` | the landing checks (the test command): lock, design and testbench checks, mutants and coverage at both levels, the unit tests, synthesis, the slice through global placement, equivalence, early constraint checks, the floorplan and scan check, the withdrawn-shape check, the model and case checks |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each (`SIGNOFF_RELEASE=1` applies the release bars, `SIGNOFF_RECORD=1` records the figures), the package and its read-back, and the project's own checks below |
 | `make technology` | the run-time copy of the kit without the withdrawn shape |
 | `make synth`, `make place`, `make final` | synthesis, placement, and the clock tree, routing, ECO, GDS and hand-off views of both levels |
@@ -132,6 +173,10 @@ OpenROAD and Python 3. `make help` lists the targets.
 | `make package-readback` | the top's package timed in fresh sessions in both modes at SS and FF, against sign-off |
 | `make layout-pictures` | the layout pictures in `doc/images/`, from the merged GDS |
 | `make sim TEST=workload` | one testbench run on the RTL |
+| `make unit-tests` | the unit tests of the barycentric unit, the reciprocal, the FP32 operators and the store's sub-banks |
+| `make equiv-release` | the slice RTL against release 1.0's in the functional mode, clock gates as enables (`RELEASE_FILES` takes files from the release on the candidate side) |
+| `make equiv-release-banks`, `make equiv-release-control` | the store's sub-banks and the slice control alone against release 1.0's |
+| `make power-breakdown` | power by unit and class from each level's sign-off run, and the RTL's register classes |
 | `scripts/bench_sizes.sh` | the workload at `QUADS_IN_FLIGHT` 2, 4 and 5 |
 | `scripts/four_state_check.sh` | a short four-state simulation with no unknown control output after reset |
 
