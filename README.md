@@ -24,7 +24,8 @@ any port changes, and the top's RTL is unchanged. Its candidate is commit f5528a
 `make signoff SIGNOFF_RELEASE=1` from a clean clone in run r20. It is not signed off: release 1.0
 below stays the signed-off release.
 
-Met in run r20 (figures that rest on the SRAMs' typical-only view are estimates):
+Closed, with figures from run r20 on commit f5528ae (figures that rest on the SRAMs' typical-only
+view are estimates):
 
 - The slice takes 21.58 mW at the workload against 34.11 mW, and its standard cells 8.84 mW
   against 12.07 mW (goal at most 10.3 mW), which rests on no SRAM figure. The SRAM share falls
@@ -38,22 +39,29 @@ Met in run r20 (figures that rest on the SRAMs' typical-only view are estimates)
   check, the package and its read-back (func setup +10.9 ps at SS against sign-off's +5.5 ps),
   scan shift and boundary, and every own check but flat timing's clock slew below.
 - The bank gates and the control's gates are proved equal to release 1.0 unit by unit
-  (`make equiv-release-banks`, `make equiv-release-control`).
+  (`make equiv-release-banks`, `make equiv-release-control`, run r18, commits 9fac00c and 65f9c0d).
+- The power breakdown of release 1.0 (run r17, commit 43dfda0), the review of the clocking change
+  (design review, commit 6551195) and the unit tests (`make unit-tests`, commit 6551195).
 
-Open:
+Open, each a row of `signoff/pending` with its figure:
 
 - The release bars. The slice's mutant check caught 25 of 30 against 26: the new survivor, bank
   0's gate stuck open, changes only that bank's clock in idle cycles, which sign-off's rule sets
   aside, but its analysis stops at its time limit. It stands as a `tool:` row of
   `signoff/pending`, which `--release` does not allow, and it holds the top's levels check. The
-  store sub-bank unit test (`make unit-tests`) catches it.
+  store sub-bank unit test (`make unit-tests`) catches it (runs r19 and r20, commits f89bae9 and
+  f5528ae).
 - The slice RTL is not proved equal to release 1.0's: the equivalence tool gave no answer on the
-  barycentric unit's gated datapath or on the whole slice (run r18).
+  barycentric unit's gated datapath or on the whole slice, after up to 1,682 s an attempt (run
+  r18, commits 7f3006e to 65f9c0d).
 - Flat timing's clock-path slew at SS: 64 clock pins of the block (8 a slice) reach 72.2 to
   76.3 ps against 68 ps, on the register tree net that feeds the gates of banks 0 and 1 (run
-  r20). The first bank gates, ICGx5, had broken the limit at the banks' own clock pins (run r19).
+  r20, commit f5528ae). The first bank gates, ICGx5, had broken the limit at the banks' own clock
+  pins, 72.4 ps (run r19, commit f89bae9).
   A buffer of its own before each bank gate is planned and not yet run.
-- The top's setup margin, +5.5 ps at SS, on a request input into a skid buffer.
+- The top's setup margin, +5.5 ps at SS, on a request input into a skid buffer (run r20, commit
+  f5528ae).
+- The rows carried over from release 1.0 below stand as listed there.
 
 ## Release 1.0
 
