@@ -440,9 +440,10 @@ The lane, the store's slot flags, the slice's port input registers and the top a
 were; run r17 gives the reasons.
 
 The bank gates sit in the bank clock's place in the tree: each bank's gate is taken off the clock
-net while the tree is built and hung, like the bank buffer of release 1.0, on the input of the
-register leaf buffer nearest the bank's clock pin, sized up to ICGx8DC so that it alone drives the
-bank's 25 fF clock pin. The other new gates are sinks of the register tree, and the tree builder
+net while the tree is built and hung, through a BUFx6f of its own, on the input of the register
+leaf buffer nearest the bank's clock pin, where release 1.0 hung its bank buffer. The gate is
+sized up to ICGx8DC so that it alone drives the bank's 25 fF clock pin, and the buffer keeps the
+gate's 5.7 fF clock pin off the leaf's input net. The other new gates are sinks of the register tree, and the tree builder
 builds and balances the leaves behind each of them.
 
 Scan modes across the hierarchy
@@ -570,9 +571,9 @@ port registers within 5% of the period or 30 ps of that mean rather than minimiz
 
 The SRAM clock pins are taken off the tree while it is built, since the tree builder would give
 the macros a tree of their own that clocks them well ahead of the registers that capture their
-read data. Each bank is then hung on the register tree through its clock gate (release 1.1; a
-buffer of its own in release 1.0), fed from the input of the register leaf buffer nearest the
-bank's clock pin. A bank's clock pin loads 25 fF,
+read data. Each bank is then hung on the register tree through a buffer and its clock gate
+(release 1.1; a buffer alone in release 1.0), fed from the input of the register leaf buffer
+nearest the bank's clock pin. A bank's clock pin loads 25 fF,
 which on a register leaf net broke the clock slew limit.
 
 Register accesses cross between the clocks only through the four-phase handshake of the register

@@ -66,11 +66,14 @@ if {[info exists ::env(CLOCK_TRUNK)] && $::env(CLOCK_TRUNK) ne ""} {
   clock_tree_synthesis {*}$::env(CTS_ARGS)
 }
 
-# Hang each SRAM's clock gate on the register tree
-# The gate takes the input of the leaf buffer nearest the bank's clock pin, so the bank is
+# Hang each SRAM's clock gate on the register tree through a buffer of its own
+# The buffer takes the input of the leaf buffer nearest the bank's clock pin, so the bank is
 # clocked about when the registers of that leaf are. A bank's clock pin loads 25 fF, which on a
 # register leaf net broke the clock slew limit, so the gate is sized up to drive it alone. An ICGx5
-# gave the bank pins up to 72.4 ps at SS in flat timing, over the 68 ps limit.
+# gave the bank pins up to 72.4 ps at SS in flat timing, over the 68 ps limit (run r19). The
+# ICGx8DC's clock pin loads 5.7 fF, and two of them hung straight on one leaf's input net took
+# that net, its driver and its five leaves to 72.2 to 76.3 ps (run r20), so each gate gets its
+# own buffer, whose input loads the leaf's input net with 1.2 fF.
 # A leaf counts only where its input goes back to the clock port through buffers and
 # inverters alone, since a leaf behind a register clock gate is clocked only with its enable.
 proc on_free_tree {net} {
@@ -122,6 +125,8 @@ proc nearest_leaf_buffer {block x y} {
 }
 
 set sram_gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+set sram_gate_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set index 0
 foreach entry $srams {
   lassign $entry inst gate
   lassign [[$inst findITerm clk] getAvgXY] found x y
@@ -130,8 +135,17 @@ foreach entry $srams {
     error "clock_tree: no register leaf buffer for [$inst getName]"
   }
   $gate swapMaster $sram_gate
-  [$gate findITerm CLK] connect [[$leaf findITerm A] getNet]
-  puts "clock_tree: [$inst getName] clocked by its gate [$gate getName] from beside [$leaf getName]"
+  set buffer [odb::dbInst_create $block $sram_gate_buffer "sram_gate_buffer_$index"]
+  lassign [$leaf getLocation] leaf_x leaf_y
+  $buffer setLocation $leaf_x $leaf_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  set net [odb::dbNet_create $block "sram_gate_clock_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  [$gate findITerm CLK] connect $net
+  puts "clock_tree: [$inst getName] clocked by its gate [$gate getName] through [$buffer getName] from beside [$leaf getName]"
+  incr index
 }
 global_connect
 
