@@ -4,34 +4,34 @@ bci_slice,bench_pixel_components_per_cycle,8
 bci_slice,bench_request_latency_cycles,14
 bci_slice,bench_workload_window_end_ns,3592.8
 bci_slice,bench_workload_window_start_ns,1661.6
-bci_slice,cell_area_um2,6545.24
+bci_slice,cell_area_um2,6520.41
 bci_slice,core_area_um2,13800.8
 bci_slice,die_area_um2,13927.7
 bci_slice,excepted_endpoints,0
 bci_slice,exceptions,1
-bci_slice,hold_slack_ns,0.010376
+bci_slice,hold_slack_ns,0.010088
 bci_slice,period_ns,0.943
-bci_slice,power_mw,21.6011
-bci_slice,setup_slack_ns,0.031022
-bci_slice,standard_cell_power_mw,8.86852
+bci_slice,power_mw,21.627
+bci_slice,setup_slack_ns,0.033809
+bci_slice,standard_cell_power_mw,8.89424
 bci_slice,synth_cells,38128
 bci_slice,timed_endpoints,30954
-bci_slice,wire_length_um,253729
+bci_slice,wire_length_um,249899
 goldeye_bci,bench_derivative_cycles_per_request,6
 goldeye_bci,bench_pixel_components_per_cycle,8
 goldeye_bci,bench_request_latency_cycles,14
 goldeye_bci,bench_workload_window_end_ns,3592.8
 goldeye_bci,bench_workload_window_start_ns,1661.6
-goldeye_bci,cell_area_um2,3132.57
+goldeye_bci,cell_area_um2,3126.14
 goldeye_bci,core_area_um2,147555
 goldeye_bci,die_area_um2,147555
 goldeye_bci,excepted_endpoints,372
 goldeye_bci,exceptions,7
-goldeye_bci,hold_slack_ns,0.008927
+goldeye_bci,hold_slack_ns,0.004418
 goldeye_bci,max_delays_ns,10.943
 goldeye_bci,period_ns,0.943
-goldeye_bci,power_mw,185.277
-goldeye_bci,setup_slack_ns,0.000299
-goldeye_bci,synth_cells,13137
+goldeye_bci,power_mw,185.166
+goldeye_bci,setup_slack_ns,0.03833
+goldeye_bci,synth_cells,13209
 goldeye_bci,timed_endpoints,16228
-goldeye_bci,wire_length_um,493090
+goldeye_bci,wire_length_um,488408
