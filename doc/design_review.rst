@@ -202,7 +202,8 @@ F5 the faults. F5 was not found by the review but by the first sign-off power ru
        ICGx5's 56.6 ps.
      - ``make flat-timing``, which judges every clock pin at SS, typical and FF: in run r20 the
        bank pins pass, and the larger gates' clock pins push the leaf net that feeds the gates of
-       banks 0 and 1 to 72.2 to 76.3 ps at SS, which stays open
+       banks 0 and 1 to 72.2 to 76.3 ps at SS; in run r21 each gate is fed through a BUFx6f of
+       its own, and the worst clock pin of the block sees 56.1 ps at SS
    * - F3
      - The layout script fell back silently to a free-running bank buffer when a bank had no gate
        of its own, leaving the gate driving nothing.

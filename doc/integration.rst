@@ -4,8 +4,8 @@ Integration notes
 Goldeye-BCI is delivered as the hard block ``goldeye_bci``: the top logic with eight placed copies
 of the hardened partition ``bci_slice``. This page gives what you need to place, connect, time and
 verify it in the shader core. The ports and the rules for driving them are in the interface
-document (Goldeye-BCI interface). Figures are from run r20, which built the release 1.1
-candidate (commit f5528ae) under the release bars, unless another run is named. Release 1.1 is not
+document (Goldeye-BCI interface). Figures are from run r21, which built the release 1.1
+candidate (commit f1fc4a9) under the release bars, unless another run is named. Release 1.1 is not
 signed off (see the README), so release 1.0's package, built in run r16 from commit 61354b3, is
 the one to integrate; where the two differ, this page gives release 1.0's figure beside.
 
@@ -108,9 +108,7 @@ edge. ``clk`` enters at the foot of the middle channel, where four rows are kept
 clock buffers, and the tree builder's tree serves the top's registers and the eight slices' clock
 pins. A planned trunk along the spine was built and lost to it (run r09). The block was closed with
 each clock pin driven by a ``BUFx4_ASAP7_75t_R``, and every clock pin inside it stays within 68 ps
-of transition at SS, 60 ps at typical and 57 ps at FF. The hand-off SDCs carry the SS limit. In
-the release 1.1 candidate 8 clock pins in each slice, on the tree net that feeds the gates of
-banks 0 and 1, reach 72.2 to 76.3 ps at SS (run r20).
+of transition at SS, 60 ps at typical and 57 ps at FF. The hand-off SDCs carry the SS limit.
 
 The timing views give the insertion delay from each clock pin to the earliest and the latest
 register inside the block, including the slices' registers, at 10 ps input transition:
@@ -123,22 +121,24 @@ register inside the block, including the slices' registers, at 10 ps input trans
      - typical
      - FF
    * - ``clk``
-     - 371 to 440 ps
-     - 284 to 329 ps
-     - 233 to 267 ps
+     - 353 to 426 ps
+     - 268 to 319 ps
+     - 219 to 258 ps
    * - ``reg_clk``
-     - 98 to 108 ps
-     - 73 to 80 ps
-     - 59 to 64 ps
+     - 68 to 75 ps
+     - 51 to 57 ps
+     - 41 to 47 ps
 
-The mean arrival at the top's ``clk`` registers is 430 ps at SS (sign-off). The SS figures rest partly on the SRAMs' view and are estimates (see Estimates).
+The mean arrival at the top's ``clk`` port registers is 415 ps at SS (sign-off). The SS figures rest partly on the SRAMs' view and are estimates (see Estimates).
 Release 1.0 gave 349 to 401 ps for ``clk`` and 78 to 90 ps for ``reg_clk`` at SS, and a mean of
-385 ps: the clock gates of release 1.1 deepen each slice's tree by about 20 ps.
+385 ps. The clock gates of release 1.1 deepen each slice's tree by about 20 ps, and the top's
+tree and its ``reg_clk`` branch moved with the top's new layout.
 
 The clock gates of release 1.1 lie inside the slices. None of them is at a port, and the block
 has no clock output. Each gate's test enable is ``scan_en``, so every gated register is clocked
 in shift mode as before. Each slice holds 52 clock gates: one for each of its four SRAM banks,
 three for the barycentric unit's datapath, two in the slice control, and the 43 of release 1.0.
+Each bank gate is fed from the register tree through a buffer of its own.
 
 Resets
 ------
@@ -213,30 +213,30 @@ sign-off run:
      - hold, read back
      - hold, sign-off
    * - functional, SS
-     - +10.9 ps
-     - +5.5 ps
-     - +35.3 ps
-     - +35.1 ps
+     - +39.1 ps
+     - +38.3 ps
+     - +20.7 ps
+     - +16.9 ps
    * - functional, FF
-     - +138.1 ps
-     - +135.8 ps
-     - +8.9 ps
-     - +9.3 ps
+     - +148.9 ps
+     - +149.2 ps
+     - +10.2 ps
+     - +4.4 ps
    * - shift, SS
-     - +5,670.9 ps
-     - +5,742.9 ps
-     - +35.3 ps
-     - +35.1 ps
+     - +5,928.7 ps
+     - +5,967.1 ps
+     - +20.7 ps
+     - +16.9 ps
    * - shift, FF
-     - +6,352.7 ps
-     - +6,378.2 ps
-     - +8.9 ps
-     - +9.3 ps
+     - +6,455.7 ps
+     - +6,468.1 ps
+     - +10.2 ps
+     - +4.4 ps
 
 Release 1.0's package read back with setup +15.2 ps at SS (sign-off +6.4 ps) and hold +8.1 ps at
 FF (+7.9 ps), run r16.
 
-The setup figures differ because sign-off extracts the layout itself and picks its own reference
+The figures differ because sign-off extracts the layout itself and picks its own reference
 register for the port budgets, while the package carries the flow's SPEF and names the flow's
 reference register. The read-back fails when the two lie more than 2% of the period apart.
 
@@ -250,13 +250,13 @@ Power
 -----
 
 At the testbench's workload (func mode, typical corner, routed parasitics), each slice takes
-21.58 mW and the block 185.03 mW, against 34.11 mW and 285.14 mW in release 1.0. The slice's
-standard cells take 8.84 mW, against 12.07 mW. Its four SRAM banks take 12.73 mW: 2.73 mW from
+21.63 mW and the block 185.17 mW, against 34.11 mW and 285.14 mW in release 1.0. The slice's
+standard cells take 8.89 mW, against 12.07 mW. Its four SRAM banks take 12.73 mW: 2.73 mW from
 the SRAM view's clock-pin energy, now spent only in the cycles that read or write a bank (18 to
 21% of the workload's cycles), and a fixed 2.5 mW a bank. The SRAM share is an estimate, since
 the typical-only view's clock-pin energy ignores ``ce_in``: a compiled macro would save most of
-it by its chip enable alone, with or without the bank gates. The top's own cells take 12.42 mW
-(12.26 mW in release 1.0). The figures come from the sign-off power check of run r20.
+it by its chip enable alone, with or without the bank gates. The top's own cells take 12.15 mW
+(12.26 mW in release 1.0). The figures come from the sign-off power check of run r21.
 
 Estimates
 ---------

@@ -269,3 +269,13 @@ uncertainty. Figures that depend on the SRAMs' single abstract timing view are e
      - 0
      - 6,508 um² slice, 3,150 um² top
      - `r20_release_candidate.rst`
+   * - r21
+     - both
+     - GDS, bank gates fed through buffers of their own, whole sign-off in the working tree, then ``make signoff`` under the release bars from a clean checkout of f1fc4a9, the release 1.1 candidate (FAIL: slice mutants, a ``tool:`` item, and top levels; flat timing passes)
+     - +33.8 slice, +38.3 top
+     - 0
+     - +10.1 ps slice, +4.4 ps top
+     - not judged
+     - 0
+     - 6,520 um² slice, 3,126 um² top
+     - `r21_bank_gate_buffers.rst`
