@@ -12,7 +12,7 @@ four `fakeram_256x64` sub-banks, since the memory release withdrew the 256x128 s
 
 The picture shows the routed top from its merged GDS: each slice's four SRAM banks in orange,
 drawn from their abstract, the slices' cells in blue and the top's own cells in green along the
-middle channel (`make layout-pictures`, drawn from the release 1.1 layout of run r18).
+middle channel (`make layout-pictures`, drawn from the release 1.1 layout of run r21).
 
 ## Release 1.1, not signed off
 
@@ -20,24 +20,27 @@ Release 1.1 recovers power by clock gating (Goldeye-BCI specification, Clock gat
 with run r17's breakdown of release 1.0 as its reason. Each SRAM bank is clocked only in the
 cycles that read or write it, the barycentric unit's datapath only while a quad is in it, and the
 slice control's pass operands and held pixels only when they load. No port, latency or cycle of
-any port changes, and the top's RTL is unchanged. Its candidate is commit f5528ae, built by
-`make signoff SIGNOFF_RELEASE=1` from a clean clone in run r20. It is not signed off: release 1.0
+any port changes, and the top's RTL is unchanged. Its candidate is commit f1fc4a9, built by
+`make signoff SIGNOFF_RELEASE=1` from a clean clone in run r21. It is not signed off: release 1.0
 below stays the signed-off release.
 
-Closed, with figures from run r20 on commit f5528ae (figures that rest on the SRAMs' typical-only
+Closed, with figures from run r21 on commit f1fc4a9 (figures that rest on the SRAMs' typical-only
 view are estimates):
 
-- The slice takes 21.58 mW at the workload against 34.11 mW, and its standard cells 8.84 mW
+- The slice takes 21.63 mW at the workload against 34.11 mW, and its standard cells 8.89 mW
   against 12.07 mW (goal at most 10.3 mW), which rests on no SRAM figure. The SRAM share falls
   from 22.04 to 12.73 mW, an estimate from the view's clock-pin energy and a fixed 2.5 mW a bank.
-- The block takes 185.03 mW against 285.14 mW (goal at most 242 mW), an estimate by its SRAM
-  share. The top's own cells take 12.42 mW.
-- The slice gives setup +31.2 ps at SS and hold +10.2 ps at FF, the top +5.5 ps and
-  +9.3 ps (+6.4 ps and +7.9 ps in release 1.0).
-- Latency 14 cycles, throughput 8.000 and 6.000 (8.000 at `QUADS_IN_FLIGHT` 2, 4 and 5), die
-  areas, static drop (VDD 0.13% in a slice, 0.85% at the top), DRC and LVS, every other sign-off
-  check, the package and its read-back (func setup +10.9 ps at SS against sign-off's +5.5 ps),
-  scan shift and boundary, and every own check but flat timing's clock slew below.
+- The block takes 185.17 mW against 285.14 mW (goal at most 242 mW), an estimate by its SRAM
+  share. The top's own cells take 12.15 mW.
+- The slice gives setup +33.8 ps at SS and hold +10.1 ps at FF, the top +38.3 ps and
+  +4.4 ps (+6.4 ps and +7.9 ps in release 1.0).
+- Flat timing across both levels passes, with every one of 73,466 clock pins within the clock-path
+  slew limit (56.1 ps worst at SS against 68 ps). Each bank gate is fed through a buffer of its
+  own (commit 07e74dd), after the gates broke the limit in runs r19 and r20.
+- Latency 14 cycles, throughput 8.000 and 6.000 (8.000 at `QUADS_IN_FLIGHT` 2, 4 and 5, run r20
+  on the same RTL), die areas, static drop (VDD 0.12% in a slice, 0.85% at the top), DRC and LVS,
+  every other sign-off check, the package and its read-back (func setup +39.1 ps at SS against
+  sign-off's +38.3 ps), scan shift and boundary, and every own check.
 - The bank gates and the control's gates are proved equal to release 1.0 unit by unit
   (`make equiv-release-banks`, `make equiv-release-control`, run r18, commits 9fac00c and 65f9c0d).
 - The power breakdown of release 1.0 (run r17, commit 43dfda0), the review of the clocking change
@@ -49,18 +52,13 @@ Open, each a row of `signoff/pending` with its figure:
   0's gate stuck open, changes only that bank's clock in idle cycles, which sign-off's rule sets
   aside, but its analysis stops at its time limit. It stands as a `tool:` row of
   `signoff/pending`, which `--release` does not allow, and it holds the top's levels check. The
-  store sub-bank unit test (`make unit-tests`) catches it (runs r19 and r20, commits f89bae9 and
-  f5528ae).
+  store sub-bank unit test (`make unit-tests`) catches it (runs r19 to r21, commits f89bae9 to
+  f1fc4a9).
 - The slice RTL is not proved equal to release 1.0's: the equivalence tool gave no answer on the
   barycentric unit's gated datapath or on the whole slice, after up to 1,682 s an attempt (run
   r18, commits 7f3006e to 65f9c0d).
-- Flat timing's clock-path slew at SS: 64 clock pins of the block (8 a slice) reach 72.2 to
-  76.3 ps against 68 ps, on the register tree net that feeds the gates of banks 0 and 1 (run
-  r20, commit f5528ae). The first bank gates, ICGx5, had broken the limit at the banks' own clock
-  pins, 72.4 ps (run r19, commit f89bae9).
-  A buffer of its own before each bank gate is planned and not yet run.
-- The top's setup margin, +5.5 ps at SS, on a request input into a skid buffer (run r20, commit
-  f5528ae).
+- The top's margins move with its layout: setup +38.3 ps and hold +4.4 ps in run r21, setup
+  +5.5 ps in run r20, with no change to the top.
 - The rows carried over from release 1.0 below stand as listed there.
 
 ## Release 1.0
