@@ -32,7 +32,7 @@ slow_libs = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
 include tools/tools.mk
 
 .DEFAULT_GOAL := help
-.PHONY: help sim unit-tests technology synth synth-slice synth-top check-shape equiv-clock-gate equiv-slice equiv-release equiv-release-banks equiv-release-control \
+.PHONY: help sim unit-tests technology synth synth-slice synth-top check-shape equiv-clock-gate equiv-slice equiv-release equiv-release-banks equiv-release-control equiv-sequential equiv-sequential-fault \
   scan-shift scan-shift-slice scan-shift-top scan-boundary flat-timing cell-breakdown power-breakdown \
   mutant-proofs mutant-store-reach check-levels bump-sources package package-readback signoff \
   signoff-early signoff-early-slice signoff-early-top lock ci clean FORCE
@@ -54,6 +54,8 @@ help:
 	@echo "  equiv-release      the slice RTL against release 1.0's (RELEASE_COMMIT), in the functional mode"
 	@echo "  equiv-release-banks  the store's sub-banks against release 1.0's, banks clocked through their gates"
 	@echo "  equiv-release-control  the slice control against release 1.0's, with its two new clock gates"
+	@echo "  equiv-sequential   the barycentric unit's RTL against release 1.0's by sequential equivalence (open tools)"
+	@echo "  equiv-sequential-fault  the same check on a narrowed back window, which must be found different"
 	@echo "  equiv-clock-gate   equivalence of the clock gate model with the kit cell that synthesis maps it to"
 	@echo "  check-shape          no instance or view of the withdrawn SRAM in the kit copy, RTL or build outputs"
 	@echo "  check-floorplan      placed levels against the floorplan and scan targets (-slice, -top)"
@@ -170,6 +172,20 @@ equiv-release-banks: equiv-clock-gate
 
 equiv-release-control: equiv-clock-gate
 	$(call release_control_equivalence,$(RELEASE_COMMIT),$(realpath $(BUILD))/equiv_release_control)
+
+# Barycentric unit against release 1.0's by sequential equivalence, gates as enables
+# The equivalence tool gave no answer on the unit's gated datapath, so the open tools stand in.
+equiv-sequential:
+	scripts/equiv_sequential.sh --unit bci_barycentric_unit --release $(RELEASE_COMMIT)
+
+# Fail the same check on a back window that ends two cycles early
+SEQUENTIAL_FAULT = $(BUILD)/equiv_sequential/narrow_back
+equiv-sequential-fault:
+	rm -rf $(SEQUENTIAL_FAULT) && mkdir -p $(SEQUENTIAL_FAULT) && cp -r rtl $(SEQUENTIAL_FAULT)/rtl
+	patch -s -d $(SEQUENTIAL_FAULT) -p1 < tests/cases/equivalence/narrow_back_window.patch
+	scripts/equiv_sequential.sh --rtl $(SEQUENTIAL_FAULT)/rtl --out $(SEQUENTIAL_FAULT)/run \
+	  --release $(RELEASE_COMMIT) > $(SEQUENTIAL_FAULT)/run.out 2>&1; status=$$?; \
+	  cat $(SEQUENTIAL_FAULT)/run.out; test $$status -ne 0 && grep -q ': NOT EQUIVALENT (' $(SEQUENTIAL_FAULT)/run.out
 
 # Withdrawn SRAM shape
 check-shape: $(PLATFORM_STAMP)

@@ -1,0 +1,665 @@
+# Sequential miter of two releases
+
+foreach word $argv {
+  set at [string first = $word]
+  set arg([string range $word 0 $at-1]) [string range $word $at+1 end]
+}
+foreach key {unit reference candidate compare masks folder} {
+  if {![info exists arg($key)]} { error "equiv_sequential.tcl: missing argument $key=" }
+}
+
+proc names {args} {
+  set found {}
+  foreach line [split [yosys tee -q -s result.string select -list {*}$args] \n] {
+    set line [string trim $line]
+    if {$line ne ""} { lappend found [string range $line [string first / $line]+1 end] }
+  }
+  return $found
+}
+
+# Quote a name for a selection
+# Selection patterns take brackets and backslashes as special, and a pattern that begins with $
+# also matches every name that ends in it, so $5147 would select $memory\x$5147 as well.
+proc pattern {name} {
+  if {[string index $name 0] eq "\\"} { set name [string range $name 1 end] }
+  set name [string map {\\ \\\\ [ \\[ ] \\] * \\* ? \\?} $name]
+  if {[string index $name 0] eq "\$"} { set name "\\$name" }
+  return $name
+}
+
+proc cell_text {module cell} {
+  return [yosys tee -q -s result.string dump $module/c:[pattern $cell]]
+}
+
+proc port_of {text port} {
+  if {![regexp "\n *connect \\\\$port (\[^\n\]*)\n" $text -> signal]} {
+    error "equiv_sequential.tcl: no port $port in\n$text"
+  }
+  return [string trim $signal]
+}
+
+proc param_of {text param} {
+  if {![regexp "\n *parameter \\\\$param (\[^\n\]*)\n" $text -> value]} {
+    error "equiv_sequential.tcl: no parameter $param in\n$text"
+  }
+  return [string trim $value]
+}
+
+proc refuse {message} {
+  error "equiv_sequential.tcl: clock gate not in the expected form: $message"
+}
+
+# Replace each clock gate by an enable on the registers behind it
+# The gate's latch is open while clk is low and holds while it is high, so the gated clock rises
+# exactly at the rising edges of clk that follow a cycle with the latch input at 1. A register on
+# the gated clock is therefore a register on clk enabled by that latch input. Every latch must
+# have that form and drive only the AND with clk, whose output clocks only rising-edge registers.
+# The model open leaves out the enable.
+proc gates_as_enables {module model} {
+  set registers 0
+  foreach latch [names $module/t:\$dlatch] {
+    set text [cell_text $module $latch]
+    if {[port_of $text EN] ne "\\clk" || [param_of $text EN_POLARITY] ne "0"} {
+      refuse "$latch is not open while clk is low"
+    }
+    set enable [port_of $text D]
+    set latched [port_of $text Q]
+    if {[string first " " $enable] >= 0} { refuse "$latch has the input $enable" }
+    if {[llength [names $module/w:[pattern $enable] %ci*:-\[CLK,EN\] $module/w:clk %i]] > 0} {
+      refuse "the input of $latch depends on clk"
+    }
+
+    set loads [names $module/c:[pattern $latch] %co:+\[Q\] %co t:* %i $module/c:[pattern $latch] %d]
+    if {[llength $loads] != 1} { refuse "$latch drives [llength $loads] cells" }
+    set and [lindex $loads 0]
+    set text [cell_text $module $and]
+    set inputs [lsort [list [port_of $text A] [port_of $text B]]]
+    if {![regexp {cell \$and } $text]} { refuse "$latch drives $and" }
+    if {$inputs ne [lsort [list "\\clk" $latched]]} { refuse "$and takes $inputs" }
+    set gated [port_of $text Y]
+
+    set sinks [names $module/c:[pattern $and] %co:+\[Y\] %co t:* %i $module/c:[pattern $and] %d]
+    set clocked [names $module/c:[pattern $and] %co:+\[Y\] %co:+\[CLK\] t:\$dff %i]
+    if {[lsort $sinks] ne [lsort $clocked] || [llength $sinks] == 0} {
+      set others [lmap cell $sinks { if {$cell in $clocked} continue; set cell }]
+      refuse "$gated reaches cells other than register clocks: [lrange $others 0 4]"
+    }
+    foreach register $clocked {
+      set text [cell_text $module $register]
+      if {[port_of $text CLK] ne $gated || [param_of $text CLK_POLARITY] ne "1"} {
+        refuse "$register is not clocked on the rising edge of $gated"
+      }
+      yosys cd $module
+      yosys connect -port $register CLK \\clk
+      if {$model ne "open"} {
+        yosys chtype -set \$dffe c:[pattern $register]
+        yosys setparam -set EN_POLARITY 1 c:[pattern $register]
+        yosys connect -port $register EN $enable
+        yosys setattr -set held_by_gate 1 c:[pattern $register]
+      }
+      yosys cd ..
+      incr registers
+    }
+    yosys log "equiv_sequential: $module: $latch ($enable) clocks [llength $clocked] registers"
+  }
+  return $registers
+}
+
+# Elaborate one side with scan_en at 0
+proc read_side {unit list name model} {
+  set channel [open $list]
+  set files [split [string trim [read $channel]] \n]
+  close $channel
+  yosys read_slang --threads 1 --ignore-assertions --top $unit {*}$files
+  yosys hierarchy -top $unit
+  yosys proc
+  yosys flatten
+  yosys memory -nomap
+  yosys memory_map
+  yosys opt_expr -mux_undef
+  yosys setundef -zero -init
+  yosys opt_clean
+  if {[llength [names $unit/w:scan_en]] > 0} {
+    yosys delete -port $unit/w:scan_en
+    yosys cd $unit
+    yosys connect -set scan_en 1'b0
+    yosys cd ..
+  }
+  set registers [gates_as_enables $unit $model]
+  yosys opt_clean
+  yosys select -assert-none $unit/t:\$dlatch $unit/t:\$adff $unit/t:\$aldff $unit/t:\$dffsr \
+    $unit/t:\$sr $unit/t:\$mem* %u %u %u %u %u
+  yosys select -assert-none $unit/t:\$dff $unit/t:\$dffe %u $unit/w:clk %co:+\[CLK\] %d
+  yosys log "equiv_sequential: $name: [llength [names $unit/t:\$dff $unit/t:\$dffe %u]] register\
+    cells, $registers behind clock gates"
+  yosys rename $unit $name
+  yosys design -stash $name
+}
+
+# Write the current design as an AIG from the zero state
+proc write_aig {top name} {
+  yosys opt_clean
+  yosys select -assert-none $top/t:\$dff $top/t:\$dffe %u $top/w:clk %co:+\[CLK\] %d
+  yosys setundef -undriven -zero -init
+
+  yosys write_rtlil [file join $::arg(folder) $name.il]
+  yosys opt -fast -nodffe -nosdff
+  yosys techmap
+  yosys opt -fast -nodffe -nosdff
+  yosys dffunmap
+  yosys aigmap
+  yosys opt_clean
+  yosys tee -q -o [file join $::arg(folder) $name.stat] stat
+  yosys write_aiger -zinit -map [file join $::arg(folder) $name.map] \
+    [file join $::arg(folder) $name.aig]
+}
+
+# Compare two sides
+proc write_miter {reference candidate name compare} {
+  yosys design -reset
+  yosys design -copy-from $reference -as reference $reference
+  yosys design -copy-from $candidate -as candidate $candidate
+  if {$compare eq "all"} {
+    yosys miter -equiv -flatten reference candidate equiv_miter
+    yosys hierarchy -top equiv_miter
+    yosys cd equiv_miter
+    yosys rename in_clk clk
+    yosys cd ..
+  } else {
+    yosys read_verilog $compare
+    yosys hierarchy -top equiv_miter
+    yosys flatten
+  }
+  write_aig equiv_miter $name
+}
+
+# Taint model of one side
+# The candidate runs with its gates as enables, and every signal bit gets a taint bit. A register
+# behind a gate takes taint 1 after each cycle with its gate closed, and every other register, or
+# one whose gate is open, takes the taint of its next value. Word-level cells taint all output
+# bits with the OR of all input taints, bitwise cells OR the taints bit by bit, and a mux passes
+# the taint of the input that its select picks, ORed with the taint of the select.
+# From the common zero state, a signal of taint 0 therefore has the value that it has in the same
+# cycle of the candidate with every gate open: a held register that release 1.0 would have loaded
+# is tainted, and an untainted select picks the same input in both runs. A compared output that is
+# never tainted thus equals that run's, which the model open proves equal to release 1.0's.
+
+proc taint_of {token} {
+  if {[string index $token 0] eq "\\"} { return "\\taint.[string range $token 1 end]" }
+  if {[string index $token 0] eq "\$"} { return "\$taint$token" }
+  if {$token eq "\{" || $token eq "\}" || [string index $token 0] eq "\["} { return $token }
+  if {[regexp {^(\d+)'[01xzm-]*$} $token -> width]} { return "$width'[string repeat 0 $width]" }
+  if {[regexp {^-?\d+$} $token]} { return "32'[string repeat 0 32]" }
+  error "equiv_sequential.tcl: cannot read the signal token $token"
+}
+
+proc taint_sig {signal} {
+  return [join [lmap token [regexp -all -inline {\S+} $signal] { taint_of $token }]]
+}
+
+proc sig_wires {signal} {
+  return [lsearch -all -inline -regexp [regexp -all -inline {\S+} $signal] {^[\\$]}]
+}
+
+proc sig_width {signal} {
+  set tokens [regexp -all -inline {\S+} $signal]
+  set width 0
+  for {set i 0} {$i < [llength $tokens]} {incr i} {
+    set token [lindex $tokens $i]
+    if {$token eq "\{" || $token eq "\}"} continue
+    if {[regexp {^[\\$]} $token]} {
+      if {[regexp {^\[(\d+)(?::(\d+))?\]$} [lindex $tokens $i+1] -> high low]} {
+        if {$low eq ""} { set low $high }
+        incr width [expr {abs($high - $low) + 1}]
+        incr i
+      } else {
+        incr width $::wire_width($token)
+      }
+    } elseif {[regexp {^(\d+)'} $token -> bits]} {
+      incr width $bits
+    } elseif {[regexp {^-?\d+$} $token]} {
+      incr width 32
+    } else {
+      error "equiv_sequential.tcl: cannot read the signal token $token"
+    }
+  }
+  return $width
+}
+
+# Split a module-level connection into its two signals
+proc split_connection {text} {
+  set tokens [regexp -all -inline {\S+} $text]
+  set i 0
+  if {[lindex $tokens 0] eq "\{"} {
+    set i [lsearch -exact $tokens "\}"]
+  } elseif {[string index [lindex $tokens 1] 0] eq "\["} {
+    set i 1
+  }
+  return [list [join [lrange $tokens 0 $i]] [join [lrange $tokens $i+1 end]]]
+}
+
+proc taint_wire {width} {
+  set name "\$taint_logic\$[incr ::taint_count]"
+  lappend ::taint_text "  wire width $width $name"
+  set ::wire_width($name) $width
+  return $name
+}
+
+proc taint_cell {type parameters connections} {
+  lappend ::taint_text "  cell $type \$taint_logic\$[incr ::taint_count]"
+  foreach {key value} $parameters { lappend ::taint_text "    parameter \\$key $value" }
+  foreach {key value} $connections { lappend ::taint_text "    connect \\$key $value" }
+  lappend ::taint_text "  end"
+}
+
+proc repeat_bit {bit width} {
+  if {$width == 1} { return $bit }
+  return "\{ [string repeat "$bit " $width]\}"
+}
+
+# OR of every bit of a signal, as one bit
+proc taint_any {signal} {
+  set width [sig_width $signal]
+  set bit [taint_wire 1]
+  taint_cell \$reduce_or [list A_SIGNED 0 A_WIDTH $width Y_WIDTH 1] [list A $signal Y $bit]
+  return $bit
+}
+
+proc taint_or {first second width} {
+  set result [taint_wire $width]
+  taint_cell \$or [list A_SIGNED 0 B_SIGNED 0 A_WIDTH $width B_WIDTH $width Y_WIDTH $width] \
+    [list A $first B $second Y $result]
+  return $result
+}
+
+# Emit the taint logic of one cell
+proc taint_cell_of {type name parameters connections held} {
+  set output_ports {Y Q X CO}
+  array set port $connections
+  array set parameter $parameters
+  set word_cells {
+    $add $sub $mul $div $mod $divfloor $modfloor $pow $neg $shl $shr $sshl $sshr $shift $shiftx
+    $eq $ne $eqx $nex $lt $le $gt $ge $logic_not $logic_and $logic_or $reduce_and $reduce_or
+    $reduce_xor $reduce_xnor $reduce_bool $alu $lcu $macc $fa $demux $bwmux $bweqx
+  }
+  set concrete_select 1
+  if {[info exists port(S)]} {
+    foreach wire [sig_wires $port(S)] {
+      if {[info exists ::datapath($wire)]} { set concrete_select 0 }
+    }
+  }
+
+  switch -- $type {
+    $scopeinfo {
+      return
+    }
+    $dff {
+      taint_cell \$dff [list WIDTH $parameter(WIDTH) CLK_POLARITY $parameter(CLK_POLARITY)] \
+        [list CLK $port(CLK) D [taint_sig $port(D)] Q [taint_sig $port(Q)]]
+    }
+    $dffe {
+      set width $parameter(WIDTH)
+      if {$held} {
+        set hold [repeat_bit 1'1 $width]
+      } else {
+        set hold [taint_sig $port(Q)]
+      }
+      set load [taint_sig $port(D)]
+      if {!$parameter(EN_POLARITY)} { lassign [list $load $hold] hold load }
+      lappend ::concrete_used {*}[sig_wires $port(EN)]
+      set next [taint_wire $width]
+      taint_cell \$mux [list WIDTH $width] [list A $hold B $load S $port(EN) Y $next]
+      set next [taint_or $next [repeat_bit [taint_any [taint_sig $port(EN)]] $width] $width]
+      taint_cell \$dff [list WIDTH $width CLK_POLARITY $parameter(CLK_POLARITY)] \
+        [list CLK $port(CLK) D $next Q [taint_sig $port(Q)]]
+    }
+    $not - $pos {
+      taint_cell \$pos [list A_SIGNED $parameter(A_SIGNED) A_WIDTH $parameter(A_WIDTH) \
+        Y_WIDTH $parameter(Y_WIDTH)] [list A [taint_sig $port(A)] Y [taint_sig $port(Y)]]
+    }
+    $and - $or - $xor - $xnor {
+      taint_cell \$or [list A_SIGNED $parameter(A_SIGNED) B_SIGNED $parameter(B_SIGNED) \
+        A_WIDTH $parameter(A_WIDTH) B_WIDTH $parameter(B_WIDTH) Y_WIDTH $parameter(Y_WIDTH)] \
+        [list A [taint_sig $port(A)] B [taint_sig $port(B)] Y [taint_sig $port(Y)]]
+    }
+    $mux - $pmux - $bmux {
+      set width $parameter(WIDTH)
+      set select [repeat_bit [taint_any [taint_sig $port(S)]] $width]
+      set data [taint_sig $port(A)]
+      if {[info exists port(B)]} { append data " [taint_sig $port(B)]" }
+      if {$concrete_select} {
+        lappend ::concrete_used {*}[sig_wires $port(S)]
+        set picked [taint_wire $width]
+        set cell_ports [list A [taint_sig $port(A)] S $port(S) Y $picked]
+        if {[info exists port(B)]} { lappend cell_ports B [taint_sig $port(B)] }
+        taint_cell $type $parameters $cell_ports
+      } else {
+        set picked [repeat_bit [taint_any "\{ $data \}"] $width]
+      }
+      taint_cell \$or [list A_SIGNED 0 B_SIGNED 0 A_WIDTH $width B_WIDTH $width Y_WIDTH $width] \
+        [list A $picked B $select Y [taint_sig $port(Y)]]
+    }
+    default {
+      if {$type ni $word_cells} {
+        error "equiv_sequential.tcl: no taint rule for $type cell $name"
+      }
+      set inputs {}
+      foreach {key value} $connections {
+        if {$key ni $output_ports} { append inputs " [taint_sig $value]" }
+      }
+      set bit [taint_any "\{$inputs \}"]
+      foreach {key value} $connections {
+        if {$key in $output_ports} {
+          lappend ::taint_text "  connect [taint_sig $value] [repeat_bit $bit [sig_width $value]]"
+        }
+      }
+    }
+  }
+}
+
+proc write_taint {candidate name} {
+  yosys design -reset
+  yosys design -copy-from $candidate -as $candidate $candidate
+  yosys opt_clean
+  set concrete_file [file join $::arg(folder) $name.concrete.il]
+  array unset ::wire_width
+  set ::taint_wires {}
+  yosys write_rtlil $concrete_file
+
+  # Read the concrete module
+  set channel [open $concrete_file]
+  set lines [split [read $channel] \n]
+  close $channel
+  set module_text {}
+  set cells {}
+  set connections {}
+  set outputs {}
+  set inputs {}
+  set last_port 0
+  set attributes {}
+  set cell ""
+  foreach line $lines {
+    set tokens [regexp -all -inline {\S+} $line]
+    set keyword [lindex $tokens 0]
+    if {$cell ne ""} {
+      switch -- $keyword {
+        parameter {
+          set tokens [lsearch -all -inline -not -regexp $tokens {^(signed|real)$}]
+          lappend cell_parameters [string range [lindex $tokens 1] 1 end] [join [lrange $tokens 2 end]]
+        }
+        connect { lappend cell_connections [string range [lindex $tokens 1] 1 end] \
+          [join [lrange $tokens 2 end]] }
+        end {
+          lappend cells [list $cell_type $cell $cell_parameters $cell_connections $cell_held]
+          set cell ""
+        }
+        default { error "equiv_sequential.tcl: cannot read the cell line $line" }
+      }
+      lappend module_text $line
+      continue
+    }
+    switch -- $keyword {
+      attribute {
+        lappend attributes [lindex $tokens 1]
+      }
+      module {
+        set line "module \\equiv_taint"
+      }
+      wire {
+        set wire [lindex $tokens end]
+        if {[string match "\\\\taint.*" $wire] || [string match "\$taint*" $wire]} {
+          error "equiv_sequential.tcl: the wire $wire takes a taint name"
+        }
+        set ::wire_width($wire) 1
+        set declaration {}
+        set kept {}
+        for {set i 1} {$i < [llength $tokens] - 1} {incr i} {
+          set option [lindex $tokens $i]
+          switch -- $option {
+            width - offset {
+              lappend declaration $option [lindex $tokens [incr i]]
+              lappend kept $option [lindex $tokens $i]
+              if {$option eq "width"} { set ::wire_width($wire) [lindex $tokens $i] }
+            }
+            upto - signed {
+              lappend declaration $option
+              lappend kept $option
+            }
+            input {
+              lappend kept $option [lindex $tokens [incr i]]
+              set last_port [expr {max($last_port, [lindex $tokens $i])}]
+              lappend inputs $wire
+            }
+            output {
+              incr i
+              set last_port [expr {max($last_port, [lindex $tokens $i])}]
+              lappend outputs $wire
+            }
+            default { error "equiv_sequential.tcl: cannot read the wire line $line" }
+          }
+        }
+        set line "  wire [join $kept] $wire"
+        set ::wire_width([taint_of $wire]) $::wire_width($wire)
+        lappend ::taint_wires "  wire [join $declaration] [taint_of $wire]"
+      }
+      cell {
+        set cell_type [lindex $tokens 1]
+        set cell [lindex $tokens 2]
+        set cell_parameters {}
+        set cell_connections {}
+        set cell_held [expr {"\\held_by_gate" in $attributes}]
+      }
+      connect {
+        lappend connections [split_connection [join [lrange $tokens 1 end]]]
+      }
+      process - memory - switch {
+        error "equiv_sequential.tcl: cannot take the line $line"
+      }
+    }
+    if {$keyword ne "attribute"} { set attributes {} }
+    if {$keyword ne "end" || [string index $line 0] ne "e"} { lappend module_text $line }
+  }
+
+  # Find the datapath, every wire that a register behind a gate reaches
+  # A mux whose select lies there passes the OR of all its input taints, so that the proof needs
+  # no concrete value of the datapath.
+  set start {}
+  foreach item $cells {
+    lassign $item type cell parameters ports held
+    set sources {}
+    set sinks {}
+    foreach {key value} $ports {
+      if {$key in {Y Q X CO}} { lappend sinks {*}[sig_wires $value] } \
+        else { lappend sources {*}[sig_wires $value] }
+    }
+    foreach wire $sources { lappend fanout($wire) {*}$sinks }
+    if {$held} { lappend start {*}[sig_wires [dict get $ports Q]] }
+  }
+  foreach pair $connections {
+    foreach wire [sig_wires [lindex $pair 1]] { lappend fanout($wire) {*}[sig_wires [lindex $pair 0]] }
+  }
+  array unset ::datapath
+  set queue [lsort -unique $start]
+  for {set i 0} {$i < [llength $queue]} {incr i} {
+    set wire [lindex $queue $i]
+    if {[info exists ::datapath($wire)]} continue
+    set ::datapath($wire) 1
+    if {[info exists fanout($wire)]} { lappend queue {*}$fanout($wire) }
+  }
+  yosys log "equiv_sequential: $name: [llength $start] wires behind clock gates,\
+    [array size ::datapath] wires in the datapath"
+
+  # Build the taint logic
+  set ::concrete_used {}
+  set ::taint_text {}
+  set ::taint_count 0
+  foreach wire $inputs {
+    lappend ::taint_text "  connect [taint_of $wire] [taint_of "$::wire_width($wire)'0"]"
+  }
+  foreach pair $connections {
+    lappend ::taint_text "  connect [taint_sig [lindex $pair 0]] [taint_sig [lindex $pair 1]]"
+  }
+  foreach item $cells {
+    lassign $item type cell parameters ports held
+    taint_cell_of $type $cell $parameters $ports $held
+  }
+
+  # Flag a taint on a compared output
+  array set mask {}
+  if {$::arg(masks) ne "none"} {
+    foreach pair [split $::arg(masks) ,] {
+      lassign [split $pair :] output valid
+      if {"\\$output" ni $outputs || "\\$valid" ni $outputs} {
+        error "equiv_sequential.tcl: no output $output or $valid"
+      }
+      set mask(\\$output) \\$valid
+      lappend ::concrete_used \\$valid
+    }
+  }
+  set flags {}
+  foreach wire $outputs {
+    set flag [taint_any [taint_of $wire]]
+    if {[info exists mask($wire)]} {
+      set masked [taint_wire 1]
+      taint_cell \$and {A_SIGNED 0 B_SIGNED 0 A_WIDTH 1 B_WIDTH 1 Y_WIDTH 1} \
+        [list A $flag B $mask($wire) Y $masked]
+      set flag $masked
+    }
+    lappend flags $flag
+  }
+  lappend ::taint_text "  wire output [expr {$last_port + 1}] \\taint_reached"
+  taint_cell \$reduce_or [list A_SIGNED 0 A_WIDTH [llength $flags] Y_WIDTH 1] \
+    [list A "\{ [join $flags] \}" Y \\taint_reached]
+  yosys log "equiv_sequential: $name: [llength $outputs] outputs, [array size mask] of them\
+    compared only under their valid"
+
+  # List the inputs that the taint logic reads through concrete signals
+  foreach item $cells {
+    lassign $item type cell parameters ports held
+    set sources {}
+    set sinks {}
+    foreach {key value} $ports {
+      if {$key in {Y Q X CO}} { lappend sinks {*}[sig_wires $value] } \
+        elseif {$key ne "CLK"} { lappend sources {*}[sig_wires $value] }
+    }
+    foreach wire $sinks { lappend fanin($wire) {*}$sources }
+  }
+  foreach pair $connections {
+    foreach wire [sig_wires [lindex $pair 0]] { lappend fanin($wire) {*}[sig_wires [lindex $pair 1]] }
+  }
+  set queue [lsort -unique $::concrete_used]
+  for {set i 0} {$i < [llength $queue]} {incr i} {
+    set wire [lindex $queue $i]
+    if {[info exists reached($wire)]} continue
+    set reached($wire) 1
+    if {[info exists fanin($wire)]} { lappend queue {*}$fanin($wire) }
+  }
+  set control [lmap wire $inputs { if {![info exists reached($wire)]} continue; string range $wire 1 end }]
+  set channel [open [file join $::arg(folder) $name.control] w]
+  puts $channel [join $control \n]
+  close $channel
+  yosys log "equiv_sequential: $name: control inputs [join $control {, }]"
+
+  set model_file [file join $::arg(folder) $name.source.il]
+  set channel [open $model_file w]
+  puts $channel [join $module_text \n]
+  puts $channel [join $::taint_wires \n]
+  puts $channel [join $::taint_text \n]
+  puts $channel end
+  close $channel
+  unset ::taint_wires
+
+  yosys design -reset
+  yosys read_rtlil $model_file
+  yosys hierarchy -top equiv_taint
+  yosys check -assert
+  write_aig equiv_taint $name
+}
+
+# Drive the gated miter's control inputs from a taint counterexample
+# Only the inputs that the taint model reads are taken from the counterexample. The others stay
+# free, so that the search picks the data that show a difference.
+proc write_replay {cex} {
+  set channel [open [file join $::arg(folder) taint.control]]
+  set control [split [string trim [read $channel]] \n]
+  close $channel
+  set channel [open [file join $::arg(folder) taint.map]]
+  foreach line [split [read $channel] \n] {
+    if {[lindex $line 0] eq "input"} { set input([lindex $line 1]) [lrange $line 2 3] }
+  }
+  close $channel
+  set channel [open $cex]
+  set length 0
+  foreach line [split [read $channel] \n] {
+    regexp {^# COUNTEREXAMPLE LENGTH: (\d+)} $line -> length
+    if {[regexp {^pi0*(\d+)@(\d+)=([01])$} $line -> index frame value]} {
+      lassign $input($index) bit port
+      set given($port,$bit,$frame) $value
+    }
+  }
+  close $channel
+  if {$length < 1 || $length > 255} { error "equiv_sequential.tcl: no counterexample in $cex" }
+
+  yosys design -reset
+  yosys read_rtlil [file join $::arg(folder) gated.il]
+  set ports {}
+  set fixed {}
+  set free {}
+  set channel [open [file join $::arg(folder) gated.il]]
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^ *wire (.*)input \d+ \\(\S+)$} $line -> options port]} continue
+    set width 1
+    regexp {width (\d+)} $options -> width
+    if {$port eq "clk"} continue
+    set name $port
+    if {$port ni $control && [string range $port 0 2] eq "in_"} { set name [string range $port 3 end] }
+    if {$name in $control} { lappend fixed $port $name $width } else { lappend free $port $width }
+  }
+  close $channel
+  if {[llength $fixed] / 3 != [llength $control]} {
+    error "equiv_sequential.tcl: the gated miter lacks some of the inputs $control"
+  }
+
+  set text "module equiv_replay (\n  input clk,\n"
+  foreach {port width} $free { append text "  input \[[expr {$width - 1}]:0\] $port,\n" }
+  append text "  output trigger\n);\n\n  reg \[7:0\] cycle = 8'd0;\n"
+  append text "  always @(posedge clk) if (cycle != 8'd255) cycle <= cycle + 8'd1;\n"
+  set connections {}
+  foreach {port name width} $fixed {
+    append text "  wire \[[expr {$width - 1}]:0\] $port;\n"
+    for {set bit 0} {$bit < $width} {incr bit} {
+      set sequence {}
+      for {set frame 255} {$frame >= 0} {incr frame -1} {
+        if {[info exists given($name,$bit,$frame)]} { append sequence $given($name,$bit,$frame) } \
+          else { append sequence 0 }
+      }
+      append text "  assign $port\[$bit\] = 256'b$sequence >> cycle;\n"
+    }
+  }
+  foreach {port width} $free { lappend connections ".$port ($port)" }
+  foreach {port name width} $fixed { lappend connections ".$port ($port)" }
+  append text "  equiv_miter u_miter (.clk (clk), [join $connections {, }], .trigger (trigger));\n"
+  append text "endmodule\n"
+  set source [file join $::arg(folder) replay.v]
+  set channel [open $source w]
+  puts -nonewline $channel $text
+  close $channel
+  yosys read_verilog $source
+  yosys hierarchy -top equiv_replay
+  yosys flatten
+  yosys proc
+  yosys log "equiv_sequential: replay: [llength $control] control inputs from $length cycles of $cex"
+  write_aig equiv_replay replay
+}
+
+if {[info exists arg(replay)]} {
+  write_replay $arg(replay)
+} else {
+  read_side $arg(unit) $arg(reference) reference open
+  read_side $arg(unit) $arg(candidate) candidate_open open
+  read_side $arg(unit) $arg(candidate) candidate_gated enable
+
+  write_miter reference candidate_open open all
+  write_taint candidate_gated taint
+  write_miter reference candidate_gated gated $arg(compare)
+}
