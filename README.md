@@ -42,7 +42,11 @@ view are estimates):
   every other sign-off check, the package and its read-back (func setup +39.1 ps at SS against
   sign-off's +38.3 ps), scan shift and boundary, and every own check.
 - The bank gates and the control's gates are proved equal to release 1.0 unit by unit
-  (`make equiv-release-banks`, `make equiv-release-control`, run r18, commits 9fac00c and 65f9c0d).
+  (`make equiv-release-banks`, `make equiv-release-control`, run r18, commits 9fac00c and 65f9c0d),
+  and the barycentric unit by a sequential proof with the open tools, its data words compared
+  while their valid is high (`make equiv-sequential`, 75 s; `make equiv-sequential-fault` finds a
+  narrowed window different; run r22). The landing checks do not run these, since they read
+  release 1.0 from the repository's history.
 - The power breakdown of release 1.0 (run r17, commit 43dfda0), the review of the clocking change
   (design review, commit 6551195) and the unit tests (`make unit-tests`, commit 6551195).
 
@@ -54,9 +58,10 @@ Open, each a row of `signoff/pending` with its figure:
   `signoff/pending`, which `--release` does not allow, and it holds the top's levels check. The
   store sub-bank unit test (`make unit-tests`) catches it (runs r19 to r21, commits f89bae9 to
   f1fc4a9).
-- The slice RTL is not proved equal to release 1.0's: the equivalence tool gave no answer on the
-  barycentric unit's gated datapath or on the whole slice, after up to 1,682 s an attempt (run
-  r18, commits 7f3006e to 65f9c0d).
+- No single proof shows the whole slice RTL equal to release 1.0's. The equivalence tool gave no
+  answer on it (run r18), and the open-tool proof does not cover it (run r22). The unit proofs
+  above stand in, joined by the barycentric buffer's loading of the unit's words only under
+  their valids, which was read in the RTL and not proved.
 - The top's margins move with its layout: setup +38.3 ps and hold +4.4 ps in run r21, setup
   +5.5 ps in run r20, with no change to the top.
 - The rows carried over from release 1.0 below stand as listed there.
