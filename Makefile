@@ -32,7 +32,7 @@ slow_libs = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
 include tools/tools.mk
 
 .DEFAULT_GOAL := help
-.PHONY: help sim unit-tests technology synth synth-slice synth-top check-shape equiv-clock-gate equiv-slice equiv-release equiv-release-banks equiv-release-control equiv-sequential equiv-sequential-fault \
+.PHONY: help sim unit-tests technology synth synth-slice synth-top check-shape equiv-clock-gate equiv-slice equiv-release equiv-release-banks equiv-release-control equiv-sequential equiv-sequential-fault equiv-sequential-slice equiv-sequential-slice-fault \
   scan-shift scan-shift-slice scan-shift-top scan-boundary flat-timing cell-breakdown power-breakdown \
   mutant-proofs mutant-store-reach check-levels bump-sources package package-readback signoff \
   signoff-early signoff-early-slice signoff-early-top lock ci clean FORCE
@@ -56,6 +56,7 @@ help:
 	@echo "  equiv-release-control  the slice control against release 1.0's, with its two new clock gates"
 	@echo "  equiv-sequential   the barycentric unit's RTL against release 1.0's by sequential equivalence (open tools)"
 	@echo "  equiv-sequential-fault  the same check on a narrowed back window, which must be found different"
+	@echo "  equiv-sequential-slice  the whole slice the same way (about 30 minutes), and -fault on a bad bank gate"
 	@echo "  equiv-clock-gate   equivalence of the clock gate model with the kit cell that synthesis maps it to"
 	@echo "  check-shape          no instance or view of the withdrawn SRAM in the kit copy, RTL or build outputs"
 	@echo "  check-floorplan      placed levels against the floorplan and scan targets (-slice, -top)"
@@ -186,6 +187,19 @@ equiv-sequential-fault:
 	scripts/equiv_sequential.sh --rtl $(SEQUENTIAL_FAULT)/rtl --out $(SEQUENTIAL_FAULT)/run \
 	  --release $(RELEASE_COMMIT) > $(SEQUENTIAL_FAULT)/run.out 2>&1; status=$$?; \
 	  cat $(SEQUENTIAL_FAULT)/run.out; test $$status -ne 0 && grep -q ': NOT EQUIVALENT (' $(SEQUENTIAL_FAULT)/run.out
+
+# Whole slice against release 1.0's, about 30 minutes and 9 GB
+equiv-sequential-slice:
+	scripts/equiv_sequential.sh --unit bci_slice --release $(RELEASE_COMMIT) --budget 2400
+
+# Fail the slice check on bank 0's gate enabled by reads alone
+SLICE_FAULT = $(BUILD)/equiv_sequential/bank_gate_read_only
+equiv-sequential-slice-fault:
+	rm -rf $(SLICE_FAULT) && mkdir -p $(SLICE_FAULT) && cp -r rtl $(SLICE_FAULT)/rtl
+	patch -s -d $(SLICE_FAULT) -p1 < tests/cases/equivalence/bank_gate_read_only.patch
+	scripts/equiv_sequential.sh --unit bci_slice --rtl $(SLICE_FAULT)/rtl --out $(SLICE_FAULT)/run \
+	  --release $(RELEASE_COMMIT) --budget 2400 > $(SLICE_FAULT)/run.out 2>&1; status=$$?; \
+	  cat $(SLICE_FAULT)/run.out; test $$status -ne 0 && grep -q ': NOT EQUIVALENT (' $(SLICE_FAULT)/run.out
 
 # Withdrawn SRAM shape
 check-shape: $(PLATFORM_STAMP)

@@ -6,7 +6,7 @@ unit=bci_barycentric_unit
 release=61354b3
 rtl=rtl
 budget=1800
-memory=$(( 8 * 1024 * 1024 ))
+memory=$(( 11 * 1024 * 1024 ))
 out=""
 
 usage() {
@@ -182,31 +182,21 @@ engine() {
     sed "s/^\s*/equiv_sequential: $3: /" || true
 }
 
-# Prove the release equal to the candidate with every gate open
-echo "equiv_sequential: open: release against the candidate with every gate open, all outputs"
+# Prove the release equal to the candidate with every new gate open
+# Gates that the release has stay as enables on both sides.
+echo "equiv_sequential: open: release against the candidate with every new gate open, all outputs"
 engine open "dprove -v" open
 if grep -q 'Networks are NOT EQUIVALENT' "$out/open.log"; then
-  verdict "NOT EQUIVALENT (with every gate open)"
+  verdict "NOT EQUIVALENT (with every new gate open)"
 fi
 grep -q 'Networks are equivalent' "$out/open.log" || verdict UNDECIDED
 
-# Refuse a release with clock gates of its own
-# The model open runs both sides with every gate open, so the proofs join up only where the
-# release has no gate. A release gate that holds data, as in the barycentric buffer, would need
-# its own gates kept as enables in every model.
-release_gated=$(sed -n 's/^equiv_sequential: reference: .*, \([0-9]*\) behind clock gates$/\1/p' \
-  "$out/models.log" | head -1)
-test -n "$release_gated" || verdict UNDECIDED
-if [ "$release_gated" -gt 0 ]; then
-  echo "equiv_sequential: release $release has $release_gated registers behind clock gates," \
-    "which the taint model does not cover"
-  verdict UNDECIDED
-fi
-
 # Prove that no compared output of the gated candidate is ever tainted by a held register
-echo "equiv_sequential: taint: no compared output may depend on a register held by a closed gate," \
+echo "equiv_sequential: taint: no compared output may depend on a register held by a closed new gate," \
   "budget $budget s"
-engine taint "pdr -T $budget; write_cex -n $out/taint.cex" taint
+# Sequential cleanup and signal correspondence first take the slice's taint model from about
+# 137,000 latches to 500, on which pdr decides in seconds; both keep every input.
+engine taint "scleanup; scorr; pdr -T $budget; write_cex -n $out/taint.cex" taint
 if grep -q 'Property proved' "$out/taint.log"; then
   verdict EQUIVALENT
 fi
@@ -228,6 +218,15 @@ test -s "$out/replay.aig" || verdict UNDECIDED
 engine replay "bmc3 -S $frame -F $(( frame + 1 )) -T $budget -v" gated_search
 if grep -q 'was asserted in frame' "$out/gated_search.log"; then
   depth=$(grep -hEo 'asserted in frame [0-9]+' "$out/gated_search.log" | tr -dc 0-9)
+  echo "equiv_sequential: counterexample of $(( depth + 1 )) cycles from the zero state"
+  verdict "NOT EQUIVALENT"
+fi
+# Search the whole gated miter from the zero state
+# A taint can reach an output some cycles before the difference that it stands for, as where a
+# bank holds read data that the store ignores while a lost write shows only later.
+engine gated "bmc3 -F $(( frame + 32 )) -T $budget -v" gated_bounded
+if grep -q 'was asserted in frame' "$out/gated_bounded.log"; then
+  depth=$(grep -hEo 'asserted in frame [0-9]+' "$out/gated_bounded.log" | tr -dc 0-9)
   echo "equiv_sequential: counterexample of $(( depth + 1 )) cycles from the zero state"
   verdict "NOT EQUIVALENT"
 fi

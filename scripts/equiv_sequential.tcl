@@ -27,22 +27,32 @@ proc pattern {name} {
   return $name
 }
 
-proc cell_text {module cell} {
-  return [yosys tee -q -s result.string dump $module/c:[pattern $cell]]
-}
-
-proc port_of {text port} {
-  if {![regexp "\n *connect \\\\$port (\[^\n\]*)\n" $text -> signal]} {
-    error "equiv_sequential.tcl: no port $port in\n$text"
+# Dump the selected cells as a list of type, name, parameters and connections
+proc cells_of {args} {
+  set cells {}
+  set cell ""
+  foreach line [split [yosys tee -q -s result.string dump {*}$args] \n] {
+    set tokens [regexp -all -inline {\S+} $line]
+    switch -- [lindex $tokens 0] {
+      cell {
+        lassign [lrange $tokens 1 2] type cell
+        set parameters {}
+        set connections {}
+      }
+      parameter {
+        set tokens [lsearch -all -inline -not -regexp $tokens {^(signed|real)$}]
+        dict set parameters [string range [lindex $tokens 1] 1 end] [join [lrange $tokens 2 end]]
+      }
+      connect {
+        dict set connections [string range [lindex $tokens 1] 1 end] [join [lrange $tokens 2 end]]
+      }
+      end {
+        if {$cell ne ""} { lappend cells [list $type $cell $parameters $connections] }
+        set cell ""
+      }
+    }
   }
-  return [string trim $signal]
-}
-
-proc param_of {text param} {
-  if {![regexp "\n *parameter \\\\$param (\[^\n\]*)\n" $text -> value]} {
-    error "equiv_sequential.tcl: no parameter $param in\n$text"
-  }
-  return [string trim $value]
+  return $cells
 }
 
 proc refuse {message} {
@@ -54,55 +64,171 @@ proc refuse {message} {
 # exactly at the rising edges of clk that follow a cycle with the latch input at 1. A register on
 # the gated clock is therefore a register on clk enabled by that latch input. Every latch must
 # have that form and drive only the AND with clk, whose output clocks only rising-edge registers.
-# The model open leaves out the enable.
-proc gates_as_enables {module model} {
+# A gate is new when its instance path is not among the release's gates. The model release keeps
+# every gate as an enable, open leaves out the enable of each new gate, and gated keeps them all
+# and lists the registers behind new gates for the hold check.
+proc gates_as_enables {module name model} {
+  set clock_cone [names $module/w:clk %co*:-\[CLK,EN\]]
+  set latches [cells_of $module/t:\$dlatch]
+
+  # Index every cell port that reads a latch output or a gated clock
+  set readers {}
+  set cell_of {}
+  foreach item [concat [cells_of $module/t:\$dlatch %co:+\[Q\] %co t:* %i] \
+    [cells_of $module/t:\$dlatch %co:+\[Q\] %co t:\$and %i %co:+\[Y\] %co t:* %i]] {
+    lassign $item type cell parameters connections
+    if {[dict exists $cell_of $cell]} continue
+    dict set cell_of $cell $item
+    dict for {port signal} $connections {
+      if {$port in {Y Q}} continue
+      foreach wire [sig_wires $signal] { dict lappend readers $wire [list $cell $port] }
+    }
+  }
+
   set registers 0
-  foreach latch [names $module/t:\$dlatch] {
-    set text [cell_text $module $latch]
-    if {[port_of $text EN] ne "\\clk" || [param_of $text EN_POLARITY] ne "0"} {
-      refuse "$latch is not open while clk is low"
+  set new_gates {}
+  yosys cd $module
+  foreach latch $latches {
+    lassign $latch type cell parameters connections
+    if {[dict get $connections EN] ne "\\clk" || [dict get $parameters EN_POLARITY] ne "0"} {
+      refuse "$cell is not open while clk is low"
     }
-    set enable [port_of $text D]
-    set latched [port_of $text Q]
-    if {[string first " " $enable] >= 0} { refuse "$latch has the input $enable" }
-    if {[llength [names $module/w:[pattern $enable] %ci*:-\[CLK,EN\] $module/w:clk %i]] > 0} {
-      refuse "the input of $latch depends on clk"
-    }
+    set enable [dict get $connections D]
+    set latched [dict get $connections Q]
+    if {[regexp {\s} $enable]} { refuse "$cell has the input $enable" }
+    if {[string trimleft $enable \\] in $clock_cone} { refuse "the input of $cell depends on clk" }
+    if {[regexp {\s} $latched] || ![dict exists $readers $latched]} { refuse "$cell drives $latched" }
 
-    set loads [names $module/c:[pattern $latch] %co:+\[Q\] %co t:* %i $module/c:[pattern $latch] %d]
-    if {[llength $loads] != 1} { refuse "$latch drives [llength $loads] cells" }
-    set and [lindex $loads 0]
-    set text [cell_text $module $and]
-    set inputs [lsort [list [port_of $text A] [port_of $text B]]]
-    if {![regexp {cell \$and } $text]} { refuse "$latch drives $and" }
+    set loads [dict get $readers $latched]
+    if {[llength $loads] != 1} { refuse "$cell drives [llength $loads] cell ports" }
+    set and [lindex $loads 0 0]
+    lassign [dict get $cell_of $and] and_type - - and_connections
+    if {$and_type ne "\$and"} { refuse "$cell drives $and" }
+    set inputs [lsort [list [dict get $and_connections A] [dict get $and_connections B]]]
     if {$inputs ne [lsort [list "\\clk" $latched]]} { refuse "$and takes $inputs" }
-    set gated [port_of $text Y]
+    set gated [dict get $and_connections Y]
+    if {[regexp {\s} $gated] || ![dict exists $readers $gated]} { refuse "$and drives $gated" }
 
-    set sinks [names $module/c:[pattern $and] %co:+\[Y\] %co t:* %i $module/c:[pattern $and] %d]
-    set clocked [names $module/c:[pattern $and] %co:+\[Y\] %co:+\[CLK\] t:\$dff %i]
-    if {[lsort $sinks] ne [lsort $clocked] || [llength $sinks] == 0} {
-      set others [lmap cell $sinks { if {$cell in $clocked} continue; set cell }]
-      refuse "$gated reaches cells other than register clocks: [lrange $others 0 4]"
+    set clocked {}
+    foreach load [dict get $readers $gated] {
+      lassign $load register port
+      lassign [dict get $cell_of $register] register_type - register_parameters register_connections
+      if {$register_type ne "\$dff" || $port ne "CLK" || [dict get $register_connections CLK] ne $gated
+        || [dict get $register_parameters CLK_POLARITY] ne "1"} {
+        refuse "$gated reaches the port $port of $register_type $register"
+      }
+      lappend clocked $register
+      dict set ::register_ports $register $register_connections
+      dict set ::register_widths $register [dict get $register_parameters WIDTH]
+    }
+
+    # Tell a new gate from one that the release has
+    set path $cell
+    regexp {^\\(.*)\.enable_latched$} $latched -> path
+    if {$model eq "release"} {
+      lappend ::release_gates $path
+      set new 0
+    } else {
+      set new [expr {$path ni $::release_gates}]
+    }
+    if {$new} { lappend new_gates $path }
+
+    # Clock the registers from clk, with the latch input as their enable
+    set keep [expr {!$new || $model ne "open"}]
+    if {$keep} {
+      yosys select -set gate_registers w:[pattern $gated] %co:+\[CLK\] t:\$dff %i
+      yosys select -assert-count [llength $clocked] @gate_registers
+      yosys setparam -set EN_POLARITY 1 @gate_registers
+      yosys chtype -set \$dffe @gate_registers
     }
     foreach register $clocked {
-      set text [cell_text $module $register]
-      if {[port_of $text CLK] ne $gated || [param_of $text CLK_POLARITY] ne "1"} {
-        refuse "$register is not clocked on the rising edge of $gated"
-      }
-      yosys cd $module
       yosys connect -port $register CLK \\clk
-      if {$model ne "open"} {
-        yosys chtype -set \$dffe c:[pattern $register]
-        yosys setparam -set EN_POLARITY 1 c:[pattern $register]
-        yosys connect -port $register EN $enable
-        yosys setattr -set held_by_gate 1 c:[pattern $register]
-      }
-      yosys cd ..
-      incr registers
+      if {$keep} { yosys connect -port $register EN $enable }
+      if {$new && $model eq "gated"} { lappend ::behind_new_gates [list $path $register $enable] }
     }
-    yosys log "equiv_sequential: $module: $latch ($enable) clocks [llength $clocked] registers"
+    set kind [expr {$model eq "release" ? "release" : $new ? "new" : "shared"}]
+    yosys log "equiv_sequential: $name: $kind gate $path ($enable) clocks [llength $clocked] registers"
+    incr registers [llength $clocked]
+  }
+  yosys cd ..
+  if {$model ne "release"} {
+    yosys log "equiv_sequential: $name: [llength $new_gates] gates new in the candidate:\
+      [join $new_gates {, }]"
   }
   return $registers
+}
+
+# Find the registers that a new gate holds
+# A register whose next value equals its own value whenever its gate's enable is low does the
+# same at an edge that the gate takes away as at one that it passes, so it is not held. The bank
+# words and read data, loaded only under chip enable, are of this kind. Each register is checked
+# by a combinational SAT query on its next-value logic, in which every register output and every
+# input is free, and one that is not proved counts as held.
+proc find_held {module name} {
+  array unset ::held
+  set file [file join $::arg(folder) $name.hold_check.il]
+  yosys write_rtlil $file
+  set channel [open $file]
+  set lines [split [read $channel] \n]
+  close $channel
+  set start [lsearch -exact $lines "module \\$module"]
+  if {$start < 0} { error "equiv_sequential.tcl: no module $module in $file" }
+  set stop [lsearch -exact -start $start $lines end]
+
+  # Add a check of each register, proved when its mux output equals its own value
+  set wires {}
+  set checks {}
+  set gates {}
+  set index 0
+  foreach item $::behind_new_gates {
+    lassign $item path register enable
+    if {$path ni $gates} { lappend gates $path }
+    set ports [dict get $::register_ports $register]
+    set next [dict get $ports D]
+    set value [dict get $ports Q]
+    set width [dict get $::register_widths $register]
+    set logic "\$hold_logic\$[incr index]"
+    set check "\$hold_check\$$index"
+    lappend wires "  wire width $width $logic\$picked" "  wire $logic\$same" "  wire $logic\$proved"
+    lappend checks "  cell \$mux $logic\$mux" "    parameter \\WIDTH $width" "    connect \\A $next" \
+      "    connect \\B $value" "    connect \\S $enable" "    connect \\Y $logic\$picked" "  end"
+    lappend checks "  cell \$eq $logic\$eq" "    parameter \\A_SIGNED 0" "    parameter \\B_SIGNED 0" \
+      "    parameter \\A_WIDTH $width" "    parameter \\B_WIDTH $width" "    parameter \\Y_WIDTH 1" \
+      "    connect \\A $logic\$picked" "    connect \\B $value" "    connect \\Y $logic\$same" "  end"
+    lappend checks "  cell \$equiv $check" "    connect \\A $logic\$same" "    connect \\B 1'1" \
+      "    connect \\Y $logic\$proved" "  end"
+    set register_of($check) $item
+  }
+  set channel [open $file w]
+  puts $channel [join [concat [lrange $lines 0 $stop-1] $wires $checks [lrange $lines $stop end]] \n]
+  close $channel
+
+  # Prove the checks
+  yosys design -push
+  yosys read_rtlil $file
+  yosys equiv_simple -nogroup $module/t:\$equiv
+  set results [cells_of $module/t:\$equiv]
+  yosys design -pop
+
+  # Count the held registers of each gate
+  foreach path $gates {
+    set count($path) 0
+  }
+  foreach result $results {
+    lassign $result type check parameters connections
+    if {[dict get $connections A] ne [dict get $connections B]} {
+      lassign $register_of($check) path register
+      set ::held($register) 1
+      incr count($path)
+    }
+  }
+  foreach path $gates {
+    set total [llength [lsearch -all -index 0 -exact $::behind_new_gates $path]]
+    yosys log "equiv_sequential: $name: new gate $path holds $count($path) of its $total registers"
+  }
+  if {[llength $results] != $index} {
+    error "equiv_sequential.tcl: $index register checks, [llength $results] read back"
+  }
 }
 
 # Elaborate one side with scan_en at 0
@@ -125,7 +251,11 @@ proc read_side {unit list name model} {
     yosys connect -set scan_en 1'b0
     yosys cd ..
   }
-  set registers [gates_as_enables $unit $model]
+  set ::register_ports {}
+  set ::register_widths {}
+  set ::behind_new_gates {}
+  set registers [gates_as_enables $unit $name $model]
+  if {$model eq "gated"} { find_held $unit $name }
   yosys opt_clean
   yosys select -assert-none $unit/t:\$dlatch $unit/t:\$adff $unit/t:\$aldff $unit/t:\$dffsr \
     $unit/t:\$sr $unit/t:\$mem* %u %u %u %u %u
@@ -175,14 +305,17 @@ proc write_miter {reference candidate name compare} {
 
 # Taint model of one side
 # The candidate runs with its gates as enables, and every signal bit gets a taint bit. A register
-# behind a gate takes taint 1 after each cycle with its gate closed, and every other register, or
-# one whose gate is open, takes the taint of its next value. Word-level cells taint all output
-# bits with the OR of all input taints, bitwise cells OR the taints bit by bit, and a mux passes
-# the taint of the input that its select picks, ORed with the taint of the select.
+# held by a new gate takes taint 1 after each cycle with its gate closed. Every other register
+# takes the taint of the value that it loads or keeps, ORed with the taint of its enable. That
+# covers a register behind a gate that the release has, since the model open keeps that gate as
+# an enable too, and one behind a new gate that keeps its own value whenever the gate is closed
+# (find_held). Word-level cells taint all output bits with the OR of all input taints, bitwise
+# cells OR the taints bit by bit, and a mux passes the taint of the input that its select picks,
+# ORed with the taint of the select.
 # From the common zero state, a signal of taint 0 therefore has the value that it has in the same
-# cycle of the candidate with every gate open: a held register that release 1.0 would have loaded
-# is tainted, and an untainted select picks the same input in both runs. A compared output that is
-# never tainted thus equals that run's, which the model open proves equal to release 1.0's.
+# cycle of the candidate with every new gate open: a held register that release 1.0 would have
+# loaded is tainted, and an untainted select picks the same input in both runs. A compared output
+# that is never tainted thus equals that run's, which the model open proves equal to release 1.0's.
 
 proc taint_of {token} {
   if {[string index $token 0] eq "\\"} { return "\\taint.[string range $token 1 end]" }
@@ -376,7 +509,6 @@ proc write_taint {candidate name} {
   set outputs {}
   set inputs {}
   set last_port 0
-  set attributes {}
   set cell ""
   foreach line $lines {
     set tokens [regexp -all -inline {\S+} $line]
@@ -399,9 +531,6 @@ proc write_taint {candidate name} {
       continue
     }
     switch -- $keyword {
-      attribute {
-        lappend attributes [lindex $tokens 1]
-      }
       module {
         set line "module \\equiv_taint"
       }
@@ -447,7 +576,7 @@ proc write_taint {candidate name} {
         set cell [lindex $tokens 2]
         set cell_parameters {}
         set cell_connections {}
-        set cell_held [expr {"\\held_by_gate" in $attributes}]
+        set cell_held [info exists ::held($cell)]
       }
       connect {
         lappend connections [split_connection [join [lrange $tokens 1 end]]]
@@ -456,7 +585,6 @@ proc write_taint {candidate name} {
         error "equiv_sequential.tcl: cannot take the line $line"
       }
     }
-    if {$keyword ne "attribute"} { set attributes {} }
     if {$keyword ne "end" || [string index $line 0] ne "e"} { lappend module_text $line }
   }
 
@@ -655,11 +783,15 @@ proc write_replay {cex} {
 if {[info exists arg(replay)]} {
   write_replay $arg(replay)
 } else {
-  read_side $arg(unit) $arg(reference) reference open
+  set release_gates {}
+  read_side $arg(unit) $arg(reference) reference release
   read_side $arg(unit) $arg(candidate) candidate_open open
-  read_side $arg(unit) $arg(candidate) candidate_gated enable
+  read_side $arg(unit) $arg(candidate) candidate_gated gated
 
+  # Drop each side once its last model is written, to keep the slice's models within memory
   write_miter reference candidate_open open all
-  write_taint candidate_gated taint
+  yosys design -delete candidate_open
   write_miter reference candidate_gated gated $arg(compare)
+  yosys design -delete reference
+  write_taint candidate_gated taint
 }
