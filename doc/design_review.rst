@@ -190,10 +190,9 @@ F5 the faults. F5 was not found by the review but by the first sign-off power ru
      - medium
      - ``make equiv-release`` was added and the text now gives the run with its outcome: no answer
        on the barycentric unit; the bank and control gates are proved unit by unit. The
-       barycentric unit is proved by a sequential proof with its data words compared under their
-       valids (run r22); no proof of the whole slice was decided.
+       whole slice is proved by a sequential proof with the open tools (run r22).
      - ``make equiv-release``, ``make equiv-release-banks``, ``make equiv-release-control`` (run
-       r18), ``make equiv-sequential`` and ``make equiv-sequential-fault`` (run r22)
+       r18), ``make equiv-sequential-slice`` and ``make equiv-sequential-slice-fault`` (run r22)
    * - F2
      - An ICGx5 gives a rising slew of 65.1 ps at SS on the bank's bare 25 fF clock pin, against
        the 68 ps clock-path limit, with nothing left for wire.

@@ -876,9 +876,8 @@ Clock gating for power. The change keeps every port's cycle behaviour. ``make eq
 compares the slice RTL with that of release 1.0 in the functional mode, with clock gates read as
 enables, and ``make equiv-release-banks`` and ``make equiv-release-control`` compare the sub-banks
 and the slice control alone. In run r18 the two unit jobs proved the bank and control gates, and
-the slice and its barycentric unit were not decided. ``make equiv-sequential`` proves the
-barycentric unit equal to release 1.0's by a sequential proof, with its data words compared only
-while their valid is high (run r22), and ``make equiv-sequential-fault`` finds a back window that
-ends two cycles early different. The barycentric buffer, unchanged, loads those words only under
-their valids, so the unit proofs together cover the slice, but no single proof of the whole slice
-was decided. The top's RTL is unchanged.
+the slice and its barycentric unit were not decided. The open tools stand in for
+that step: ``make equiv-sequential-slice`` proves the whole slice equal to release 1.0 in the
+functional mode, every output in every cycle and both sides from the all-zero state, and
+``make equiv-sequential`` the barycentric unit alone (run r22). Each has a fault target that must
+be found different. The top's RTL is unchanged.

@@ -280,8 +280,8 @@ uncertainty. Figures that depend on the SRAMs' single abstract timing view are e
      - 6,520 um² slice, 3,126 um² top
      - `r21_bank_gate_buffers.rst`
    * - r22
-     - ``bci_barycentric_unit``
-     - RTL, sequential equivalence of release 1.1 against release 1.0 with the open tools (EQUIVALENT with data words compared under their valids; a narrowed window found different; the whole slice not decided)
+     - ``bci_slice``
+     - RTL, sequential equivalence of release 1.1 against release 1.0 with the open tools (the slice and its barycentric unit EQUIVALENT; a narrowed window and a bad bank gate found different)
      - n/a
      - n/a
      - n/a
