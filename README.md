@@ -45,9 +45,10 @@ view are estimates):
   output in every cycle, clock gates read as enables, by a sequential proof with the open tools,
   which stand in where the equivalence tool gave no answer (`make equiv-sequential-slice`, 23
   minutes; `make equiv-sequential-slice-fault` finds a bank gate that loses writes different; run
-  r22). Both sides start from all zeros. The barycentric unit alone is proved in about a minute
-  (`make equiv-sequential`, `make equiv-sequential-fault`), and the bank and control gates unit by
-  unit by the equivalence tool (run r18). The landing checks do not run these targets, since they
+  r22, commit 73876ee). Both sides start from all zeros. The barycentric unit alone is proved in
+  about a minute (`make equiv-sequential`, `make equiv-sequential-fault`, commit 3c70ec9), and the
+  bank and control gates unit by unit by the equivalence tool (run r18, commits 9fac00c and
+  65f9c0d). The landing checks do not run these targets, since they
   read release 1.0 from the repository's history.
 - The power breakdown of release 1.0 (run r17, commit 43dfda0), the review of the clocking change
   (design review, commit 6551195) and the unit tests (`make unit-tests`, commit 6551195).
@@ -60,8 +61,9 @@ Open, each a row of `signoff/pending` with its figure:
   `signoff/pending`, which `--release` does not allow, and it holds the top's levels check. The
   store sub-bank unit test (`make unit-tests`) catches it (runs r19 to r21, commits f89bae9 to
   f1fc4a9).
-- The top's margins move with its layout: setup +38.3 ps and hold +4.4 ps in run r21, setup
-  +5.5 ps in run r20, with no change to the top.
+- The top's margins move with its layout: setup +38.3 ps and hold +4.4 ps at FF in run r21
+  (commit f1fc4a9), setup +5.5 ps in run r20 (commit f5528ae), with no change to the top's RTL,
+  constraints or settings, and no fix at the cause.
 - The rows carried over from release 1.0 below stand as listed there.
 
 ## Release 1.0
