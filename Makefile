@@ -30,6 +30,7 @@ slow_libs = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz
 
 include tools/tools.mk
+include tools/eco.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help sim unit-tests technology synth synth-slice synth-top check-shape equiv-clock-gate equiv-slice equiv-release equiv-release-banks equiv-release-control equiv-sequential equiv-sequential-fault equiv-sequential-slice equiv-sequential-slice-fault \
@@ -78,6 +79,11 @@ help:
 	@echo "  package-readback     the top's package timed in fresh sessions, both modes at SS and FF, against sign-off"
 	@echo "  signoff              both levels from a clean checkout to GDS, sign-off and the own checks"
 	@echo "                       (SIGNOFF_RECORD=1 records the figures, SIGNOFF_RELEASE=1 applies the release bars)"
+	@echo "  eco-source           the release 1.2 patches of eco/ applied to copies of rtl and tb in $(BUILD)/eco/src"
+	@echo "  eco-synth            synthesis of the patched top into $(BUILD)/eco/synth"
+	@echo "  equiv-top, equiv-eco equivalence of the routed top with its RTL: release 1.1's, and the ECO's with the patch"
+	@echo "  equiv-eco-fault      the ECO's equivalence check on release 1.1's routed top, which must find a difference"
+	@echo "  status-probe         STATUS against the result pieces still owed, release 1.1 RTL (-eco: patched RTL)"
 	@echo "  lock                 locked limits against the shared copy"
 	@echo "  ci                   the checks that run on every landing (.ci/run)"
 	@echo "  clean                remove the build outputs of both levels"
@@ -149,6 +155,73 @@ $(BUILD)/goldeye_bci/synth/goldeye_bci.v: $(BUILD)/goldeye_bci/synth/inputs.sha2
 
 # Layout stages
 include flow/layout.mk
+
+# Functional ECO of release 1.2: the patched sources, their synthesis and the ECO on the routed top
+# The RTL and the bench stay as released, and the patches in eco/ are applied to copies.
+ECO := $(BUILD)/eco
+ECO_SOURCE := $(ECO)/src
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
+RTL_goldeye_bci_eco := $(call json_list,designs/goldeye_bci_eco.json,files)
+ECO_TOP_UNITS := $(TOP_UNITS),u_tracker
+
+.PHONY: eco-source eco-synth
+
+eco-source: $(ECO_SOURCE)/stamp.sha256
+
+$(ECO_SOURCE)/stamp.sha256: FORCE
+	@mkdir -p $(ECO_SOURCE)
+	@sha256sum $(ECO_PATCHES) $$(find rtl tb -type f | sort) > $(ECO_SOURCE)/stamp.new
+	@if cmp -s $(ECO_SOURCE)/stamp.new $@; then rm $(ECO_SOURCE)/stamp.new; else \
+	  echo "eco: applying $(ECO_PATCHES) to copies of rtl and tb in $(ECO_SOURCE)"; \
+	  rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb && cp -r rtl tb $(ECO_SOURCE)/ && \
+	  for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SOURCE) -p1 < $$patch || exit 1; done && \
+	  mv $(ECO_SOURCE)/stamp.new $@; fi
+
+eco-synth: $(ECO)/synth/goldeye_bci.v
+
+$(ECO)/synth/inputs.sha256: $(ECO_SOURCE)/stamp.sha256 FORCE | $(PLATFORM_STAMP)
+	@mkdir -p $(@D)
+	@printf '%s\n' $(call synthesis_files,goldeye_bci_eco) \
+	  > $(@D)/files.f
+	@sha256sum $$(cat $(@D)/files.f) $(@D)/files.f designs/goldeye_bci_eco.json \
+	  flow/constraints/goldeye_bci.sdc tools/synth.tcl tools/eco.mk $(PLATFORM_STAMP) \
+	  $(BUILD)/bci_slice/final/views/bci_slice_slow.lib > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO)/synth/goldeye_bci.v: $(ECO)/synth/inputs.sha256 | $(PLATFORM_STAMP)
+	$(call synthesize_into,goldeye_bci,$(ECO)/synth,$(ECO_TOP_UNITS),leak_price=0.04 \
+	  blackbox=bci_slice macro_libs=$(BUILD)/bci_slice/final/views/bci_slice_slow.lib)
+
+# Equivalence of the top's routed netlist with its RTL: release 1.1's, and the ECO's with the patched RTL
+.PHONY: equiv-top equiv-eco equiv-eco-fault equiv-top-run
+TOP_NETLIST_EQUIV ?= $(BUILD)/goldeye_bci/final/goldeye_bci.v
+equiv-top:
+	$(call top_equivalence,goldeye_bci,$(TOP_NETLIST_EQUIV),$(BUILD)/goldeye_bci/synth/stages,$(realpath $(BUILD))/equiv_top)
+
+equiv-eco: eco-source
+	$(call top_equivalence,goldeye_bci_eco,$(ECO)/goldeye_bci/final/goldeye_bci.v,$(ECO)/synth/stages,$(realpath $(BUILD))/eco/equiv)
+
+# Fail the ECO's check on release 1.1's routed top, which lacks the new bit
+equiv-eco-fault: eco-source
+	@mkdir -p $(ECO)
+	@$(MAKE) --no-print-directory equiv-top-run EQUIV_DESIGN=goldeye_bci_eco \
+	  EQUIV_NETLIST=$(BUILD)/goldeye_bci/final/goldeye_bci.v EQUIV_STAGES=$(ECO)/synth/stages \
+	  EQUIV_DIR=$(realpath $(BUILD))/eco/equiv_fault > $(ECO)/equiv_fault.out 2>&1; status=$$?; \
+	  cat $(ECO)/equiv_fault.out; $(call found_different,$(ECO)/equiv_fault.out,$$status)
+
+equiv-top-run:
+	$(call top_equivalence,$(EQUIV_DESIGN),$(EQUIV_NETLIST),$(EQUIV_STAGES),$(EQUIV_DIR))
+
+# STATUS against the result pieces still owed, seen inside the block in the bench's runs: release
+# 1.1's RTL, and the patched RTL, on which bit 2 must never read zero while a piece is owed
+.PHONY: status-probe status-probe-eco
+status-probe:
+	scripts/status_probe.sh --out $(BUILD)/status_probe/release
+
+status-probe-eco: eco-source
+	scripts/status_probe.sh --rtl $(ECO_SOURCE)/rtl --out $(BUILD)/status_probe/eco --expect-bit2
+
+include flow/eco.mk
 
 # Equivalence
 # The slice is proved with every clock gate taken as the kit cell that synthesis maps it to, and

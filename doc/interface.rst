@@ -365,7 +365,7 @@ drops ``reg_ack``. A new access starts only after ``reg_ack`` has fallen. ``reg_
      - read
      - ``clk``
      - 0
-     - bit 0 a quad is in flight, bit 1 a primitive is open
+     - bit 0 a quad is in flight, bit 1 a primitive is open, bit 2 a request is in flight
    * - 0x12
      - ``DROP_COUNT``
      - read, write clears
@@ -389,6 +389,34 @@ Other addresses read as zero and ignore writes. Unused bits read as zero. An acc
 register crosses to ``clk`` and back, and takes a few ``clk`` and ``reg_clk`` cycles more than one to a
 ``reg_clk`` register. A change of ``SLICE_ENABLE`` applies to primitives whose header is accepted after
 it. With every bit clear, setup headers wait.
+
+Requests in flight
+------------------
+
+``STATUS`` bit 2 is set while a request is in flight. A request accepted on ``vary0`` or ``vary1``
+at the rising edge that ends cycle t sets the bit from cycle t + 3. The bit stays set through the
+cycle after the request's last result beat is present at a result port, which is its value beat
+for a plain request and the derivative beat that carries its half for a derivative request. A
+dropped request keeps the bit set until ``DROP_COUNT`` counts it, and the bit falls in the same
+``clk`` cycle as that count rises. Requests that are in flight together keep the bit set until the
+last of them is done, and a reset of ``clk`` clears it with the requests.
+
+Bit 0 does not give this rule. It clears when the completion of a quad's last request reaches the
+slot allocator, which follows the request's final read of the barycentric buffer. That request's
+last beat can still be on its way: in the testbench runs of release 1.1 (run r23), result beats reached the
+pins up to three ``clk`` cycles after bit 0 had cleared.
+
+A read of ``STATUS`` returns the register's value in one ``clk`` cycle. When the previous access
+has ended at least four ``reg_clk`` cycles earlier, that cycle begins at the second or third rising
+edge of ``clk`` after the second rising edge of ``reg_clk`` at which ``reg_req`` is high. In any
+case it lies between the rise of ``reg_req`` and the rise of ``reg_ack``.
+
+A power controller that stops ``clk`` of an idle block may rely on this rule: once ``STATUS`` has
+read zero, and no transfer has been offered on any input port since before ``reg_req`` of that
+read rose, no result beat will follow, and ``clk`` may stop. A request accepted after ``reg_req``
+rose may be missed by that read, so the controller holds the ports before it reads. Quads and
+setup beats that wait inside the block keep their state while ``clk`` is stopped and go on when it
+runs again. ``reg_clk`` keeps running for the register port.
 
 Where events meet
 -----------------

@@ -201,6 +201,53 @@ request is still high, so the access is performed again after reset and acknowle
 of ``reg_clk`` alone drops the request, so the ``clk`` side finishes at most one access and drops its
 acknowledge; the ``reg_clk`` side starts no new crossing until the synchronized acknowledge is low.
 
+Request tracker
+~~~~~~~~~~~~~~~
+
+The tracker of release 1.2 sets ``STATUS`` bit 2 from a count of the result pieces still owed.
+Each accepted request owes its value beat, and a derivative request also its half of a
+derivative beat. The tracker registers the two ports' transfers and their derivative bits, since
+the request inputs already carry the top's tightest paths, and adds one or two pieces for each
+transfer a cycle later. It takes off one piece for each ``resultN_valid`` and one for each
+``resultN_hi_valid`` at the pins, and one or two for each request that the router drops, by the
+router's registered drop flag and the dropped request's derivative bit. Bit 2 is set while the count
+is not zero, and reaches ``STATUS`` through the status register, so it rises three cycles after the
+transfer and falls two cycles after the last piece is at the pins. A derivative beat never carries a
+high half without a low one, since the router fills a bus beat's halves low first.
+
+The count is 7 bits wide, from the most pieces that can be owed at once:
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - requests
+     - pieces
+   * - port skid buffers, two entries each
+     - 4
+     - 8
+   * - value beats of one slice, dispatch register to result pins (D to D + 12), one dispatch in
+       four cycles at most
+     - 4
+     - 4
+   * - derivative halves of one slice not yet granted (``HALF_QUEUE_DEPTH``)
+     - 3
+     - 3
+   * - granted halves of one slice on their way to the pins (grant, slice input and beat
+       registers), one grant a cycle at most
+     - 3
+     - 3
+   * - all eight slices
+     -
+     - 80
+   * - the block
+     -
+     - 88
+
+88 pieces fit in 7 bits with room to spare. The tracker asserts in simulation that the next
+count never falls below zero and never exceeds 88. The most pieces seen owed at once in the
+testbench runs are 44, in the derivative run (run r23).
+
 Slice units
 -----------
 

@@ -1,0 +1,1 @@
+# Goldeye-BCI functional ECO on the routed top

@@ -1,0 +1,77 @@
+# Goldeye-BCI top level, release 1.2: the functional ECO on release 1.1's routed top
+include = ["signoff/goldeye_bci.limits.toml", "signoff/goldeye_bci.bumps.toml"]
+name = "goldeye_bci-eco"
+design = "designs/goldeye_bci_eco.json"
+
+[files]
+synth = "build/eco/synth/goldeye_bci.v"
+def = "build/eco/goldeye_bci/final/goldeye_bci.def"
+gds = "build/eco/goldeye_bci/final/goldeye_bci.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/goldeye_bci.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/goldeye_bci.sdc"]
+
+# store sub-banks inside every slice, from the run-time copy of the kit
+[[macro]]
+name = "fakeram_256x64"
+lef = "build/platform/asap7/lef/fakeram_256x64.lef"
+lib = { typical = "build/platform/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["tb/models/fakeram_256x64.v"]
+
+# the hardened slice of release 1.1, placed eight times
+[[macro]]
+name = "bci_slice"
+lef = "build/bci_slice/final/bci_slice.lef"
+gds = "build/bci_slice/final/bci_slice.gds"
+lib = { slow = "build/bci_slice/final/views/bci_slice_slow.lib", typical = "build/bci_slice/final/views/bci_slice_typical.lib", fast = "build/bci_slice/final/views/bci_slice_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained after the first global placement, and the ECO's flops join a chain of the routed top"
+
+# release 1.1's routed top, kept but for the ECO's own cells and flops
+[frozen]
+start = "build/eco/start/goldeye_bci.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["eco_*", "u_tracker/*", "u_router/drop_derivative*", "u_registers/u_clk_registers.status\\[2\\]*"]
+reason = "the ECO adds the request tracker, the router's two drop flags and STATUS bit 2, whose cells are named eco_* and whose flops keep their RTL names; the new flops join the clock tree as sinks"
+
+# reserved quad bits
+[[allow]]
+what = "unread_input"
+names = [
+  "quad_data[46]", "quad_data[47]", "quad_data[48]", "quad_data[49]", "quad_data[50]", "quad_data[51]",
+  "quad_data[52]", "quad_data[53]", "quad_data[54]", "quad_data[55]", "quad_data[56]", "quad_data[57]",
+  "quad_data[58]", "quad_data[59]", "quad_data[60]", "quad_data[61]", "quad_data[62]", "quad_data[63]",
+]
+reason = "bits 63:46 of a quad are reserved and ignored by the interface"
+
+# reset pins
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous at the pin and each enters a two-stage synchronizer in its own clock"
+
+# register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.cross_request", "u_registers.u_clk_registers.cross_acknowledge"]
+reason = "four-phase request and acknowledge, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.cross_write", "u_registers.cross_index", "u_registers.cross_write_data", "u_registers.u_clk_registers.cross_read_data"]
+reason = "held in flops without reset while the synchronized request or acknowledge is pending"
+
+# release 1.1 power target, kept: the block at the workload, at most 85% of release 1.0's 285.1 mW
+[[goal]]
+figure = "power_mw"
+max = 242
