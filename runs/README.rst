@@ -289,3 +289,13 @@ uncertainty. Figures that depend on the SRAMs' single abstract timing view are e
      - n/a
      - n/a
      - `r22_sequential_equivalence.rst`
+   * - r23
+     - ``goldeye_bci``
+     - RTL, STATUS probe in the testbench runs on release 1.1 and on the release 1.2 patch (bit 0 reads zero up to three cycles ahead of a result piece; bit 2 never)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `r23_status_analysis.rst`
