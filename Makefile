@@ -221,6 +221,38 @@ status-probe:
 status-probe-eco: eco-source
 	scripts/status_probe.sh --rtl $(ECO_SOURCE)/rtl --out $(BUILD)/status_probe/eco --expect-bit2
 
+# Checks of the ECO's top beside the release 1.1 slice, as the base's targets make them
+.PHONY: eco-bench-list eco-four-state eco-scan-shift eco-scan-boundary eco-flat-timing eco-check-levels \
+  eco-package eco-package-readback
+ECO_SIGNOFF := $(BUILD)/signoff/goldeye_bci_eco
+ECO_BENCH_FILES := $(call json_list,designs/goldeye_bci_eco.json,bench files)
+
+eco-bench-list: eco-source
+	@printf '%s\n' $(RTL_goldeye_bci_eco) tb/models/fakeram_256x64.v $(ECO_BENCH_FILES) > $(ECO_SOURCE)/goldeye_bci_tb.f
+
+eco-four-state: eco-bench-list
+	scripts/four_state_check.sh $(ECO_SOURCE)/goldeye_bci_tb.f
+
+eco-scan-shift: $(PLATFORM_STAMP)
+	scripts/scan_shift.sh --out $(ECO)/scan/goldeye_bci goldeye_bci $(ECO)/goldeye_bci/final/goldeye_bci.v \
+	  $(SLICE_NETLIST)
+
+eco-scan-boundary:
+	scripts/scan_boundary.sh $(ECO) --reports $(ECO)/checks/scan_boundary
+
+eco-flat-timing:
+	scripts/flat_timing.sh --jobs 3 --top-out $(ECO_SIGNOFF) --reports $(ECO)/checks/flat
+
+eco-check-levels:
+	python3 scripts/check_levels.py --top-def $(ECO_SIGNOFF)/layout/final.def --top-report $(ECO_SIGNOFF)/report.json
+
+eco-package:
+	scripts/package.sh $(ECO) $(ECO)/package
+
+eco-package-readback:
+	scripts/package_readback.sh $(ECO)/package/goldeye_bci $(PLATFORM_DIR) \
+	  --signoff $(ECO_SIGNOFF)/report.json --reports $(ECO)/checks/readback
+
 include flow/eco.mk
 
 # Equivalence
