@@ -40,8 +40,27 @@ reason = "scan flops are swapped in after the floorplan and chained after the fi
 [frozen]
 start = "build/eco/start/goldeye_bci.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco_*", "u_tracker/*", "u_router/drop_derivative*", "u_registers/u_clk_registers.status\\[2\\]*"]
-reason = "the ECO adds the request tracker, the router's two drop flags and STATUS bit 2, whose cells are named eco_* and whose flops keep their RTL names; the new flops join the clock tree as sinks"
+except = ["u_tracker/*", "u_router/drop_derivative*", "u_registers/u_clk_registers.status\\[2\\]*", "u_registers/_1291_", "u_registers/_1292_", "u_registers/_1293_"]
+reason = "the ECO adds the request tracker's flops, the router's two drop flags and STATUS bit 2, which join the clock tree as new sinks under their RTL names, and removes the three cells that fed cross_read_data[2] before STATUS had bit 2; its other cells are added, which no kept item forbids"
+
+# ECO bounds: no start cell moved or resized, and the cells added at most twice the 89 cells of the
+# patched netlist's cones (75 gates and 14 flops), which leaves room for a buffer at each of the
+# 22 leaves and for the repair of the new paths; the removed cells are the changed register's old cone
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 178
+
+[[goal]]
+figure = "cells_removed"
+max = 3
 
 # reserved quad bits
 [[allow]]
