@@ -411,12 +411,15 @@ has ended at least four ``reg_clk`` cycles earlier, that cycle begins at the sec
 edge of ``clk`` after the second rising edge of ``reg_clk`` at which ``reg_req`` is high. In any
 case it lies between the rise of ``reg_req`` and the rise of ``reg_ack``.
 
-A power controller that stops ``clk`` of an idle block may rely on this rule: once ``STATUS`` has
-read zero, and no transfer has been offered on any input port since before ``reg_req`` of that
-read rose, no result beat will follow, and ``clk`` may stop. A request accepted after ``reg_req``
-rose may be missed by that read, so the controller holds the ports before it reads. Quads and
-setup beats that wait inside the block keep their state while ``clk`` is stopped and go on when it
-runs again. ``reg_clk`` keeps running for the register port.
+A power controller that stops ``clk`` of an idle block may rely on this rule: once a read of
+``STATUS`` has returned bit 2 clear, and no transfer has been offered on any input port since before
+``reg_req`` of that read rose, no result beat will follow, and ``clk`` may stop. A request accepted
+after ``reg_req`` rose may be missed by that read, so the controller holds the ports before it
+reads. Bits 0 and 1 do not enter the rule. An idle block keeps bit 1 set for its newest primitive,
+which stays open until a quad of another primitive closes it, and bit 0 set for a quad whose last
+request has not come. Such quads and primitives keep their state while ``clk`` is stopped and go on
+when it runs again, and an announcement of a quad may then follow. ``reg_clk`` keeps running for the
+register port.
 
 Where events meet
 -----------------
