@@ -35,3 +35,23 @@ goldeye_bci,setup_slack_ns,0.03833
 goldeye_bci,synth_cells,13209
 goldeye_bci,timed_endpoints,16228
 goldeye_bci,wire_length_um,488408
+goldeye_bci-eco,bench_derivative_cycles_per_request,6
+goldeye_bci-eco,bench_pixel_components_per_cycle,8
+goldeye_bci-eco,bench_request_latency_cycles,14
+goldeye_bci-eco,bench_status_quad_bit_clear_between_value_and_half,45
+goldeye_bci-eco,bench_status_reads_between_value_and_half,45
+goldeye_bci-eco,bench_workload_window_end_ns,3592.8
+goldeye_bci-eco,bench_workload_window_start_ns,1661.6
+goldeye_bci-eco,cell_area_um2,3141.64
+goldeye_bci-eco,core_area_um2,147555
+goldeye_bci-eco,die_area_um2,147555
+goldeye_bci-eco,excepted_endpoints,372
+goldeye_bci-eco,exceptions,7
+goldeye_bci-eco,hold_slack_ns,0.004864
+goldeye_bci-eco,max_delays_ns,10.943
+goldeye_bci-eco,period_ns,0.943
+goldeye_bci-eco,power_mw,185.03
+goldeye_bci-eco,setup_slack_ns,0.032253
+goldeye_bci-eco,synth_cells,13292
+goldeye_bci-eco,timed_endpoints,16284
+goldeye_bci-eco,wire_length_um,491858

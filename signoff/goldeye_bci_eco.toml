@@ -94,3 +94,19 @@ reason = "held in flops without reset while the synchronized request or acknowle
 [[goal]]
 figure = "power_mw"
 max = 242
+
+# faults of the new bit, each applied to the patched copy of the RTL
+[[fault]]
+name = "half_not_counted"
+build = "make eco-source && patch -s -d build/eco/src -p1 < tests/cases/status/half_not_counted.patch"
+fails = "bench"
+
+[[fault]]
+name = "set_late"
+build = "make eco-source && patch -s -d build/eco/src -p1 < tests/cases/status/set_late.patch"
+fails = "bench"
+
+[[fault]]
+name = "drop_not_paid"
+build = "make eco-source && patch -s -d build/eco/src -p1 < tests/cases/status/drop_not_paid.patch"
+fails = "bench"
