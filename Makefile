@@ -86,6 +86,7 @@ help:
 	@echo "                       fill, extraction and final views, timing views and LEF, merged GDS of the ECO"
 	@echo "  equiv-top, equiv-eco equivalence of the routed top with its RTL: release 1.1's, and the ECO's with the patch"
 	@echo "  equiv-eco-fault      the ECO's equivalence check on release 1.1's routed top, which must find a difference"
+	@echo "  eco-unit-test        unit test of the request tracker (-faults: each tracker fault must fail it)"
 	@echo "  status-probe         STATUS against the result pieces still owed, release 1.1 RTL (-eco: patched RTL)"
 	@echo "  lock                 locked limits against the shared copy"
 	@echo "  ci                   the checks that run on every landing (.ci/run)"
@@ -255,6 +256,32 @@ eco-package:
 eco-package-readback:
 	scripts/package_readback.sh $(ECO)/package/goldeye_bci $(PLATFORM_DIR) \
 	  --signoff $(ECO_SIGNOFF)/report.json --reports $(ECO)/checks/readback
+
+# Unit test of the request tracker, from the patched copy, and its run on each fault of
+# tests/cases/status, each of which it must fail
+.PHONY: eco-unit-test eco-unit-test-faults
+ECO_UNIT := $(ECO)/unit
+
+eco-unit-test: eco-source
+	@mkdir -p $(ECO_UNIT)
+	@printf '%s\n' tests/unit/bci_request_tracker_tb.sv $(ECO_SOURCE)/rtl/top/bci_request_tracker.sv \
+	  > $(ECO_UNIT)/request_tracker.f
+	@echo "unit test: request_tracker"
+	@$(call simulate,$(ECO_UNIT)/request_tracker.f,bci_request_tracker_tb,1,) \
+	  > $(ECO_UNIT)/request_tracker.log 2>&1; status=$$?; tail -1 $(ECO_UNIT)/request_tracker.log; \
+	  grep -q '^PASS' $(ECO_UNIT)/request_tracker.log && [ $$status -eq 0 ]
+
+eco-unit-test-faults: eco-source
+	@for fault in tests/cases/status/*.patch; do \
+	  name=$$(basename $$fault .patch); folder=$(ECO_UNIT)/$$name; \
+	  rm -rf $$folder && mkdir -p $$folder && cp -r $(ECO_SOURCE)/rtl $$folder/ && \
+	  patch -s -d $$folder -p1 < $$fault || exit 1; \
+	  printf '%s\n' tests/unit/bci_request_tracker_tb.sv $$folder/rtl/top/bci_request_tracker.sv > $$folder/files.f; \
+	  $(call simulate,$$folder/files.f,bci_request_tracker_tb,1,) > $$folder/run.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && ! grep -q '^PASS' $$folder/run.log; then \
+	    echo "unit test fault $$name: caught, $$(grep -c ERROR $$folder/run.log) errors"; \
+	  else echo "unit test fault $$name: NOT caught"; exit 1; fi; \
+	done
 
 include flow/eco.mk
 
