@@ -224,3 +224,170 @@ F5 the faults. F5 was not found by the review but by the first sign-off power ru
        cycle 77. The clock tree stage now takes only leaves whose input goes back to the clock
        port through buffers and inverters.
      - sign-off's power check and gate-level runs on the final netlist (runs r18 and r19)
+
+Review of the request tracker (release 1.2)
+-------------------------------------------
+
+The change that adds ``STATUS`` bit 2 was reviewed by reading the release 1.2 patches of the RTL
+and of the testbench against the interface (Goldeye-BCI interface, Requests in flight and Register
+port), the specification (Goldeye-BCI specification, Request tracker, Pipeline and latency,
+Request router, Result gather and Register port) and the testbench's description (Goldeye-BCI
+testbench, STATUS reads), and by working the cases below through the RTL cycle by cycle. On a copy
+of the patched sources, the thirteen runs of the testbench were run at seed 1 with a 0.943 ns clock
+and all passed. The STATUS probe was run on the patched RTL with its bit 2 option and passed with
+the figures of run r23. A probe outside the repository compared bit 2 of the status register with
+the interface's rule in every ``clk`` cycle of the thirteen runs and found no difference, and it
+counted how often each case below occurs. The unit test of the tracker
+(``tests/unit/bci_request_tracker_tb.sv``) was written for the cases that no run reaches cleanly.
+It passes at seeds 1 to 5 in the simulator in about 0.3 s, and it fails on each of the three
+faults of the ``STATUS`` case (``set_late`` with 2,020 errors, ``drop_not_paid`` with 5,433,
+``half_not_counted`` with 5,540 and the tracker's assertion) and on five faults made for the
+review. Two of those five, bit 2 rising or falling one cycle early, were also run through eight
+runs of the testbench. Not run were other seeds and clock periods of the testbench, the four-state
+and gate-level runs, synthesis, layout, the ECO's timing, equivalence, scan and sign-off. Rows T1
+to T6 are the cases that were asked for, and G1 to G4 the faults found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - case or fault
+     - severity
+     - finding and fix
+     - covered by
+   * - T1
+     - Two requests accepted in one cycle, one on each port, in each of the four mixes of plain
+       and derivative requests.
+     - none found
+     - The tracker registers both transfers with their derivative bits and adds up to four pieces
+       in one update. Bit 2 rises in cycle t + 3 and stays set until the later of the two
+       requests' last pieces has been at the pins for a cycle.
+     - ``workload`` run (4,043 cycles with both ports accepting), ``derivative`` (1,005, both
+       derivative), ``mixed`` and ``drop`` (all four mixes); unit test, phase 1
+   * - T2
+     - A derivative request: its value beat, then its half as the low or the high half of a
+       derivative beat, a beat with the halves of two requests, and four pieces at the pins in
+       one cycle.
+     - none found
+     - A value beat pays one piece by ``resultN_valid``, and a derivative beat pays its low half by
+       ``resultN_valid`` and its high half by ``resultN_hi_valid``. This is exact only because the
+       router never grants a high half without a low half on the same bus in the same cycle, since
+       the ranks of eligible halves are dense and ranks 0 and 1 share a bus. The router's code
+       shows it, but no assertion checks it. No run of the testbench puts two halves on both ports
+       in one cycle.
+     - ``derivative`` run (2,006 beats with a high half); unit test, phases 2 and 6 (four pieces a
+       cycle)
+   * - T3
+     - A drop on port 0, on port 1 and on both in one cycle, a dropped derivative request, and a
+       drop of a request that waited behind another in its skid buffer.
+     - none found
+     - ``drop_derivative`` is registered from the head in the cycle of the router's decision, so
+       it belongs to the dropped request whatever enters the head next. The drop is paid back in
+       the cycle of ``drop_event``, and bit 2 clears three cycles after the decision, in the cycle
+       in which ``DROP_COUNT`` rises. The review's probe found that cycle right for every drop
+       that ``DROP_COUNT`` counted. The testbench does not compare bit 2 while a drop is unsettled.
+     - ``drop`` run (65,666 drops, 32,803 cycles with a drop on both ports, 32,848 derivative
+       drops, 26 drops behind a waiting request); unit test, phase 3
+   * - T4
+     - An acceptance in the cycle in which another request's last piece is at the pins, with no
+       other request in flight.
+     - low, see G3
+     - A request accepted one cycle earlier keeps the count above zero, and bit 2 stays set. A
+       request accepted at the edge that ends the cycle of the last piece (r) is counted one cycle
+       after that piece is paid, so the count is zero in cycle r + 1 and bit 2 reads clear in
+       cycle r + 2 only. That is the interface's rule for each request (set through r + 1, and
+       from r + 3 for the new one). Bit 2 comes from a register, so the clear cycle is a whole
+       cycle and not a glitch. The power controller's rule holds, because a read can take cycle
+       r + 2 only if that request was accepted after its ``reg_req`` rose (T6).
+     - ``empty`` run (4 cycles kept above zero by an acceptance, 1 in which the count reaches zero
+       with one) and ``mixed`` run (1 kept above zero); unit test, phase 4, which requires exactly
+       one clear cycle
+   * - T5
+     - ``rst_n`` with requests in flight: ``rst_n`` alone during traffic, the tracker and the
+       gather leaving reset a cycle before the slices, a beat or a drop at the reset edge, and both
+       resets.
+     - none found
+     - The tracker, the router's skid buffers and drop flags, and the gather share the top's
+       synchronized reset, so the count, the registered transfers and every event that pays it
+       back are cleared together. While the top is in reset and the slices are not, the gather's
+       selects are held off, and when the top leaves reset the slices stay in reset a cycle
+       longer, so no piece of a lost request reaches the pins after the count restarts. The ready
+       outputs rise only after both have left reset. A transfer, beat or drop in the reset cycle
+       or in the cycle before it is lost with the count.
+     - ``resets`` run (``rst_n`` alone and with ``reg_rst_n`` in mid-traffic, twice with pieces
+       owed and a beat at the pins in the first reset cycle, and transfers in the first ready
+       cycle); the tracker's assertion in every run; unit test, phase 5 (resets of 1 and 16 cycles,
+       events in and before the reset cycle, an acceptance in the first cycle after it)
+   * - T6
+     - A ``STATUS`` read while bit 2 changes, and the power controller's rule with its timing from
+       ``reg_req`` to the sampled cycle.
+     - none found
+     - The three bits stand in one register, which the crossing captures at one edge, so a read
+       returns all three from one cycle. The crossing starts at the second ``reg_clk`` edge (R2)
+       at which ``reg_req`` is high, and the sampled cycle begins at the second or third ``clk``
+       edge after R2, more than 5.9 ns after the first ``reg_clk`` edge that sees ``reg_req``.
+       Bit 2 in that cycle counts every request accepted at an edge at least two cycles earlier,
+       more than 4.0 ns after that first edge, so a request accepted before ``reg_req`` rose is
+       always counted, with about four ``clk`` cycles to spare.
+     - ``status`` run (96 timed reads, 16 of them in a cycle in which bit 2 changes, and reads at
+       the first and the last offsets at which bit 2 must be set), ``registers`` run, background
+       reads in ``workload``, ``derivative``, ``mixed`` and ``drop``
+   * - G1
+     - The width derivation counts the granted halves of a slice in the grant, slice input and beat
+       registers, one grant a cycle, as three. A granted half is still owed in a fourth cycle,
+       while it stands in the result register at the pins, as the value beat row counts (D + 12).
+       By the row's own argument the table then gives 96, not 88.
+     - low
+     - 88 is a bound for another reason. A half is granted no earlier than eleven cycles after its
+       dispatch, and a slice has at most three ungranted halves, so at most three of its halves
+       are granted in any four cycles. Ungranted and granted halves of one slice together are at
+       most four (three ungranted and one more dispatch in four cycles), so at most
+       8 + 8 × (4 + 4) = 72 pieces are owed. Proposed fix: give this reason in the specification,
+       with 72 or with 88 as the bound. The width of 7 bits and the assertion stand. Fixed: the
+       specification (Request tracker) now derives 72 this way and gives 88 as the assertion's
+       looser bound.
+     - the tracker's assertion in every run (its count peaks at 44, in ``derivative``); unit test,
+       phase 6, which owes 88 pieces
+   * - G2
+     - The STATUS probe takes a dropped request's derivative bit from the router's head in the
+       cycle of ``drop_event``, a cycle after the decision, when the head already holds the next
+       request.
+     - low
+     - Its count of pieces owed drifts in the ``drop`` run (16 pieces still owed at the end) and
+       peaks at 35, where the tracker's count, and the probe's count with the dropped request's
+       own bit, peak at 20. The drop figure of run r23 (35) is therefore wrong on the patched RTL,
+       where it was rerun. Its verdict on bit 2 is not affected, since the probe reads the status
+       register directly. Proposed fix: take
+       the bit with the decision in the probe, and correct run r23. Fixed: the probe takes the
+       decision and its bit in one cycle, and run r23 was rerun with it (20 in ``drop``).
+     - rerun of the probe's ``drop`` run on the patched RTL with the bit taken with the decision
+   * - G3
+     - The interface says that requests in flight together keep bit 2 set until the last of them
+       is done, and that a dropped request's bit falls in the cycle in which ``DROP_COUNT``
+       rises.
+     - low
+     - The rule for each request leaves bit 2 clear for one cycle between two requests when the
+       second is accepted in the cycle of the first one's last piece (T4), which a reader of "in
+       flight together" may not expect. ``DROP_COUNT`` does not rise for a drop while it is
+       saturated at 0xFFFF, as in the saturating part of the ``drop`` run, and may fall when a
+       write clears it in that cycle. Proposed fix: say that bit 2 is set in every cycle that the
+       window of some request covers, with the example of T4, and that a dropped request's bit
+       falls in the cycle in which ``DROP_COUNT`` counts the drop, or would count it if it were
+       neither saturated nor cleared. Fixed in the interface (Requests in flight) as proposed.
+     - unit test, phase 4; ``drop`` run
+   * - G4
+     - The testbench takes a ``STATUS`` read's value as known only where the model holds one value
+       over the whole read window, and the block samples the earlier cycle of a two-cycle window.
+     - low
+     - A tracker whose bit 2 rises one cycle early (t + 2) or falls one cycle early (in the cycle
+       after the last piece) passes each of the eight runs tried with it (``status``,
+       ``registers``, ``workload``, ``derivative``, ``mixed``, ``drop``, ``resets``, ``latency``).
+       The testbench's description names the early fall among what it does not check, but not the
+       early rise. The unit test fails on both (1,481 and 1,134 errors), but it ends at the
+       tracker, and no committed test checks the status register's bit 2 cycle by cycle. The
+       review's probe, which does, finds the early rise in 96 cycles of ``status`` and 18 of
+       ``latency``. Proposed fix: add that comparison to the STATUS probe under its bit 2 option,
+       and name the early rise in the testbench's description. Open: neither was done for release
+       1.2, and ``make eco-unit-test`` is the only committed check of the one-cycle edges.
+     - unit test; the review's probe, which is not in the repository

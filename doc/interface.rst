@@ -397,9 +397,12 @@ Requests in flight
 at the rising edge that ends cycle t sets the bit from cycle t + 3. The bit stays set through the
 cycle after the request's last result beat is present at a result port, which is its value beat
 for a plain request and the derivative beat that carries its half for a derivative request. A
-dropped request keeps the bit set until ``DROP_COUNT`` counts it, and the bit falls in the same
-``clk`` cycle as that count rises. Requests that are in flight together keep the bit set until the
-last of them is done, and a reset of ``clk`` clears it with the requests.
+dropped request keeps the bit set until the cycle in which ``DROP_COUNT`` counts it (or would count
+it, were the count not saturated or cleared by a write in that cycle), and the bit falls in that
+cycle. The bit is set in every cycle that the rule of some request covers. A request accepted in the
+cycle in which another request's last beat is present sets the bit only from its own cycle t + 3,
+so the bit reads clear for one cycle between the two when no third request covers it. A reset of
+``clk`` clears the bit with the requests.
 
 Bit 0 does not give this rule. It clears when the completion of a quad's last request reaches the
 slot allocator, which follows the request's final read of the barycentric buffer. That request's

@@ -230,22 +230,22 @@ The count is 7 bits wide, from the most pieces that can be owed at once:
        four cycles at most
      - 4
      - 4
-   * - derivative halves of one slice not yet granted (``HALF_QUEUE_DEPTH``)
-     - 3
-     - 3
-   * - granted halves of one slice on their way to the pins (grant, slice input and beat
-       registers), one grant a cycle at most
-     - 3
-     - 3
+   * - derivative halves of one slice, dispatch to result pins
+     - 4
+     - 4
    * - all eight slices
      -
-     - 80
+     - 64
    * - the block
      -
-     - 88
+     - 72
 
-88 pieces fit in 7 bits with room to spare. The tracker asserts in simulation that the next
-count never falls below zero and never exceeds 88. The most pieces seen owed at once in the
+A half reaches the pins three cycles after its grant, so every half of a slice that is owed in
+cycle T was either not yet granted in cycle T − 3, which holds for three halves at most
+(``HALF_QUEUE_DEPTH``), or dispatched after it, which one derivative dispatch in six cycles allows
+once. The tracker asserts in simulation that the next count never falls below zero and never
+exceeds 88, a bound from an earlier count of this table that took the halves' result register
+twice, and that still lies below the 128 of 7 bits. The most pieces seen owed at once in the
 testbench runs are 44, in the derivative run (run r23).
 
 Slice units
