@@ -7,7 +7,11 @@ come, and whether the new bit 2 closes that gap. ``make status-probe`` and ``mak
 the status register which the register crossing samples, and the ports. For every result piece at
 the pins (a value beat, or one half of a derivative beat) the probe looks up the acceptance cycle of
 its tag and asks whether a view of ``STATUS`` read zero in any cycle from three cycles after the
-acceptance to the piece. Each make target took about 67 seconds.
+acceptance to the piece. Each make target took about 67 seconds. The first probe took a dropped
+request's derivative bit a cycle after the router's decision, from the next request at the head, and
+counted 35 pieces owed at most in ``drop`` (Design review, G2). The probe now takes the bit with the
+decision, and the two targets were run again with it: every figure is unchanged but that one, which
+is 20 on both RTLs.
 
 Release 1.1 RTL
 ---------------
@@ -50,7 +54,7 @@ Release 1.1 RTL
      - 2
      - 2
      - 0
-     - 35
+     - 20
    * - overtake
      - 152
      - 2

@@ -74,7 +74,8 @@ module status_probe;
       if (bench.dut.result1_hi_valid) judge(bench.dut.result1_tag_hi);
     end
 
-    // Count the result pieces owed, as the ports and the router's drops give them
+    // Count the result pieces owed, as the ports and the router's drop decisions give them
+    // A drop and its head request's derivative bit are taken in the cycle of the decision.
     for (int p = 0; p < 2; p++) begin
       owed += accepted[p] + (accepted[p] & accepted_derivative[p]) - dropped[p] - (dropped[p] & dropped_derivative[p]);
     end
@@ -83,7 +84,7 @@ module status_probe;
     if (owed > owed_most) owed_most = owed;
     accepted = {bench.dut.vary1_valid & bench.dut.vary1_ready, bench.dut.vary0_valid & bench.dut.vary0_ready};
     accepted_derivative = {bench.dut.vary1_data[10], bench.dut.vary0_data[10]};
-    dropped = bench.dut.u_router.drop_event;
+    dropped = bench.dut.u_router.drop;
     dropped_derivative = {bench.dut.u_router.head[1].derivative, bench.dut.u_router.head[0].derivative};
 
     if (bench.dut.vary0_valid & bench.dut.vary0_ready) accept_cycle[bench.dut.vary0_data[23:12]] = cycle;
