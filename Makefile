@@ -86,6 +86,7 @@ help:
 	@echo "                       fill, extraction and final views, timing views and LEF, merged GDS of the ECO"
 	@echo "  equiv-top, equiv-eco equivalence of the routed top with its RTL: release 1.1's, and the ECO's with the patch"
 	@echo "  equiv-eco-fault      the ECO's equivalence check on release 1.1's routed top, which must find a difference"
+	@echo "  eco-picture          picture of the ECO's top from its merged GDS, the ECO's cells in red"
 	@echo "  eco-unit-test        unit test of the request tracker (-faults: each tracker fault must fail it)"
 	@echo "  status-probe         STATUS against the result pieces still owed, release 1.1 RTL (-eco: patched RTL)"
 	@echo "  lock                 locked limits against the shared copy"
@@ -282,6 +283,20 @@ eco-unit-test-faults: eco-source
 	    echo "unit test fault $$name: caught, $$(grep -c ERROR $$folder/run.log) errors"; \
 	  else echo "unit test fault $$name: NOT caught"; exit 1; fi; \
 	done
+
+# Picture of the ECO's top for the README, its added cells and flops in red
+.PHONY: eco-picture
+ECO_MARK := ^eco_|^u_tracker/|drop_derivative|status\[2\]
+
+eco-picture:
+	@echo "layout: picture of the ECO's top in doc/images/goldeye_bci_eco.png, log in $(BUILD)/pictures/goldeye_bci_eco.log"
+	@mkdir -p doc/images $(BUILD)/pictures
+	@$(PYTHON_EXE) scripts/gds_picture.py --gds $(ECO)/goldeye_bci/final/goldeye_bci.gds --lef $(bci_slice_LEFS) \
+	  --top goldeye_bci --def $(ECO)/goldeye_bci/final/goldeye_bci.def --mark '$(ECO_MARK)' \
+	  --output $(BUILD)/pictures/goldeye_bci_eco.png --width 800 \
+	  > $(BUILD)/pictures/goldeye_bci_eco.log 2>&1 || { tail -5 $(BUILD)/pictures/goldeye_bci_eco.log; exit 1; }
+	@tail -2 $(BUILD)/pictures/goldeye_bci_eco.log
+	@$(CONVERT) $(BUILD)/pictures/goldeye_bci_eco.png -dither None -colors 32 -strip doc/images/goldeye_bci_eco.png
 
 include flow/eco.mk
 
