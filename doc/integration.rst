@@ -4,15 +4,18 @@ Integration notes
 Goldeye-BCI is delivered as the hard block ``goldeye_bci``: the top logic with eight placed copies
 of the hardened partition ``bci_slice``. This page gives what you need to place, connect, time and
 verify it in the shader core. The ports and the rules for driving them are in the interface
-document (Goldeye-BCI interface). Figures are from run r21, which built the release 1.1
-candidate (commit f1fc4a9) under the release bars, unless another run is named. Release 1.1 is not
-signed off (see the README), so release 1.0's package, built in run r16 from commit 61354b3, is
-the one to integrate; where the two differ, this page gives release 1.0's figure beside.
+document (Goldeye-BCI interface). Release 1.2 adds ``STATUS`` bit 2, a request is in flight, by a
+functional ECO on release 1.1's routed top, with the slice and every port unchanged. Figures are
+from run r24, which built release 1.1 and the release 1.2 ECO under the release bars, unless
+another run is named. Neither release 1.1 nor 1.2 is signed off (see the README), so release 1.0's
+package, built in run r16 from commit 61354b3, is the signed-off one; where they differ, this page
+gives release 1.0's figure beside.
 
 Hand-off package
 ----------------
 
-``make package`` writes one folder for each level under ``build/package/``. Each folder holds a
+``make package`` writes one folder for each level under ``build/package/``, and ``make
+eco-package`` the release 1.2 folders, with the ECO's top, under ``build/eco/package/``. Each folder holds a
 ``manifest.txt`` with the commit that the views were built from and a line for every file (size,
 SHA-256 and content), and a ``SHA256SUMS`` that ``sha256sum -c`` reads.
 
@@ -168,21 +171,42 @@ inverts its data when it holds an odd number of flops.
      - ``clk``
      - 3,742
      - as shifted in
-   * - 16, 17
+   * - 16
      - ``clk``
      - 953
      - inverted
+   * - 17
+     - ``clk``
+     - 954 (953 in release 1.1)
+     - as shifted in (inverted in release 1.1)
    * - 18
      - ``clk``
-     - 952
-     - as shifted in
+     - 965 (952 in release 1.1)
+     - inverted (as shifted in in release 1.1)
    * - 19
      - ``reg_clk``
      - 126
      - as shifted in
 
+The ECO of release 1.2 put its 14 new flops into existing ``clk`` chains, each between two
+neighbouring flops of release 1.1, with no new port: ``STATUS`` bit 2's register into chain 17, and
+the request tracker's 11 flops and the router's two drop flags into chain 18. Test patterns of
+release 1.1 for chains 17 and 18 must be regenerated, since both chains changed length and
+polarity.
+
 No sign-off mode times a change of ``scan_en`` itself. Allow about 1.1 ns at SS between the last
 shift edge and the capture edge (run r11).
+
+Stopping the clock
+------------------
+
+A power controller may stop ``clk`` of an idle block by the rule of the interface (Goldeye-BCI
+interface, Requests in flight): hold every input port, then read ``STATUS``, and once a read
+returns bit 2 clear, no result beat follows and ``clk`` may stop. ``reg_clk`` keeps running for
+the register port. Bits 0 and 1 do not enter the rule, since an idle block keeps its newest
+primitive open. Bit 0 of release 1.1 is no substitute: it clears up to three ``clk`` cycles before
+a quad's last result beat (run r23). Every flop keeps its state while ``clk`` is stopped, and no
+reset is needed when it starts again.
 
 Supply
 ------
@@ -191,7 +215,7 @@ The block has one supply, ``VDD`` and ``VSS`` at 0.7 V nominal. Its grid has rai
 and straps on M7, M8 and M9. The M8 and M9 straps are 2.0 um wide at a 10.8 um pitch, and the
 abstract gives the M9 straps as the ``VDD`` and ``VSS`` pins. M8 and M9 carry no signal.
 
-The static drop of 0.85% at the top and 0.13% in a slice (0.98% summed on ``VDD`` against a limit
+The static drop of 0.85% at the top and 0.12% in a slice (0.97% summed on ``VDD`` against a limit
 of 2.5%; 1.48% in release 1.0) assumes bumps in a 50 um checkerboard, ``VDD`` and ``VSS`` alternating, each a 16 um pad
 over the M9 straps. Once the package's bump map exists, replace ``signoff/goldeye_bci.bumps.toml``
 with its feed points (``make bump-sources`` writes the assumed ones) and run the sign-off again.
@@ -201,7 +225,7 @@ Timing the block
 
 Read the kit's cells of one corner, the block's or the slices' timing views of the same corner,
 the netlist, the SPEF and the SDC of the mode, one corner a session. ``make package-readback``
-does this for the top in fresh sessions from the package alone and compares the figures with the
+does this for the top in fresh sessions from the package alone (``make eco-package-readback`` for release 1.2) and compares the figures with the
 sign-off run:
 
 .. list-table::
@@ -213,26 +237,31 @@ sign-off run:
      - hold, read back
      - hold, sign-off
    * - functional, SS
-     - +39.1 ps
-     - +38.3 ps
-     - +20.7 ps
-     - +16.9 ps
+     - +17.8 ps
+     - +32.3 ps
+     - +19.0 ps
+     - +17.4 ps
    * - functional, FF
-     - +148.9 ps
-     - +149.2 ps
-     - +10.2 ps
-     - +4.4 ps
+     - +152.8 ps
+     - +148.2 ps
+     - +10.0 ps
+     - +4.9 ps
    * - shift, SS
-     - +5,928.7 ps
-     - +5,967.1 ps
-     - +20.7 ps
-     - +16.9 ps
+     - +5,928.3 ps
+     - +5,966.9 ps
+     - +19.0 ps
+     - +17.4 ps
    * - shift, FF
-     - +6,455.7 ps
+     - +6,455.4 ps
      - +6,468.1 ps
-     - +10.2 ps
-     - +4.4 ps
+     - +10.0 ps
+     - +4.9 ps
 
+These are release 1.2's figures. Release 1.1's package read back with setup +39.1 ps at SS
+(sign-off +38.3 ps) and hold +10.2 ps at FF (+4.4 ps), run r21. In release 1.2 the worst setup
+path at SS is the ECO's own, from ``vary0_data[10]`` into the tracker's registered derivative
+bit, and it reads 14.5 ps worse from the package's SPEF than in sign-off's own extraction, against
+the read-back's bound of 18.9 ps (2% of the period).
 Release 1.0's package read back with setup +15.2 ps at SS (sign-off +6.4 ps) and hold +8.1 ps at
 FF (+7.9 ps), run r16.
 
@@ -250,13 +279,15 @@ Power
 -----
 
 At the testbench's workload (func mode, typical corner, routed parasitics), each slice takes
-21.63 mW and the block 185.17 mW, against 34.11 mW and 285.14 mW in release 1.0. The slice's
+21.63 mW and the block 185.03 mW in release 1.2 (185.17 mW in release 1.1), against 34.11 mW and
+285.14 mW in release 1.0. The slice's
 standard cells take 8.89 mW, against 12.07 mW. Its four SRAM banks take 12.73 mW: 2.73 mW from
 the SRAM view's clock-pin energy, now spent only in the cycles that read or write a bank (18 to
 21% of the workload's cycles), and a fixed 2.5 mW a bank. The SRAM share is an estimate, since
 the typical-only view's clock-pin energy ignores ``ce_in``: a compiled macro would save most of
-it by its chip enable alone, with or without the bank gates. The top's own cells take 12.15 mW
-(12.26 mW in release 1.0). The figures come from the sign-off power check of run r21.
+it by its chip enable alone, with or without the bank gates. The top's own cells take 12.01 mW in
+release 1.2 (12.15 mW in release 1.1, 12.26 mW in release 1.0). The figures come from the sign-off
+power checks of runs r21 and r24.
 
 Estimates
 ---------
@@ -287,6 +318,14 @@ Every view is built from a clean checkout by make, with the tools listed in the 
      - the same for the top, which reads the slice's views, in ``build/goldeye_bci/final/``
    * - ``make package``
      - both packages from those, with manifests and checksums
+   * - ``make eco-source``, ``make eco-synth``
+     - the release 1.2 patches applied to copies of the RTL and the testbench, and the patched
+       top's synthesis, in ``build/eco/``
+   * - ``make eco-final eco-views eco-gds``
+     - the ECO on release 1.1's routed top, with its views and merged GDS in
+       ``build/eco/goldeye_bci/final/``
+   * - ``make eco-package``
+     - the release 1.2 packages, with the ECO's top and release 1.1's slice
    * - ``make signoff``
-     - all of the above, sign-off of both levels, the package read-back and the project's own
-       checks
+     - all of the above, sign-off of release 1.1's two levels and of the ECO, the release 1.2
+       package read-back and the project's own checks on release 1.2

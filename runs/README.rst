@@ -299,3 +299,13 @@ uncertainty. Figures that depend on the SRAMs' single abstract timing view are e
      - n/a
      - n/a
      - `r23_status_analysis.rst`
+   * - r24
+     - ``goldeye_bci``
+     - release 1.2: release 1.1 rebuilt byte for byte and the functional ECO of STATUS bit 2 on its routed top, signed off under the release bars (only levels fails, on the slice's tool: row)
+     - +32.3
+     - 0
+     - +4.9 ps at FF
+     - none
+     - 0 judged
+     - 3,141.6
+     - `r24_functional_eco.rst`

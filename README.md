@@ -8,21 +8,103 @@ and their quad derivatives on two 128-bit result ports. The block is eight ident
 ASAP7 for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C. Each slice stores its primitives' attributes in
 four `fakeram_256x64` sub-banks, since the memory release withdrew the 256x128 shape.
 
-<img src="doc/images/goldeye_bci.png" width="560" alt="routed goldeye_bci: eight slices with their four SRAM banks each (orange) and cells (blue), and the top's own cells (green) along the middle channel">
+<img src="doc/images/goldeye_bci_eco.png" width="800" alt="routed goldeye_bci of release 1.2: eight slices with their four SRAM banks each (orange) and cells (blue), the top's own cells (green) along the middle channel, and the ECO's added cells in red">
 
-The picture shows the routed top from its merged GDS: each slice's four SRAM banks in orange,
-drawn from their abstract, the slices' cells in blue and the top's own cells in green along the
-middle channel (`make layout-pictures`, drawn from the release 1.1 layout of run r21).
+The picture shows the routed top of release 1.2 from its merged GDS: each slice's four SRAM banks
+in orange, drawn from their abstract, the slices' cells in blue, the top's own cells in green along
+the middle channel, and the 134 cells and flops that the ECO added in red, drawn a few microns wide
+(`make eco-picture`, from the layout of run r24).
 
-## Release 1.1, not signed off
+## Release 1.2, not signed off
+
+Release 1.2 adds bit 2 to `STATUS` (0x11): a request is in flight. A power controller that stops
+`clk` of an idle block needs a register that reads clear only when no result beat is still to
+come. Run r23 found that bit 0 of release 1.1 (a quad is in flight) clears up to three `clk`
+cycles before a quad's last result beat, because the completion of its last request reaches the
+slot allocator before that request's last beat leaves the gather. Bit 2 follows each request from
+the third cycle after its acceptance to the cycle after its last result beat, or until its drop is
+counted, and the power controller's rule rests on it (Goldeye-BCI interface, Requests in flight).
+
+The block is frozen, so the change is a functional ECO. `rtl/`, `tb/` and the base flow stay as
+released, and `rtl/` is locked beside the testbench. The RTL and testbench changes are the patches
+`eco/rtl.patch` and `eco/tb.patch`, which make applies to copies. A scripted stage takes the
+patched top's synthesis into release 1.1's routed top: it copies the fan-in cones of the 14 new
+flops and of the one changed register, places only the new cells with every start cell locked,
+routes incrementally, fills, extracts and writes the views, the merged GDS and the package. The
+slice's database and views are release 1.1's, byte for byte.
+
+Its candidate is commit da00d6b, built by `make signoff SIGNOFF_RELEASE=1` from a clean clone in
+run r24, which rebuilt release 1.1 byte for byte, signed it off, built the ECO on it, signed that
+off and ran the own checks on release 1.2. Later commits add the tracker's unit test, the design
+review and the documents, and change no built file. Like release 1.1 it is not signed off, for the
+same reason alone.
+
+Closed, with figures from run r24 (figures that rest on the SRAMs' typical-only view are
+estimates):
+
+| item | release 1.1 (r21) | release 1.2 (r24) |
+| --- | --- | --- |
+| top's placed cells | 24,119 | 24,250 (134 added, 3 removed, 0 moved or resized) |
+| nets rerouted | | 198 by the ECO stage, 723 counted by sign-off |
+| setup at SS, top | +38.3 ps | +32.3 ps, on the new path from `vary0_data[10]` into the tracker |
+| hold at FF, top | +4.4 ps | +4.9 ps |
+| flat timing, both levels | setup +33.8 ps, hold +4.42 ps | setup +32.25 ps at SS, hold +4.86 ps at FF |
+| block power at the workload (estimate) | 185.17 mW | 185.03 mW (goal at most 242 mW) |
+| static drop over both levels, VDD | 0.966% | 0.965% |
+| SLVT share, slice / top | 21.75% / 0.63% | 21.75% / 0.64% |
+| package read back, func setup at SS | +39.1 ps (sign-off +38.3 ps) | +17.8 ps (sign-off +32.3 ps) |
+| mutants caught, top | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
+| coverage, top, lines and branches | 99.9% / 99.7% | 99.9% / 99.5% |
+
+- The ECO's sign-off configuration (`signoff/goldeye_bci_eco.toml`) includes the locked top
+  limits and keeps release 1.1's ports, pins, pin order, outline, placement and clock tree but
+  for the ECO's flops and the changed register's three old cells (`[frozen]`: 0 changes). Its
+  goals bound the cells added at twice the 89 cells of the patched netlist's cones (134 added),
+  and allow no start cell moved or resized. Every other check but levels passes.
+- The ECO's routed netlist is proved equal to the patched RTL by the equivalence tool (`make
+  equiv-eco`), which finds release 1.1's routed top different from it (`make equiv-eco-fault`).
+- The patched bench reads `STATUS` at random times in four runs and compares every bit with its
+  model within the read's sampling window, and a sweep at the end of `registers` puts 45 reads
+  between a derivative last request's value beat and its half, with bit 2 set in each while bit
+  0 already read clear. Release 1.1 fails six runs of it, and each of three deliberate tracker
+  faults fails the bench (sign-off's fault check) and the tracker's unit test (`make
+  eco-unit-test-faults`).
+- Scan: the new flops join chains 17 and 18 between existing flops, with no new port, and `make
+  eco-scan-shift` shifts through every chain. The scan pins across the slice boundary pass (`make
+  eco-scan-boundary`).
+- A review worked six cases through the change (Design review, Review of the request tracker) and
+  found no functional fault. Its four low findings are fixed in the documents and the probe, but
+  the bench's blindness to one-cycle edges of bit 2.
+- The landing checks run the ECO configuration's lock, design, bench, mutants and coverage, its
+  case check and the tracker's unit test in a fourth lane.
+
+Open, each a row of `signoff/pending`:
+
+- The release bars, as in release 1.1. The slice's mutant check stands as a `tool:` row (run r24
+  tried it again, with the same 25 of 30), and the levels check of the top and of the ECO follows
+  the slice's verdict. The store sub-bank unit test catches the survivor in its place. No design,
+  layout or bench was changed to remove that mutant.
+- The bench does not see bit 2 rise or fall one cycle early. Only the tracker's unit test checks
+  the edges.
+- The tracker pays a derivative beat's high half by `resultN_hi_valid`, which is exact because the
+  router never grants a high half without a low one. No assertion checks that.
+- No run stops `clk` after a read of bit 2 clear. The power controller's rule rests on the timing
+  argument of the review and the bench's timed reads.
+- The top's margins move with its layout, and the rows carried over from releases 1.0 and 1.1
+  stand.
+
+## Release 1.1, released, not signed off
 
 Release 1.1 recovers power by clock gating (Goldeye-BCI specification, Clock gating for power),
 with run r17's breakdown of release 1.0 as its reason. Each SRAM bank is clocked only in the
 cycles that read or write it, the barycentric unit's datapath only while a quad is in it, and the
 slice control's pass operands and held pixels only when they load. No port, latency or cycle of
-any port changes, and the top's RTL is unchanged. Its candidate is commit f1fc4a9, built by
-`make signoff SIGNOFF_RELEASE=1` from a clean clone in run r21. It is not signed off: release 1.0
-below stays the signed-off release.
+any port changes, and the top's RTL is unchanged. Release 1.1 is commit f1fc4a9 as built by
+`make signoff SIGNOFF_RELEASE=1` from a clean clone in run r21, released but not signed off: the
+slice's mutant check stands as a `tool:` row of `signoff/pending`, the top's levels check follows
+the slice's verdict, and the store sub-bank unit test (`make unit-tests`) catches the survivor in
+its place. Release 1.0 below stays the signed-off release. Its RTL is locked, and run r24 rebuilt
+its routed databases byte for byte from a clean clone.
 
 Closed, with figures from run r21 on commit f1fc4a9 (figures that rest on the SRAMs' typical-only
 view are estimates):
@@ -170,8 +252,14 @@ OpenROAD and Python 3. `make help` lists the targets.
 
 | command | what it does |
 | --- | --- |
-| `bash .ci/run` | the landing checks (the test command): lock, design and testbench checks, mutants and coverage at both levels, the unit tests, synthesis, the slice through global placement, equivalence, early constraint checks, the floorplan and scan check, the withdrawn-shape check, the model and case checks |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each (`SIGNOFF_RELEASE=1` applies the release bars, `SIGNOFF_RECORD=1` records the figures), the package and its read-back, and the project's own checks below |
+| `bash .ci/run` | the landing checks (the test command): lock, design and testbench checks, mutants and coverage at both levels and of the release 1.2 ECO configuration, the tracker's unit test, the unit tests, synthesis, the slice through global placement, equivalence, early constraint checks, the floorplan and scan check, the withdrawn-shape check, the model and case checks |
+| `make signoff` | release 1.1's two levels from a clean checkout to GDS and the release 1.2 ECO on them, the sign-off command on each of the three (`SIGNOFF_RELEASE=1` applies the release bars, `SIGNOFF_RECORD=1` records the figures), the package and its read-back, and the project's own checks below |
+| `make eco-source`, `make eco-synth` | the release 1.2 patches of `eco/` applied to copies of `rtl/` and `tb/` in `build/eco/src`, and the patched top's synthesis |
+| `make eco-final eco-views eco-gds` | the functional ECO on release 1.1's routed top, with its views and merged GDS in `build/eco/goldeye_bci/final/` |
+| `make equiv-eco`, `make equiv-eco-fault` | the ECO's routed netlist against the patched RTL, and the same check on release 1.1's top, which must find a difference |
+| `make eco-unit-test`, `make eco-unit-test-faults` | the request tracker's unit test, and its runs on the tracker's faults |
+| `make status-probe`, `make status-probe-eco` | `STATUS` against the result pieces still owed in the bench's runs, on release 1.1 and on the patched RTL |
+| `make eco-package`, `make eco-package-readback`, `make eco-flat-timing`, `make eco-scan-shift`, `make eco-scan-boundary`, `make eco-check-levels` | the own checks on release 1.2 |
 | `make technology` | the run-time copy of the kit without the withdrawn shape |
 | `make synth`, `make place`, `make final` | synthesis, placement, and the clock tree, routing, ECO, GDS and hand-off views of both levels |
 | `make scan-shift` | shift through every scan chain of the routed netlists |
