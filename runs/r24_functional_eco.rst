@@ -116,7 +116,7 @@ Own checks on release 1.2
 The run ended "signoff: 20 passed, 3 failed" in 111 minutes, the three being the sign-off steps
 of the slice, the top and the ECO, each on the slice's mutant item alone. Every sign-off figure
 of the ECO equals that of the working-tree run that recorded ``runs/signoff.csv`` (commit
-ec8c9b2), and the record check passed. The layout picture ``doc/images/goldeye_bci_eco.png`` was
+c274e1b), and the record check passed. The layout picture ``doc/images/goldeye_bci_eco.png`` was
 drawn from this run's GDS and DEF with ``make eco-picture``.
 
 Before and after
