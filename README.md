@@ -39,8 +39,8 @@ off and ran the own checks on release 1.2. Later commits add the tracker's unit 
 review and the documents, and change no built file. Like release 1.1 it is not signed off, for the
 same reason alone.
 
-Closed, with figures from run r24 (figures that rest on the SRAMs' typical-only view are
-estimates):
+Closed, with figures from run r24 on commit da00d6b and, for release 1.1, run r21 on commit
+f1fc4a9 (figures that rest on the SRAMs' typical-only view are estimates):
 
 | item | release 1.1 (r21) | release 1.2 (r24) |
 | --- | --- | --- |
@@ -60,38 +60,48 @@ estimates):
   limits and keeps release 1.1's ports, pins, pin order, outline, placement and clock tree but
   for the ECO's flops and the changed register's three old cells (`[frozen]`: 0 changes). Its
   goals bound the cells added at twice the 89 cells of the patched netlist's cones (134 added),
-  and allow no start cell moved or resized. Every other check but levels passes.
+  and allow no start cell moved or resized. Every other check but levels passes (31 checks, r24,
+  commit da00d6b).
 - The ECO's routed netlist is proved equal to the patched RTL by the equivalence tool (`make
-  equiv-eco`), which finds release 1.1's routed top different from it (`make equiv-eco-fault`).
+  equiv-eco`, 9 s), which finds release 1.1's routed top different from it (`make
+  equiv-eco-fault`, 16 s), both in r24 (commit da00d6b). Release 1.1's routed top is proved equal
+  to its own RTL (`make equiv-top`, commit a560739).
 - The patched bench reads `STATUS` at random times in four runs and compares every bit with its
   model within the read's sampling window, and a sweep at the end of `registers` puts 45 reads
   between a derivative last request's value beat and its half, with bit 2 set in each while bit
   0 already read clear. Release 1.1 fails six runs of it, and each of three deliberate tracker
-  faults fails the bench (sign-off's fault check) and the tracker's unit test (`make
-  eco-unit-test-faults`).
+  faults fails the bench (sign-off's fault check, r24, commit da00d6b) and the tracker's unit test
+  (`make eco-unit-test-faults`: `set_late` 10 errors, `drop_not_paid` 11,690, `half_not_counted`
+  14,017, commit f54bb97).
 - Scan: the new flops join chains 17 and 18 between existing flops, with no new port, and `make
-  eco-scan-shift` shifts through every chain. The scan pins across the slice boundary pass (`make
-  eco-scan-boundary`).
+  eco-scan-shift` shifts through every chain (chain 17 954 flops, chain 18 965). The scan pins
+  across the slice boundary pass (`make eco-scan-boundary`, 81 pins). Both in r24.
 - A review worked six cases through the change (Design review, Review of the request tracker) and
-  found no functional fault. Its four low findings are fixed in the documents and the probe, but
-  the bench's blindness to one-cycle edges of bit 2.
+  found no functional fault. Three of its four low findings are fixed in the documents and the
+  probe (commits dcde31f and feadf17, run r23 rerun: 20 pieces owed at most in `drop`, not 35).
+  The fourth, the bench's blindness to one-cycle edges of bit 2, stays open.
 - The landing checks run the ECO configuration's lock, design, bench, mutants and coverage, its
-  case check and the tracker's unit test in a fourth lane.
+  case check and the tracker's unit test in a fourth lane: "29 passed, 0 failed" in 12 min 34 s on
+  a clean clone of 9da0bd7.
 
 Open, each a row of `signoff/pending`:
 
 - The release bars, as in release 1.1. The slice's mutant check stands as a `tool:` row (run r24
-  tried it again, with the same 25 of 30), and the levels check of the top and of the ECO follows
-  the slice's verdict. The store sub-bank unit test catches the survivor in its place. No design,
+  tried it again, with the same 25 of 30, commit da00d6b), and the levels checks of the top and of
+  the ECO follow the slice's verdict (rows `goldeye_bci:levels` and `goldeye_bci-eco:levels`). The store sub-bank unit test catches the survivor in its place. No design,
   layout or bench was changed to remove that mutant.
-- The bench does not see bit 2 rise or fall one cycle early. Only the tracker's unit test checks
-  the edges.
+- The bench does not see bit 2 rise or fall one cycle early: such trackers passed each of eight
+  runs in the review. Only the tracker's unit test checks the edges (1,481 and 1,134 errors).
 - The tracker pays a derivative beat's high half by `resultN_hi_valid`, which is exact because the
-  router never grants a high half without a low one. No assertion checks that.
+  router never grants a high half without a low one (2,006 beats with a high half in the
+  `derivative` run, Design review T2). No assertion checks that.
 - No run stops `clk` after a read of bit 2 clear. The power controller's rule rests on the timing
-  argument of the review and the bench's timed reads.
-- The top's margins move with its layout, and the rows carried over from releases 1.0 and 1.1
-  stand.
+  argument of the review (about four `clk` cycles to spare) and the bench's timed reads (96 in the
+  sweep, 16 of them in a cycle in which bit 2 changes).
+- The top's margins move with its layout (setup +38.3 ps in r21, +32.3 ps in r24 on the ECO's
+  new path), and the rows carried over from releases 1.0 and 1.1 stand.
+- Release 1.0 (commit 61354b3) was not rebuilt for this release. Its base flow files are
+  unchanged since release 1.1, whose rebuild in r24 was byte for byte.
 
 ## Release 1.1, released, not signed off
 
