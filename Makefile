@@ -9,7 +9,7 @@ comma := ,
 space := $(subst ,, )
 
 SLICE_UNITS := u_lane,u_barycentric,u_store,u_buffer,u_queue,u_control
-TOP_UNITS := u_intake,u_allocator,u_steering,u_router,u_gather,u_registers
+TOP_UNITS := u_intake,u_allocator,u_steering,u_router,u_tracker,u_gather,u_registers
 
 # RTL lists, from the design descriptions
 json_list = $(shell python3 -c 'import functools, json, sys; \
@@ -42,7 +42,7 @@ help:
 	@echo "Goldeye-BCI make targets (THREADS=$(THREADS)):"
 	@echo "  technology           run-time copy of the kit in $(PLATFORM_DIR), without the withdrawn SRAM"
 	@echo "  sim                  one testbench run on the RTL (TEST=workload SEED=1)"
-	@echo "  unit-tests           unit tests of the barycentric unit, the reciprocal, the FP32 operators and the store's sub-banks"
+	@echo "  unit-tests           unit tests of the barycentric unit, the reciprocal, the FP32 operators, the store's sub-banks and the request tracker"
 	@echo "  synth                synth-slice and synth-top"
 	@echo "  synth-slice          synthesis of bci_slice into $(BUILD)/bci_slice/synth"
 	@echo "  synth-top            synthesis of goldeye_bci, bci_slice as a black box, into $(BUILD)/goldeye_bci/synth"
@@ -79,16 +79,16 @@ help:
 	@echo "  package-readback     the top's package timed in fresh sessions, both modes at SS and FF, against sign-off"
 	@echo "  signoff              both levels from a clean checkout to GDS, sign-off and the own checks"
 	@echo "                       (SIGNOFF_RECORD=1 records the figures, SIGNOFF_RELEASE=1 applies the release bars)"
-	@echo "  eco-source           the release 1.2 patches of eco/ applied to copies of rtl and tb in $(BUILD)/eco/src"
+	@echo "  eco-source           an ECO's patches (ECO_PATCHES) applied to copies of rtl and tb in $(BUILD)/eco/src"
 	@echo "  eco-synth            synthesis of the patched top into $(BUILD)/eco/synth"
-	@echo "  eco-layout           the ECO on release 1.1's routed top: cones, new cells placed, incremental route"
+	@echo "  eco-layout           the functional ECO on the routed top (ECO_START_DB): cones, new cells placed, incremental route"
 	@echo "  eco-final, eco-views, eco-gds"
 	@echo "                       fill, extraction and final views, timing views and LEF, merged GDS of the ECO"
-	@echo "  equiv-top, equiv-eco equivalence of the routed top with its RTL: release 1.1's, and the ECO's with the patch"
-	@echo "  equiv-eco-fault      the ECO's equivalence check on release 1.1's routed top, which must find a difference"
+	@echo "  equiv-top, equiv-eco equivalence of the routed top with its RTL, and of the ECO's with the patched RTL"
 	@echo "  eco-picture          picture of the ECO's top from its merged GDS, the ECO's cells in red"
-	@echo "  eco-unit-test        unit test of the request tracker (-faults: each tracker fault must fail it)"
-	@echo "  status-probe         STATUS against the result pieces still owed, release 1.1 RTL (-eco: patched RTL)"
+	@echo "  eco-scan-shift, eco-scan-boundary  scan checks of the ECO's top"
+	@echo "  unit-test-faults     the request tracker's unit test on each fault of tests/cases/status, which it must fail"
+	@echo "  status-probe         STATUS against the result pieces still owed in the bench's runs"
 	@echo "  lock                 locked limits against the shared copy"
 	@echo "  ci                   the checks that run on every landing (.ci/run)"
 	@echo "  clean                remove the build outputs of both levels"
@@ -124,15 +124,16 @@ UNIT_barycentric := rtl/bci_pkg.sv rtl/fp/bci_fp32_add.sv rtl/fp/bci_fp32_mul.sv
 UNIT_reciprocal := rtl/bci_pkg.sv rtl/slice/bci_reciprocal.sv
 UNIT_fp32 := rtl/bci_pkg.sv rtl/fp/bci_fp32_add.sv rtl/fp/bci_fp32_mul.sv rtl/slice/bci_lane.sv
 UNIT_store_banks := rtl/lib/bci_clock_gate.sv rtl/lib/bci_sram_256x64.sv rtl/slice/bci_store_banks.sv
+UNIT_request_tracker := rtl/top/bci_request_tracker.sv
 UNIT_OPTIONS_fp32 := --two-state=random:1
 
 unit-tests:
 	@mkdir -p $(BUILD)/unit
-	@for unit in barycentric reciprocal fp32 store_banks; do \
+	@for unit in barycentric reciprocal fp32 store_banks request_tracker; do \
 	  options=""; \
 	  case $$unit in barycentric) files="$(UNIT_barycentric)";; reciprocal) files="$(UNIT_reciprocal)";; \
 	    fp32) files="$(UNIT_fp32)"; options="$(UNIT_OPTIONS_fp32)";; \
-	    store_banks) files="$(UNIT_store_banks)";; esac; \
+	    store_banks) files="$(UNIT_store_banks)";; request_tracker) files="$(UNIT_request_tracker)";; esac; \
 	  printf '%s\n' tests/unit/bci_$${unit}_tb.sv $$files > $(BUILD)/unit/$$unit.f; \
 	  echo "unit test: $$unit"; \
 	  $(call simulate,$(BUILD)/unit/$$unit.f,bci_$${unit}_tb,1,$$options) > $(BUILD)/unit/$$unit.log 2>&1; \
@@ -161,13 +162,18 @@ $(BUILD)/goldeye_bci/synth/goldeye_bci.v: $(BUILD)/goldeye_bci/synth/inputs.sha2
 # Layout stages
 include flow/layout.mk
 
-# Functional ECO of release 1.2: the patched sources, their synthesis and the ECO on the routed top
-# The RTL and the bench stay as released, and the patches in eco/ are applied to copies.
+# Functional ECO stage on the routed top, kept for the block's next functional change
+# ECO_PATCHES names that change's patches to rtl/ and tb/, which are applied to copies in
+# $(BUILD)/eco/src, and ECO_NEW_FILES the RTL files that they add (as rtl/...). The stage starts from
+# ECO_START_DB (flow/eco.mk), by default this checkout's routed top. With no patch it finds no
+# changed register and writes an empty edit list.
 ECO := $(BUILD)/eco
 ECO_SOURCE := $(ECO)/src
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
-RTL_goldeye_bci_eco := $(call json_list,designs/goldeye_bci_eco.json,files)
-ECO_TOP_UNITS := $(TOP_UNITS),u_tracker
+ECO_PATCHES ?=
+ECO_NEW_FILES ?=
+ECO_TOP_UNITS ?= $(TOP_UNITS)
+RTL_goldeye_bci_eco := $(foreach file,$(RTL_goldeye_bci),$(if $(filter rtl/lib/bci_clock_gate.sv,$(file)),$(file),$(ECO_SOURCE)/$(file))) \
+  $(addprefix $(ECO_SOURCE)/,$(ECO_NEW_FILES))
 
 .PHONY: eco-source eco-synth
 
@@ -175,9 +181,9 @@ eco-source: $(ECO_SOURCE)/stamp.sha256
 
 $(ECO_SOURCE)/stamp.sha256: FORCE
 	@mkdir -p $(ECO_SOURCE)
-	@sha256sum $(ECO_PATCHES) $$(find rtl tb -type f | sort) > $(ECO_SOURCE)/stamp.new
+	@{ sha256sum $(ECO_PATCHES) $$(find rtl tb -type f | sort); echo 'ECO_PATCHES=$(ECO_PATCHES)'; } > $(ECO_SOURCE)/stamp.new
 	@if cmp -s $(ECO_SOURCE)/stamp.new $@; then rm $(ECO_SOURCE)/stamp.new; else \
-	  echo "eco: applying $(ECO_PATCHES) to copies of rtl and tb in $(ECO_SOURCE)"; \
+	  echo "eco: applying '$(ECO_PATCHES)' to copies of rtl and tb in $(ECO_SOURCE)"; \
 	  rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb && cp -r rtl tb $(ECO_SOURCE)/ && \
 	  for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SOURCE) -p1 < $$patch || exit 1; done && \
 	  mv $(ECO_SOURCE)/stamp.new $@; fi
@@ -188,7 +194,7 @@ $(ECO)/synth/inputs.sha256: $(ECO_SOURCE)/stamp.sha256 FORCE | $(PLATFORM_STAMP)
 	@mkdir -p $(@D)
 	@printf '%s\n' $(call synthesis_files,goldeye_bci_eco) \
 	  > $(@D)/files.f
-	@sha256sum $$(cat $(@D)/files.f) $(@D)/files.f designs/goldeye_bci_eco.json \
+	@sha256sum $$(cat $(@D)/files.f) $(@D)/files.f \
 	  flow/constraints/goldeye_bci.sdc tools/synth.tcl tools/eco.mk $(PLATFORM_STAMP) \
 	  $(BUILD)/bci_slice/final/views/bci_slice_slow.lib > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -197,8 +203,8 @@ $(ECO)/synth/goldeye_bci.v: $(ECO)/synth/inputs.sha256 | $(PLATFORM_STAMP)
 	$(call synthesize_into,goldeye_bci,$(ECO)/synth,$(ECO_TOP_UNITS),leak_price=0.04 \
 	  blackbox=bci_slice macro_libs=$(BUILD)/bci_slice/final/views/bci_slice_slow.lib)
 
-# Equivalence of the top's routed netlist with its RTL: release 1.1's, and the ECO's with the patched RTL
-.PHONY: equiv-top equiv-eco equiv-eco-fault equiv-top-run
+# Equivalence of the top's routed netlist with its RTL, and of the ECO's with the patched RTL
+.PHONY: equiv-top equiv-eco equiv-top-run
 TOP_NETLIST_EQUIV ?= $(BUILD)/goldeye_bci/final/goldeye_bci.v
 equiv-top:
 	$(call top_equivalence,goldeye_bci,$(TOP_NETLIST_EQUIV),$(BUILD)/goldeye_bci/synth/stages,$(realpath $(BUILD))/equiv_top)
@@ -206,38 +212,17 @@ equiv-top:
 equiv-eco: eco-source
 	$(call top_equivalence,goldeye_bci_eco,$(ECO)/goldeye_bci/final/goldeye_bci.v,$(ECO)/synth/stages,$(realpath $(BUILD))/eco/equiv)
 
-# Fail the ECO's check on release 1.1's routed top, which lacks the new bit
-equiv-eco-fault: eco-source
-	@mkdir -p $(ECO)
-	@$(MAKE) --no-print-directory equiv-top-run EQUIV_DESIGN=goldeye_bci_eco \
-	  EQUIV_NETLIST=$(BUILD)/goldeye_bci/final/goldeye_bci.v EQUIV_STAGES=$(ECO)/synth/stages \
-	  EQUIV_DIR=$(realpath $(BUILD))/eco/equiv_fault > $(ECO)/equiv_fault.out 2>&1; status=$$?; \
-	  cat $(ECO)/equiv_fault.out; $(call found_different,$(ECO)/equiv_fault.out,$$status)
-
 equiv-top-run:
 	$(call top_equivalence,$(EQUIV_DESIGN),$(EQUIV_NETLIST),$(EQUIV_STAGES),$(EQUIV_DIR))
 
-# STATUS against the result pieces still owed, seen inside the block in the bench's runs: release
-# 1.1's RTL, and the patched RTL, on which bit 2 must never read zero while a piece is owed
-.PHONY: status-probe status-probe-eco
+# STATUS against the result pieces still owed, seen inside the block in the bench's runs: bit 2
+# must never read zero while a piece is owed
+.PHONY: status-probe
 status-probe:
-	scripts/status_probe.sh --out $(BUILD)/status_probe/release
+	scripts/status_probe.sh --out $(BUILD)/status_probe/rtl --expect-bit2
 
-status-probe-eco: eco-source
-	scripts/status_probe.sh --rtl $(ECO_SOURCE)/rtl --out $(BUILD)/status_probe/eco --expect-bit2
-
-# Checks of the ECO's top beside the release 1.1 slice, as the base's targets make them
-.PHONY: eco-bench-list eco-four-state eco-scan-shift eco-scan-boundary eco-flat-timing eco-check-levels \
-  eco-package eco-package-readback
-ECO_SIGNOFF := $(BUILD)/signoff/goldeye_bci_eco
-ECO_BENCH_FILES := $(call json_list,designs/goldeye_bci_eco.json,bench files)
-
-eco-bench-list: eco-source
-	@printf '%s\n' $(RTL_goldeye_bci_eco) tb/models/fakeram_256x64.v $(ECO_BENCH_FILES) > $(ECO_SOURCE)/goldeye_bci_tb.f
-
-eco-four-state: eco-bench-list
-	scripts/four_state_check.sh $(ECO_SOURCE)/goldeye_bci_tb.f
-
+# Checks of an ECO's top beside the slice, as the base's targets make them
+.PHONY: eco-scan-shift eco-scan-boundary
 eco-scan-shift: $(PLATFORM_STAMP)
 	scripts/scan_shift.sh --out $(ECO)/scan/goldeye_bci goldeye_bci $(ECO)/goldeye_bci/final/goldeye_bci.v \
 	  $(SLICE_NETLIST)
@@ -245,37 +230,14 @@ eco-scan-shift: $(PLATFORM_STAMP)
 eco-scan-boundary:
 	scripts/scan_boundary.sh $(ECO) --reports $(ECO)/checks/scan_boundary
 
-eco-flat-timing:
-	scripts/flat_timing.sh --jobs 3 --top-out $(ECO_SIGNOFF) --reports $(ECO)/checks/flat
+# Unit test of the request tracker on each fault of tests/cases/status, each of which it must fail
+.PHONY: unit-test-faults
+UNIT_FAULTS := $(BUILD)/unit/faults
 
-eco-check-levels:
-	python3 scripts/check_levels.py --top-def $(ECO_SIGNOFF)/layout/final.def --top-report $(ECO_SIGNOFF)/report.json
-
-eco-package:
-	scripts/package.sh $(ECO) $(ECO)/package
-
-eco-package-readback:
-	scripts/package_readback.sh $(ECO)/package/goldeye_bci $(PLATFORM_DIR) \
-	  --signoff $(ECO_SIGNOFF)/report.json --reports $(ECO)/checks/readback
-
-# Unit test of the request tracker, from the patched copy, and its run on each fault of
-# tests/cases/status, each of which it must fail
-.PHONY: eco-unit-test eco-unit-test-faults
-ECO_UNIT := $(ECO)/unit
-
-eco-unit-test: eco-source
-	@mkdir -p $(ECO_UNIT)
-	@printf '%s\n' tests/unit/bci_request_tracker_tb.sv $(ECO_SOURCE)/rtl/top/bci_request_tracker.sv \
-	  > $(ECO_UNIT)/request_tracker.f
-	@echo "unit test: request_tracker"
-	@$(call simulate,$(ECO_UNIT)/request_tracker.f,bci_request_tracker_tb,1,) \
-	  > $(ECO_UNIT)/request_tracker.log 2>&1; status=$$?; tail -1 $(ECO_UNIT)/request_tracker.log; \
-	  grep -q '^PASS' $(ECO_UNIT)/request_tracker.log && [ $$status -eq 0 ]
-
-eco-unit-test-faults: eco-source
+unit-test-faults:
 	@for fault in tests/cases/status/*.patch; do \
-	  name=$$(basename $$fault .patch); folder=$(ECO_UNIT)/$$name; \
-	  rm -rf $$folder && mkdir -p $$folder && cp -r $(ECO_SOURCE)/rtl $$folder/ && \
+	  name=$$(basename $$fault .patch); folder=$(UNIT_FAULTS)/$$name; \
+	  rm -rf $$folder && mkdir -p $$folder && cp -r rtl $$folder/ && \
 	  patch -s -d $$folder -p1 < $$fault || exit 1; \
 	  printf '%s\n' tests/unit/bci_request_tracker_tb.sv $$folder/rtl/top/bci_request_tracker.sv > $$folder/files.f; \
 	  $(call simulate,$$folder/files.f,bci_request_tracker_tb,1,) > $$folder/run.log 2>&1; status=$$?; \
@@ -284,19 +246,18 @@ eco-unit-test-faults: eco-source
 	  else echo "unit test fault $$name: NOT caught"; exit 1; fi; \
 	done
 
-# Picture of the ECO's top for the README, its added cells and flops in red
+# Picture of an ECO's top, its added cells and flops in red
 .PHONY: eco-picture
-ECO_MARK := ^eco_|^u_tracker/|drop_derivative|status\[2\]
+ECO_MARK ?= ^eco_
 
 eco-picture:
-	@echo "layout: picture of the ECO's top in doc/images/goldeye_bci_eco.png, log in $(BUILD)/pictures/goldeye_bci_eco.log"
-	@mkdir -p doc/images $(BUILD)/pictures
+	@echo "layout: picture of the ECO's top in $(BUILD)/pictures/goldeye_bci_eco.png, log in $(BUILD)/pictures/goldeye_bci_eco.log"
+	@mkdir -p $(BUILD)/pictures
 	@$(PYTHON_EXE) scripts/gds_picture.py --gds $(ECO)/goldeye_bci/final/goldeye_bci.gds --lef $(bci_slice_LEFS) \
 	  --top goldeye_bci --def $(ECO)/goldeye_bci/final/goldeye_bci.def --mark '$(ECO_MARK)' \
 	  --output $(BUILD)/pictures/goldeye_bci_eco.png --width 800 \
 	  > $(BUILD)/pictures/goldeye_bci_eco.log 2>&1 || { tail -5 $(BUILD)/pictures/goldeye_bci_eco.log; exit 1; }
 	@tail -2 $(BUILD)/pictures/goldeye_bci_eco.log
-	@$(CONVERT) $(BUILD)/pictures/goldeye_bci_eco.png -dither None -colors 32 -strip doc/images/goldeye_bci_eco.png
 
 include flow/eco.mk
 

@@ -14,8 +14,8 @@ gives release 1.0's figure beside.
 Hand-off package
 ----------------
 
-``make package`` writes one folder for each level under ``build/package/``, and ``make
-eco-package`` the release 1.2 folders, with the ECO's top, under ``build/eco/package/``. Each folder holds a
+``make package`` writes one folder for each level under ``build/package/``. Release 1.2's package
+was written from its ECO's top by commit da00d6b (see the README for its rebuild). Each folder holds a
 ``manifest.txt`` with the commit that the views were built from and a line for every file (size,
 SHA-256 and content), and a ``SHA256SUMS`` that ``sha256sum -c`` reads.
 
@@ -318,14 +318,6 @@ Every view is built from a clean checkout by make, with the tools listed in the 
      - the same for the top, which reads the slice's views, in ``build/goldeye_bci/final/``
    * - ``make package``
      - both packages from those, with manifests and checksums
-   * - ``make eco-source``, ``make eco-synth``
-     - the release 1.2 patches applied to copies of the RTL and the testbench, and the patched
-       top's synthesis, in ``build/eco/``
-   * - ``make eco-final eco-views eco-gds``
-     - the ECO on release 1.1's routed top, with its views and merged GDS in
-       ``build/eco/goldeye_bci/final/``
-   * - ``make eco-package``
-     - the release 1.2 packages, with the ECO's top and release 1.1's slice
    * - ``make signoff``
-     - all of the above, sign-off of release 1.1's two levels and of the ECO, the release 1.2
-       package read-back and the project's own checks on release 1.2
+     - all of the above, sign-off of both levels, the package read-back and the project's own
+       checks

@@ -783,11 +783,11 @@ was cut or added to reach a size.
 Verification
 ------------
 
-The testbench, its twelve runs and the reference model are described with the testbench. In
-release 1.2 the bench is the patched copy that ``make eco-source`` writes: a background reader
+The testbench, its twelve runs and the reference model are described with the testbench. Since
+release 1.2 a background reader
 compares ``STATUS`` with the bench's model in ``workload``, ``derivative``, ``mixed`` and ``drop``,
 and ``registers`` ends with a sweep of timed ``STATUS`` reads around derivative last requests. The
-request tracker also has a unit test of its own (``make eco-unit-test``). This section gives the
+request tracker also has a unit test of its own (in ``make unit-tests``, and ``make unit-test-faults`` on its three faults). This section gives the
 arguments that the mutant and coverage checks leave to the design.
 
 Surviving mutants

@@ -1,7 +1,7 @@
 # Goldeye-BCI functional ECO on the routed top
 
 ECO_LEVEL := $(ECO)/goldeye_bci
-ECO_START_DB := $(BUILD)/goldeye_bci/final/goldeye_bci.odb
+ECO_START_DB ?= $(BUILD)/goldeye_bci/final/goldeye_bci.odb
 ECO_START_DEF := $(ECO)/start/goldeye_bci.def
 ECO_EDITS := $(ECO_LEVEL)/eco_edits.tcl
 ECO_LEFS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
@@ -54,7 +54,7 @@ define eco_run
 endef
 
 # Start layout
-$(ECO_LEVEL)/5_0_eco_start.sha256: $(BUILD)/goldeye_bci/final/goldeye_bci.def FORCE
+$(ECO_LEVEL)/5_0_eco_start.sha256: $(ECO_START_DB) FORCE
 	$(call eco_stamp,5_0_eco_start,flow/eco/start.tcl $(ECO_START_DB))
 
 $(ECO_START_DEF): $(ECO_LEVEL)/5_0_eco_start.sha256

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Sign-off of release 1.1 and of its release 1.2 ECO
+# Sign-off of both levels and the project's own checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -46,37 +46,31 @@ signoff_level() {
   [[ $verdict == PASS ]]
 }
 
-# Build both levels of release 1.1 to GDS
+# Build both levels to GDS
 # The top is built in a make run of its own, so that its synthesis reads the slice's views.
 step technology make technology
 step layout-slice make final-slice
 step layout-top make final-top
 
-# Run the sign-off command on each level of release 1.1, the slice first
+# Run the sign-off command on each level, the slice first
 step signoff-slice signoff_level bci_slice
 step signoff-top signoff_level goldeye_bci
 
-# Build the release 1.2 ECO on release 1.1's routed top, and run the sign-off command on it
-step eco-synth make eco-synth
-step eco-layout make eco-final eco-views eco-gds
-step signoff-eco signoff_level goldeye_bci_eco
+# Write the hand-off package and read the top's back
+step package make package
+step package-readback make package-readback
 
-# Write the release 1.2 hand-off package and read the top's back
-step package make eco-package
-step package-readback make eco-package-readback
-
-# Run the project's own checks on release 1.2
-step equiv-eco make equiv-eco
-step equiv-eco-fault make equiv-eco-fault
-step status-probe make status-probe-eco
+# Run the project's own checks
+step equiv-top make equiv-top
+step status-probe make status-probe
 step scan-shift-slice make scan-shift-slice
-step scan-shift-top make eco-scan-shift
-step four-state make eco-four-state
+step scan-shift-top make scan-shift-top
+step four-state scripts/four_state_check.sh
 step mutant-proofs make mutant-proofs
 step mutant-store-reach make mutant-store-reach
-step flat-timing make eco-flat-timing
-step scan-boundary make eco-scan-boundary
-step levels make eco-check-levels
+step flat-timing make flat-timing
+step scan-boundary make scan-boundary
+step levels make check-levels
 step floorplan make check-floorplan
 step withdrawn-shape make check-shape
 

@@ -21,14 +21,11 @@ while [[ $# -gt 0 ]]; do
 done
 mkdir -p "$out"
 
-# List the sources as the bench's file list names them, the tracker after the router where present
+# List the sources as the bench's file list names them
 {
   while read -r file; do
     case $file in
-      rtl/*) echo "$rtl/${file#rtl/}"
-        if [[ $file == rtl/top/bci_request_router.sv && -f $rtl/top/bci_request_tracker.sv ]]; then
-          echo "$rtl/top/bci_request_tracker.sv"
-        fi ;;
+      rtl/*) echo "$rtl/${file#rtl/}" ;;
       tb/models/*) echo "$file" ;;
       tb/*) echo "$bench/${file#tb/}" ;;
     esac

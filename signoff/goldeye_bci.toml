@@ -67,3 +67,19 @@ reason = "held in flops without reset while the synchronized request or acknowle
 [[goal]]
 figure = "power_mw"
 max = 242
+
+# faults of STATUS bit 2, each planted in rtl/ of a copy of the project
+[[fault]]
+name = "half_not_counted"
+build = "patch -s -p1 < tests/cases/status/half_not_counted.patch"
+fails = "bench"
+
+[[fault]]
+name = "set_late"
+build = "patch -s -p1 < tests/cases/status/set_late.patch"
+fails = "bench"
+
+[[fault]]
+name = "drop_not_paid"
+build = "patch -s -p1 < tests/cases/status/drop_not_paid.patch"
+fails = "bench"

@@ -69,6 +69,7 @@ module bci_traffic (
   localparam int POLICY_OVERTAKE = 3;
   localparam int POLICY_SINGLE = 4;
   localparam int POLICY_PAIR = 5;
+  localparam int POLICY_TIMED = 6;
 
   // what a port does in one cycle
   localparam int CYCLE_TRANSFER = 0;
@@ -94,6 +95,16 @@ module bci_traffic (
   // behind a full slice, so an early reuse of the handle is seen.
   localparam int TURN_DISTANCE = 56;
   localparam int TURN_HOLD = 128;
+
+  // STATUS model, one entry per clk cycle
+  localparam int STATUS_HISTORY = 8192;
+  localparam int FLIGHT_START = 3;
+
+  // The interface gives no cycle for the count of a drop or for bit 0 after the last result. A drop
+  // counts as settled DROP_SETTLE_CYCLES after it is retired, and bit 0 as clear QUAD_SETTLE_CYCLES
+  // after the last piece of the last request of every quad.
+  localparam int DROP_SETTLE_CYCLES = 16;
+  localparam int QUAD_SETTLE_CYCLES = 16;
 
   // progress limits
   localparam int STALL_CYCLES = 4000;
@@ -134,6 +145,8 @@ module bci_traffic (
   int unsigned  random_state = 32'h1234_5678;
   int           window_start_percent = 40;
   int           window_end_percent = 90;
+  int           timed_cycle = 0;
+  bit           quads_one_at_a_time = 1'b0;
 
   // status read by the testbench
   int           errors = 0;
@@ -178,6 +191,7 @@ module bci_traffic (
   int           line_tag [MAX_LINES];
   int           line_accept_cycle [MAX_LINES];
   int           line_value_cycle [MAX_LINES];
+  int           line_done_cycle [MAX_LINES];
   bit           quad_accepted [MAX_QUADS];
   int           quad_transfer_cycle [MAX_QUADS];
   int           quad_handle [MAX_QUADS];
@@ -211,6 +225,21 @@ module bci_traffic (
   int           pair_first = 0;
   int           outstanding = 0;
   int           last_event_cycle = 0;
+
+  // STATUS model
+  logic [2:0]   status_known [STATUS_HISTORY];
+  logic [2:0]   status_value [STATUS_HISTORY];
+  int           status_cycle [STATUS_HISTORY];
+  int           flight_change [STATUS_HISTORY];
+  int           requests_in_flight = 0;
+  int           drop_accept_cycles [2][$];
+  int           drops_settle_cycle = -1;
+  int           quads_open = 0;
+  int           quads_held = 0;
+  int           last_quad_done_cycle = -1;
+  bit           header_seen = 1'b0;
+  int           latest_primitive = -1;
+  bit           latest_primitive_announced = 1'b0;
 
   // reset tracking
   bit           reset_previous = 1'b0;
@@ -252,6 +281,12 @@ module bci_traffic (
     end
     for (int tag = 0; tag < TAGS; tag++) begin
       tag_owner[tag] = TAG_FREE;
+    end
+    for (int index = 0; index < STATUS_HISTORY; index++) begin
+      status_cycle[index] = -1;
+      status_known[index] = '0;
+      status_value[index] = '0;
+      flight_change[index] = 0;
     end
   end
 
@@ -536,6 +571,7 @@ module bci_traffic (
       port_turn[port] = 0;
       port_list[port] = 0;
     end
+    latest_primitive = -1;
     lines_accepted = 0;
     lines_done = 0;
     values_seen = 0;
@@ -696,6 +732,9 @@ module bci_traffic (
     if (policy == POLICY_PAIR && (!pair_open || (line != pair_first && line != pair_first + 1))) begin
       return CYCLE_BENCH;
     end
+    if (policy == POLICY_TIMED && (line != single_next || outstanding != 0 || cycle < timed_cycle)) begin
+      return CYCLE_BENCH;
+    end
     return CYCLE_TRANSFER;
   endfunction
 
@@ -747,7 +786,7 @@ module bci_traffic (
                        line_words[item][15:12], quad_handle[quad][5:0]};
     port_active[port] = 1'b1;
     outstanding++;
-    if (policy == POLICY_SINGLE || policy == POLICY_PAIR) begin
+    if (policy == POLICY_SINGLE || policy == POLICY_PAIR || policy == POLICY_TIMED) begin
       single_next++;
     end
   endfunction
@@ -893,6 +932,7 @@ module bci_traffic (
     if (item == ITEM_DROP) begin
       drops_accepted++;
       drops_since_reset++;
+      drop_accept_cycles[port].push_back(cycle);
       dropped_tags.push_back(int'(port_word[port][23:12]));
       dropped_tag_cycles.push_back(cycle);
       return;
@@ -903,6 +943,10 @@ module bci_traffic (
       line_accept_cycle[item] = cycle;
       lines_accepted++;
       requests_since_reset++;
+      flight_change[(cycle + FLIGHT_START) % STATUS_HISTORY]++;
+      if (line_last(item)) begin
+        quads_held--;
+      end
       if (line_last(item) && quad_values_seen[quad] < quad_lines_accepted[quad]) begin
         last_requests_ahead++;
       end
@@ -931,6 +975,8 @@ module bci_traffic (
             break;
           end
           drop_pending[-1 - item]--;
+          void'(drop_accept_cycles[port].pop_front());
+          drops_settle_cycle = cycle + DROP_SETTLE_CYCLES;
         end
         void'(port_fifo_item[port].pop_front());
         void'(port_fifo_cycle[port].pop_front());
@@ -952,10 +998,18 @@ module bci_traffic (
   // Result checks
   function automatic void complete_line(int line);
     line_state[line] = LINE_DONE;
+    line_done_cycle[line] = cycle;
     tag_owner[line_tag[line]] = TAG_FREE;
     lines_done++;
     outstanding--;
     single_ready_cycle = cycle + 4;
+
+    // A request counts in bit 2 through the cycle after its last piece
+    flight_change[(cycle + 2) % STATUS_HISTORY]--;
+    if (line_last(line)) begin
+      quads_open--;
+      last_quad_done_cycle = cycle;
+    end
   endfunction
 
   function automatic int owner_of(int port, int tag, string what);
@@ -1116,6 +1170,10 @@ module bci_traffic (
     quad_announced[quad] = 1'b1;
     quad_announce_cycle[quad] = cycle;
     quads_announced++;
+    quads_held++;
+    if (quad_primitive[quad] == latest_primitive) begin
+      latest_primitive_announced = 1'b1;
+    end
   endfunction
 
   // Rasterizer side
@@ -1137,6 +1195,9 @@ module bci_traffic (
 
   function automatic void accept_setup();
     setup_active = 1'b0;
+    if (setup_next < MAX_BEATS && beat_is_header[setup_next]) begin
+      header_seen = 1'b1;
+    end
     if (setup_next < MAX_BEATS && beat_stall[setup_next]) begin
       setup_stall_left = setup_stall_cycles;
     end
@@ -1149,6 +1210,9 @@ module bci_traffic (
       return;
     end
     port_idle_kind[PORT_QUAD] = (quad_next < quad_total) ? CYCLE_BENCH : CYCLE_EMPTY;
+    if (quads_one_at_a_time && quads_open > 0) begin
+      return;
+    end
     if (quad_next < quad_total && !(quad_gap_percent > 0 && chance(quad_gap_percent))) begin
       int handle = quads_since_reset % HANDLES;
       if (drop_pending[handle] == 0) begin
@@ -1171,6 +1235,11 @@ module bci_traffic (
     quad_transfer_cycle[quad_next] = cycle;
     quad_handle[quad_next] = handle;
     quad_active = 1'b0;
+    quads_open++;
+    if (quad_primitive[quad_next] != latest_primitive) begin
+      latest_primitive = quad_primitive[quad_next];
+      latest_primitive_announced = 1'b0;
+    end
     quad_next++;
     quads_accepted++;
     quads_since_reset++;
@@ -1256,6 +1325,7 @@ module bci_traffic (
     end
     dropped_tags.delete();
     dropped_tag_cycles.delete();
+    clear_status_model();
   endfunction
 
   function automatic void drive_pins();
@@ -1273,6 +1343,71 @@ module bci_traffic (
     $display("cycle %0d: %s: setup %0d/%0d, quads %0d/%0d, requests %0d/%0d accepted, %0d done",
              cycle, case_name, setup_next, beat_total, quad_next, quad_total, lines_accepted, line_total,
              lines_done);
+  endfunction
+
+  // STATUS model
+  function automatic void clear_status_model();
+    for (int index = 0; index < STATUS_HISTORY; index++) begin
+      flight_change[index] = 0;
+    end
+    requests_in_flight = 0;
+    drop_accept_cycles[0].delete();
+    drop_accept_cycles[1].delete();
+    drops_settle_cycle = -1;
+    quads_open = 0;
+    quads_held = 0;
+    last_quad_done_cycle = -1;
+    header_seen = 1'b0;
+    latest_primitive = -1;
+    latest_primitive_announced = 1'b0;
+  endfunction
+
+  // Record what the bench knows of each STATUS bit in this cycle, from transfers of earlier cycles
+  // and results up to this one. Bit 2 follows the rule of the interface exactly. Bits 0 and 1 are
+  // known only where the ports leave no doubt.
+  function automatic void model_status();
+    int index = cycle % STATUS_HISTORY;
+    bit drop_unsettled = cycle <= drops_settle_cycle;
+    logic [2:0] known = 3'b000;
+    logic [2:0] value = 3'b000;
+
+    // Count the requests of bit 2
+    requests_in_flight += flight_change[index];
+    flight_change[index] = 0;
+    for (int port = 0; port < 2; port++) begin
+      if (drop_accept_cycles[port].size() > 0 && drop_accept_cycles[port][0] + FLIGHT_START <= cycle) begin
+        drop_unsettled = 1'b1;
+      end
+    end
+    if (requests_in_flight > 0) begin
+      known[2] = 1'b1;
+      value[2] = 1'b1;
+    end else if (!drop_unsettled) begin
+      known[2] = 1'b1;
+    end
+
+    // A quad announced and not yet given its last request, or no quad left at all
+    if (quads_held > 0) begin
+      known[0] = 1'b1;
+      value[0] = 1'b1;
+    end else if (quads_open == 0 && (last_quad_done_cycle < 0 || cycle >= last_quad_done_cycle + QUAD_SETTLE_CYCLES)) begin
+      known[0] = 1'b1;
+    end
+
+    // The primitive of the newest quad, once announced, stays open until a quad of another one arrives
+    if (latest_primitive_announced) begin
+      known[1] = 1'b1;
+      value[1] = 1'b1;
+    end else if (!header_seen) begin
+      known[1] = 1'b1;
+    end
+
+    if (rst_n !== 1'b1) begin
+      known = 3'b000;
+    end
+    status_cycle[index] = cycle;
+    status_known[index] = known;
+    status_value[index] = value;
   endfunction
 
   // One step per clk cycle, in the middle of the cycle
@@ -1336,6 +1471,7 @@ module bci_traffic (
 
     // Check the outputs of this cycle
     check_results();
+    model_status();
     take_announcement();
     retire_drops();
     release_dropped_tags();

@@ -19,6 +19,7 @@ rtl/top/bci_clk_registers.sv
 rtl/top/bci_quad_intake.sv
 rtl/top/bci_register_port.sv
 rtl/top/bci_request_router.sv
+rtl/top/bci_request_tracker.sv
 rtl/top/bci_result_gather.sv
 rtl/top/bci_setup_steering.sv
 rtl/top/bci_skid_buffer.sv

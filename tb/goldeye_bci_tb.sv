@@ -19,6 +19,20 @@ module goldeye_bci_tb;
   localparam real REGISTER_PHASE_NS = 1.37;
   localparam int SATURATING_DROPS = 65600;
 
+  // STATUS reads
+  localparam int RISE_HISTORY = 8192;
+  localparam real EDGE_MARGIN_NS = 0.02;
+  localparam int IDLE_REGISTER_CYCLES = 4;
+  localparam int STATUS_GAP_MIN = 36;
+  localparam int SWEEP_OFFSETS = 24;
+
+  // Aim the read window at the two cycles after the value beat of an uncontended derivative
+  // request (cycle 14 after acceptance) and before its derivative half (cycle 17). The edge
+  // offsets give the first and the last window in which bit 2 must read set.
+  localparam int GAP_OFFSET = 15;
+  localparam int FIRST_SET_OFFSET = 3;
+  localparam int LAST_SET_OFFSET = 17;
+
   // clocks and resets
   logic         clk = 1'b0;
   logic         reg_clk = 1'b0;
@@ -79,6 +93,18 @@ module goldeye_bci_tb;
   real          last_register_edge = 0.0;
   bit           clk_reset_done = 1'b0;
   bit           register_reset_done = 1'b0;
+
+  // STATUS reader
+  semaphore     register_port = new(1);
+  bit           status_reader_on = 1'b0;
+  bit           status_reader_running = 1'b0;
+  int unsigned  status_random = 32'h6A09_E667;
+  int           status_reads = 0;
+  int           status_narrow_reads = 0;
+  int           status_compared [3] = '{0, 0, 0};
+  int           status_compared_set [3] = '{0, 0, 0};
+  real          rise_ns [RISE_HISTORY];
+  int           last_rise_cycle = 0;
 
   goldeye_bci dut (
     .clk               (clk),
@@ -195,6 +221,18 @@ module goldeye_bci_tb;
       last_register_edge = $realtime / 1ns;
       #(REGISTER_PERIOD_NS / 2.0 * 1ns);
     end
+  end
+
+  // Record the time at which each clk cycle begins
+  initial begin
+    for (int index = 0; index < RISE_HISTORY; index++) begin
+      rise_ns[index] = 0.0;
+    end
+  end
+
+  always @(posedge clk) begin
+    last_rise_cycle = u_traffic.cycle + 1;
+    rise_ns[last_rise_cycle % RISE_HISTORY] = $realtime / 1ns;
   end
 
   // Move an asynchronous reset edge off both clocks' edges, so that every simulator sees one order.
@@ -455,6 +493,7 @@ module goldeye_bci_tb;
     while (background_registers) begin
       int unsigned pick = u_traffic.next_random();
       repeat (pick % 16) @(negedge reg_clk);
+      register_port.get(1);
       if (pick[4]) begin
         write_register(ADDRESS_SCRATCH, u_traffic.next_random());
         check_register(ADDRESS_SCRATCH, "SCRATCH");
@@ -467,8 +506,173 @@ module goldeye_bci_tb;
                          u_traffic.quads_since_reset));
         end
       end
+      register_port.put(1);
     end
     background_running = 1'b0;
+  endtask
+
+  // STATUS reads against the model
+
+  // Give the first clk cycle that begins after a time, or -1 when the history no longer holds it
+  function automatic int cycle_after(real time_ns);
+    int found = last_rise_cycle;
+    if (rise_ns[found % RISE_HISTORY] <= time_ns) begin
+      return found + 1;
+    end
+    while (found > 1 && rise_ns[(found - 1) % RISE_HISTORY] > time_ns) begin
+      found--;
+      if (last_rise_cycle - found >= RISE_HISTORY - 2) begin
+        return -1;
+      end
+    end
+    return found;
+  endfunction
+
+  // Give the clk cycles from which the last read may have taken STATUS. After an idle port the value
+  // is taken in the cycle that begins at the second or third clk edge after the second reg_clk edge
+  // with reg_req high; a clk edge within EDGE_MARGIN_NS of that reg_clk edge may count on either
+  // side. Otherwise any cycle from reg_req to reg_ack may hold it.
+  function automatic void read_window(bit narrow, output int first, output int last);
+    if (narrow) begin
+      real register_edge = u_registers.request_ns + 1.5 * REGISTER_PERIOD_NS;
+      int next = cycle_after(register_edge);
+      first = next + 1;
+      last = next + 2;
+      if (next > 1 && rise_ns[next % RISE_HISTORY] - register_edge < EDGE_MARGIN_NS) begin
+        last++;
+      end
+      if (next > 1 && register_edge - rise_ns[(next - 1) % RISE_HISTORY] < EDGE_MARGIN_NS) begin
+        first--;
+      end
+    end else begin
+      first = cycle_after(u_registers.request_ns) - 1;
+      last = cycle_after(u_registers.ack_ns) - 1;
+    end
+  endfunction
+
+  // Plan the first window cycle of a read whose reg_req rises lead reg_clk cycles after this
+  // falling edge of reg_clk
+  function automatic int planned_window(int lead);
+    real register_edge = $realtime / 1ns + (real'(lead) + 1.5) * REGISTER_PERIOD_NS;
+    real last_rise = rise_ns[last_rise_cycle % RISE_HISTORY];
+    real period = last_rise - rise_ns[(last_rise_cycle - 1) % RISE_HISTORY];
+    return last_rise_cycle + $rtoi((register_edge - last_rise) / period) + 2;
+  endfunction
+
+  // Compare each bit with the model where the model holds one known value over the whole window
+  function automatic void check_status_read(logic [31:0] data, int first, int last);
+    string names [3] = '{"bit 0 (a quad is in flight)", "bit 1 (a primitive is open)",
+                         "bit 2 (a request is in flight)"};
+    status_reads++;
+    if (first < 1 || last < first || last - first >= u_traffic.STATUS_HISTORY / 2 || last > u_traffic.cycle) begin
+      fail($sformatf("STATUS read from %0.3f to %0.3f ns has no window in the model (cycles %0d to %0d)",
+                     u_registers.request_ns, u_registers.ack_ns, first, last));
+      return;
+    end
+    for (int position = 0; position < 3; position++) begin
+      bit known = 1'b1;
+      logic expected = 1'b0;
+      for (int window_cycle = first; window_cycle <= last && known; window_cycle++) begin
+        int index = window_cycle % u_traffic.STATUS_HISTORY;
+        if (u_traffic.status_cycle[index] != window_cycle || !u_traffic.status_known[index][position]) begin
+          known = 1'b0;
+        end else if (window_cycle == first) begin
+          expected = u_traffic.status_value[index][position];
+        end else if (u_traffic.status_value[index][position] !== expected) begin
+          known = 1'b0;
+        end
+      end
+      if (known) begin
+        status_compared[position]++;
+        if (expected) begin
+          status_compared_set[position]++;
+        end
+        if (data[position] !== expected) begin
+          fail($sformatf("STATUS reads %08h from clk cycles %0d to %0d, %s expected %0d", data, first, last,
+                         names[position], expected));
+        end
+      end
+    end
+    if (data[31:3] !== 29'd0) begin
+      fail($sformatf("STATUS reads %08h, bits 31:3 expected clear", data));
+    end
+  endfunction
+
+  // Read STATUS and wait until the model covers the read's window
+  task automatic read_status(output logic [31:0] data, output int first, output int last, output bit narrow);
+    real previous_finish = u_registers.finish_ns;
+    int previous_accesses = u_registers.finished;
+    u_registers.read(ADDRESS_STATUS, data);
+    narrow = previous_accesses > 0 &&
+             u_registers.request_ns - previous_finish >= IDLE_REGISTER_CYCLES * REGISTER_PERIOD_NS;
+    read_window(narrow, first, last);
+    wait (u_traffic.cycle > last);
+    if (narrow) begin
+      status_narrow_reads++;
+    end
+  endtask
+
+  task automatic read_and_check_status();
+    logic [31:0] data;
+    int first;
+    int last;
+    bit narrow;
+    register_port.get(1);
+    read_status(data, first, last, narrow);
+    register_port.put(1);
+    if (u_registers.acknowledged) begin
+      check_status_read(data, first, last);
+    end
+  endtask
+
+  task automatic status_reader();
+    status_reader_running = 1'b1;
+    while (status_reader_on) begin
+      status_random = status_random ^ (status_random << 13);
+      status_random = status_random ^ (status_random >> 17);
+      status_random = status_random ^ (status_random << 5);
+      repeat (status_random % 16) @(negedge reg_clk);
+      if (!status_reader_on) begin
+        break;
+      end
+      read_and_check_status();
+    end
+    status_reader_running = 1'b0;
+  endtask
+
+  function automatic void clear_status_counts();
+    status_reads = 0;
+    status_narrow_reads = 0;
+    status_compared = '{0, 0, 0};
+    status_compared_set = '{0, 0, 0};
+  endfunction
+
+  task automatic start_status_reader();
+    clear_status_counts();
+    status_reader_on = 1'b1;
+    fork
+      status_reader();
+    join_none
+  endtask
+
+  // Report the comparisons, and fail a reader that never compared bit 2
+  function automatic void report_status_reads(string label);
+    $display("cycle %0d: %s: %0d STATUS reads, %0d after an idle port; bit 0 compared %0d times (%0d set), bit 1 %0d (%0d set), bit 2 %0d (%0d set)",
+             u_traffic.cycle, label, status_reads, status_narrow_reads, status_compared[0], status_compared_set[0],
+             status_compared[1], status_compared_set[1], status_compared[2], status_compared_set[2]);
+    if (status_compared[2] == 0) begin
+      fail($sformatf("%s: no STATUS read compared bit 2", label));
+    end
+  endfunction
+
+  // Stop the reader, then read twice more once the pass has settled, where every bit is known
+  task automatic stop_status_reader(string label);
+    status_reader_on = 1'b0;
+    wait (!status_reader_running);
+    repeat (2) begin
+      read_and_check_status();
+    end
+    report_status_reads(label);
   endtask
 
   // Runs
@@ -496,7 +700,9 @@ module goldeye_bci_tb;
     int requests;
     load("workload");
     u_traffic.policy = u_traffic.POLICY_SLICE;
+    start_status_reader();
     run_pass();
+    stop_status_reader("workload");
     check_window(cycles, requests);
     if (cycles <= 0) begin
       return;
@@ -511,7 +717,9 @@ module goldeye_bci_tb;
     int requests;
     load("derivative");
     u_traffic.policy = u_traffic.POLICY_SLICE;
+    start_status_reader();
     run_pass();
+    stop_status_reader("derivative");
     check_window(cycles, requests);
     if (cycles <= 0 || requests <= 0) begin
       return;
@@ -592,9 +800,11 @@ module goldeye_bci_tb;
     fork
       register_background();
     join_none
+    start_status_reader();
     run_pass();
     background_registers = 1'b0;
     wait (!background_running);
+    stop_status_reader("mixed");
     check_quiet_registers(32'h2);
   endtask
 
@@ -604,12 +814,14 @@ module goldeye_bci_tb;
     set_gaps(10);
     u_traffic.drop_percent = 10;
     u_traffic.drops_to_inject = 60;
+    start_status_reader();
     @(posedge clk);
     u_traffic.start_pass();
     for (int index = 0; index < 6; index++) begin
       u_traffic.queue_drop(index % 2);
     end
     wait_pass();
+    stop_status_reader("drop");
     $display("cycle %0d: %0d requests were sent for handles not in flight", u_traffic.cycle,
              u_traffic.drops_accepted);
     if (u_traffic.drops_accepted < 30) begin
@@ -627,6 +839,7 @@ module goldeye_bci_tb;
     u_traffic.policy = u_traffic.POLICY_ALTERNATE;
     set_gaps(0);
     u_traffic.drops_to_inject = 0;
+    start_status_reader();
     @(posedge clk);
     u_traffic.start_pass();
     for (int index = 0; index < SATURATING_DROPS; index++) begin
@@ -634,6 +847,7 @@ module goldeye_bci_tb;
     end
     $display("cycle %0d: %0d dropped requests queued ahead of case warp", u_traffic.cycle, SATURATING_DROPS);
     wait_pass();
+    stop_status_reader("saturating drops");
     u_registers.read_check(ADDRESS_DROP_COUNT, 32'h0000_FFFF, "DROP_COUNT after saturation");
     check_quiet_registers(32'h2);
     write_register(ADDRESS_DROP_COUNT, 32'd0);
@@ -717,6 +931,90 @@ module goldeye_bci_tb;
 
     // Check that no access to a reg_clk register or an unused address crossed to clk
     u_registers.check_acknowledge_times();
+    run_status();
+  endtask
+
+  // Read STATUS at offsets from the acceptance of a quad's only request, a derivative request, one
+  // quad at a time. Every even quad aims the read between the request's value beat and its
+  // derivative half, where bit 2 must read set while bit 0 may already read clear. The odd quads
+  // sweep the offsets in turn or take the edge offsets.
+  task automatic run_status();
+    int gap_reads = 0;
+    int gap_quad_clear = 0;
+    load("status");
+    u_traffic.policy = u_traffic.POLICY_TIMED;
+    u_traffic.timed_cycle = 32'h7FFF_FFFF;
+    u_traffic.quads_one_at_a_time = 1'b1;
+    check_register(ADDRESS_IDENT, "IDENT");
+    clear_status_counts();
+    @(posedge clk);
+    u_traffic.start_pass();
+    for (int quad = 0; quad < u_traffic.quad_total; quad++) begin
+      int line = u_traffic.quad_last_line[quad];
+      int offset = GAP_OFFSET;
+      int lead = 1;
+      int first;
+      int last;
+      bit narrow;
+      bit in_gap;
+      logic [31:0] data;
+
+      // Choose the offset
+      if (quad % 4 == 1) begin
+        offset = (quad / 4) % SWEEP_OFFSETS;
+      end else if (quad % 4 == 3) begin
+        offset = (quad % 8 == 3) ? FIRST_SET_OFFSET : LAST_SET_OFFSET;
+      end
+
+      // Wait for the quad and an idle register port
+      wait (u_traffic.quad_announced[quad]);
+      @(negedge reg_clk);
+      while ($realtime / 1ns - u_registers.finish_ns < IDLE_REGISTER_CYCLES * REGISTER_PERIOD_NS) begin
+        @(negedge reg_clk);
+      end
+
+      // Time the request so that the read's window begins offset cycles after its acceptance
+      while (planned_window(lead) - offset < u_traffic.cycle + 2) begin
+        lead++;
+      end
+      u_traffic.timed_cycle = planned_window(lead) - offset;
+      repeat (lead - 1) @(negedge reg_clk);
+      #0.1ns;
+      read_status(data, first, last, narrow);
+      check_status_read(data, first, last);
+
+      // Place the window against the request's value beat and derivative half
+      wait (u_traffic.line_state[line] == u_traffic.LINE_DONE);
+      u_traffic.timed_cycle = 32'h7FFF_FFFF;
+      in_gap = narrow && first > u_traffic.line_value_cycle[line] && last < u_traffic.line_done_cycle[line];
+      $display("cycle %0d: quad %0d: request accepted in cycle %0d, value beat in %0d, derivative half in %0d; STATUS %08h from cycles %0d to %0d%s",
+               u_traffic.cycle, quad, u_traffic.line_accept_cycle[line], u_traffic.line_value_cycle[line],
+               u_traffic.line_done_cycle[line], data, first, last,
+               u_traffic.select_text(in_gap, ", between the two", ""));
+      if (in_gap) begin
+        gap_reads++;
+        if (data[2] !== 1'b1) begin
+          fail($sformatf("STATUS reads %08h between the value beat and the derivative half of quad %0d, bit 2 expected set",
+                         data, quad));
+        end
+        if (data[0] === 1'b0) begin
+          gap_quad_clear++;
+        end
+      end
+    end
+    wait_pass();
+    u_traffic.quads_one_at_a_time = 1'b0;
+    u_traffic.policy = u_traffic.POLICY_ALTERNATE;
+    report_status_reads("status");
+    if (status_compared_set[2] == 0 || status_compared_set[2] == status_compared[2]) begin
+      fail("the STATUS sweep did not compare bit 2 both set and clear");
+    end
+    $display("FIGURE status_reads_between_value_and_half %0d", gap_reads);
+    $display("FIGURE status_quad_bit_clear_between_value_and_half %0d", gap_quad_clear);
+    if (gap_reads < STATUS_GAP_MIN) begin
+      fail($sformatf("only %0d STATUS reads fell between a value beat and its derivative half, at least %0d expected",
+                     gap_reads, STATUS_GAP_MIN));
+    end
   endtask
 
   // Register accesses crossing to clk while rst_n is asserted in each of their cycles. A negative
@@ -957,13 +1255,15 @@ module goldeye_bci_tb;
     end
     u_traffic.random_state = 32'h9E37_79B9 ^ 32'(seed * 32'h85EB_CA6B);
     u_registers.random_state = 32'h2545_F491 ^ 32'(seed * 32'hC2B2_AE35);
+    status_random = 32'h6A09_E667 ^ 32'(seed * 32'h9E37_79B9);
     case (test_name)
       "workload":   watchdog_cycles = 12000;
       "derivative": watchdog_cycles = 10000;
       "large":      watchdog_cycles = 30000;
       "mixed":      watchdog_cycles = 20000;
       "drop":       watchdog_cycles = 60000;
-      "registers":  watchdog_cycles = 20000;
+      "registers":  watchdog_cycles = 40000;
+      "status":     watchdog_cycles = 30000;
       "resets":     watchdog_cycles = 60000;
       default:      watchdog_cycles = 10000;
     endcase
@@ -983,6 +1283,7 @@ module goldeye_bci_tb;
       "mixed":      run_mixed();
       "drop":       run_drop();
       "registers":  run_registers();
+      "status":     run_status();
       "resets":     run_resets();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase

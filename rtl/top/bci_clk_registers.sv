@@ -14,6 +14,7 @@ module bci_clk_registers
   output logic [SLICE_COUNT-1:0] slice_enable,
   input  logic                   quad_in_flight,
   input  logic                   primitive_open,
+  input  logic                   request_in_flight,
   input  logic                   quad_event,
   input  logic [1:0]             dispatch_event,
   input  logic [1:0]             drop_event
@@ -23,7 +24,7 @@ module bci_clk_registers
   logic       quad_seen;
   logic [1:0] dispatch_seen;
   logic [1:0] drop_seen;
-  logic [1:0] status;
+  logic [2:0] status;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -35,7 +36,7 @@ module bci_clk_registers
       quad_seen <= quad_event;
       dispatch_seen <= dispatch_event;
       drop_seen <= drop_event;
-      status <= {primitive_open, quad_in_flight};
+      status <= {request_in_flight, primitive_open, quad_in_flight};
     end
   end
 

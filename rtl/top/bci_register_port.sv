@@ -16,6 +16,7 @@ module bci_register_port
   output logic [SLICE_COUNT-1:0] slice_enable,
   input  logic                   quad_in_flight,
   input  logic                   primitive_open,
+  input  logic                   request_in_flight,
   input  logic                   quad_event,
   input  logic [1:0]             dispatch_event,
   input  logic [1:0]             drop_event
@@ -155,6 +156,7 @@ module bci_register_port
     .slice_enable      (slice_enable),
     .quad_in_flight    (quad_in_flight),
     .primitive_open    (primitive_open),
+    .request_in_flight (request_in_flight),
     .quad_event        (quad_event),
     .dispatch_event    (dispatch_event),
     .drop_event        (drop_event)

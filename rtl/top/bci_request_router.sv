@@ -24,7 +24,8 @@ module bci_request_router
   output logic [SLICE_COUNT-1:0]                        half_bus,
   output logic [SLICE_COUNT-1:0]                        half_high,
   output logic [1:0]                                    dispatch_event,
-  output logic [1:0]                                    drop_event
+  output logic [1:0]                                    drop_event,
+  output logic [1:0]                                    drop_derivative
 );
 
   localparam int HANDLES = 1 << HANDLE_BITS;
@@ -378,6 +379,10 @@ module bci_request_router
       dispatch_event <= go;
       drop_event <= drop;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    drop_derivative <= {head[1].derivative, head[0].derivative};
   end
 
   // Value beats per bus, by decision cycle

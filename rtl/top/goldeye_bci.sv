@@ -193,6 +193,7 @@ module goldeye_bci
   logic [SLICE_COUNT-1:0]                     half_high;
   logic [1:0]                                 dispatch_event;
   logic [1:0]                                 drop_event;
+  logic [1:0]                                 drop_derivative;
 
   bci_request_router u_router (
     .clk                (clk),
@@ -217,7 +218,8 @@ module goldeye_bci
     .half_bus           (half_bus),
     .half_high          (half_high),
     .dispatch_event     (dispatch_event),
-    .drop_event         (drop_event)
+    .drop_event         (drop_event),
+    .drop_derivative    (drop_derivative)
   );
 
   // Results
@@ -245,6 +247,21 @@ module goldeye_bci
     .result_data     ({result1_data, result0_data})
   );
 
+  // Requests in flight
+  logic request_in_flight;
+
+  bci_request_tracker u_tracker (
+    .clk               (clk),
+    .rst_n             (clk_rst_n),
+    .accept            ({vary1_valid & vary1_ready, vary0_valid & vary0_ready}),
+    .accept_derivative ({vary1_data[10], vary0_data[10]}),
+    .drop_event        (drop_event),
+    .drop_derivative   (drop_derivative),
+    .result_valid      ({result1_valid, result0_valid}),
+    .result_hi_valid   ({result1_hi_valid, result0_hi_valid}),
+    .request_in_flight (request_in_flight)
+  );
+
   // Registers
   bci_register_port u_registers (
     .reg_clk        (reg_clk),
@@ -260,7 +277,8 @@ module goldeye_bci
     .reg_rdata      (reg_rdata),
     .slice_enable   (slice_enable),
     .quad_in_flight (quad_in_flight),
-    .primitive_open (primitive_open),
+    .primitive_open    (primitive_open),
+    .request_in_flight (request_in_flight),
     .quad_event     (quad_accept),
     .dispatch_event (dispatch_event),
     .drop_event     (drop_event)

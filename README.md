@@ -15,6 +15,25 @@ in orange, drawn from their abstract, the slices' cells in blue, the top's own c
 the middle channel, and the 134 cells and flops that the ECO added in red, drawn a few microns wide
 (`make eco-picture`, from the layout of run r24).
 
+## Main: release 1.3 in progress
+
+Main holds release 1.2's RTL and testbench folded into `rtl/` and `tb/`, which the sign-off
+command's lock holds. Release 1.3 is the next full-layer base on that RTL, with spare-cell islands
+in both levels and the top's port registers placed at their pins. Until it is recorded, the figures
+below are those of the releases named. The patches, the ECO configuration and the landing checks'
+ECO lane of release 1.2 are retired; the functional-ECO stage (`flow/eco/`, `scripts/eco_cones.py`)
+stays as the block's tool for its next functional change, with the patches (`ECO_PATCHES`) and the
+start database (`ECO_START_DB`) as inputs. Open items stand as rows of `tb/pending`, the sign-off
+command's one list.
+
+Each release rebuilds from a clone of its commit:
+
+| release | commit | command, from a clean clone with `build` linked to an empty folder |
+| --- | --- | --- |
+| 1.2 | da00d6b | `make signoff SIGNOFF_RELEASE=1` (release 1.1's two levels, then the ECO on its routed top) |
+| 1.1 | f1fc4a9 | `make signoff SIGNOFF_RELEASE=1` |
+| 1.0 | 61354b3 | `make signoff SIGNOFF_RELEASE=1` |
+
 ## Release 1.2, not signed off
 
 Release 1.2 adds bit 2 to `STATUS` (0x11): a request is in flight. A power controller that stops
@@ -262,14 +281,12 @@ OpenROAD and Python 3. `make help` lists the targets.
 
 | command | what it does |
 | --- | --- |
-| `bash .ci/run` | the landing checks (the test command): lock, design and testbench checks, mutants and coverage at both levels and of the release 1.2 ECO configuration, the tracker's unit test, the unit tests, synthesis, the slice through global placement, equivalence, early constraint checks, the floorplan and scan check, the withdrawn-shape check, the model and case checks |
-| `make signoff` | release 1.1's two levels from a clean checkout to GDS and the release 1.2 ECO on them, the sign-off command on each of the three (`SIGNOFF_RELEASE=1` applies the release bars, `SIGNOFF_RECORD=1` records the figures), the package and its read-back, and the project's own checks below |
-| `make eco-source`, `make eco-synth` | the release 1.2 patches of `eco/` applied to copies of `rtl/` and `tb/` in `build/eco/src`, and the patched top's synthesis |
-| `make eco-final eco-views eco-gds` | the functional ECO on release 1.1's routed top, with its views and merged GDS in `build/eco/goldeye_bci/final/` |
-| `make equiv-eco`, `make equiv-eco-fault` | the ECO's routed netlist against the patched RTL, and the same check on release 1.1's top, which must find a difference |
-| `make eco-unit-test`, `make eco-unit-test-faults` | the request tracker's unit test, and its runs on the tracker's faults |
-| `make status-probe`, `make status-probe-eco` | `STATUS` against the result pieces still owed in the bench's runs, on release 1.1 and on the patched RTL |
-| `make eco-package`, `make eco-package-readback`, `make eco-flat-timing`, `make eco-scan-shift`, `make eco-scan-boundary`, `make eco-check-levels` | the own checks on release 1.2 |
+| `bash .ci/run` | the landing checks (the test command): lock, design and testbench checks, mutants and coverage at both levels, the unit tests and the tracker's faults, the STATUS case check, synthesis, the slice through global placement, equivalence, early constraint checks, the floorplan and scan check, the withdrawn-shape check, the model and case checks |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each (`SIGNOFF_RELEASE=1` applies the release bars, `SIGNOFF_RECORD=1` records the figures), the package and its read-back, and the project's own checks below |
+| `make eco-source`, `make eco-synth`, `make eco-final eco-views eco-gds`, `make equiv-eco` | the functional-ECO stage for a later change: its patches (`ECO_PATCHES`, `ECO_NEW_FILES`) applied to copies in `build/eco/src`, their synthesis, the ECO on the routed top (`ECO_START_DB`) with views and merged GDS, and its equivalence with the patched RTL |
+| `make equiv-top` | the routed top's netlist against its RTL, the slices as black boxes |
+| `make unit-test-faults` | the request tracker's unit test on each fault of `tests/cases/status`, each of which it must fail |
+| `make status-probe` | `STATUS` against the result pieces still owed in the bench's runs |
 | `make technology` | the run-time copy of the kit without the withdrawn shape |
 | `make synth`, `make place`, `make final` | synthesis, placement, and the clock tree, routing, ECO, GDS and hand-off views of both levels |
 | `make scan-shift` | shift through every scan chain of the routed netlists |
@@ -282,7 +299,7 @@ OpenROAD and Python 3. `make help` lists the targets.
 | `make package-readback` | the top's package timed in fresh sessions in both modes at SS and FF, against sign-off |
 | `make layout-pictures` | the layout pictures in `doc/images/`, from the merged GDS |
 | `make sim TEST=workload` | one testbench run on the RTL |
-| `make unit-tests` | the unit tests of the barycentric unit, the reciprocal, the FP32 operators and the store's sub-banks |
+| `make unit-tests` | the unit tests of the barycentric unit, the reciprocal, the FP32 operators, the store's sub-banks and the request tracker |
 | `make equiv-release` | the slice RTL against release 1.0's in the functional mode, clock gates as enables (`RELEASE_FILES` takes files from the release on the candidate side) |
 | `make equiv-release-banks`, `make equiv-release-control` | the store's sub-banks and the slice control alone against release 1.0's |
 | `make power-breakdown` | power by unit and class from each level's sign-off run, and the RTL's register classes |
