@@ -1,4 +1,4 @@
-# Goldeye-BCI tool commands of the functional ECO
+# Goldeye-BCI tool commands of the functional-ECO stage and the top's equivalence
 # They stand apart from tools.mk, whose contents the base stages' input sums include.
 
 # Synthesis of a level into a folder of its own: level, folder, units, further words
