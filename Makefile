@@ -89,6 +89,8 @@ help:
 	@echo "  eco-scan-shift, eco-scan-boundary  scan checks of the ECO's top"
 	@echo "  unit-test-faults     the request tracker's unit test on each fault of tests/cases/status, which it must fail"
 	@echo "  status-probe         STATUS against the result pieces still owed in the bench's runs"
+	@echo "  spare-report         spare islands and register distances of each final layout (-placed on detailed placement)"
+	@echo "  spare-report-fault   the same with the spares of a quarter of each die left out, which must fail"
 	@echo "  lock                 locked limits against the shared copy"
 	@echo "  ci                   the checks that run on every landing (.ci/run)"
 	@echo "  clean                remove the build outputs of both levels"
@@ -159,8 +161,9 @@ $(BUILD)/goldeye_bci/synth/goldeye_bci.v: $(BUILD)/goldeye_bci/synth/inputs.sha2
 	$(call synthesize,goldeye_bci,$(TOP_UNITS),leak_price=0.04 blackbox=bci_slice \
 	  $(if $(SLICE_VIEW),macro_libs=$(SLICE_VIEW)))
 
-# Layout stages
+# Layout stages and the spare-cell reports
 include flow/layout.mk
+include flow/spares.mk
 
 # Functional ECO stage on the routed top, kept for the block's next functional change
 # ECO_PATCHES names that change's patches to rtl/ and tb/, which are applied to copies in

@@ -17,5 +17,8 @@ write_def $::env(RESULTS_DIR)/2_1_floorplan.def
 # Swap in the scan flops and build the supply grid
 source $flow_dir/scan/insert_scan.tcl
 source $flow_dir/pdn/$::env(DESIGN_NAME).tcl
+
+# Place the spare-cell islands, after the scan swap so that no spare flop joins a chain
+source $flow_dir/place/spares.tcl
 write_db $::env(RESULTS_DIR)/2_floorplan.odb
 write_def $::env(RESULTS_DIR)/2_floorplan.def
