@@ -602,6 +602,254 @@ north edge.
        slice's M6 pins
      - 1.5%
 
+Port registers
+~~~~~~~~~~~~~~
+
+The top's interface registers stand at the two mouths of the spine, where their pins are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fence
+     - registers
+     - pins
+     - size
+   * - ``east_ports``
+     - the two request skid buffers with their ready registers (``u_router/g_port[*].u_skid``),
+       the handle announcements (``u_router/vary_handle*``) and the result registers
+       (``u_gather/result_*``), 427 registers
+     - ``vary*`` and ``result*``, on the east edge
+     - 18.4 by 34.6 um
+   * - ``west_ports``
+     - the quad intake and setup steering skid buffers (``u_intake/u_skid``,
+       ``u_steering/u_skid``), 354 registers
+     - ``quad_*`` and ``setup_*``, on the west edge
+     - 14.9 by 34.6 um
+   * - ``register_port``
+     - the register port (``u_registers``)
+     - ``reg_*``, on the south edge
+     - 19.9 by 20.2 um, in the south-west corner
+
+Each interface's pins are confined to the spine's height on their edge (y 118.5 to 153.1 um).
+Each port fence spans that height and its column's width inside the slices' keep-out, so a port
+register lies at most 53 um (column width plus spine height) from its pin. Its registers fill about
+a fifth of it (125 and 103 um2), which leaves room for the port buffers and the hold buffers that
+repair places beside them. The data flow sets where the fences stand. A request passes the skid
+buffer and is then dispatched along the spine to the slice that holds its handle, and a result
+beat is gathered along the spine and leaves through its output register. Each path therefore
+crosses the spine once, either between the pin's register and the slices or inside the block's
+logic, and the port paths themselves stay short. The port budgets leave the request inputs 330 ps
+inside the block (943 less the 613 ps outside). Their worst path, from ``vary*_valid`` into a skid
+buffer's ready register, takes about 170 ps of logic after the input buffer, and the clock
+uncertainty and setup take another 64 ps. Repeated wire costs about 0.55 ps/um at SS, so the 150 um
+that the registers stood from their pins in release 1.2 took a quarter of what was left. At 53 um
+at most it takes under 30 ps.
+
+Only the registers join a fence. Their logic, and the buffers that repair adds later, stay free,
+and the fences are dropped after global placement, which leaves the registers where it put them.
+The scan swap keeps each register in its fence.
+
+The port registers are leaves of the top's clock tree like any other register. The tree builder
+balances the branches behind clock gates against the free ones only coarsely. The skid buffers'
+data registers each sit behind their entry's clock gate, and the ready and result registers have
+no gate. In release 1.1's layout (sign-off of run r24), a skid buffer's data register was clocked
+44 ps after the reference register of the port budgets at FF, and a ready register 57 ps before it
+at SS. A late capture clock costs hold on the inputs and an early one costs setup, so the layout flow repairs the top's port paths against
+budgets tightened by 20 ps of setup and 8 ps of hold (``goldeye_bci_PORT_SETUP_MARGIN`` and
+``goldeye_bci_PORT_HOLD_MARGIN`` in ``flow/layout.mk``). That puts the hold buffers of the late
+data registers next to the pins, and leaves the goals of the top's port paths at sign-off: at least
++25 ps of setup at SS and at least +8 ps of hold at FF.
+
+Spare cells
+-----------
+
+Both levels carry islands of spare cells, so that a fault found after tapeout can be mended by a
+change to the metal layers alone. Every island holds the same cells. They are chosen for the kinds
+of fix that this design's control logic would take: an inverted or added term in an enable or a
+condition (the valid and ready handshakes, the slot counts and the clock gate enables), a changed
+select (bank select, result gather, register read-back), an added register bit, an extra flop in a
+pipeline, and a hold or repair buffer. Synthesis maps that logic mostly to RVT cells (59% of the
+slice's cells and 88% of its flops, 91% of the top's cells and 98% of its flops), so the spares
+are RVT. The masters are the ones that synthesis and repair use for such logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - master
+     - per island
+     - fix
+   * - ``DFFHQNx1_ASAP7_75t_R``
+     - 2
+     - an added register bit or pipeline flop
+   * - ``AO22x1_ASAP7_75t_R``
+     - 2
+     - a changed select, or the hold path of an added register bit
+   * - ``AO21x1_ASAP7_75t_R``
+     - 2
+     - an added term in an enable or a condition
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 3
+     - an added term, or a small function built from several gates
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 3
+     - an added term of the other polarity
+   * - ``INVx1_ASAP7_75t_R``
+     - 4
+     - an inverted term
+   * - ``BUFx2_ASAP7_75t_R``
+     - 2
+     - a hold or repair buffer
+   * - ``TIEHIx1_ASAP7_75t_R``, ``TIELOx1_ASAP7_75t_R``
+     - 1 each
+     - tie levels for the island and for a fix
+
+An island has 20 cells, 7.236 um of row in all, and takes 1.95 um2. Every input of a spare is tied
+low through the island's TIELO cell. With all inputs low each gate's output is held at a defined
+level and the spare flops never toggle, so no input needs the TIEHI cell, which is left without a
+load for a fix that needs a high input. Outputs are left open. The spare flops are plain (not
+scan) flops with their clock and data tied low, and they join no scan chain. The gates, the tie
+cells and the tie nets are kept from optimization (dont_touch), and the flops are not, since the
+tree builder stops at a flop marked that way.
+
+Distance bound
+~~~~~~~~~~~~~~
+
+A metal fix cuts a net near a register, runs it to the nearest island and back. The detour adds
+the spare gate and two wires of the register's Manhattan distance ``d`` to the island, one on each
+side of the gate. The table gives the delay this adds to a flop-to-flop connection at SS (RVT
+``DFFHQNx1`` launch and capture, the wire at the signal default of 0.0323 kohm/um and 0.173 fF/um,
+a lumped pi model of each wire), with the 5% derate of sign-off applied. It is the loss of setup
+slack against the direct connection, the worse of the rising and falling edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``d``
+     - INVx1
+     - NAND2x1
+     - NOR2x1
+     - AO21x1
+     - AO22x1
+     - BUFx2
+   * - 0 um
+     - 16 ps
+     - 27 ps
+     - 24 ps
+     - 28 ps
+     - 32 ps
+     - 24 ps
+   * - 10 um
+     - 52 ps
+     - 63 ps
+     - 56 ps
+     - 60 ps
+     - 67 ps
+     - 57 ps
+   * - 20 um
+     - 91 ps
+     - 101 ps
+     - 91 ps
+     - 96 ps
+     - 104 ps
+     - 86 ps
+   * - 30 um
+     - 127 ps
+     - 137 ps
+     - 125 ps
+     - 130 ps
+     - 140 ps
+     - 114 ps
+   * - 40 um
+     - 162 ps
+     - 172 ps
+     - 157 ps
+     - 163 ps
+     - 174 ps
+     - 143 ps
+
+The x1 gates into an unbuffered wire cost 3.0 to 3.7 ps for every um of ``d``. The worst routed
+paths have 33.8 ps of setup slack in the slice and 32 to 38 ps in the top, which no spare gate
+fits into. A fix is therefore planned for a path that has enough slack for the detour and still
+keeps 35 ps afterwards:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - bound ``d``
+     - detour, worst master
+     - least slack of a path that takes a fix
+     - islands
+     - spare area
+   * - ``bci_slice``
+     - 20 um
+     - 104 ps
+     - 140 ps
+     - 39
+     - 76.2 um2, 1.2% of 6,624 um2
+   * - ``goldeye_bci``
+     - 40 um
+     - 174 ps
+     - 210 ps
+     - 29
+     - 56.7 um2, 1.6% of 3,561 um2
+
+The top's bound is wider because its registers sit along a 543 um spine and in two narrow columns,
+where a 20 um bound would take more than 3% of its cell area. A fix in a top path with less than
+210 ps of slack needs an island nearer than the bound, or a buffer from the repair of that path.
+The shares are taken against the routed levels' standard-cell area, spares included, as ``make
+spare-report`` gives them. The floorplan sizes the die from the synthesized cells before the
+islands are added, so the islands raise the utilization by
+their share and the die does not change.
+
+Island placement
+~~~~~~~~~~~~~~~~
+
+``flow/place/spares.tcl`` places the islands at the end of the floorplan stage, after the supply
+grid and the taps, and ``flow/place/spare_plan.tcl`` holds the mix, the tie cells and the bound of
+each level. Registers are not placed yet at that stage, so the islands cover every free row where
+a register can stand: the rows off blockages, macros and fixed cells, including the register
+port's corner and excluding the clock entry rows. Island sites are chosen on a diamond lattice,
+whose Manhattan circles tile the plane, with the reach cut by the island's own extent, and each
+island's cells take the free sites nearest to its centre on rows of the same height. The script
+then measures the distance from every free row point (every second row, 1 um apart) to the
+nearest placed cell of each type and adds an island wherever it exceeds the bound. The islands
+are fixed, so global placement, repair, detailed placement and the clock tree treat them as
+obstacles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - where
+     - farthest free row point from a spare of each type
+   * - ``bci_slice``
+     - 39 islands over the cell area north of the banks, which holds the control, the lane and
+       the barycentric buffer, and in the channels between the banks
+     - 18.7 um
+   * - ``goldeye_bci``
+     - 14 islands along the spine, alternately near its south and north edge, 8 in the west
+       column (one of them in the register port's corner) and 7 in the east column
+     - 37.2 um
+
+Instances are named ``spare_<island>_<kind><n>`` (``spare_i03_nand2_0``, ``spare_i03_dff_1``,
+``spare_i03_tiehi``) and the tie nets ``spare_<island>_lo`` and ``spare_<island>_hi``.
+
+Spare report
+~~~~~~~~~~~~
+
+``make spare-report`` reads each level's final DEF (``make spare-report-placed`` its detailed
+placement) and writes ``reports/spare_report.txt`` in the level's build folder. It lists each
+island with its centre, cells and area, and fails when an island's mix differs from the plan,
+when a spare cell is not fixed, or when the layout holds no islands. For every register, each
+flip-flop that is not a spare, it measures the Manhattan distance from the cell's centre to the
+nearest spare cell of each type in the mix, and it fails when any register lies farther than the
+level's bound. It also gives the standard-cell count and area with and without the spares, and
+the spares' leakage at the typical and slow corners. ``make spare-report-fault`` leaves out the
+spares in the south-west quarter of each die and passes only when the report then finds
+registers past the bound. The report fails on any line of the layout or the plan that it cannot
+read.
+
 Clocking
 --------
 

@@ -32,6 +32,15 @@ SETUP_SLACK_MARGIN := 10
 HOLD_SLACK_MARGIN := 10
 ECO_HOLD_MARGIN := 5
 
+# Port margins of each level, in ps, on top of the repair margins
+# The top's port goals are +25 ps of setup at SS and +8 ps of hold at FF at sign-off. The flow
+# repairs setup to +10 ps, which read +0.3 ps at sign-off in runs r18 and r19, and hold on the
+# routed top to +5 ps, which read +4.4 ps in run r21 on request inputs into the skid buffers.
+bci_slice_PORT_SETUP_MARGIN :=
+bci_slice_PORT_HOLD_MARGIN :=
+goldeye_bci_PORT_SETUP_MARGIN := 20
+goldeye_bci_PORT_HOLD_MARGIN := 8
+
 # Planned clock trunk of each level, in flow/cts, or empty for the tree builder's own
 # The top's planned trunk lost to the tree builder's tree (run r09), so neither level uses one.
 bci_slice_CLOCK_TRUNK :=
@@ -47,19 +56,19 @@ goldeye_bci_SCAN_CHAINS := clk:16,17,18 reg_clk:19
 
 # Stage scripts and what each reads besides the last stage's database
 FLOOR_SCRIPTS = flow/place/floorplan.tcl flow/place/views.tcl flow/floorplan/$(1).tcl \
-  flow/scan/insert_scan.tcl flow/pdn/$(1).tcl
+  flow/scan/insert_scan.tcl flow/pdn/$(1).tcl flow/place/spares.tcl flow/place/spare_plan.tcl
 GLOBAL_SCRIPTS = flow/place/global_place.tcl flow/place/views.tcl flow/scan/stitch_scan.tcl \
-  flow/place/flow_checks.tcl
+  flow/place/flow_checks.tcl flow/place/port_report.tcl
 REPAIR_SCRIPTS = flow/place/repair.tcl flow/place/views.tcl
-DETAIL_SCRIPTS = flow/place/detail_place.tcl flow/place/views.tcl
-CTS_SCRIPTS = flow/cts/clock_tree.tcl flow/cts/corners.tcl flow/cts/top_trunk.tcl
+DETAIL_SCRIPTS = flow/place/detail_place.tcl flow/place/views.tcl flow/place/port_report.tcl
+CTS_SCRIPTS = flow/cts/clock_tree.tcl flow/cts/corners.tcl flow/cts/top_trunk.tcl flow/place/port_report.tcl
 GRT_SCRIPTS = flow/route/global_route.tcl flow/cts/corners.tcl
 ROUTE_SCRIPTS = flow/route/detail_route.tcl flow/cts/corners.tcl
 ECO_SCRIPTS = flow/route/eco.tcl flow/cts/corners.tcl
-FINAL_SCRIPTS = flow/route/finish.tcl flow/cts/corners.tcl
+FINAL_SCRIPTS = flow/route/finish.tcl flow/cts/corners.tcl flow/place/port_report.tcl
 
 layout_settings = $(foreach name,NETLIST LEFS LIBS CORE_UTILIZATION MIN_ROUTING_LAYER \
-  MAX_ROUTING_LAYER PLACE_DENSITY SCAN_CHAINS SCAN_ORDER,'$(name)=$($(1)_$(name))')
+  MAX_ROUTING_LAYER PLACE_DENSITY SCAN_CHAINS SCAN_ORDER PORT_SETUP_MARGIN PORT_HOLD_MARGIN,'$(name)=$($(1)_$(name))')
 late_settings = $(call layout_settings,$(1)) 'CTS_ARGS=$($(1)_CTS_ARGS)' \
   'CLOCK_TRUNK=$($(1)_CLOCK_TRUNK)' \
   'SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN)' 'HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN)' \
@@ -71,6 +80,7 @@ layout_env = DESIGN_NAME=$(1) PLATFORM_DIR=$(PLATFORM_DIR) PLACE_SITE=asap7sc7p5
   CORE_UTILIZATION='$($(1)_CORE_UTILIZATION)' \
   MIN_ROUTING_LAYER=$($(1)_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$($(1)_MAX_ROUTING_LAYER) \
   PLACE_DENSITY=$($(1)_PLACE_DENSITY) SCAN_CHAINS='$($(1)_SCAN_CHAINS)' SCAN_ORDER=$($(1)_SCAN_ORDER) \
+  PORT_SETUP_MARGIN='$($(1)_PORT_SETUP_MARGIN)' PORT_HOLD_MARGIN='$($(1)_PORT_HOLD_MARGIN)' \
   CTS_ARGS='$($(1)_CTS_ARGS)' CLOCK_TRUNK='$($(1)_CLOCK_TRUNK)' REPAIR_SETTINGS_TCL=$(REPAIR_SETTINGS_TCL) \
   SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) \
   HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
@@ -102,7 +112,7 @@ define layout_run
 	@echo "layout: $(1) $(2), log in $(BUILD)/$(1)/logs/$(2).log"
 	@$(call layout_env,$(1)) $(PNR) -log $(BUILD)/$(1)/logs/$(2).log $(3) > /dev/null 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
-	@grep -E '^(slice floorplan|top floorplan|insert_scan|stitch_scan|placed|clock_tree|global_route|detail_route|finish):' \
+	@grep -E '^(slice floorplan|top floorplan|insert_scan|stitch_scan|spares|placed|ports|clock_tree|global_route|detail_route|finish):' \
 	  $(BUILD)/$(1)/logs/$(2).log || true
 endef
 
@@ -212,7 +222,7 @@ VIEW_CORNERS := slow typical fast
 # Write one corner's views of one level: level, corner
 define layout_run_corner
 	@echo "layout: $(1) $(2) view, log in $(BUILD)/$(1)/logs/6_view_$(2).log"
-	@$(call layout_env,$(1)) VIEW_WITHOUT_DRIVERS=1 VIEW_CORNER=$(2) $(PNR) \
+	@$(call layout_env,$(1)) VIEW_WITHOUT_DRIVERS=1 VIEW_CORNER=$(2) PORT_SETUP_MARGIN= PORT_HOLD_MARGIN= $(PNR) \
 	  -log $(BUILD)/$(1)/logs/6_view_$(2).log flow/route/views.tcl > /dev/null 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/logs/6_view_$(2).log; exit 1; }
 	@grep -E '^views:' $(BUILD)/$(1)/logs/6_view_$(2).log || true

@@ -271,4 +271,5 @@ if {[llength $failures]} {
 set script_dir [file dirname [file normalize [info script]]]
 source $script_dir/port_skew.tcl
 source $script_dir/clock_slew.tcl
+source $script_dir/port_margins.tcl
 puts "flat_timing: $session done in [expr {[clock seconds] - $started}] s"

@@ -54,14 +54,31 @@ source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
 set reg_outside [at_mean_arrival reg_clk]
 
+# Port margins of the layout flow
+# The flow repairs the port paths against budgets tightened by PORT_SETUP_MARGIN and
+# PORT_HOLD_MARGIN (ps), so that sign-off, whose tree and wires differ from the flow's estimates
+# by a few ps, still finds the port goals of the specification. Sign-off and the hand-off
+# constraints leave both at zero.
+set port_setup_margin 0
+set port_hold_margin 0
+if {[info exists ::env(PORT_SETUP_MARGIN)] && $::env(PORT_SETUP_MARGIN) ne ""} {
+  set port_setup_margin $::env(PORT_SETUP_MARGIN)
+}
+if {[info exists ::env(PORT_HOLD_MARGIN)] && $::env(PORT_HOLD_MARGIN) ne ""} {
+  set port_hold_margin $::env(PORT_HOLD_MARGIN)
+}
+
 proc port_budget {outside budget inputs outputs} {
+  global port_setup_margin port_hold_margin
+  set late [expr {$budget + $port_setup_margin}]
+  set early [expr {-$port_hold_margin}]
   if {[llength $inputs]} {
-    set_input_delay {*}$outside -max $budget $inputs
-    set_input_delay {*}$outside -min 0 $inputs
+    set_input_delay {*}$outside -max $late $inputs
+    set_input_delay {*}$outside -min $early $inputs
   }
   if {[llength $outputs]} {
-    set_output_delay {*}$outside -max $budget $outputs
-    set_output_delay {*}$outside -min 0 $outputs
+    set_output_delay {*}$outside -max $late $outputs
+    set_output_delay {*}$outside -min $early $outputs
   }
 }
 
@@ -108,8 +125,8 @@ for {set chain 0} {$chain < 19} {incr chain} {
   lappend clk_scan_out "scan_out\[$chain\]"
 }
 port_budget $clk_outside $scan_budget [get_ports [concat scan_en $clk_scan_in]] [get_ports $clk_scan_out]
-set_input_delay {*}$reg_outside -max $reg_scan_budget -add_delay [get_ports scan_en]
-set_input_delay {*}$reg_outside -min 0 -add_delay [get_ports scan_en]
+set_input_delay {*}$reg_outside -max [expr {$reg_scan_budget + $port_setup_margin}] -add_delay [get_ports scan_en]
+set_input_delay {*}$reg_outside -min [expr {-$port_hold_margin}] -add_delay [get_ports scan_en]
 port_budget $reg_outside $reg_scan_budget [get_ports {scan_in[19]}] [get_ports {scan_out[19]}]
 
 # Resets

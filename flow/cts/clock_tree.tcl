@@ -190,6 +190,12 @@ report_clock_skew -hold -digits 1 >> $reports/4_cts_skew.rpt
 puts [format "clock_tree: repaired, worst setup slack %.1f ps, total negative slack %.1f ps, worst hold slack %.1f ps" \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 
+# Report the top's port paths
+if {$::env(DESIGN_NAME) eq "goldeye_bci"} {
+  set port_stage "clock tree"
+  source $flow_dir/place/port_report.tcl
+}
+
 # Write the stage
 write_db $::env(RESULTS_DIR)/4_cts.odb
 write_def $::env(RESULTS_DIR)/4_cts.def

@@ -144,6 +144,45 @@ foreach inst [$block getInsts] {
 puts [format "top floorplan: register port fence %.1f x %.1f um holds %d cells" \
   $west_column $corner_height [llength [$group getInsts]]]
 
+# Fence the port registers at the mouths of the spine, beside their pins
+# Left free, global placement pulled the request skid buffers and the result registers about
+# 150 um west along the spine, towards the slices they serve, and the port paths then spent their
+# budgets on wire. Each region spans the spine's height and its column's width inside the keep-out
+# of the slices, which holds its registers at up to twice the density of the rest of the top. Only
+# the registers join a group. Their logic and the buffers that repair adds stay free, and the
+# regions are dropped after global placement, which leaves the registers where it put them.
+set spine_bottom [expr {$slice_height}]
+set spine_top [expr {$height - $slice_height}]
+set port_groups {
+  east_ports {^u_router/g_port[^.]*\.u_skid\. ^u_router/vary_handle ^u_gather/result_}
+  west_ports {^u_intake/u_skid\. ^u_steering/u_skid\.}
+}
+set port_boxes [dict create \
+  east_ports [list [expr {$width - $east_column + $channel / 2}] $spine_bottom $width $spine_top] \
+  west_ports [list 0 $spine_bottom [expr {$west_column - $channel / 2}] $spine_top]]
+foreach {name patterns} $port_groups {
+  lassign [dict get $port_boxes $name] x0 y0 x1 y1
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^(DFF|SDF)} [$master getName]]} continue
+    foreach pattern $patterns {
+      if {[regexp $pattern [$inst getName]]} {
+        $group addInst $inst
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        break
+      }
+    }
+  }
+  puts [format "top floorplan: %s fence %.1f x %.1f um at x %.1f holds %d registers, %.0f um2" \
+    $name [expr {$x1 - $x0}] [expr {$y1 - $y0}] $x0 [llength [$group getInsts]] $area]
+}
+
 # Find the clock entry area at the foot of the middle channel
 # The clk pin stands at the middle of the south edge, in a channel that holds no cells. Its wire
 # ran 135 um up the channel to the tree's first buffer, which the port's BUFx4 driver then
@@ -217,14 +256,16 @@ puts [format "top floorplan: clock entry rows of %d sites at x %.3f um" $entry_s
   [expr {double($entry_left) / $dbu}]]
 
 # Place the pins on their edges
-# Quads and setup enter on the west edge, requests and results leave on the east edge. The
-# register port sits at the south-west corner, the clocks and resets enter at the middle of the
-# south edge, and the scan ports use the channels and columns, since the slices block M5.
+# Quads and setup enter on the west edge and requests and results leave on the east edge, each
+# at the spine's mouth beside its port registers. The register port sits at the south-west
+# corner, the clocks and resets enter at the middle of the south edge, and the scan ports use the
+# channels and columns, since the slices block M5.
 proc port_names {patterns} {
   lmap port [get_ports $patterns] { get_full_name $port }
 }
-set_io_pin_constraint -pin_names [port_names {quad_* setup_*}] -region left:*
-set_io_pin_constraint -pin_names [port_names {vary* result*}] -region right:*
+set mouth [format "%.3f-%.3f" $spine_bottom $spine_top]
+set_io_pin_constraint -pin_names [port_names {quad_* setup_*}] -region left:$mouth
+set_io_pin_constraint -pin_names [port_names {vary* result*}] -region right:$mouth
 set_io_pin_constraint -pin_names [port_names {reg_*}] -region [format "bottom:0-%.3f" $west_column]
 set_io_pin_constraint -pin_names [port_names {clk rst_n}] \
   -region [format "bottom:%.3f-%.3f" $middle_left $middle_right]

@@ -35,6 +35,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts [format "placed: %d standard cells, %.1f%% of them SLVT" $cells [expr {100.0 * $fast_cells / $cells}]]
 
+# Report the top's port paths
+if {$::env(DESIGN_NAME) eq "goldeye_bci"} {
+  set port_stage "detailed placement"
+  source $flow_dir/place/port_report.tcl
+}
+
 # Write the stage
 write_db $::env(RESULTS_DIR)/3_place_detail.odb
 write_def $::env(RESULTS_DIR)/3_place_detail.def

@@ -27,6 +27,12 @@ estimate_parasitics -placement
 source $flow_dir/place/flow_checks.tcl
 puts [format "placed: global placement, worst slack %.1f ps, total negative slack %.1f ps" \
   [sta::worst_slack -max] [sta::total_negative_slack -max]]
+# Report the top's port paths
+if {$::env(DESIGN_NAME) eq "goldeye_bci"} {
+  set port_stage "global placement"
+  source $flow_dir/place/port_report.tcl
+}
+
 write_db $::env(RESULTS_DIR)/3_place_global.odb
 write_def $::env(RESULTS_DIR)/3_place_global.def
 write_verilog $::env(RESULTS_DIR)/3_place_global.v

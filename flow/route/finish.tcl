@@ -65,6 +65,12 @@ report_design_area > $reports/6_area.rpt
 puts [format "finish: extracted, worst setup slack %.1f ps, total negative slack %.1f ps, worst hold slack %.1f ps" \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 
+# Report the top's port paths
+if {$::env(DESIGN_NAME) eq "goldeye_bci"} {
+  set port_stage "final"
+  source $flow_dir/place/port_report.tcl
+}
+
 # Count the SLVT share of the standard cells, taps and fill left out
 set cells 0
 set fast_cells 0

@@ -22,7 +22,8 @@ foreach inst [$block getInsts] {
 }
 
 # Replace each flop by its twin on the same nets
-# The twin has two more pins, so it is made anew and the old instance removed.
+# The twin has two more pins, so it is made anew, joins the old instance's fence, and the old
+# instance is removed.
 foreach flop $flops {
   lassign $flop inst twin_name
   set name [$inst getName]
@@ -34,6 +35,10 @@ foreach flop $flops {
     }
   }
   [$twin findITerm SE] connect $scan_enable
+  set group [$inst getGroup]
+  if {$group ne "NULL"} {
+    $group addInst $twin
+  }
   odb::dbInst_destroy $inst
   $twin rename $name
 }
