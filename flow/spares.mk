@@ -15,7 +15,7 @@ SPARE_LIBERTY = $(foreach corner,TT SS,$(foreach voltage,RVT LVT SLVT, \
 spare_report = python3 scripts/spare_report.py --level $(1) --def $(2) --lef $(call spare_lefs,$(1)) \
   --plan $(SPARE_PLAN) --liberty $(SPARE_LIBERTY) --report $(3)
 
-.PHONY: spare-report spare-report-placed spare-report-fault
+.PHONY: spare-report spare-report-placed spare-report-fault spare-report-slice-global
 
 # Run every level before failing, so that one report does not hide the other
 spare-report:
@@ -32,7 +32,7 @@ spare-report-placed:
 
 # Take the spares out of the south-west quarter of each die, which must leave registers past the
 # bound. The box is read from the DEF's DIEAREA, so that it follows the floorplan.
-spare_fault = def=$(BUILD)/$(1)/final/$(1).def; \
+spare_fault = def=$(if $(2),$(2),$(BUILD)/$(1)/final/$(1).def); \
   box=$$(awk '/^UNITS DISTANCE MICRONS/ {units = $$4} /^DIEAREA/ {printf "%.3f,%.3f,%.3f,%.3f", \
     $$3 / units, $$4 / units, ($$3 + $$7) / 2 / units, ($$4 + $$8) / 2 / units; exit}' $$def); \
   report=$(BUILD)/$(1)/reports/spare_report_fault.txt; \
@@ -51,3 +51,9 @@ spare-report-fault:
 	@status=0; \
 	$(foreach level,$(SPARE_LEVELS),$(call spare_fault,$(level))) \
 	exit $$status
+
+# The slice's islands on its global placement, and the same with a quarter left out, for the
+# landing checks, which lay the slice out that far
+spare-report-slice-global:
+	@$(call spare_report,bci_slice,$(BUILD)/bci_slice/3_place_global.def,$(BUILD)/bci_slice/reports/spare_report_global.txt)
+	@status=0; $(call spare_fault,bci_slice,$(BUILD)/bci_slice/3_place_global.def) exit $$status

@@ -71,6 +71,8 @@ step mutant-store-reach make mutant-store-reach
 step flat-timing make flat-timing
 step scan-boundary make scan-boundary
 step levels make check-levels
+step spare-report make spare-report
+step spare-report-fault make spare-report-fault
 step floorplan make check-floorplan
 step withdrawn-shape make check-shape
 
