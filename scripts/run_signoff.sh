@@ -72,6 +72,7 @@ step flat-timing make flat-timing
 step scan-boundary make scan-boundary
 step levels make check-levels
 step spare-report make spare-report
+step power-breakdown make power-breakdown
 step spare-report-fault make spare-report-fault
 step floorplan make check-floorplan
 step withdrawn-shape make check-shape
