@@ -11,6 +11,8 @@ OTHER_FLOP = re.compile(r"^(DFF|SDF|DHL|DLL)\w*_ASAP7_75t_")
 CLOCK_GATE = re.compile(r"^ICGx\w+_ASAP7_75t_(R|L|SL)$")
 PASS_CELL = re.compile(r"^(BUF|HB|CKBUF|INV|CKINV)\w*_ASAP7_75t_(R|L|SL)$")
 INVERTING_CELL = re.compile(r"^(INV|CKINV)")
+SPARE_FLOP = re.compile(r"^spare_(i\d+)_dff_?\d+$")
+SPARE_FLOP_MASTER = re.compile(r"^DFFHQNx\w+_ASAP7_75t_(R|L|SL)$")
 NOISE_BITS = 16
 
 TOKEN = re.compile(r"""
@@ -268,6 +270,7 @@ class Design:
                 self.modules[module.name] = module
                 self.parsers[module.name] = parser
         self.models = models
+        self.spares = []
         self.index = {}
         self.found = {}
         self.cones = {}
@@ -304,6 +307,8 @@ class Design:
         loads = {}
         pins_of = {}
         for master, instance, pins, offset in module.instances:
+            if self.spare_flop(module, parser, master, instance, pins, offset):
+                continue
             if master not in self.modules and master not in self.models:
                 parser.fail(offset, f"instance {instance} is a {master}, which has no model")
             child = self.modules.get(master)
@@ -331,6 +336,20 @@ class Design:
                 ports.setdefault(root(bit), []).append((bit, direction))
         self.index[name] = (loads, pins_of, ports, root)
         return self.index[name]
+
+    def spare_flop(self, module, parser, master, instance, pins, offset):
+        # Set aside a spare flop of an island, whose clock and data sit on the island's low tie
+        # net, and fail on a spare flop that is connected otherwise
+        match = SPARE_FLOP.match(instance.lstrip("\\"))
+        if not match or not SPARE_FLOP_MASTER.match(master):
+            return False
+        low = f"spare_{match.group(1)}_lo"
+        for pin in ("CLK", "D"):
+            bits = expand(module, pins.get(pin, []), parser)
+            if [text_of(bit) for bit in bits] != [low]:
+                parser.fail(offset, f"spare flop {instance} has {pin} on {[text_of(bit) for bit in bits]}, not {low}")
+        self.spares.append(instance.lstrip("\\"))
+        return True
 
     def chains(self, name):
         # Walk every chain of a module from its scan_in bits, through any child module
@@ -617,6 +636,9 @@ def main():
 
         chains = design.chains(arguments.top)
         flops = design.all_flops(arguments.top)
+        if design.spares:
+            print(f"scan_chains: {len(design.spares)} spare flops set aside, each with its clock and data "
+                  f"on its island's low tie net, first {design.spares[0]}", flush=True)
         for index, chain in chains.items():
             if not chain["flops"]:
                 raise NetlistError(f"chain {index} holds no flop")
