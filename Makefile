@@ -31,6 +31,8 @@ slow_libs = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
 
 include tools/tools.mk
 include tools/eco.mk
+include tools/checks.mk
+include tests/checks.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help sim unit-tests technology synth synth-slice synth-top check-shape equiv-clock-gate equiv-slice equiv-release equiv-release-banks equiv-release-control equiv-sequential equiv-sequential-fault equiv-sequential-slice equiv-sequential-slice-fault \
@@ -89,7 +91,11 @@ help:
 	@echo "  eco-scan-shift, eco-scan-boundary  scan checks of the ECO's top"
 	@echo "  unit-test-faults     the request tracker's unit test on each fault of tests/cases/status, which it must fail"
 	@echo "  status-probe         STATUS against the result pieces still owed in the bench's runs"
+	@echo "  check-status-edges   STATUS bit 2 against the interface's rule in every clk cycle of the bench's runs (-faults)"
+	@echo "  check-high-half      no high half without the low half of its bus beat, at the router and the gather (-fault)"
+	@echo "  power-rule           a power controller model stops clk on STATUS bit 2 clear, no beat lost or late (-fault: on bit 0)"
 	@echo "  spare-report         spare islands and register distances of each final layout (-placed on detailed placement)"
+	@echo "  spare-fixes          three metal-only fixes through the islands of the routed levels, timed at SS"
 	@echo "  spare-report-fault   the same with the spares of a quarter of each die left out, which must fail"
 	@echo "  lock                 locked limits against the shared copy"
 	@echo "  ci                   the checks that run on every landing (.ci/run)"

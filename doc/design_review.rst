@@ -274,10 +274,12 @@ to T6 are the cases that were asked for, and G1 to G4 the faults found.
        ``resultN_valid`` and its high half by ``resultN_hi_valid``. This is exact only because the
        router never grants a high half without a low half on the same bus in the same cycle, since
        the ranks of eligible halves are dense and ranks 0 and 1 share a bus. The router's code
-       shows it, but no assertion checks it. No run of the testbench puts two halves on both ports
-       in one cycle.
+       shows it, and since release 1.3 a checker of its own asserts it at the router's half grants
+       and at the gather in thirteen runs (2,074 high halves), and finds a router that grants a
+       high half alone (764 grants). No run of the testbench puts two halves on both ports in one
+       cycle.
      - ``derivative`` run (2,006 beats with a high half); unit test, phases 2 and 6 (four pieces a
-       cycle)
+       cycle); ``make check-high-half`` and ``check-high-half-fault``
    * - T3
      - A drop on port 0, on port 1 and on both in one cycle, a dropped derivative request, and a
        drop of a request that waited behind another in its skid buffer.
@@ -388,6 +390,168 @@ to T6 are the cases that were asked for, and G1 to G4 the faults found.
        tracker, and no committed test checks the status register's bit 2 cycle by cycle. The
        review's probe, which does, finds the early rise in 96 cycles of ``status`` and 18 of
        ``latency``. Proposed fix: add that comparison to the STATUS probe under its bit 2 option,
-       and name the early rise in the testbench's description. Open: neither was done for release
-       1.2, and ``make eco-unit-test`` is the only committed check of the one-cycle edges.
-     - unit test; the review's probe, which is not in the repository
+       and name the early rise in the testbench's description. Neither was done for release 1.2.
+       Fixed in release 1.3 by a checker of its own beside the locked testbench, which compares
+       the status register's bit 2 with the rule in every ``clk`` cycle of thirteen runs and finds
+       both faults at every edge (430 early falls and 432 early rises).
+     - unit test; ``make check-status-edges`` and ``check-status-edges-faults``
+
+Review of the spare-cell plan (release 1.3)
+-------------------------------------------
+
+The spare-cell plan was reviewed by working three likely metal-only fixes through the islands of
+the routed layouts. The review read the specification (Goldeye-BCI specification, Spare cells, and
+the units that the fixes change), the ``STATUS`` register (Goldeye-BCI interface, Register port),
+the RTL of those units and the plan's mix, and the expected cells, distances and slack were written
+down before the island placement script was read. The probe ``tests/probe/spare_fixes.tcl`` then
+makes each fix on a copy of a routed database (39 islands in the slice, 29 at the top). It cuts the
+net at its load, wires the free spares of the fix's masters that add the least wire, times the
+changed paths at SS in the functional mode from placement estimates, and undoes the edit before the
+next fix. It prints one line for each fix and writes the paths through the spares beside it. Before
+the edits, the estimates gave 2.4 to 12.6 ps less slack at the three cut loads than the layouts'
+extraction. The edits were not routed, and hold at FF, equivalence, the four-state and gate-level
+runs and sign-off were not run on them. No spare flop was used. Rows M1 to M3 are the fixes, and P1
+to P8 what the plan lacks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - case or fault
+     - severity
+     - finding and fix
+     - covered by
+   * - M1
+     - An inverted term in the slot allocator. The ``choice_found`` term of ``reserve`` has the
+       wrong polarity. The net from the register's QN (``u_allocator/_0828_``) is cut at its one
+       functional load, the inverter ``u_allocator/_4011_`` in front of the AND tree of
+       ``reserve``, and a spare inverter is put between them. The fixed condition is
+       ``header_waiting & ~reserved & (choice_settle == 0) & ~choice_found & ~enable_changed &
+       ~(&open_entry_valid)``.
+     - none found
+     - The fix takes the INVx1 ``spare_i10_inv_2``, 9.1 um from the cut load and the nearest
+       INVx1 to it, and adds 19.7 um of wire where the cut connection was 1.4 um. The worst path
+       through the term keeps 365.5 ps of setup slack at SS, against 412.6 ps before (415.0 ps
+       with the layout's extraction). The loss of 47 ps compares with 52 ps in the specification's
+       table at 10 um. No pin exceeds its slew limit. Every register has a QN output only, so
+       synthesis already put an inverter behind ``choice_found``, and the same change can be made
+       without a spare by moving that inverter's load onto the QN net. That variant was not timed.
+     - ``tests/probe/spare_fixes.tcl``, line ``fix 1`` and its report ``goldeye_bci_fix1.rpt``
+   * - M2
+     - An added term in a slice enable. The operand gate of the slice control
+       (``u_control/u_operand_gate``) gets ``request_valid_q`` as an OR term, so that its enable
+       becomes ``pass_first | pass_ddx | request_valid_q``. The enable net (``net2415``, from a
+       repair buffer behind the enable's AND3) is cut at the gate's ENA pin. An AO21x1 takes the
+       old enable on B, ``request_valid_q`` from the inverter on its QN on A1, and the island's
+       TIEHI on A2.
+     - none found
+     - The fix takes ``spare_i25_ao21_1``. The enable's driver stands 67.6 um from the gate, so an
+       island between the drivers and the gate, 44.0 um from the gate and 12.5 um from the new
+       term's inverter, adds the least wire (96.3 um), although an AO21x1 stands 7.3 um from the
+       gate. The gate's clock gating check keeps 373.2 ps at SS,
+       against 464.0 ps before (476.6 ps extracted). The loss of 91 ps compares with 96 ps in the
+       table at 20 um. The paths behind the inverter of ``request_valid_q`` lose 19 ps (207.7 to
+       188.3 ps). The slowest edge at the spare is 127 ps, and no slew limit is exceeded.
+     - probe, line ``fix 2`` and its report ``bci_slice_fix2.rpt``
+   * - M3
+     - A new ``STATUS`` bit. Bit 3 reads the allocator's ``reserved`` register. The crossing
+       already captures bit 3 (``cross_read_data[3]`` in ``clk`` and ``reg_rdata[3]`` in
+       ``reg_clk``), because ``QUAD_COUNT`` and ``REQUEST_COUNT`` use all 32 bits, so the fix adds
+       no register. The net into the D pin of ``cross_read_data[3]`` is cut. A NOR2x1 forms
+       ``(cross_index == 1) & reserved`` from the read multiplexer's select of ``STATUS``, which
+       is low when it selects, and from the QN of ``reserved``. An AO21x1 ORs it into bit 3 with
+       A2 on the TIEHI.
+     - medium, see P1
+     - The crossing needs nothing more. The handshake holds ``cross_index`` while the ``clk`` side
+       captures the word and holds the word until ``reg_clk`` takes it, so the new bit crosses
+       like the others, and its path from ``cross_index`` keeps about 463 ps under the crossing's
+       maximum delay. Both gates come from island i00 in the register port's corner, 15.5 um from
+       the capture register. ``reserved`` stands about 230 um away on the spine, and the
+       unbuffered tap puts 45.8 fF on its QN. The allocator's own paths through it then fall from
+       +193.9 to −156.3 ps at SS, six pins exceed the 320 ps slew limit (853.7 ps at the NOR2),
+       and the bit's path keeps 152.2 ps. With three BUFx2 (in i10 beside the register, in i08
+       and in i01, no wire longer than 100 um), the allocator keeps 175.6 ps, the bit's path
+       287.8 ps, the slowest edge is 138.5 ps and no limit is exceeded. The fix then takes five
+       spares from four islands and 302 um of wire.
+     - probe, lines ``fix 3`` (unbuffered) and ``fix 3b`` (repeated), reports
+       ``goldeye_bci_fix3.rpt`` and ``goldeye_bci_fix3b.rpt``
+   * - P1
+     - A fix that taps a signal of another unit. The distance bound and its table count the detour
+       of the cut net from its register to the nearest island. They do not count the wire from a
+       tapped signal's driver, which from any unit on the spine to the register port's corner is
+       well over 100 um.
+     - medium
+     - Unrepeated, such a tap breaks the source's own paths (M3). Proposed fix: the specification
+       (Distance bound) states that a tapped signal farther than the bound is repeated by BUFx2
+       spares, the first in the island nearest its driver and then at most 100 um apart, and that
+       a tap from the spine into the register port takes about three of them, of the two that
+       each island holds. Open: the specification was not changed in this review.
+     - probe, lines ``fix 3`` and ``fix 3b``
+   * - P2
+     - The scan shift check on layouts with islands. The scan shift script that ``make
+       scan-shift`` runs was run on the routed netlists of both levels.
+     - high
+     - Both runs stop in the chain tracer within 3 s (``instance spare_i00_dff_0 is a
+       DFFHQNx1_ASAP7_75t_R, which has no model``) and report that the chains do not trace, so
+       no shift is simulated. The tracer also rejects every flop that is not a scan flop, so a
+       model alone would not let the spare flops pass. Proposed fix: the tracer sets aside and
+       lists a spare flop whose clock and data are on its island's low tie net, and still fails on
+       any other plain flop. Open: the tracer was not changed in this review.
+     - the scan shift script on the slice's routed netlist, and on the top's with the slice's; no
+       committed run yet
+   * - P3
+     - An added register bit or pipeline flop from a spare flop. The requirements ask for full
+       scan, and the specification says that every flop is a scan flop.
+     - medium
+     - A spare DFFHQNx1 has no scan input, and a metal change cannot give it one, so a fix with it
+       adds a register that no chain reaches. Proposed fix: either take SDFHx1 as the spare flop,
+       with SE and SI on the island's low tie, so that a fix can move SE onto ``scan_en`` and
+       splice the flop into a chain link near the island (chains are stitched by location), or
+       state the exception with its count of untested faults. Open.
+     - none; read from the plan and the scan flow, and no spare flop was used in a fix
+   * - P4
+     - A register bit with a synchronous reset, as the ``STATUS`` bits have, from a spare flop.
+     - low
+     - The spare flop has no reset and a QN output only. The reset term takes an AO21x1 (the
+       synchronized reset on A2, B on the low tie) and the true level an INVx1, so one such bit
+       takes three cells of one island. Its clock pin must also move from the low tie onto a leaf
+       net of the clock tree, which was balanced without it and whose slew is limited to 68 ps at
+       SS. Proposed fix: the specification's mix table names these cells for a register bit, and
+       a fix with a spare flop is timed with the slew and skew of its leaf. Open: no spare clock
+       pin was connected in this review.
+     - none, not run
+   * - P5
+     - Paths with less slack than a fix at the bound needs.
+     - low
+     - The specification plans fixes only on paths with at least 140 ps of setup slack in the
+       slice and 210 ps at the top. At SS, from placement estimates, 1,087 of the slice's 15,477
+       timed endpoints (7.0%) and 1,779 of the top's 8,233 (21.6%) have less, and a fix there
+       needs a nearer island or a repair buffer, as the specification says. Fixes 1 to 3 start at
+       412.6, 464.0 and 542.9 ps, but the register that fix 3 taps has 193.9 ps, below the top's
+       210 ps, and the repeater beside it costs it 18.3 ps.
+     - probe, the endpoint line of each level
+   * - P6
+     - The figures of the island placement against the slice's layout.
+     - low
+     - The slice's layout holds 39 islands (780 cells, 76.2 um2), and its farthest free row point
+       is 18.7 um from a spare of each type. The specification (Distance bound, Island placement)
+       gives 35 islands, 68.4 um2 and 19.1 um. The top's figures match (29 islands, 37.2 um).
+       Proposed fix: take the figures from the layout that is released.
+     - probe, the island count of each level; the slice's floorplan stage log
+   * - P7
+     - Tie levels and dont_touch during a fix.
+     - none found
+     - Both AO21 fixes needed a high input and took their island's TIEHI, 1.6 and 2.2 um away. The
+       database refuses to rewire a dont_touch cell or net, so a fix clears the mark on the spare
+       and on each tie net that it changes, as the probe does, and sets it again afterwards.
+     - probe, every fix
+   * - P8
+     - A change over a bus, such as an added pipeline stage on a six-bit handle or a new compare
+       of several bits.
+     - low
+     - An island holds two flops, three NAND2, three NOR2 and no XOR. A six-bit stage takes the
+       flops of three islands and six inverters for the QN outputs, and each XOR takes an AO22 and
+       two inverters. The plan aims at single control terms. Answer: accepted as a limit of the
+       plan, and no such fix was tried.
+     - none, counted from the mix

@@ -424,6 +424,11 @@ request has not come. Such quads and primitives keep their state while ``clk`` i
 when it runs again, and an announcement of a quad may then follow. ``reg_clk`` keeps running for the
 register port.
 
+The register port starts an access only once the acknowledge of the previous one has crossed back
+from the ``clk`` side, which takes about three ``clk`` edges after ``reg_ack`` falls. Keep ``clk``
+running for three cycles after ``reg_ack`` of the ``STATUS`` read falls. An access that starts while
+``clk`` is stopped before then, to ``SCRATCH`` as well, waits until ``clk`` runs again.
+
 Where events meet
 -----------------
 

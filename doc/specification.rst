@@ -835,6 +835,20 @@ obstacles.
 Instances are named ``spare_<island>_<kind><n>`` (``spare_i03_nand2_0``, ``spare_i03_dff_1``,
 ``spare_i03_tiehi``) and the tie nets ``spare_<island>_lo`` and ``spare_<island>_hi``.
 
+Using the spares
+~~~~~~~~~~~~~~~~
+
+A fix cuts a net at the load that changes, and wires the spare's output to that load and the
+spare's inputs to the nets that the fix needs, instead of the island's low tie. The distance bound
+counts only the cut net's detour. A fix that also taps a signal from elsewhere, such as a unit
+along the spine, runs that wire as far as the signal's source, so it takes a ``BUFx2`` beside the
+source and another at least every 100 um. A register bit with a reset takes a spare flop and an
+``AO21`` or ``NOR2`` ahead of its data pin from the same island, and an ``INV`` where its ``QN``
+must be inverted. The spare flops are plain flops, not scan flops, so a register that a fix adds
+sits on no scan chain and its faults go untested by scan. That is accepted for a metal fix, and
+the scan check sets the spare flops aside as long as their clock and data sit on their island's low
+tie net.
+
 Spare report
 ~~~~~~~~~~~~
 
@@ -1032,11 +1046,24 @@ Verification
 ------------
 
 The testbench, its twelve runs and the reference model are described with the testbench. Since
-release 1.2 a background reader
-compares ``STATUS`` with the bench's model in ``workload``, ``derivative``, ``mixed`` and ``drop``,
-and ``registers`` ends with a sweep of timed ``STATUS`` reads around derivative last requests. The
-request tracker also has a unit test of its own (in ``make unit-tests``, and ``make unit-test-faults`` on its three faults). This section gives the
-arguments that the mutant and coverage checks leave to the design.
+release 1.2 a background reader compares ``STATUS`` with the bench's model in ``workload``,
+``derivative``, ``mixed`` and ``drop``, and ``registers`` ends with a sweep of timed ``STATUS``
+reads around derivative last requests. The request tracker also has a unit test of its own (in
+``make unit-tests``, and ``make unit-test-faults`` on its three faults).
+
+Three added checks cover what the testbench cannot see of ``STATUS`` bit 2. A checker bound into
+``goldeye_bci`` compares the status register's bit 2 in every ``clk`` cycle of thirteen bench runs
+with the rule of the interface (Requests in flight). It rebuilds that rule for each request from
+the request and result ports and from the counts of ``REQUEST_COUNT`` and ``DROP_COUNT`` (``make
+check-status-edges``). A second checker asserts, at the router's half grants and at the result
+gather, that no high half travels without the low half of its bus beat, which the request
+tracker's count relies on (``make check-high-half``). A bench of its own models the core's power
+controller. The controller holds the input ports, reads ``STATUS`` and stops ``clk`` when bit 2
+reads clear, and the bench fails when a result beat follows the read's window or is still owed
+while ``clk`` is stopped (``make power-rule``). Each check has a fault target that must find its
+fault, and the faults are described with the test cases.
+
+This section gives the arguments that the mutant and coverage checks leave to the design.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~

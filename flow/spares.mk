@@ -57,3 +57,8 @@ spare-report-fault:
 spare-report-slice-global:
 	@$(call spare_report,bci_slice,$(BUILD)/bci_slice/3_place_global.def,$(BUILD)/bci_slice/reports/spare_report_global.txt)
 	@status=0; $(call spare_fault,bci_slice,$(BUILD)/bci_slice/3_place_global.def) exit $$status
+
+# Three metal-only fixes worked through the islands of the routed levels, each timed at SS
+.PHONY: spare-fixes
+spare-fixes:
+	@$(PNR) tests/probe/spare_fixes.tcl

@@ -63,6 +63,9 @@ step package-readback make package-readback
 # Run the project's own checks
 step equiv-top make equiv-top
 step status-probe make status-probe
+step status-edges make check-status-edges check-status-edges-faults
+step high-half make check-high-half check-high-half-fault
+step power-rule make power-rule power-rule-fault
 step scan-shift-slice make scan-shift-slice
 step scan-shift-top make scan-shift-top
 step four-state scripts/four_state_check.sh
