@@ -188,6 +188,8 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_rules,$(level))))
 
 # GDS of a level: the cells' layouts merged into the final DEF
 # The technology file names the LEFs relative to the DEF's folder, which the merge reads them from.
+# The merge writes the time in every structure, so the GDS is written again with fixed time stamps
+# and compared with the merge's, so that a rebuild of the same commit gives the same bytes.
 # The cell layouts are listed when the merge runs, since a build from nothing has no kit copy yet
 # when make reads this file.
 LAYOUT_GDS = $(sort $(wildcard $(PLATFORM_DIR)/gds/*.gds))
@@ -208,6 +210,8 @@ define merge_gds
 	  -rd out_file=$(BUILD)/$(1)/final/$(1).gds -rd tech_file=$(BUILD)/$(1)/final/$(1).lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD)/$(1)/logs/6_gds.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/6_gds.log; exit 1; }
+	@$(PYTHON_EXE) scripts/gds_fixed_stamps.py $(BUILD)/$(1)/final/$(1).gds >> $(BUILD)/$(1)/logs/6_gds.log 2>&1 \
+	  || { tail -5 $(BUILD)/$(1)/logs/6_gds.log; exit 1; }
 	@grep -iE 'error|warning' $(BUILD)/$(1)/logs/6_gds.log | head -5 || true
 endef
 
@@ -305,12 +309,18 @@ PYTHON_EXE ?= python3
 bci_slice_PICTURE_WIDTH := 560
 goldeye_bci_PICTURE_WIDTH := 800
 
+# Spare cells in red, and the top's fenced port registers in purple
+bci_slice_PICTURE_MARKS := --mark '^spare_'
+goldeye_bci_PICTURE_MARKS := --mark '^spare_' \
+  --mark '^u_router/g_port[^.]*\.u_skid\.|^u_router/vary_handle|^u_gather/result_|^u_intake/u_skid\.|^u_steering/u_skid\.'
+
 # Draw one level: level
 define layout_picture
 	@echo "layout: picture of $(1) in doc/images/$(1).png, log in $(BUILD)/pictures/$(1).log"
 	@mkdir -p doc/images $(BUILD)/pictures
 	@$(PYTHON_EXE) scripts/gds_picture.py --gds $(BUILD)/$(1)/final/$(1).gds --lef $(bci_slice_LEFS) \
-	  --top $(1) --output $(BUILD)/pictures/$(1).png --width $($(1)_PICTURE_WIDTH) \
+	  --top $(1) --def $(BUILD)/$(1)/final/$(1).def $($(1)_PICTURE_MARKS) \
+	  --output $(BUILD)/pictures/$(1).png --width $($(1)_PICTURE_WIDTH) \
 	  > $(BUILD)/pictures/$(1).log 2>&1 || { tail -5 $(BUILD)/pictures/$(1).log; exit 1; }
 	@tail -1 $(BUILD)/pictures/$(1).log
 	@$(CONVERT) $(BUILD)/pictures/$(1).png -dither None -colors 32 -strip doc/images/$(1).png

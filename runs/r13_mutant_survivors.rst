@@ -102,9 +102,7 @@ Report lines
   goldeye_bci coverage
     99.916 % (at least 90), 1187 of 1188 covered; not rtl/top/bci_clk_registers.sv:103
 
-  mutant proof: eqcheck exit 0 after 1 s
   mutant proof PASS: the mutant of bci_fp32_add is equivalent
-  mutant proof: eqcheck exit 1 after 1 s
   mutant proof PASS: the difference is found, as expected for this patch
 
   store reach: test=empty passes in 1 s, 8 reads met two queued beats, least distance 4
@@ -112,6 +110,9 @@ Report lines
 
   register port: reg_clk registers and unused addresses acknowledged within 3 reg_clk cycles,
   clk registers after 5 or more
+
+The equivalence tool's own lines of the two mutant proofs (exit 0, then exit 1, each after 1 s)
+are kept in the equivalence log excerpts of run r13, in the tools folder.
 
 Checks seen to fail
 -------------------

@@ -217,10 +217,11 @@ the same way. Only exit 0 counts as a pass, and each budget is 1,800 s.
      - no answer (exit 2) after 1,682 s, no relation found
 
 The bank gates and the control's gates are therefore proved equal to release 1.0 unit by unit.
-The slice as a whole and its barycentric unit are not. The tool's own account of attempt 2
-(``eqcheck open``) is that the relation wants more "map or inv lines": the gated registers of the
-barycentric unit hold where release 1.0 loads words that no output takes, so no register of the
-candidate equals its partner in every cycle, and a proof needs an invariant on the quad timing
+The slice as a whole and its barycentric unit are not. The equivalence tool's own account of
+attempt 2 (see the equivalence log excerpts of run r18, in the tools folder) is that its relation
+lacks pairings for some registers: the gated registers of the barycentric unit hold where release
+1.0 loads words that no output takes, so no register of the candidate equals its partner in every
+cycle, and a proof needs an invariant on the quad timing
 that the tool did not find. The equivalence of the release 1.1 slice RTL with release 1.0's is
 therefore not proved, and stands as a failure in ``signoff/pending``
 (``slice_own:release_equivalence``). What stands in its place for the barycentric unit, none of it

@@ -23,8 +23,8 @@ BANK_COLOURS = [0xe8a030, 0xc07818]
 BANK_PIN_COLOUR = 0x6a3000
 
 # Marked cells, drawn a few microns wide so that single cells show at this scale
-MARK_LAYER = db.LayerInfo(1000, 2)
-MARK_COLOURS = [0xe0201c, 0x900000]
+MARK_LAYERS = [db.LayerInfo(1000, 2), db.LayerInfo(1000, 3)]
+MARK_COLOURS = [[0xe0201c, 0x900000], [0x7a2fb0, 0x3c1060]]
 MARK_MIN_UM = 3.0
 
 
@@ -69,7 +69,8 @@ parser.add_argument("--top", required=True, help="expected top cell")
 parser.add_argument("--output", required=True)
 parser.add_argument("--width", type=int, default=800)
 parser.add_argument("--def", dest="def_file", help="DEF whose components --mark picks")
-parser.add_argument("--mark", help="regular expression of instance names to draw in red")
+parser.add_argument("--mark", action="append", default=[],
+                    help="regular expression of instance names to draw in red, a second one in purple")
 args = parser.parse_args()
 if bool(args.def_file) != bool(args.mark):
     fail("--def and --mark go together")
@@ -114,9 +115,11 @@ while not banks.at_end():
 if count == 0:
     fail(f"no {macro_name} under {args.top}")
 
-# Mark the chosen instances from the DEF's placement
-marked = 0
+# Mark the chosen instances from the DEF's placement, each expression in a colour of its own
+marked = []
 if args.mark:
+    if len(args.mark) > len(MARK_LAYERS):
+        fail(f"at most {len(MARK_LAYERS)} --mark expressions")
     with open(args.def_file) as stream:
         text = stream.read()
     units = re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text, re.M)
@@ -124,22 +127,26 @@ if args.mark:
     if not units or not section:
         fail(f"no UNITS or COMPONENTS in {args.def_file}")
     scale = float(units.group(1))
-    pattern = re.compile(args.mark)
-    mark_layer = layout.layer(MARK_LAYER)
-    for entry in section.group(1).split(";"):
-        found = re.match(r"\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry, re.S)
-        if not found or not pattern.search(found.group(1).replace("\\", "")):
-            continue
-        cell = layout.cell(found.group(2))
-        size = cell.dbbox() if cell is not None else db.DBox(0, 0, 0, 0)
-        x, y = int(found.group(3)) / scale, int(found.group(4)) / scale
-        grow_x = max(0.0, (MARK_MIN_UM - size.width()) / 2)
-        grow_y = max(0.0, (MARK_MIN_UM - size.height()) / 2)
-        top.shapes(mark_layer).insert(db.DBox(x, y, x + size.width(), y + size.height()).enlarged(grow_x, grow_y))
-        marked += 1
-    if marked == 0:
-        fail(f"no instance of {args.def_file} matches {args.mark}")
-    print(f"gds_picture: {marked} instances marked")
+    entries = section.group(1).split(";")
+    for expression, layer_info in zip(args.mark, MARK_LAYERS):
+        pattern = re.compile(expression)
+        mark_layer = layout.layer(layer_info)
+        count_marked = 0
+        for entry in entries:
+            found = re.match(r"\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry, re.S)
+            if not found or not pattern.search(found.group(1).replace("\\", "")):
+                continue
+            cell = layout.cell(found.group(2))
+            size = cell.dbbox() if cell is not None else db.DBox(0, 0, 0, 0)
+            x, y = int(found.group(3)) / scale, int(found.group(4)) / scale
+            grow_x = max(0.0, (MARK_MIN_UM - size.width()) / 2)
+            grow_y = max(0.0, (MARK_MIN_UM - size.height()) / 2)
+            top.shapes(mark_layer).insert(db.DBox(x, y, x + size.width(), y + size.height()).enlarged(grow_x, grow_y))
+            count_marked += 1
+        if count_marked == 0:
+            fail(f"no instance of {args.def_file} matches {expression}")
+        print(f"gds_picture: {count_marked} instances marked by {expression}")
+        marked.append(layer_info)
 
 # Set up the view
 view = lay.LayoutView()
@@ -164,8 +171,8 @@ if partitions:
 add_layer(view, OUTLINE_LAYER, 0x000000, 0x404040, 1, 3)
 add_layer(view, str(BANK_LAYER), *BANK_COLOURS)
 add_layer(view, str(BANK_PIN_LAYER), BANK_PIN_COLOUR, BANK_PIN_COLOUR, 0, 3)
-if marked:
-    add_layer(view, str(MARK_LAYER), *MARK_COLOURS)
+for layer_info, colours in zip(marked, MARK_COLOURS):
+    add_layer(view, str(layer_info), *colours)
 view.max_hier()
 
 # Save the picture with a small margin, oversampled three times

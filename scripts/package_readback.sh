@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 usage() {
-  echo "usage: $0 PACKAGE_DIR PLATFORM_DIR [--signoff REPORT_JSON] [--reports DIR]" >&2
+  echo "usage: $0 PACKAGE_DIR PLATFORM_DIR --signoff REPORT_JSON [--reports DIR]" >&2
   exit 2
 }
 
@@ -15,6 +15,7 @@ shift 2
 signoff_report=""
 report_dir=build/checks/package_readback
 shell=${LAYOUT_SHELL:-openroad}
+timer=${TIMING_SHELL:-sta}
 
 while [[ $# -gt 0 ]]; do
   case $1 in
@@ -30,11 +31,16 @@ if ! (cd "$package" && sha256sum --quiet --strict -c SHA256SUMS); then
   echo "readback: FAIL, the package's files differ from its checksums"
   exit 1
 fi
-if [[ -n $signoff_report && ! -f $signoff_report ]]; then
+if [[ -z $signoff_report ]]; then
+  echo "readback: FAIL, no sign-off report to compare with (--signoff)"
+  exit 1
+fi
+if [[ ! -f $signoff_report ]]; then
   echo "readback: FAIL, no sign-off report $signoff_report"
   exit 1
 fi
 command -v "$shell" > /dev/null || { echo "readback: FAIL, no shell '$shell' on the path"; exit 1; }
+command -v "$timer" > /dev/null || { echo "readback: FAIL, no timer '$timer' on the path"; exit 1; }
 mkdir -p "$report_dir"
 
 # Make a run-time copy of the cell views without the clock gates' enable condition
@@ -52,18 +58,34 @@ for file in "$platform"/lib/NLDM/*; do
 done
 echo "readback: $package, $(grep -m1 '^commit:' "$package/manifest.txt")"
 
-# Time each mode at SS and FF, each session fresh and on two threads
-sessions=("func slow" "func fast" "shift slow" "shift fast")
+# Link the block netlist with the cells' views alone
+status=0
+PACKAGE_DIR=$package PLATFORM_DIR=$(realpath "$kit") READBACK_MODE=block READBACK_CORNER=slow \
+  "$timer" -threads 2 -no_splash -exit scripts/package_readback.tcl > "$report_dir/block.log" 2>&1
+if ! grep -E '^readback: block (PASS|FAIL)' "$report_dir/block.log"; then
+  echo "readback: block FAIL, last lines:"
+  tail -5 "$report_dir/block.log"
+fi
+grep -qE '^readback: block PASS' "$report_dir/block.log" || status=1
+
+# Time each mode at each corner, each session fresh and on two threads, two at a time
+sessions=("func slow" "func typical" "func fast" "shift slow" "shift typical" "shift fast")
+running=0
 for session in "${sessions[@]}"; do
   read -r mode corner <<< "$session"
+  echo "readback: timing $mode $corner"
   PACKAGE_DIR=$package PLATFORM_DIR=$(realpath "$kit") READBACK_MODE=$mode READBACK_CORNER=$corner \
     "$shell" -threads 2 -no_splash -exit scripts/package_readback.tcl \
     > "$report_dir/${mode}_$corner.log" 2>&1 &
+  running=$((running + 1))
+  if [[ $running -eq 2 ]]; then
+    wait -n
+    running=$((running - 1))
+  fi
 done
 wait
 
 # Collect each session's figures
-status=0
 results=$report_dir/results.txt
 : > "$results"
 for session in "${sessions[@]}"; do
@@ -83,17 +105,17 @@ done
 [[ $status -eq 0 ]] || { echo "readback: FAIL"; exit 1; }
 
 # Compare with the sign-off run
-# The record check of sign-off allows 2% of the period between runs, so the same bound is taken
-# between its extraction and the package's parasitics.
+# The package carries sign-off's extraction and reference registers, so every slack must lie
+# within 5 ps of sign-off's.
 python3 - "$results" "$signoff_report" << 'EOF'
 import json
 import sys
 
-periods = {"func": 943.0, "shift": 10000.0}
-codes = {"slow": "SS", "fast": "FF"}
+bound = 5.0
+codes = {"slow": "SS", "typical": "TT", "fast": "FF"}
 figures = json.load(open(sys.argv[2]))["figures"] if sys.argv[2] else {}
 failed = False
-print(f"readback: {'mode':6} {'corner':6} {'setup ps':>9} {'sign-off':>9} {'hold ps':>9} {'sign-off':>9}")
+print(f"readback: {'mode':6} {'corner':7} {'setup ps':>9} {'sign-off':>9} {'hold ps':>9} {'sign-off':>9}")
 for line in open(sys.argv[1]):
     mode, corner, setup, hold = line.split()
     setup, hold = float(setup), float(hold)
@@ -102,7 +124,6 @@ for line in open(sys.argv[1]):
         print(f"readback: {mode} {corner} FAIL, negative slack")
         failed = True
     if figures:
-        bound = 0.02 * periods[mode]
         for index, (kind, value) in enumerate((("setup", setup), ("hold", hold))):
             key = f"{kind}_slack_{mode}_{codes[corner]}_ns"
             if key not in figures:
@@ -115,7 +136,7 @@ for line in open(sys.argv[1]):
                 print(f"readback: {mode} {corner} FAIL, {kind} {value:+.1f} ps against sign-off's "
                       f"{reference:+.1f} ps, more than {bound:.1f} ps apart")
                 failed = True
-    print(f"readback: {mode:6} {corner:6} {row[0]} {row[1]:>9} {row[2]} {row[3]:>9}")
+    print(f"readback: {mode:6} {corner:7} {row[0]} {row[1]:>9} {row[2]} {row[3]:>9}")
 print("readback: FAIL" if failed else "readback: PASS")
 sys.exit(1 if failed else 0)
 EOF

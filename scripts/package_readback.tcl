@@ -25,6 +25,48 @@ proc package_file {name} {
   return $path
 }
 
+# Link the block netlist on its own
+# The slice's timing view is left out here, since a cell of that name would stand in for the
+# netlist's bci_slice module, and the module would never be linked.
+if {$mode eq "block"} {
+  set session block
+  suppress_msg 1212
+  foreach flavour {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      set files [lsort [glob -nocomplain $kit/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*]]
+      if {![llength $files]} {
+        give_up "no $group $flavour cells at corner slow"
+      }
+      read_liberty [lindex $files 0]
+    }
+  }
+  read_liberty $kit/lib/NLDM/fakeram_256x64.lib
+  read_verilog [package_file goldeye_bci.v]
+  if {[catch {link_design goldeye_bci} message]} {
+    give_up "goldeye_bci.v does not link: $message"
+  }
+
+  # Count the leaf cells without a Liberty view
+  set leaves 0
+  set unresolved {}
+  foreach instance [sta::network_leaf_instances] {
+    incr leaves
+    if {[[$instance cell] liberty_cell] eq "NULL"} {
+      lappend unresolved "[get_full_name $instance] ([[$instance cell] name])"
+    }
+  }
+  if {[llength $unresolved]} {
+    give_up "[llength $unresolved] of $leaves leaf cells unresolved, first [lindex $unresolved 0]"
+  }
+  set slices [get_cells * -filter "ref_name == bci_slice"]
+  set modules [llength [lsearch -all [lmap slice $slices { get_property $slice is_hierarchical }] 1]]
+  if {[llength $slices] != 8 || $modules != 8} {
+    give_up "[llength $slices] bci_slice instances, $modules of them modules, wanted 8 of 8"
+  }
+  puts "readback: block PASS, goldeye_bci.v links with 8 bci_slice modules and $leaves leaf cells, all resolved"
+  exit 0
+}
+
 # Read the kit's layers and cells, and the slice's abstract
 suppress_msg 1212
 read_lef $kit/lef/asap7_tech_1x_201209.lef
@@ -94,9 +136,9 @@ if {[llength $mismatches]} {
 }
 progress "abstract $width x $height um, $signal_pins signal pins as in the netlist and $supply_pins others"
 
-# Read the hand-off constraints of this mode
-read_sdc [package_file goldeye_bci_$mode.sdc]
-progress "read goldeye_bci_$mode.sdc"
+# Read the hand-off constraints of this mode and corner
+read_sdc [package_file goldeye_bci_${mode}_$corner.sdc]
+progress "read goldeye_bci_${mode}_$corner.sdc"
 
 # Judge every endpoint
 set figures {}
