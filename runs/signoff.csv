@@ -2,6 +2,8 @@ name,figure,value
 bci_slice,bench_derivative_cycles_per_request,6
 bci_slice,bench_pixel_components_per_cycle,8
 bci_slice,bench_request_latency_cycles,14
+bci_slice,bench_status_quad_bit_clear_between_value_and_half,45
+bci_slice,bench_status_reads_between_value_and_half,45
 bci_slice,bench_workload_window_end_ns,3592.8
 bci_slice,bench_workload_window_start_ns,1661.6
 bci_slice,cell_area_um2,6520.41
@@ -11,30 +13,32 @@ bci_slice,excepted_endpoints,0
 bci_slice,exceptions,1
 bci_slice,hold_slack_ns,0.010088
 bci_slice,period_ns,0.943
-bci_slice,power_mw,21.627
+bci_slice,power_mw,21.2192
 bci_slice,setup_slack_ns,0.033809
-bci_slice,standard_cell_power_mw,8.89424
+bci_slice,standard_cell_power_mw,8.53245
 bci_slice,synth_cells,38128
 bci_slice,timed_endpoints,30954
 bci_slice,wire_length_um,249899
 goldeye_bci,bench_derivative_cycles_per_request,6
 goldeye_bci,bench_pixel_components_per_cycle,8
 goldeye_bci,bench_request_latency_cycles,14
+goldeye_bci,bench_status_quad_bit_clear_between_value_and_half,45
+goldeye_bci,bench_status_reads_between_value_and_half,45
 goldeye_bci,bench_workload_window_end_ns,3592.8
 goldeye_bci,bench_workload_window_start_ns,1661.6
-goldeye_bci,cell_area_um2,3126.14
+goldeye_bci,cell_area_um2,3415.39
 goldeye_bci,core_area_um2,147555
 goldeye_bci,die_area_um2,147555
 goldeye_bci,excepted_endpoints,372
 goldeye_bci,exceptions,7
-goldeye_bci,hold_slack_ns,0.004418
+goldeye_bci,hold_slack_ns,0.010075
 goldeye_bci,max_delays_ns,10.943
 goldeye_bci,period_ns,0.943
-goldeye_bci,power_mw,185.166
-goldeye_bci,setup_slack_ns,0.03833
-goldeye_bci,synth_cells,13209
-goldeye_bci,timed_endpoints,16228
-goldeye_bci,wire_length_um,488408
+goldeye_bci,power_mw,182.548
+goldeye_bci,setup_slack_ns,0.026296
+goldeye_bci,synth_cells,13287
+goldeye_bci,timed_endpoints,16284
+goldeye_bci,wire_length_um,493966
 goldeye_bci-eco,bench_derivative_cycles_per_request,6
 goldeye_bci-eco,bench_pixel_components_per_cycle,8
 goldeye_bci-eco,bench_request_latency_cycles,14
