@@ -208,8 +208,23 @@ foreach port $unbounded_inputs {
 }
 dict for {heading names} $listed {
   if {[regexp {unclocked} $heading]} {
-    progress "check_setup: $heading"
-    lappend failures "[llength $names] unclocked register pins, first [lindex $names 0]"
+    # Set aside the islands' spare flops, each only while its clock sits on its island's low tie
+    set spares 0
+    set unclocked {}
+    foreach name $names {
+      if {[regexp {^(.*/)?spare_(i\d+)_dff_?\d+/CLK$} $name -> prefix island]} {
+        set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+        if {[llength $net] && [regexp "(^|/)spare_${island}_lo\$" [get_full_name $net]]} {
+          incr spares
+          continue
+        }
+      }
+      lappend unclocked $name
+    }
+    progress "check_setup: $heading, $spares of them spare flops tied low and set aside"
+    if {[llength $unclocked]} {
+      lappend failures "[llength $unclocked] unclocked register pins, first [lindex $unclocked 0]"
+    }
   } elseif {$mode eq "func" && [regexp {unconstrained endpoint} $heading]} {
     set judged [lmap name $names { if {[dict exists $exempt $name]} continue; set name }]
     progress "check_setup: [llength $names] unconstrained endpoints, [expr {[llength $names] - [llength $judged]}] of them fed from inputs without an input delay ([join $unbounded_inputs {, }])"
