@@ -486,7 +486,8 @@ to P8 what the plan lacks.
        (Distance bound) states that a tapped signal farther than the bound is repeated by BUFx2
        spares, the first in the island nearest its driver and then at most 100 um apart, and that
        a tap from the spine into the register port takes about three of them, of the two that
-       each island holds. Open: the specification was not changed in this review.
+       each island holds. Fixed in the specification (Spare cells, Using the spares): a tap takes
+       a BUFx2 beside its source and another at least every 100 um.
      - probe, lines ``fix 3`` and ``fix 3b``
    * - P2
      - The scan shift check on layouts with islands. The scan shift script that ``make
@@ -497,9 +498,10 @@ to P8 what the plan lacks.
        no shift is simulated. The tracer also rejects every flop that is not a scan flop, so a
        model alone would not let the spare flops pass. Proposed fix: the tracer sets aside and
        lists a spare flop whose clock and data are on its island's low tie net, and still fails on
-       any other plain flop. Open: the tracer was not changed in this review.
-     - the scan shift script on the slice's routed netlist, and on the top's with the slice's; no
-       committed run yet
+       any other plain flop. Fixed as proposed: the tracer sets aside the 78 spare flops of the
+       slice and the 58 of the top, every chain of both levels traces and shifts, and a spare flop
+       clocked by ``clk`` fails the trace.
+     - ``make scan-shift`` on both levels
    * - P3
      - An added register bit or pipeline flop from a spare flop. The requirements ask for full
        scan, and the specification says that every flop is a scan flop.
@@ -508,7 +510,9 @@ to P8 what the plan lacks.
        adds a register that no chain reaches. Proposed fix: either take SDFHx1 as the spare flop,
        with SE and SI on the island's low tie, so that a fix can move SE onto ``scan_en`` and
        splice the flop into a chain link near the island (chains are stitched by location), or
-       state the exception with its count of untested faults. Open.
+       state the exception with its count of untested faults. The specification (Spare cells,
+       Using the spares) states the exception: a register that a fix adds sits on no chain. Its
+       untested faults are not counted. Open, a row of the pending list.
      - none; read from the plan and the scan flow, and no spare flop was used in a fix
    * - P4
      - A register bit with a synchronous reset, as the ``STATUS`` bits have, from a spare flop.
@@ -518,8 +522,9 @@ to P8 what the plan lacks.
        takes three cells of one island. Its clock pin must also move from the low tie onto a leaf
        net of the clock tree, which was balanced without it and whose slew is limited to 68 ps at
        SS. Proposed fix: the specification's mix table names these cells for a register bit, and
-       a fix with a spare flop is timed with the slew and skew of its leaf. Open: no spare clock
-       pin was connected in this review.
+       a fix with a spare flop is timed with the slew and skew of its leaf. The specification
+       (Spare cells, Using the spares) names the cells of a register bit with a reset. No spare
+       clock pin was connected in this review, and the timing of one on its leaf stays open.
      - none, not run
    * - P5
      - Paths with less slack than a fix at the bound needs.
@@ -537,7 +542,8 @@ to P8 what the plan lacks.
      - The slice's layout holds 39 islands (780 cells, 76.2 um2), and its farthest free row point
        is 18.7 um from a spare of each type. The specification (Distance bound, Island placement)
        gives 35 islands, 68.4 um2 and 19.1 um. The top's figures match (29 islands, 37.2 um).
-       Proposed fix: take the figures from the layout that is released.
+       Proposed fix: take the figures from the layout that is released. Fixed: the specification
+       gives 39 islands, 76.2 um2 and 18.7 um.
      - probe, the island count of each level; the slice's floorplan stage log
    * - P7
      - Tie levels and dont_touch during a fix.
