@@ -4,12 +4,13 @@ Integration notes
 Goldeye-BCI is delivered as the hard block ``goldeye_bci``: the top logic with eight placed copies
 of the hardened partition ``bci_slice``. This page gives what you need to place, connect, time and
 verify it in the shader core. The ports and the rules for driving them are in the interface
-document (Goldeye-BCI interface). Release 1.2 adds ``STATUS`` bit 2, a request is in flight, by a
-functional ECO on release 1.1's routed top, with the slice and every port unchanged. Figures are
-from run r24, which built release 1.1 and the release 1.2 ECO under the release bars, unless
-another run is named. Neither release 1.1 nor 1.2 is signed off (see the README), so release 1.0's
-package, built in run r16 from commit 61354b3, is the signed-off one; where they differ, this page
-gives release 1.0's figure beside.
+document (Goldeye-BCI interface). Release 1.3 is a new full-layer base with the RTL of release 1.2,
+which added ``STATUS`` bit 2 (a request is in flight). It carries islands of spare cells in both
+levels for fixes in metal only, and the top's port registers stand beside their pins. Figures are
+from run r25, which built release 1.3 under the release bars, unless another run is named. No
+release since 1.0 is signed off (see the README), so release 1.0's package, built in run r16 from
+commit 61354b3, is the signed-off one; where they differ, this page gives release 1.0's figure
+beside.
 
 Hand-off package
 ----------------
@@ -17,7 +18,9 @@ Hand-off package
 ``make package`` writes one folder for each level under ``build/package/``. Release 1.2's package
 was written from its ECO's top by commit da00d6b (see the README for its rebuild). Each folder holds a
 ``manifest.txt`` with the commit that the views were built from and a line for every file (size,
-SHA-256 and content), and a ``SHA256SUMS`` that ``sha256sum -c`` reads.
+SHA-256 and content), and a ``SHA256SUMS`` that ``sha256sum -c`` reads. The GDS is written with
+fixed time stamps and the SPEF without a date, so two builds of one commit give the same
+checksums.
 
 .. list-table::
    :header-rows: 1
@@ -42,8 +45,9 @@ SHA-256 and content), and a ``SHA256SUMS`` that ``sha256sum -c`` reads.
      - ``goldeye_bci.spef`` of the top, and ``bci_slice.spef`` for each of the eight instances
      - ``bci_slice.spef``
    * - constraints
-     - ``goldeye_bci_func.sdc``, ``goldeye_bci_shift.sdc``
-     - ``bci_slice_func.sdc``, ``bci_slice_shift.sdc``
+     - ``goldeye_bci_func_slow.sdc`` and one file for each other mode (``func``, ``shift``) and
+       corner (``slow``, ``typical``, ``fast``)
+     - ``bci_slice_func_slow.sdc`` and the same five others
 
 The netlists hold no taps or fill. Each Liberty view serves both modes, since it is written with
 ``scan_en`` free and your constraints hold ``scan_en`` in each mode. The SRAM ``fakeram_256x64``
@@ -65,7 +69,7 @@ nothing may be routed across the block.
      - clock
      - budget outside the block
    * - ``quad_valid``, ``quad_data``, ``quad_ready``
-     - west
+     - west, middle
      - ``clk``
      - 424 ps
    * - ``setup_valid``, ``setup_data``, ``setup_ready``
@@ -100,8 +104,13 @@ nothing may be routed across the block.
 A budget is the longest delay allowed outside the block, counted from the mean clock arrival at
 the block's port registers, on the inputs before the pin and on the outputs after it. The shortest
 is 0 in both directions. Every input is driven by at most a ``BUFx4_ASAP7_75t_R`` and every output
-may see 5 fF. The hand-off SDCs write the mean arrival as a ``-reference_pin`` on the register
-whose clock pin was nearest to it in the final layout (``u_allocator/choice_slot[0]$_DFF_P_``).
+may see 5 fF. Each hand-off SDC holds one mode at one corner and writes the mean arrival of that
+corner as a ``-reference_pin`` on the register whose clock pin is nearest to it in the extracted
+layout. Read the SDC of the corner that your session times.
+
+The middle of the east and west edges is the spine's height, y = 118.5 to 153.1 um. The registers
+behind the quad, setup, request and result pins stand within 22 um of their pins, in fences at the
+ends of the spine (Goldeye-BCI specification, Port registers).
 
 Clocks
 ------
@@ -111,7 +120,8 @@ edge. ``clk`` enters at the foot of the middle channel, where four rows are kept
 clock buffers, and the tree builder's tree serves the top's registers and the eight slices' clock
 pins. A planned trunk along the spine was built and lost to it (run r09). The block was closed with
 each clock pin driven by a ``BUFx4_ASAP7_75t_R``, and every clock pin inside it stays within 68 ps
-of transition at SS, 60 ps at typical and 57 ps at FF. The hand-off SDCs carry the SS limit.
+of transition at SS, 60 ps at typical and 57 ps at FF. Each hand-off SDC carries the limit of its
+corner.
 
 The timing views give the insertion delay from each clock pin to the earliest and the latest
 register inside the block, including the slices' registers, at 10 ps input transition:
@@ -124,18 +134,18 @@ register inside the block, including the slices' registers, at 10 ps input trans
      - typical
      - FF
    * - ``clk``
-     - 353 to 426 ps
-     - 268 to 319 ps
-     - 219 to 258 ps
+     - 341 to 414 ps
+     - 259 to 310 ps
+     - 213 to 251 ps
    * - ``reg_clk``
-     - 68 to 75 ps
-     - 51 to 57 ps
-     - 41 to 47 ps
+     - 97 to 105 ps
+     - 72 to 77 ps
+     - 57 to 62 ps
 
-The mean arrival at the top's ``clk`` port registers is 415 ps at SS (sign-off). The SS figures rest partly on the SRAMs' view and are estimates (see Estimates).
-Release 1.0 gave 349 to 401 ps for ``clk`` and 78 to 90 ps for ``reg_clk`` at SS, and a mean of
-385 ps. The clock gates of release 1.1 deepen each slice's tree by about 20 ps, and the top's
-tree and its ``reg_clk`` branch moved with the top's new layout.
+These are the rising edge's figures of release 1.3's views. The SS figures rest partly on the
+SRAMs' view and are estimates (see Estimates). Release 1.2 gave 353 to 426 ps for ``clk`` and 68 to
+75 ps for ``reg_clk`` at SS, and release 1.0 349 to 401 ps and 78 to 90 ps. The ``reg_clk`` tree
+of release 1.3 is about 30 ps deeper at SS than release 1.2's.
 
 The clock gates of release 1.1 lie inside the slices. None of them is at a port, and the block
 has no clock output. Each gate's test enable is ``scan_en``, so every gated register is clocked
@@ -173,29 +183,65 @@ inverts its data when it holds an odd number of flops.
      - as shifted in
    * - 16
      - ``clk``
-     - 953
-     - inverted
+     - 958 (953 in release 1.2)
+     - as shifted in
    * - 17
      - ``clk``
-     - 954 (953 in release 1.1)
-     - as shifted in (inverted in release 1.1)
+     - 958 (954 in release 1.2)
+     - as shifted in
    * - 18
      - ``clk``
-     - 965 (952 in release 1.1)
-     - inverted (as shifted in in release 1.1)
+     - 956 (965 in release 1.2)
+     - as shifted in
    * - 19
      - ``reg_clk``
      - 126
      - as shifted in
 
-The ECO of release 1.2 put its 14 new flops into existing ``clk`` chains, each between two
-neighbouring flops of release 1.1, with no new port: ``STATUS`` bit 2's register into chain 17, and
-the request tracker's 11 flops and the router's two drop flags into chain 18. Test patterns of
-release 1.1 for chains 17 and 18 must be regenerated, since both chains changed length and
-polarity.
+Release 1.3 is a new layout of both levels, and the chains are stitched again by the flops' new
+places: every chain of the top and of the slice holds its flops in a new order, and the top's
+``clk`` chains changed length. Test patterns of release 1.2 must be regenerated for all twenty
+chains. The spare flops of the islands are plain flops and join no chain.
 
 No sign-off mode times a change of ``scan_en`` itself. Allow about 1.1 ns at SS between the last
 shift edge and the capture edge (run r11).
+
+Spare cells
+-----------
+
+Both levels carry islands of spare cells for fixes made in metal only. Every island holds the
+same 20 RVT cells: two ``DFFHQNx1``, two ``AO22x1``, two ``AO21x1``, three ``NAND2x1``, three
+``NOR2x1``, four ``INVx1``, two ``BUFx2`` and a ``TIEHIx1`` and ``TIELOx1`` pair. Every input is tied
+low through the island's ``TIELO``, the outputs are open, and the flops' clock and data are tied
+low, so the spares neither switch nor join a scan chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - islands
+     - where
+     - area
+     - farthest register from each cell type
+   * - ``bci_slice``
+     - 39
+     - over the cell area north of the banks and in the channels between them
+     - 76.2 um2, 1.2% of the standard cells
+     - 18.0 um (bound 20 um)
+   * - ``goldeye_bci``
+     - 29
+     - along the spine, near its south and north edges, and in both columns
+     - 56.7 um2, 1.6% of the standard cells
+     - 34.9 um (bound 40 um)
+
+Cells are named ``spare_iNN_<kind><n>`` (``spare_i03_nand2_0``), and an island's tie nets
+``spare_iNN_lo`` and ``spare_iNN_hi``. A metal change cuts the net at the load that changes, wires
+the load to a spare's output and the spare's inputs to the nets that the fix needs in place of the
+low tie, and leaves the rest of the island as it is. Keep the wire to a spare within the bound, and
+run a tap of a distant signal through a ``BUFx2`` at least every 100 um. The spares' leakage is in
+every power figure on this page (0.08 uW a slice and 0.06 uW at the top, typical corner). The
+design review gives three fixes worked through the islands of this release (Goldeye-BCI design
+review, Review of the spare-cell plan).
 
 Stopping the clock
 ------------------
@@ -215,7 +261,7 @@ The block has one supply, ``VDD`` and ``VSS`` at 0.7 V nominal. Its grid has rai
 and straps on M7, M8 and M9. The M8 and M9 straps are 2.0 um wide at a 10.8 um pitch, and the
 abstract gives the M9 straps as the ``VDD`` and ``VSS`` pins. M8 and M9 carry no signal.
 
-The static drop of 0.85% at the top and 0.12% in a slice (0.97% summed on ``VDD`` against a limit
+The static drop of 0.83% at the top and 0.09% in a slice (0.92% summed on ``VDD`` against a limit
 of 2.5%; 1.48% in release 1.0) assumes bumps in a 50 um checkerboard, ``VDD`` and ``VSS`` alternating, each a 16 um pad
 over the M9 straps. Once the package's bump map exists, replace ``signoff/goldeye_bci.bumps.toml``
 with its feed points (``make bump-sources`` writes the assumed ones) and run the sign-off again.
@@ -224,9 +270,12 @@ Timing the block
 ----------------
 
 Read the kit's cells of one corner, the block's or the slices' timing views of the same corner,
-the netlist, the SPEF and the SDC of the mode, one corner a session. ``make package-readback``
-does this for the top in fresh sessions from the package alone (``make eco-package-readback`` for release 1.2) and compares the figures with the
-sign-off run:
+the netlist, the SPEF and the SDC of the mode and corner, one corner a session. The package's
+parasitics are extracted from the final layout as sign-off extracts them, and its constraints are
+resolved against them, so the read-back gives sign-off's slacks. ``make package-readback`` first
+links ``goldeye_bci.v`` with the kit's cells and the SRAM view alone and fails on any unresolved
+cell. It then times both modes at all three corners from the package alone and fails when any
+slack lies more than 5 ps from sign-off's:
 
 .. list-table::
    :header-rows: 1
@@ -237,37 +286,44 @@ sign-off run:
      - hold, read back
      - hold, sign-off
    * - functional, SS
-     - +17.8 ps
-     - +32.3 ps
-     - +19.0 ps
-     - +17.4 ps
+     - +26.3 ps
+     - +26.3 ps
+     - +23.5 ps
+     - +23.5 ps
+   * - functional, typical
+     - +120.6 ps
+     - +120.6 ps
+     - +14.7 ps
+     - +14.7 ps
    * - functional, FF
-     - +152.8 ps
-     - +148.2 ps
-     - +10.0 ps
-     - +4.9 ps
+     - +159.6 ps
+     - +159.6 ps
+     - +10.1 ps
+     - +10.1 ps
    * - shift, SS
-     - +5,928.3 ps
-     - +5,966.9 ps
-     - +19.0 ps
-     - +17.4 ps
+     - +5,897.6 ps
+     - +5,897.6 ps
+     - +23.5 ps
+     - +23.5 ps
+   * - shift, typical
+     - +6,251.0 ps
+     - +6,251.0 ps
+     - +14.7 ps
+     - +14.7 ps
    * - shift, FF
-     - +6,455.4 ps
-     - +6,468.1 ps
-     - +10.0 ps
-     - +4.9 ps
+     - +6,441.7 ps
+     - +6,441.7 ps
+     - +10.1 ps
+     - +10.1 ps
 
-These are release 1.2's figures. Release 1.1's package read back with setup +39.1 ps at SS
-(sign-off +38.3 ps) and hold +10.2 ps at FF (+4.4 ps), run r21. In release 1.2 the worst setup
-path at SS is the ECO's own, from ``vary0_data[10]`` into the tracker's registered derivative
-bit, and it reads 14.5 ps worse from the package's SPEF than in sign-off's own extraction, against
-the read-back's bound of 18.9 ps (2% of the period).
-Release 1.0's package read back with setup +15.2 ps at SS (sign-off +6.4 ps) and hold +8.1 ps at
-FF (+7.9 ps), run r16.
-
-The figures differ because sign-off extracts the layout itself and picks its own reference
-register for the port budgets, while the package carries the flow's SPEF and names the flow's
-reference register. The read-back fails when the two lie more than 2% of the period apart.
+The worst setup path at SS starts and ends in a request skid buffer, from its head entry's data
+register through the router's logic in the spine and back, and every port path has at least +34.8 ps
+of setup at SS and +14.3 ps of hold at FF (flat timing across both levels). Release 1.2's package
+read back with setup +17.8 ps at SS against sign-off's +32.3 ps, since it carried the router's own
+extraction, with 9% more capacitance than sign-off's, and named the flow's reference register. The
+same package rebuilt by release 1.3's scripts reads back within 0.2 ps of sign-off. Release 1.0's
+package read back with setup +15.2 ps at SS (sign-off +6.4 ps) and hold +8.1 ps at FF (+7.9 ps),
+run r16.
 
 Two traps were met. In the shift mode the kit's ``ICGx`` views, read by OpenSTA, pass no clock
 edge when ``SE`` is held at 1, which leaves every gated register untimed. The read-back therefore
@@ -279,15 +335,15 @@ Power
 -----
 
 At the testbench's workload (func mode, typical corner, routed parasitics), each slice takes
-21.63 mW and the block 185.03 mW in release 1.2 (185.17 mW in release 1.1), against 34.11 mW and
-285.14 mW in release 1.0. The slice's
-standard cells take 8.89 mW, against 12.07 mW. Its four SRAM banks take 12.73 mW: 2.73 mW from
-the SRAM view's clock-pin energy, now spent only in the cycles that read or write a bank (18 to
-21% of the workload's cycles), and a fixed 2.5 mW a bank. The SRAM share is an estimate, since
-the typical-only view's clock-pin energy ignores ``ce_in``: a compiled macro would save most of
-it by its chip enable alone, with or without the bank gates. The top's own cells take 12.01 mW in
-release 1.2 (12.15 mW in release 1.1, 12.26 mW in release 1.0). The figures come from the sign-off
-power checks of runs r21 and r24.
+21.22 mW and the block 182.55 mW in release 1.3 (21.63 mW and 185.03 mW in release 1.2), against
+34.11 mW and 285.14 mW in release 1.0. The slice's standard cells take 8.53 mW, against 8.89 mW in
+release 1.2 and 12.07 mW in release 1.0. Its four SRAM banks take 12.69 mW: 2.69 mW from the SRAM
+view's clock-pin energy, spent only in the cycles that read or write a bank, and a fixed 2.5 mW a
+bank. The SRAM share is an estimate, since the typical-only view's clock-pin energy ignores
+``ce_in``: a compiled macro would save most of it by its chip enable alone, with or without the
+bank gates. The top's own cells take 12.80 mW (12.01 mW in release 1.2, 12.26 mW in release 1.0).
+The spares' leakage is in every figure. The figures come from the sign-off power checks of run
+r25.
 
 Estimates
 ---------

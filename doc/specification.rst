@@ -660,6 +660,13 @@ budgets tightened by 20 ps of setup and 8 ps of hold (``goldeye_bci_PORT_SETUP_M
 data registers next to the pins, and leaves the goals of the top's port paths at sign-off: at least
 +25 ps of setup at SS and at least +8 ps of hold at FF.
 
+The price is paid in hold buffers. Standing beside their pins, the late data registers have
+little wire ahead of them, and in release 1.3 1,704 of the top's 2,637 hold buffers lead into the
+data registers of the three skid buffers at the ports (1,134 of them into setup steering's 256),
+against 1,119 hold buffers in all in release 1.2. The fence at the east end also lengthens the
+loop from a request skid buffer's head entry through the router's logic in the spine and back,
+which is the top's worst setup path at sign-off (+26.3 ps at SS, run r25).
+
 Spare cells
 -----------
 

@@ -309,3 +309,13 @@ uncertainty. Figures that depend on the SRAMs' single abstract timing view are e
      - 0 judged
      - 3,141.6
      - `r24_functional_eco.rst`
+   * - r25
+     - both
+     - release 1.3: both levels laid out again with spare-cell islands and the top's port registers fenced at their pins, signed off under the release bars (only the slice's mutant tool: row and the top's levels, which follows it, fail)
+     - +26.3
+     - 0
+     - +10.1 ps at FF
+     - none
+     - 0 judged
+     - 3,415.4
+     - `r25_release_1_3.rst`

@@ -8,33 +8,118 @@ and their quad derivatives on two 128-bit result ports. The block is eight ident
 ASAP7 for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C. Each slice stores its primitives' attributes in
 four `fakeram_256x64` sub-banks, since the memory release withdrew the 256x128 shape.
 
-<img src="doc/images/goldeye_bci_eco.png" width="800" alt="routed goldeye_bci of release 1.2: eight slices with their four SRAM banks each (orange) and cells (blue), the top's own cells (green) along the middle channel, and the ECO's added cells in red">
+<img src="doc/images/goldeye_bci.png" width="800" alt="routed goldeye_bci of release 1.3: eight slices with their four SRAM banks each (orange) and cells (blue), the top's own cells (green) along the spine, its spare-cell islands in red and its port registers in purple at both ends of the spine">
 
-The picture shows the routed top of release 1.2 from its merged GDS: each slice's four SRAM banks
-in orange, drawn from their abstract, the slices' cells in blue, the top's own cells in green along
-the middle channel, and the 134 cells and flops that the ECO added in red, drawn a few microns wide
-(`make eco-picture`, from the layout of run r24).
+The picture shows the routed top of release 1.3 from its merged GDS: each slice's four SRAM banks
+in orange, drawn from their abstract, the slices' cells in blue, and the top's own cells in green
+along the spine. The top's 29 spare-cell islands are drawn in red and its fenced port registers
+in purple at both ends of the spine, each a few microns wide (`make layout-pictures`, from the
+layout of run r25). `doc/images/bci_slice.png` shows the slice with its 39 islands.
 
-## Main: release 1.3 in progress
+## Release 1.3, not signed off
 
-Main holds release 1.2's RTL and testbench folded into `rtl/` and `tb/`, which the sign-off
-command's lock holds. Release 1.3 is the next full-layer base on that RTL, with spare-cell islands
-in both levels and the top's port registers placed at their pins. Until it is recorded, the figures
-below are those of the releases named. The patches, the ECO configuration and the landing checks'
-ECO lane of release 1.2 are retired; the functional-ECO stage (`flow/eco/`, `scripts/eco_cones.py`)
-stays as the block's tool for its next functional change, with the patches (`ECO_PATCHES`) and the
-start database (`ECO_START_DB`) as inputs. Open items stand as rows of `tb/pending`, the sign-off
-command's one list.
+Release 1.3 is the next full-layer base of the block, on the RTL of release 1.2. Release 1.2's
+patches are folded into `rtl/` and `tb/`, which the sign-off command's lock holds, and both
+levels are laid out again with two additions:
+
+- Islands of spare cells in both levels, so that a fix after tapeout can be made in metal only
+  (Goldeye-BCI specification, Spare cells). Each island holds 20 RVT cells chosen for the fixes
+  that this logic would take. They are placed at the floorplan, fixed, with every input tied low
+  and no spare flop in a scan chain, so that every register lies within 20 um (slice) or 40 um
+  (top) of each cell type, the reach that a metal connection has inside the period at SS.
+- The top's port registers at their pins (Goldeye-BCI specification, Port registers). The request
+  skid buffers, ready, handle and result registers are fenced at the spine's east end and the
+  quad and setup skid buffers at its west end, beside their pins, and the flow repairs the port
+  paths with 20 ps of setup and 8 ps of hold beyond their budgets.
+
+Its candidate is commit 62f9d8c, built by `make signoff SIGNOFF_RELEASE=1` from a clean clone in
+run r25 (69 minutes), which built both levels byte for byte equal to the working-tree layouts that
+recorded the sign-off figures, ran the sign-off command on each under the release bars, wrote
+and read back the package and ran every own check. Like releases 1.1 and 1.2 it is not signed
+off, for the same reason alone: the slice's mutant check stands as a `tool:` row (run r25 tried
+it again: 25 of 30, against 26), and the top's levels check follows the slice's verdict. The run
+ended "signoff: 23 passed, 2 failed", the two being these sign-off steps. Later commits change
+only documents, the run record, the layout pictures and `tb/pending`.
+
+Closed, with figures from run r25 (figures that rest on the SRAMs' typical-only view are
+estimates):
+
+| item | release 1.2 (r24) | release 1.3 (r25) |
+| --- | --- | --- |
+| slice placed cells | 42,629 | 42,867, of them 780 spares (42,087 without) |
+| top placed cells | 24,250 | 26,841, of them 580 spares (26,261 without) |
+| slice standard-cell area | 6,520.4 um² | 6,563.3 um², 76.2 of it spares |
+| top standard-cell area | 3,141.6 um² | 3,415.4 um², 56.7 of it spares |
+| die areas | 13,927.7 and 147,554.8 um² | the same |
+| setup at SS / hold at FF, slice | +33.8 / +10.1 ps | +32.3 / +10.6 ps |
+| setup at SS / hold at FF, top | +32.3 / +4.9 ps | +26.3 / +10.1 ps |
+| top port paths, flat across both levels | setup +32.3 ps at SS, hold +4.9 ps at FF | setup +34.8 ps at SS, hold +14.3 ps at FF (goals +25 and +8 ps) |
+| port registers' farthest distance to their pins (request, result, quad, setup) | 201.9, 111.9, 65.1, 81.2 um | 21.9, 20.2, 15.6, 21.1 um |
+| block power at the workload (estimate) | 185.03 mW | 182.55 mW |
+| slice power, its standard cells | 21.63 mW, 8.89 mW | 21.22 mW, 8.53 mW (goal at most 10.3 mW) |
+| spares' leakage, typical corner | | 0.08 uW a slice, 0.06 uW at the top |
+| static drop over both levels, VDD | 0.965% | 0.920% |
+| SLVT share, slice / top | 21.75% / 0.64% | 13.75% / 1.79% |
+| package read back, func setup at SS | +17.8 ps (sign-off +32.3 ps) | +26.3 ps (sign-off +26.3 ps) |
+
+- Sign-off: the slice passes every check but its mutant `tool:` row, and the top every check but
+  levels (29 checks passed, among them LVS, DRC and the three `STATUS` faults). No check needed an
+  entry for the spares.
+- Spare report (`make spare-report`): slice 39 islands, worst register 18.0 um from a spare of
+  each type against 20 um; top 29 islands, 34.9 um against 40 um. With a quarter of each die's
+  islands left out, the report fails (`make spare-report-fault`).
+- Three metal fixes were worked through the islands on the routed layouts (Design review, Review
+  of the spare-cell plan, `make spare-fixes`): an inverted allocator condition costs 47 ps of a
+  412.6 ps path, an added term in a slice's gate enable 91 ps, and a `STATUS` bit from a distant
+  register needs three spare buffers as repeaters.
+- `STATUS` bit 2 in every `clk` cycle (`make check-status-edges`), the router's half grants
+  (`make check-high-half`) and a power controller that stops `clk` on bit 2 (`make power-rule`)
+  are checked beside the locked bench, each with a fault that it must find.
+- The package carries sign-off's parasitics and one SDC for each mode and corner, each with its
+  clock-path slew limit, reads back within 5 ps of sign-off at all three corners, and its block
+  netlist is linked on its own. Its GDS has fixed time stamps, and a second build of both GDS and
+  of the package in run r25's clone gave the same checksums.
+- Every target of release 1.2 holds, listed in the run record: flat timing and its clock-path
+  slew limits, latency 14 cycles, throughput 8.000 and 6.000, the die areas, no
+  `fakeram_256x128`, scan shift through all 20 chains, and the landing checks (LANDING).
+
+Open, each a row of `tb/pending`:
+
+- The release bars, for the slice's mutant `tool:` row, as in releases 1.1 and 1.2.
+- A fix through an island at the distance bound needs 140 ps of setup slack in the slice and
+  210 ps in the top, which 7.0% and 21.6% of their endpoints lack; a register that a fix builds
+  from a spare flop sits on no scan chain.
+- The register port starts an access only after the previous acknowledge has crossed back, so a
+  controller must keep `clk` for three cycles after a read; no committed run accesses a register
+  while `clk` is stopped. No run reaches the one clear cycle of bit 2 between two requests but the
+  tracker's unit test.
+- The slice's timing views rest on the router's own extraction, and the rows carried over from
+  releases 1.0 to 1.2 stand.
+
+The patches, the ECO configuration and the landing checks' ECO lane of release 1.2 are retired.
+The functional-ECO stage (`flow/eco/`, `scripts/eco_cones.py`) stays as the block's tool for its
+next functional change, with the patches (`ECO_PATCHES`) and the start database (`ECO_START_DB`)
+as inputs.
 
 Each release rebuilds from a clone of its commit:
 
 | release | commit | command, from a clean clone with `build` linked to an empty folder |
 | --- | --- | --- |
+| 1.3 | 62f9d8c | `make signoff SIGNOFF_RELEASE=1` |
 | 1.2 | da00d6b | `make signoff SIGNOFF_RELEASE=1` (release 1.1's two levels, then the ECO on its routed top) |
 | 1.1 | f1fc4a9 | `make signoff SIGNOFF_RELEASE=1` |
 | 1.0 | 61354b3 | `make signoff SIGNOFF_RELEASE=1` |
 
 ## Release 1.2, not signed off
+
+<img src="doc/images/goldeye_bci_eco.png" width="800" alt="routed goldeye_bci of release 1.2: the ECO's added cells in red">
+
+The picture of release 1.2 marks the 134 cells and flops that the ECO added to release 1.1's
+routed top in red (`make eco-picture` at commit da00d6b, from the layout of run r24).
+
+The make targets and files named in this section and in those of releases 1.1 and 1.0 are those
+of each release's commit; the pending list then stood in `signoff/pending`, and it is now
+`tb/pending`.
 
 Release 1.2 adds bit 2 to `STATUS` (0x11): a request is in flight. A power controller that stops
 `clk` of an idle block needs a register that reads clear only when no result beat is still to
@@ -237,7 +322,7 @@ run and commit:
   sign-off command does on ASAP7, on a sample of windows (36 of the slice's 144 and 308 of the
   top's 1,540, 0 judged markers).
 
-## Targets and results
+## Targets and results of release 1.0
 
 Figures come from run r16 (`runs/`), `make signoff SIGNOFF_RELEASE=1` from a clean checkout of
 the release commit 61354b3, on the RTL frozen at d7b5888. Every figure equals that of run r15.
@@ -281,12 +366,15 @@ OpenROAD and Python 3. `make help` lists the targets.
 
 | command | what it does |
 | --- | --- |
-| `bash .ci/run` | the landing checks (the test command): lock, design and testbench checks, mutants and coverage at both levels, the unit tests and the tracker's faults, the STATUS case check, synthesis, the slice through global placement, equivalence, early constraint checks, the floorplan and scan check, the withdrawn-shape check, the model and case checks |
+| `bash .ci/run` | the landing checks (the test command): lock, design and testbench checks, mutants and coverage at both levels, the unit tests and the tracker's faults, the STATUS case check, the added checks of `STATUS` bit 2 with their faults, synthesis, the spare report on the slice's placement, the slice through global placement, equivalence, early constraint checks, the floorplan and scan check, the withdrawn-shape check, the model and case checks |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each (`SIGNOFF_RELEASE=1` applies the release bars, `SIGNOFF_RECORD=1` records the figures), the package and its read-back, and the project's own checks below |
 | `make eco-source`, `make eco-synth`, `make eco-final eco-views eco-gds`, `make equiv-eco` | the functional-ECO stage for a later change: its patches (`ECO_PATCHES`, `ECO_NEW_FILES`) applied to copies in `build/eco/src`, their synthesis, the ECO on the routed top (`ECO_START_DB`) with views and merged GDS, and its equivalence with the patched RTL |
 | `make equiv-top` | the routed top's netlist against its RTL, the slices as black boxes |
 | `make unit-test-faults` | the request tracker's unit test on each fault of `tests/cases/status`, each of which it must fail |
 | `make status-probe` | `STATUS` against the result pieces still owed in the bench's runs |
+| `make check-status-edges`, `make check-high-half`, `make power-rule` | `STATUS` bit 2 against the interface's rule in every `clk` cycle, the router's half grants, and a power controller model that stops `clk`, each beside the locked bench; each has a fault target (`-faults`, `-fault`) that must fail |
+| `make spare-report`, `make spare-report-fault` | the spare islands of each final layout and every register's distance to each cell type, and the same with a quarter of the islands left out, which must fail |
+| `make spare-fixes` | three metal-only fixes worked through the islands of the routed levels, timed at SS |
 | `make technology` | the run-time copy of the kit without the withdrawn shape |
 | `make synth`, `make place`, `make final` | synthesis, placement, and the clock tree, routing, ECO, GDS and hand-off views of both levels |
 | `make scan-shift` | shift through every scan chain of the routed netlists |
@@ -320,5 +408,5 @@ for each corner, netlist, SPEF and the SDC of each mode. The integration notes l
 - `doc/design_review.rst`: the plan review's cases and what covers them.
 - `doc/integration.rst`: notes for chip integration.
 - `tb/README.rst`, `tests/cases/README.rst`: the testbench and its cases.
-- `runs/README.rst`: the table of runs and their records.
+- `runs/README.rst`: the table of runs and their records; run r25 records release 1.3.
 - `tools/README.rst`: the tools, their versions and which tool runs each step.
