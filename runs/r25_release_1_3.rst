@@ -29,6 +29,10 @@ LVS, DRC, gate-level simulation, equivalence, the three ``STATUS`` faults and th
 configuration names a spare cell: the sign-off command took the tied-off spares in every check,
 so no entry and no ``tool:`` row was needed for them.
 
+The testbench's figures in both sign-off runs hold the targets: 14 cycles from a request to its
+first result beat (at most 16), 8.000 pixel-components a cycle on plain requests and 6.000 cycles
+a derivative request per slice.
+
 Spare cells
 -----------
 

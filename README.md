@@ -62,9 +62,11 @@ estimates):
 | SLVT share, slice / top | 21.75% / 0.64% | 13.75% / 1.79% |
 | package read back, func setup at SS | +17.8 ps (sign-off +32.3 ps) | +26.3 ps (sign-off +26.3 ps) |
 
-- Sign-off: the slice passes every check but its mutant `tool:` row, and the top every check but
-  levels (29 checks passed, among them LVS, DRC and the three `STATUS` faults). No check needed an
-  entry for the spares.
+- Sign-off: the slice passes every check but its mutant `tool:` row (28 passed), and the top every
+  check but levels (30 passed, among them LVS, DRC, the record and the three `STATUS` faults). No
+  check needed an entry for the spares. The top's worst setup path, +26.3 ps at SS, is not a port
+  path but a loop from a request skid buffer through the router's logic in the spine and back,
+  which the fence at the east end lengthens.
 - Spare report (`make spare-report`): slice 39 islands, worst register 18.0 um from a spare of
   each type against 20 um; top 29 islands, 34.9 um against 40 um. With a quarter of each die's
   islands left out, the report fails (`make spare-report-fault`).
@@ -81,7 +83,9 @@ estimates):
   of the package in run r25's clone gave the same checksums.
 - Every target of release 1.2 holds, listed in the run record: flat timing and its clock-path
   slew limits, latency 14 cycles, throughput 8.000 and 6.000, the die areas, no
-  `fakeram_256x128`, scan shift through all 20 chains, and the landing checks (LANDING).
+  `fakeram_256x128`, scan shift through all 20 chains, and the landing checks: "28 passed, 0
+  failed" in 10 min 25 s on a clean clone of 6ec51b3 with an empty home folder, the three added
+  checks with their faults and the spare report among them.
 
 Open, each a row of `tb/pending`:
 
