@@ -70,13 +70,15 @@ estimates):
 - Spare report (`make spare-report`): slice 39 islands, worst register 18.0 um from a spare of
   each type against 20 um; top 29 islands, 34.9 um against 40 um. With a quarter of each die's
   islands left out, the report fails (`make spare-report-fault`).
-- Three metal fixes were worked through the islands on the routed layouts (Design review, Review
-  of the spare-cell plan, `make spare-fixes`): an inverted allocator condition costs 47 ps of a
+- Three metal fixes were worked through the islands of the routed layouts (Design review, Review
+  of the spare-cell plan, `make spare-fixes` on the working-tree layouts of commit b23d9ae's flow,
+  byte for byte those of r25): an inverted allocator condition costs 47 ps of a
   412.6 ps path, an added term in a slice's gate enable 91 ps, and a `STATUS` bit from a distant
   register needs three spare buffers as repeaters.
-- `STATUS` bit 2 in every `clk` cycle (`make check-status-edges`), the router's half grants
-  (`make check-high-half`) and a power controller that stops `clk` on bit 2 (`make power-rule`)
-  are checked beside the locked bench, each with a fault that it must find.
+- `STATUS` bit 2 in every `clk` cycle (`make check-status-edges`: 126,126 cycles, 432 rises and
+  430 falls), the router's half grants (`make check-high-half`: 2,074 high halves) and a power
+  controller that stops `clk` on bit 2 (`make power-rule`) are checked beside the locked bench,
+  each with a fault that it must find (33,239, 764 and 33 errors), all in r25 (commit 62f9d8c).
 - The package carries sign-off's parasitics and one SDC for each mode and corner, each with its
   clock-path slew limit, reads back within 5 ps of sign-off at all three corners, and its block
   netlist is linked on its own. Its GDS has fixed time stamps, and a second build of both GDS and
@@ -89,16 +91,19 @@ estimates):
 
 Open, each a row of `tb/pending`:
 
-- The release bars, for the slice's mutant `tool:` row, as in releases 1.1 and 1.2.
+- The release bars, for the slice's mutant `tool:` row (25 of 30 against 26 in r25, commit
+  62f9d8c), as in releases 1.1 and 1.2, and the top's levels check, which follows it.
 - A fix through an island at the distance bound needs 140 ps of setup slack in the slice and
-  210 ps in the top, which 7.0% and 21.6% of their endpoints lack; a register that a fix builds
-  from a spare flop sits on no scan chain.
-- The register port starts an access only after the previous acknowledge has crossed back, so a
-  controller must keep `clk` for three cycles after a read; no committed run accesses a register
-  while `clk` is stopped. No run reaches the one clear cycle of bit 2 between two requests but the
-  tracker's unit test.
-- The slice's timing views rest on the router's own extraction, and the rows carried over from
-  releases 1.0 to 1.2 stand.
+  210 ps in the top, which 7.0% (1,087 of 15,477) and 21.6% (1,779 of 8,233) of their endpoints
+  lack, by placement estimates on r25's layouts; a register that a fix builds from a spare flop
+  sits on no scan chain.
+- The register port starts an access only after the previous acknowledge has crossed back, about
+  three `clk` edges after `reg_ack` falls, so a controller keeps `clk` that long after a read; no
+  committed run accesses a register while `clk` is stopped. No run reaches the one clear cycle of
+  bit 2 between two requests but the tracker's unit test (0 such cycles in the 13 runs of r25).
+- The slice's timing views rest on the router's own extraction, which gave 9% more capacitance
+  than sign-off's on release 1.2's top, and the rows carried over from releases 1.0 to 1.2 stand
+  with their figures.
 
 The patches, the ECO configuration and the landing checks' ECO lane of release 1.2 are retired.
 The functional-ECO stage (`flow/eco/`, `scripts/eco_cones.py`) stays as the block's tool for its
