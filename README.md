@@ -71,7 +71,7 @@ estimates):
   each type against 20 um; top 29 islands, 34.9 um against 40 um. With a quarter of each die's
   islands left out, the report fails (`make spare-report-fault`).
 - Three metal fixes were worked through the islands of the routed layouts (Design review, Review
-  of the spare-cell plan, `make spare-fixes` on the working-tree layouts of commit b23d9ae's flow,
+  of the spare-cell plan, `make spare-fixes` on the working-tree layouts,
   byte for byte those of r25): an inverted allocator condition costs 47 ps of a
   412.6 ps path, an added term in a slice's gate enable 91 ps, and a `STATUS` bit from a distant
   register needs three spare buffers as repeaters.
