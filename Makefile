@@ -170,6 +170,8 @@ $(BUILD)/goldeye_bci/synth/goldeye_bci.v: $(BUILD)/goldeye_bci/synth/inputs.sha2
 # Layout stages and the spare-cell reports
 include flow/layout.mk
 include flow/spares.mk
+include flow/metal.mk
+include flow/masks.mk
 
 # Functional ECO stage on the routed top, kept for the block's next functional change
 # ECO_PATCHES names that change's patches to rtl/ and tb/, which are applied to copies in
@@ -178,7 +180,7 @@ include flow/spares.mk
 # changed register and writes an empty edit list.
 ECO := $(BUILD)/eco
 ECO_SOURCE := $(ECO)/src
-ECO_PATCHES ?=
+ECO_PATCHES ?= eco/rtl.patch
 ECO_NEW_FILES ?=
 ECO_TOP_UNITS ?= $(TOP_UNITS)
 RTL_goldeye_bci_eco := $(foreach file,$(RTL_goldeye_bci),$(if $(filter rtl/lib/bci_clock_gate.sv,$(file)),$(file),$(ECO_SOURCE)/$(file))) \

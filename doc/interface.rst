@@ -346,8 +346,8 @@ drops ``reg_ack``. A new access starts only after ``reg_ack`` has fallen. ``reg_
      - ``IDENT``
      - read
      - ``reg_clk``
-     - 0x4243_4901
-     - block identity
+     - 0x4243_4902
+     - block identity, bits 7:0 the layout revision
    * - 0x01
      - ``SCRATCH``
      - read, write
@@ -359,7 +359,7 @@ drops ``reg_ack``. A new access starts only after ``reg_ack`` has fallen. ``reg_
      - read, write
      - ``clk``
      - 0xFF
-     - bits 7:0, slices that new primitives may use
+     - bits 7:0, slices that new primitives may use; a write with bits 7:0 clear is ignored
    * - 0x11
      - ``STATUS``
      - read
@@ -388,7 +388,19 @@ drops ``reg_ack``. A new access starts only after ``reg_ack`` has fallen. ``reg_
 Other addresses read as zero and ignore writes. Unused bits read as zero. An access to a ``clk``
 register crosses to ``clk`` and back, and takes a few ``clk`` and ``reg_clk`` cycles more than one to a
 ``reg_clk`` register. A change of ``SLICE_ENABLE`` applies to primitives whose header is accepted after
-it. With every bit clear, setup headers wait.
+it. A write whose bits 7:0 are all clear is ignored. The register keeps its value, and the access
+completes and is acknowledged as any write is. At least one slice therefore stays enabled, and a
+power-down sequence may write zero while primitives are still arriving without stalling the core.
+A write with any of bits 7:0 set applies as before.
+
+``IDENT`` bits 31:8 read 0x4243_49 in every release. Bits 7:0 give the layout revision: 0x01 for an
+all-layer base and one more for each metal revision on that base. Releases 1.0 to 1.3 read
+0x4243_4901. Release 1.4, the first metal revision of release 1.3, reads 0x4243_4902.
+
+In releases 1.0 to 1.3 a write of zero to ``SLICE_ENABLE`` clears every bit, and setup headers then
+wait until software writes a non-zero value. Software that must run on both kinds of part reads
+``IDENT`` first and writes zero to ``SLICE_ENABLE`` only when bits 7:0 are 0x02 or more. The
+other registers behave alike in both.
 
 Requests in flight
 ------------------
