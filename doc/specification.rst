@@ -201,6 +201,11 @@ request is still high, so the access is performed again after reset and acknowle
 of ``reg_clk`` alone drops the request, so the ``clk`` side finishes at most one access and drops its
 acknowledge; the ``reg_clk`` side starts no new crossing until the synchronized acknowledge is low.
 
+From release 1.4 the ``clk`` side loads ``SLICE_ENABLE`` only when one of the eight write data bits
+is set. The OR of the crossed write data joins the register's load condition, so a write of zero
+completes and is acknowledged but leaves the register as it was. ``IDENT`` bits 7:0 carry the
+layout revision, 0x02 in release 1.4 (Goldeye-BCI interface, Register port).
+
 Request tracker
 ~~~~~~~~~~~~~~~
 
@@ -870,6 +875,92 @@ the spares' leakage at the typical and slow corners. ``make spare-report-fault``
 spares in the south-west quarter of each die and passes only when the report then finds
 registers past the bound. The report fails on any line of the layout or the plan that it cannot
 read.
+
+Metal revision of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 changes the register port of release 1.3's routed top through its spare cells, with
+every cell, the clock tree, the pins and every base layer, M1, V4 and the layers above it kept.
+Only the spare cells' connections and the wires and vias of V1, M2, V2, M3, V3 and M4 change. The
+slice is not changed.
+
+The RTL change is ``eco/rtl.patch``. ``make eco-source`` applies it to copies of ``rtl/`` and
+``tb/`` and ``make eco-synth`` synthesizes the patched top with the settings of the base. The fix
+on the routed top is written by hand in ``flow/metal/release_1_4.fix`` as gates of the spare types
+and the pins that move to them, with the routed top's own instance names. ``scripts/metal_map.py``
+gives each gate the free spare of its type that lies nearest to the cells that it joins, and
+writes the edits. ``flow/metal/eco.tcl`` makes the connections on release 1.3's routed top as this
+checkout rebuilds it, and routes the changed nets on M2 to M4 beside the held wires. The top's
+final stage then extracts, times and writes the layout, and its GDS and views follow by the top's
+own rules (``make metal-final metal-gds``).
+
+The hold condition of the eight ``slice_enable`` registers (high keeps the value) is the OR2 of a
+request term (pin A) and an index term (pin B), which selects in an OA222 per bit. The write data
+registers hold each bit true and present it inverted at ``QN``, so a write of zero drives all eight
+``QN`` pins high. The fix forms the AND of the eight pins and adds it to the index term ahead of the
+OR2's pin B, so that a write of zero holds the register. ``IDENT`` bit 0 of the read data is
+an AO21 whose AO221 input takes the ``IDENT`` select as its term C, high only for a read of address
+0x00. Bit 0 loses that term through an INV and a NOR2 after the old logic, and bit 1 gains it
+through an AO22 whose second inputs are tied high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - function
+     - spare
+     - reach um
+   * - ``zero_01``, ``zero_23``, ``zero_45``
+     - NAND2 of the ``QN`` pins of write data bits 0 and 1, 2 and 3, 4 and 5
+     - ``spare_i04_nand2_2``, ``_1``, ``_0``
+     - 29.6, 28.3, 29.6
+   * - ``zero_67``
+     - AND2 of bits 6 and 7, an AO21 with B on the island's low tie
+     - ``spare_i04_ao21_1``
+     - 27.5
+   * - ``zero_67_n``
+     - INV of ``zero_67``
+     - ``spare_i04_inv_2``
+     - 0.4
+   * - ``zero_low``, ``zero_high``
+     - NOR2 of the NAND2 pairs, the AND of bits 3:0 and of bits 7:4
+     - ``spare_i04_nor2_2``, ``spare_i04_nor2_0``
+     - 1.3, 1.2
+   * - ``keep``
+     - AO21 of ``zero_low`` and ``zero_high`` with the index term, into the OR2's pin B
+     - ``spare_i04_ao21_0``
+     - 27.5
+   * - ``ident_0_n``, ``ident_0``
+     - INV of bit 0's old data input, NOR2 with the ``IDENT`` select, into bit 0's D
+     - ``spare_i00_inv_2``, ``spare_i00_nor2_2``
+     - 15.0, 15.2
+   * - ``ident_1``
+     - AO22 of the ``IDENT`` select and bit 1's old data input, second inputs high, into bit 1's D
+     - ``spare_i00_ao22_1``
+     - 19.6
+
+The reach is the Manhattan distance from the spare's centre to the farthest cell centre that it
+joins. Eleven gates take eleven spares (eight of island i04 and three of island i00) and island
+i00's TIEHI. No spare flop is used. The mapping moves 26 pins: 23 spare inputs leave their island's
+low tie, and three loads leave their nets, the OR2's pin B (``u_registers/_0873_``) and the D pins
+of ``reg_rdata[0]`` and ``reg_rdata[1]``. The pins of 26 nets change: the 11 new nets, the eight
+write data nets, the index term, the ``IDENT`` select, the old data inputs of bits 0 and 1, and
+the tie nets of islands i00 and i04 (both low ties and i00's high tie). ``build/metal/goldeye_bci/
+reports/metal_map.txt`` lists each pin with its old and new net.
+
+The router keeps every wire of a net that only gains a pin, and those parts of a net that loses
+one that still serve. The SLICE_ENABLE gates take island i04, north of the hold logic, by a hint
+in the fix. From island i00, to the south-west, the branches of write data bits 1 and 7 left the
+column of their nets' M5 trunks, and the router moved those trunks down to M3 and M4, which changed
+V4, M5, V5 and M6. ``make metal-wires`` compares every net's wires and vias with the start layout
+and fails when a layer outside the six changes.
+
+The changed points of the logic are the load condition of the eight ``slice_enable`` registers and
+the data inputs of ``reg_rdata[0]`` and ``reg_rdata[1]``. The new paths start at the ``reg_clk``
+write data and index registers and end at ``clk`` registers, where the crossing is qualified by the
+synchronized request like the OA222 paths that they join, and in the ``reg_clk`` domain from the
+address registers to the read data. Scan chains and their order are unchanged. The new gates are
+combinational and lie between scan flops, so test patterns must be generated again to cover them.
 
 Clocking
 --------

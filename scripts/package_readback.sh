@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 usage() {
-  echo "usage: $0 PACKAGE_DIR PLATFORM_DIR --signoff REPORT_JSON [--reports DIR]" >&2
+  echo "usage: $0 PACKAGE_DIR PLATFORM_DIR --signoff REPORT_JSON [--reports DIR] [--through PINS] [--spef-dir DIR]" >&2
   exit 2
 }
 
@@ -14,6 +14,8 @@ platform=$(realpath "$2")
 shift 2
 signoff_report=""
 report_dir=build/checks/package_readback
+through=""
+spef_dir=""
 shell=${LAYOUT_SHELL:-openroad}
 timer=${TIMING_SHELL:-sta}
 
@@ -21,6 +23,8 @@ while [[ $# -gt 0 ]]; do
   case $1 in
     --signoff) signoff_report=$2; shift 2 ;;
     --reports) report_dir=$2; shift 2 ;;
+    --through) through=$(realpath "$2"); shift 2 ;;
+    --spef-dir) spef_dir=$(realpath "$2"); shift 2 ;;
     *) usage ;;
   esac
 done
@@ -75,7 +79,7 @@ for session in "${sessions[@]}"; do
   read -r mode corner <<< "$session"
   echo "readback: timing $mode $corner"
   PACKAGE_DIR=$package PLATFORM_DIR=$(realpath "$kit") READBACK_MODE=$mode READBACK_CORNER=$corner \
-    "$shell" -threads 2 -no_splash -exit scripts/package_readback.tcl \
+    READBACK_THROUGH=$through READBACK_SPEF_DIR=$spef_dir "$shell" -threads 2 -no_splash -exit scripts/package_readback.tcl \
     > "$report_dir/${mode}_$corner.log" 2>&1 &
   running=$((running + 1))
   if [[ $running -eq 2 ]]; then

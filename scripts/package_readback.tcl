@@ -95,7 +95,15 @@ set slices [get_cells * -filter "ref_name == bci_slice"]
 if {[llength $slices] != 8} {
   give_up "[llength $slices] slice instances, wanted 8"
 }
-read_spef [package_file goldeye_bci.spef]
+if {[info exists ::env(READBACK_SPEF_DIR)] && $::env(READBACK_SPEF_DIR) ne ""} {
+  set spef $::env(READBACK_SPEF_DIR)/[dict get {slow SS typical TT fast FF} $corner].spef
+  if {![file exists $spef]} {
+    give_up "no parasitics $spef"
+  }
+  read_spef $spef
+} else {
+  read_spef [package_file goldeye_bci.spef]
+}
 progress "linked goldeye_bci with 8 slices and read its parasitics"
 
 # Compare the top's abstract with the netlist's ports
@@ -174,6 +182,29 @@ if {[llength $unexpected]} {
 }
 set unconstrained [llength $unconstrained]
 progress [join $figures ", "]
+
+# Report the worst paths through named pins, such as the outputs of a metal revision's spares
+if {[info exists ::env(READBACK_THROUGH)] && $::env(READBACK_THROUGH) ne ""} {
+  set stream [open $::env(READBACK_THROUGH)]
+  set through [lsearch -all -inline -not [split [read $stream] \n] {}]
+  close $stream
+  foreach name $through {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      give_up "no pin $name to report paths through"
+    }
+    set line "path through $name:"
+    foreach side {max min} kind {setup hold} {
+      set path [find_timing_paths -through $pin -path_delay $side -group_path_count 1]
+      if {$path eq ""} {
+        give_up "no $kind path through $name"
+      }
+      append line [format " %s %+.1f ps from %s to %s," $kind [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+    progress [string trimright $line ,]
+  }
+}
 
 # Report the clock's arrival at the top's registers and the slices' clock pins
 foreach group {top slices} {

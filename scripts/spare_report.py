@@ -339,6 +339,9 @@ def main():
     parser.add_argument("--drop-area", metavar="X0,Y0,X1,Y1",
                         help="leave out the spare cells whose centre lies in this box, in um")
     parser.add_argument("--report", help="write the full report here")
+    parser.add_argument("--used", metavar="MAP_REPORT",
+                        help="a metal revision's spare mapping: its spares are marked used, and the distances "
+                             "are to the free spares alone")
     arguments = parser.parse_args()
     level = arguments.level
     lines = []
@@ -402,6 +405,20 @@ def main():
         if drop:
             say(f"left out {dropped} spare cells in {drop[0]:.1f},{drop[1]:.1f} to {drop[2]:.1f},{drop[3]:.1f} um")
 
+        # Mark the spares that a metal revision uses
+        used = {}
+        if arguments.used:
+            for text in Path(arguments.used).read_text().splitlines():
+                used_match = re.match(r"^(\S+)\s+([A-Z0-9]+)\s+(spare_\S+)\s+(i\d+)\s+([0-9.]+)$", text)
+                if used_match:
+                    used[used_match.group(3)] = (used_match.group(1), float(used_match.group(5)))
+            if not used:
+                raise ReportError(f"{arguments.used}: no mapped spare read")
+            names = {name for _, name, _, _, _ in spares}
+            missing = sorted(set(used) - names)
+            if missing:
+                raise ReportError(f"mapped spares not in the layout: {' '.join(missing)}")
+
         # Check each island against the plan
         islands = defaultdict(list)
         for island, name, master, x, y in spares:
@@ -433,6 +450,17 @@ def main():
         if not islands:
             problems.append("no spare islands")
         write()
+
+        if used:
+            write(f"Spares used by the metal revision ({len(used)}, from {arguments.used})")
+            write(f"{'spare':<24}{'island':<8}{'type':<22}{'gate':<14}{'reach um':>9}")
+            for island, name, master, x, y in sorted(spares, key=lambda spare: spare[1]):
+                if name in used:
+                    write(f"{name:<24}{island:<8}{master:<22}{used[name][0]:<14}{used[name][1]:>9.1f}")
+            write()
+            spares = [spare for spare in spares if spare[1] not in used]
+            write("The distances below are to the free spares alone.")
+            write()
 
         # Measure each register's distance to every spare type
         if not registers:

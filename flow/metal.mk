@@ -1,0 +1,190 @@
+# Goldeye-BCI metal revision of the routed top
+
+# Release 1.4 on release 1.3's routed top, as this checkout rebuilds it. Only the spare cells'
+# connections and the wires and vias from V1 to M4 may change.
+METAL := $(BUILD)/metal
+METAL_LEVEL := $(METAL)/goldeye_bci
+METAL_START_DB := $(BUILD)/goldeye_bci/final/goldeye_bci.odb
+METAL_START_DEF := $(BUILD)/goldeye_bci/final/goldeye_bci.def
+METAL_FIX := flow/metal/release_1_4.fix
+METAL_EDITS := $(METAL_LEVEL)/eco_edits.tcl
+METAL_LAYERS := V1 M2 V2 M3 V3 M4
+METAL_LEFS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(goldeye_bci_LEFS)
+
+# Farthest that a spare may lie from a cell that it joins, the top's spare distance bound
+METAL_BOUND := 40
+
+.PHONY: metal-map metal-layout metal-final metal-gds metal-wires metal-spare-report metal-picture
+
+metal-map: $(METAL_EDITS)
+metal-layout: $(METAL_LEVEL)/5_3_eco.odb
+metal-final: $(METAL_LEVEL)/final/goldeye_bci.def
+metal-gds: $(METAL_LEVEL)/final/goldeye_bci.gds
+
+# Folders that the top's rules read beside the revision's own
+$(METAL)/bci_slice $(METAL)/platform:
+	@mkdir -p $(METAL)
+	@ln -sfn ../$(@F) $@
+
+# Run settings of every stage of the revision, on top of the top's own
+metal_env = $(call layout_env,goldeye_bci) RESULTS_DIR=$(METAL_LEVEL) REPORTS_DIR=$(METAL_LEVEL)/reports \
+  METAL_START_DB=$(METAL_START_DB) METAL_EDITS=$(METAL_EDITS)
+
+# Write a stage's input sums, touching the file only when they change: stage, inputs
+define metal_stamp
+	@mkdir -p $(METAL_LEVEL)/logs $(METAL_LEVEL)/reports
+	@{ sha256sum $(2); printf '%s\n' 'METAL_LAYERS=$(METAL_LAYERS)' 'METAL_BOUND=$(METAL_BOUND)'; } \
+	  > $(METAL_LEVEL)/$(1).sha256.new
+	@if cmp -s $(METAL_LEVEL)/$(1).sha256.new $(METAL_LEVEL)/$(1).sha256; \
+	  then rm $(METAL_LEVEL)/$(1).sha256.new; \
+	  else mv $(METAL_LEVEL)/$(1).sha256.new $(METAL_LEVEL)/$(1).sha256; fi
+endef
+
+# Check that the start is release 1.3's layout, as run r25 built it from commit 62f9d8c
+# A change to the top's constraints or layout settings rebuilds the top, and a revision on any other
+# layout would not fit the base masks, so the start's files must keep release 1.3's checksums.
+METAL_START_SUMS := flow/metal/release_1_3.sha256
+METAL_SLICE_SUMS := flow/metal/release_1_3_slice_package.sha256
+
+.PHONY: metal-start-check metal-slice-package-check
+metal-start-check:
+	@cd $(BUILD) && sha256sum --strict -c $(CURDIR)/$(METAL_START_SUMS) \
+	  || { echo "metal-start-check: FAIL, the start is not release 1.3's layout"; exit 1; }
+	@echo "metal-start-check: PASS, the start files are release 1.3's"
+
+# Map the fix onto the nearest free spares
+$(METAL_LEVEL)/5_1_metal_map.sha256: $(METAL_START_DEF) FORCE
+	$(call metal_stamp,5_1_metal_map,scripts/metal_map.py $(METAL_FIX) $(METAL_START_DEF) $(METAL_LEFS))
+
+$(METAL_EDITS): $(METAL_LEVEL)/5_1_metal_map.sha256
+	@$(MAKE) --no-print-directory metal-start-check
+	@echo "layout: goldeye_bci metal map, report in $(METAL_LEVEL)/reports/metal_map.txt"
+	@python3 scripts/metal_map.py --fix $(METAL_FIX) --def $(METAL_START_DEF) --lef $(METAL_LEFS) \
+	  --bound $(METAL_BOUND) --edits $@ --report $(METAL_LEVEL)/reports/metal_map.txt \
+	  --through $(METAL_LEVEL)/reports/metal_through.txt
+
+# Connect the spares and route the changed nets
+$(METAL_LEVEL)/5_3_metal.sha256: $(METAL_EDITS) FORCE
+	$(call metal_stamp,5_3_metal,flow/metal/eco.tcl $(METAL_EDITS) $(METAL_START_DB))
+
+$(METAL_LEVEL)/5_3_eco.odb: $(METAL_LEVEL)/5_3_metal.sha256
+	@echo "layout: goldeye_bci metal revision, log in $(METAL_LEVEL)/logs/5_3_metal.log"
+	@$(metal_env) $(PNR) -log $(METAL_LEVEL)/logs/5_3_metal.log flow/metal/eco.tcl > /dev/null 2>&1 \
+	  || { tail -30 $(METAL_LEVEL)/logs/5_3_metal.log; exit 1; }
+	@grep -E '^metal:' $(METAL_LEVEL)/logs/5_3_metal.log || true
+
+# Wires and vias that changed, by layer, each on an allowed layer
+metal-wires: $(METAL_LEVEL)/5_3_eco.odb
+	python3 scripts/metal_wires.py --start $(METAL_START_DEF) --final $(METAL_LEVEL)/5_3_eco.def \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --allowed $(METAL_LAYERS) \
+	  --report $(METAL_LEVEL)/reports/metal_wires.txt
+
+# Final layout, extraction and reports, by the top's final stage
+$(METAL_LEVEL)/6_final.sha256: $(METAL_LEVEL)/5_3_eco.odb FORCE
+	$(call metal_stamp,6_final,flow/route/finish.tcl flow/cts/corners.tcl $(METAL_LEVEL)/5_3_eco.odb \
+	  flow/constraints/goldeye_bci.sdc flow/layout.mk)
+
+$(METAL_LEVEL)/final/goldeye_bci.def: $(METAL_LEVEL)/6_final.sha256 | $(METAL)/bci_slice $(METAL)/platform
+	@echo "layout: goldeye_bci metal revision final, log in $(METAL_LEVEL)/logs/6_final.log"
+	@$(metal_env) $(PNR) -log $(METAL_LEVEL)/logs/6_final.log flow/route/finish.tcl > /dev/null 2>&1 \
+	  || { tail -30 $(METAL_LEVEL)/logs/6_final.log; exit 1; }
+	@grep -E '^finish:' $(METAL_LEVEL)/logs/6_final.log || true
+
+# GDS, by the top's own rule run in the revision's build folder
+$(METAL_LEVEL)/final/goldeye_bci.gds: private BUILD := $(METAL)
+$(METAL_LEVEL)/final/goldeye_bci.gds: $(METAL_LEVEL)/final/goldeye_bci.def $(goldeye_bci_GDS) \
+  | $(METAL)/bci_slice $(METAL)/platform
+	$(call merge_gds,goldeye_bci)
+
+# Hand-off views of the revised top, each corner in a session of its own
+$(METAL_LEVEL)/final/views.sha256: $(METAL_LEVEL)/final/goldeye_bci.def $(goldeye_bci_LIBS) FORCE
+	$(call metal_stamp,final/views,flow/route/views.tcl $(METAL_LEVEL)/final/goldeye_bci.def \
+	  $(foreach corner,$(VIEW_CORNERS),$(subst _slow.lib,_$(corner).lib,$(goldeye_bci_LIBS))))
+
+$(METAL_LEVEL)/final/goldeye_bci.lef: private BUILD := $(METAL)
+$(METAL_LEVEL)/final/goldeye_bci.lef: $(METAL_LEVEL)/final/views.sha256 | $(METAL)/bci_slice $(METAL)/platform
+	@mkdir -p $(METAL_LEVEL)/final/views
+	$(call layout_run_corner,goldeye_bci,slow)
+	$(call layout_run_corner,goldeye_bci,typical)
+	$(call layout_run_corner,goldeye_bci,fast)
+
+# Hand-off package of release 1.4, with the slice's views and GDS as release 1.3's
+.PHONY: metal-package metal-package-readback metal-paths
+metal-package: $(METAL_LEVEL)/final/goldeye_bci.gds $(METAL_LEVEL)/final/goldeye_bci.lef
+	scripts/package.sh $(METAL) $(METAL)/package
+	@$(MAKE) --no-print-directory metal-slice-package-check
+
+# The slice's files in the package keep release 1.3's checksums
+metal-slice-package-check:
+	@cd $(METAL)/package/bci_slice && sha256sum --strict -c $(CURDIR)/$(METAL_SLICE_SUMS) \
+	  || { echo "metal-slice-package-check: FAIL, the slice's package differs from release 1.3's"; exit 1; }
+	@echo "metal-slice-package-check: PASS, the slice's $$(wc -l < $(METAL_SLICE_SUMS)) files carry release 1.3's checksums"
+
+metal-package-readback:
+	scripts/package_readback.sh $(METAL)/package/goldeye_bci $(PLATFORM_DIR) \
+	  --signoff $(BUILD)/signoff/goldeye_bci_eco/report.json --reports $(METAL)/checks/package_readback
+
+# Worst paths through each used spare at every corner, on sign-off's parasitics
+metal-paths:
+	scripts/package_readback.sh $(METAL)/package/goldeye_bci $(PLATFORM_DIR) \
+	  --signoff $(BUILD)/signoff/goldeye_bci_eco/report.json --reports $(METAL)/checks/metal_paths \
+	  --through $(METAL_LEVEL)/reports/metal_through.txt --spef-dir $(BUILD)/signoff/goldeye_bci_eco/parasitics
+
+# Spares of the revised top, the used ones marked and the free ones' reach
+metal-spare-report: $(METAL_LEVEL)/final/goldeye_bci.def
+	$(call spare_report,goldeye_bci,$<,$(METAL_LEVEL)/reports/spare_report.txt) \
+	  --used $(METAL_LEVEL)/reports/metal_map.txt
+
+# Picture of the revised top, the used spares in red and the other spares in purple
+metal-picture: $(METAL_LEVEL)/final/goldeye_bci.def
+	@mkdir -p doc/images $(BUILD)/pictures
+	$(PYTHON_EXE) scripts/gds_picture.py --def $< --out doc/images/goldeye_bci_1_4.png \
+	  --width $(goldeye_bci_PICTURE_WIDTH) --mark "$$(sed -n 's/^gate .* \(spare_[a-z0-9_]*\) .*/\1/p' \
+	  $(METAL_LEVEL)/reports/metal_map.txt | paste -sd'|' | sed 's/^/^(/; s/$$/)$$/')" --mark '^spare_'
+
+# Flat timing across both levels and the levels' SLVT share and drops, on the revised top's
+# sign-off run
+.PHONY: metal-views metal-flat-timing metal-levels
+metal-views: $(METAL_LEVEL)/final/goldeye_bci.lef
+
+metal-flat-timing:
+	scripts/flat_timing.sh --jobs 3 --top-out $(BUILD)/signoff/goldeye_bci_eco --reports $(BUILD)/checks/flat_eco
+
+metal-levels:
+	python3 scripts/check_levels.py --top-def $(BUILD)/signoff/goldeye_bci_eco/layout/final.def \
+	  --top-report $(BUILD)/signoff/goldeye_bci_eco/report.json
+
+# Logic points that differ, with the patched RTL's resynthesis against the base's synthesis, and
+# with the revised routed netlist against the start's: each must be the fix's points exactly
+METAL_POINTS := flow/metal/release_1_4.points
+METAL_COMPARE_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/*_SS_*.lib.gz) \
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_*_SS_*.lib) \
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_DFFHQN*_SS_*.lib) $(SLICE_FINAL)/views/bci_slice_slow.lib
+metal_compare = python3 scripts/netlist_compare.py --top goldeye_bci --constant scan_en=0 \
+  $(addprefix --liberty ,$(METAL_COMPARE_LIBS)) --old $(1) --new $(2) --report $(3)
+
+.PHONY: metal-points metal-compare metal-compare-fault
+metal-points:
+	@mkdir -p $(METAL_LEVEL)/reports
+	$(call metal_compare,$(BUILD)/goldeye_bci/synth/goldeye_bci.flat.v,$(ECO)/synth/goldeye_bci.flat.v, \
+	  $(METAL_LEVEL)/reports/points_synthesis.txt) --expect $(METAL_POINTS)
+
+metal-compare: $(METAL_LEVEL)/final/goldeye_bci.def
+	$(call metal_compare,$(BUILD)/goldeye_bci/final/goldeye_bci.v,$(METAL_LEVEL)/final/goldeye_bci.v, \
+	  $(METAL_LEVEL)/reports/points_routed.txt) --expect $(METAL_POINTS)
+
+# The same with one more connection changed in a copy of the revised netlist, which must fail
+metal-compare-fault: $(METAL_LEVEL)/final/goldeye_bci.def
+	@python3 scripts/netlist_fault.py $(METAL_LEVEL)/final/goldeye_bci.v $(METAL_LEVEL)/fault.v
+	@$(call metal_compare,$(BUILD)/goldeye_bci/final/goldeye_bci.v,$(METAL_LEVEL)/fault.v, \
+	  $(METAL_LEVEL)/reports/points_fault.txt) --expect $(METAL_POINTS) > $(METAL_LEVEL)/logs/points_fault.log 2>&1; \
+	  status=$$?; tail -3 $(METAL_LEVEL)/logs/points_fault.log; \
+	  if [ $$status -eq 1 ]; then echo "metal-compare-fault: caught, a point beyond the fix differs"; \
+	  else echo "metal-compare-fault: not caught (exit $$status)"; exit 1; fi
+
+# Scan shift through every chain of the revised top beside the slice
+.PHONY: metal-scan-shift
+metal-scan-shift: $(PLATFORM_STAMP)
+	scripts/scan_shift.sh --out $(METAL)/scan/goldeye_bci goldeye_bci $(METAL_LEVEL)/final/goldeye_bci.v \
+	  $(SLICE_NETLIST)
