@@ -15,12 +15,13 @@ sdc = ["flow/constraints/bci_slice.sdc"]
 name = "shift"
 sdc = ["flow/constraints/bci_slice.sdc"]
 
-# store sub-banks, from the run-time copy of the kit
+# store sub-banks, from the run-time copy of the kit; the model fails on a clock edge whose chip
+# enable is low, which the banks' clock gates must never pass
 [[macro]]
 name = "fakeram_256x64"
 lef = "build/platform/asap7/lef/fakeram_256x64.lef"
 lib = { typical = "build/platform/asap7/lib/NLDM/fakeram_256x64.lib" }
-model = ["tb/models/fakeram_256x64.v"]
+model = ["tb/models/fakeram_256x64_checked.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -68,3 +69,10 @@ load_ff = 5.0
 figure = "standard_cell_power_mw"
 value = "power_mw - macro_power_mw"
 max = 10.3
+
+# sub-bank 0's clock gate held open, planted in rtl/ of a copy of the project
+[[fault]]
+name = "bank_clock_open"
+build = "patch -s -p1 < tests/cases/bank_checks/bank_clock_open.patch"
+fails = "bench"
+says = "sub-bank clock rose with ce_in low"

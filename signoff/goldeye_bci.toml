@@ -15,12 +15,13 @@ sdc = ["flow/constraints/goldeye_bci.sdc"]
 name = "shift"
 sdc = ["flow/constraints/goldeye_bci.sdc"]
 
-# store sub-banks inside every slice, from the run-time copy of the kit
+# store sub-banks inside every slice, from the run-time copy of the kit; the model fails on a clock
+# edge whose chip enable is low, which the banks' clock gates must never pass
 [[macro]]
 name = "fakeram_256x64"
 lef = "build/platform/asap7/lef/fakeram_256x64.lef"
 lib = { typical = "build/platform/asap7/lib/NLDM/fakeram_256x64.lib" }
-model = ["tb/models/fakeram_256x64.v"]
+model = ["tb/models/fakeram_256x64_checked.sv"]
 
 # the hardened slice, placed eight times
 [[macro]]
