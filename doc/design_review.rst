@@ -561,3 +561,70 @@ to P8 what the plan lacks.
        two inverters. The plan aims at single control terms. Answer: accepted as a limit of the
        plan, and no such fix was tried.
      - none, counted from the mix
+
+Review of the metal revision (release 1.4)
+------------------------------------------
+
+The plan of release 1.4 was reviewed before its release run. The review read the change (Goldeye-BCI
+interface, Register port), the specification (Register port, Spare cells and Metal revision of
+release 1.4), the RTL patch, the hand-written fix and its mapping script, the connection and
+routing script, the layer check and the sign-off configuration, and the results of a development
+run of the revision. It checked every input combination of the changed logic in the revised routed
+netlist against the patched RTL with the kit's Liberty functions: the data inputs of
+``reg_rdata[0]`` and ``reg_rdata[1]`` over 18 leaf registers (262,144 combinations each) and those
+of the eight ``slice_enable`` registers over 16, with no mismatch. The same method on release 1.3's
+netlist against its RTL confirmed the ``QN`` polarity that the fix assumes, and the ``IDENT``
+select term is exactly a read of address 0x00 out of idle in every state. A netlist comparison
+found the 26 mapped pins changed and no scan input, scan enable or clock pin. All 57 VIA12 pads that
+the revision adds and the 45 that it removes lie inside the M1 pin that they land on. Sign-off's
+``frozen`` and ``crossings`` checks were run on the development layout. Equivalence, the testbench,
+scan, timing on sign-off's parasitics, DRC and LVS were left to the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - case or fault
+     - severity
+     - finding and fix
+     - covered by
+   * - E1
+     - M1 under the new connections. Every pin that the revision connects is drawn in M1, and the
+       router reaches it through a VIA12 whose lower pad is an M1 shape. The configuration holds
+       M1 unchanged, while the project's wire check counted a VIA12 on V1 alone.
+     - high
+     - Sign-off's ``frozen`` check failed on ``layer/M1`` with 23 changes, each a new VIA12 (the
+       first on ``eco14_ident_0`` at 1.809, 0.117 um), while placement, base layers, the clock tree
+       and every layer from V4 up passed and 26 nets were rerouted. Every pad lies inside its pin,
+       so the merged M1 mask is unchanged, but no check showed it. Fixed: ``make mask-diff``
+       compares every layer of the merged GDS with release 1.3's and finds M1 unchanged, and the
+       configuration excepts the 26 nets whose pins change, with that reason, so that M1 stays held
+       for every other net.
+     - ``make mask-diff`` (M1 the same), sign-off's ``frozen`` check on the revision, the release
+       run
+   * - E2
+     - The start of the revision. The metal rules take the top's final DEF and database from the
+       build folder, which the top's own rules remake when the top's constraints, its layout
+       settings or a stage script change. The wire check and the ``frozen`` check compare with that
+       same file.
+     - high
+     - A change that rebuilds the top before the revision would have the spares wired on a layout
+       whose base layers are not release 1.3's, and every check would still pass. Fixed:
+       ``flow/metal/release_1_3.sha256`` holds the checksums of release 1.3's final DEF, database
+       and GDS and of the slice's GDS as run r25 built them, ``make metal-start-check`` compares
+       the start with them before the mapping, and the slice's package must keep release 1.3's
+       checksums (``make metal-slice-package-check``).
+     - ``make metal-start-check``, which failed on the development build's top GDS from an earlier
+       merge until that GDS was written again; the release run
+   * - E3
+     - The hold mark on the islands' tie nets after the edit. The connection step lifted
+       dont_touch on the old and the new net and set it again on the spare alone.
+     - low
+     - In the revised database ``spare_i00_lo``, ``spare_i00_hi`` and ``spare_i04_lo`` were no
+       longer held (58 held nets in release 1.3's final database, 55 in the revision's), although
+       they still serve 15 and 11 spares of the only islands within 40 um of the register port.
+       A repair in a later change could buffer or resize them. Fixed: the connection step saves
+       the mark of the cell and of both nets and sets it again, and it fails when the count of held
+       nets and cells differs from the start's.
+     - the connection step of every run of the revision
