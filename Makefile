@@ -180,7 +180,7 @@ include flow/masks.mk
 # changed register and writes an empty edit list.
 ECO := $(BUILD)/eco
 ECO_SOURCE := $(ECO)/src
-ECO_PATCHES ?= eco/rtl.patch
+ECO_PATCHES ?= eco/rtl.patch eco/tb.patch
 ECO_NEW_FILES ?=
 ECO_TOP_UNITS ?= $(TOP_UNITS)
 RTL_goldeye_bci_eco := $(foreach file,$(RTL_goldeye_bci),$(if $(filter rtl/lib/bci_clock_gate.sv,$(file)),$(file),$(ECO_SOURCE)/$(file))) \
