@@ -136,12 +136,24 @@ metal-spare-report: $(METAL_LEVEL)/final/goldeye_bci.def
 	$(call spare_report,goldeye_bci,$<,$(METAL_LEVEL)/reports/spare_report.txt) \
 	  --used $(METAL_LEVEL)/reports/metal_map.txt
 
-# Picture of the revised top, the used spares in red and the other spares in purple
-metal-picture: $(METAL_LEVEL)/final/goldeye_bci.def
+# Pictures of the revised top and of its changed corner, the used spares in red and the free spares
+# in purple
+METAL_WINDOW := 0,0,32,42
+metal_used_spares = $$(sed -n 's/^[a-z0-9_]* *[A-Z0-9]* *\(spare_[a-z0-9_]*\) .*/\1/p' \
+  $(METAL_LEVEL)/reports/metal_map.txt | paste -sd'|')
+define metal_picture
+	@$(PYTHON_EXE) scripts/gds_picture.py --gds $(METAL_LEVEL)/final/goldeye_bci.gds --lef $(bci_slice_LEFS) \
+	  --top goldeye_bci --def $(METAL_LEVEL)/final/goldeye_bci.def --mark "^($(metal_used_spares))$$" \
+	  --mark "^(?!($(metal_used_spares))$$)spare_" --output $(BUILD)/pictures/$(1).png --width $(2) $(3) \
+	  > $(BUILD)/pictures/$(1).log 2>&1 || { tail -5 $(BUILD)/pictures/$(1).log; exit 1; }
+	@tail -1 $(BUILD)/pictures/$(1).log
+	@$(CONVERT) $(BUILD)/pictures/$(1).png -dither None -colors 32 -strip doc/images/$(1).png
+endef
+
+metal-picture: $(METAL_LEVEL)/final/goldeye_bci.gds
 	@mkdir -p doc/images $(BUILD)/pictures
-	$(PYTHON_EXE) scripts/gds_picture.py --def $< --out doc/images/goldeye_bci_1_4.png \
-	  --width $(goldeye_bci_PICTURE_WIDTH) --mark "$$(sed -n 's/^gate .* \(spare_[a-z0-9_]*\) .*/\1/p' \
-	  $(METAL_LEVEL)/reports/metal_map.txt | paste -sd'|' | sed 's/^/^(/; s/$$/)$$/')" --mark '^spare_'
+	$(call metal_picture,goldeye_bci_1_4,$(goldeye_bci_PICTURE_WIDTH),)
+	$(call metal_picture,goldeye_bci_1_4_corner,600,--window $(METAL_WINDOW) --mark-size 0.5)
 
 # Flat timing across both levels and the levels' SLVT share and drops, on the revised top's
 # sign-off run

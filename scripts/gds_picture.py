@@ -71,6 +71,9 @@ parser.add_argument("--width", type=int, default=800)
 parser.add_argument("--def", dest="def_file", help="DEF whose components --mark picks")
 parser.add_argument("--mark", action="append", default=[],
                     help="regular expression of instance names to draw in red, a second one in purple")
+parser.add_argument("--window", help="draw only this box, X0,Y0,X1,Y1 in um")
+parser.add_argument("--mark-size", type=float, default=MARK_MIN_UM,
+                    help="least width and height of a marked instance's box, in um")
 args = parser.parse_args()
 if bool(args.def_file) != bool(args.mark):
     fail("--def and --mark go together")
@@ -139,8 +142,8 @@ if args.mark:
             cell = layout.cell(found.group(2))
             size = cell.dbbox() if cell is not None else db.DBox(0, 0, 0, 0)
             x, y = int(found.group(3)) / scale, int(found.group(4)) / scale
-            grow_x = max(0.0, (MARK_MIN_UM - size.width()) / 2)
-            grow_y = max(0.0, (MARK_MIN_UM - size.height()) / 2)
+            grow_x = max(0.0, (args.mark_size - size.width()) / 2)
+            grow_y = max(0.0, (args.mark_size - size.height()) / 2)
             top.shapes(mark_layer).insert(db.DBox(x, y, x + size.width(), y + size.height()).enlarged(grow_x, grow_y))
             count_marked += 1
         if count_marked == 0:
@@ -178,6 +181,14 @@ view.max_hier()
 # Save the picture with a small margin, oversampled three times
 margin = 0.01 * top.dbbox().width()
 box = top.dbbox().enlarged(margin, margin)
+if args.window:
+    try:
+        x0, y0, x1, y1 = (float(value) for value in args.window.split(","))
+    except ValueError:
+        fail(f"--window {args.window} is not X0,Y0,X1,Y1")
+    if x0 >= x1 or y0 >= y1:
+        fail(f"--window {args.window} is empty")
+    box = db.DBox(x0, y0, x1, y1)
 height = round(args.width * box.height() / box.width())
 if os.path.exists(args.output):
     os.remove(args.output)
