@@ -6,19 +6,19 @@ bci_slice,bench_status_quad_bit_clear_between_value_and_half,45
 bci_slice,bench_status_reads_between_value_and_half,45
 bci_slice,bench_workload_window_end_ns,3592.8
 bci_slice,bench_workload_window_start_ns,1661.6
-bci_slice,cell_area_um2,6520.41
+bci_slice,cell_area_um2,6563.26
 bci_slice,core_area_um2,13800.8
 bci_slice,die_area_um2,13927.7
 bci_slice,excepted_endpoints,0
 bci_slice,exceptions,1
-bci_slice,hold_slack_ns,0.010088
+bci_slice,hold_slack_ns,0.010606
 bci_slice,period_ns,0.943
 bci_slice,power_mw,21.2192
-bci_slice,setup_slack_ns,0.033809
+bci_slice,setup_slack_ns,0.032268
 bci_slice,standard_cell_power_mw,8.53245
 bci_slice,synth_cells,38128
 bci_slice,timed_endpoints,30954
-bci_slice,wire_length_um,249899
+bci_slice,wire_length_um,250138
 goldeye_bci,bench_derivative_cycles_per_request,6
 goldeye_bci,bench_pixel_components_per_cycle,8
 goldeye_bci,bench_request_latency_cycles,14
@@ -42,20 +42,20 @@ goldeye_bci,wire_length_um,493966
 goldeye_bci-eco,bench_derivative_cycles_per_request,6
 goldeye_bci-eco,bench_pixel_components_per_cycle,8
 goldeye_bci-eco,bench_request_latency_cycles,14
-goldeye_bci-eco,bench_status_quad_bit_clear_between_value_and_half,45
-goldeye_bci-eco,bench_status_reads_between_value_and_half,45
+goldeye_bci-eco,bench_status_quad_bit_clear_between_value_and_half,48
+goldeye_bci-eco,bench_status_reads_between_value_and_half,48
 goldeye_bci-eco,bench_workload_window_end_ns,3592.8
 goldeye_bci-eco,bench_workload_window_start_ns,1661.6
-goldeye_bci-eco,cell_area_um2,3141.64
+goldeye_bci-eco,cell_area_um2,3415.39
 goldeye_bci-eco,core_area_um2,147555
 goldeye_bci-eco,die_area_um2,147555
 goldeye_bci-eco,excepted_endpoints,372
 goldeye_bci-eco,exceptions,7
-goldeye_bci-eco,hold_slack_ns,0.004864
+goldeye_bci-eco,hold_slack_ns,0.010075
 goldeye_bci-eco,max_delays_ns,10.943
 goldeye_bci-eco,period_ns,0.943
-goldeye_bci-eco,power_mw,185.03
-goldeye_bci-eco,setup_slack_ns,0.032253
-goldeye_bci-eco,synth_cells,13292
+goldeye_bci-eco,power_mw,182.548
+goldeye_bci-eco,setup_slack_ns,0.026296
+goldeye_bci-eco,synth_cells,13397
 goldeye_bci-eco,timed_endpoints,16284
-goldeye_bci-eco,wire_length_um,491858
+goldeye_bci-eco,wire_length_um,494261
