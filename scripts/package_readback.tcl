@@ -195,11 +195,24 @@ if {[info exists ::env(READBACK_THROUGH)] && $::env(READBACK_THROUGH) ne ""} {
     }
     set line "path through $name:"
     foreach side {max min} kind {setup hold} {
-      set path [find_timing_paths -through $pin -path_delay $side -group_path_count 1]
+      set path ""
+      foreach candidate [find_timing_paths -through $pin -path_delay $side -group_path_count 1] {
+        if {$path eq "" || [get_property $candidate slack] < [get_property $path slack]} {
+          set path $candidate
+        }
+      }
+      if {$path ne ""} {
+        append line [format " %s %+.1f ps from %s to %s," $kind [get_property $path slack] \
+          [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        continue
+      }
+
+      # Name a path that the constraints leave untimed, such as a crossing's hold
+      set path [lindex [find_timing_paths -through $pin -path_delay $side -group_path_count 1 -unconstrained] 0]
       if {$path eq ""} {
         give_up "no $kind path through $name"
       }
-      append line [format " %s %+.1f ps from %s to %s," $kind [get_property $path slack] \
+      append line [format " %s not timed from %s to %s," $kind \
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
     }
     progress [string trimright $line ,]
