@@ -243,6 +243,43 @@ every power figure on this page (0.08 uW a slice and 0.06 uW at the top, typical
 design review gives three fixes worked through the islands of this release (Goldeye-BCI design
 review, Review of the spare-cell plan).
 
+Metal revision, release 1.4
+---------------------------
+
+Release 1.4 is the first metal revision of release 1.3. It is made through the top's spare cells
+on release 1.3's routed top, and every base layer, M1, V4 and each layer above it are release 1.3's.
+The slice is unchanged, and its package files carry release 1.3's checksums.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - in release 1.4
+   * - base layers (well, fin, Gate, GCut, Active, selects, LIG, LISD, V0, SDT, threshold layers)
+     - unchanged
+   * - M1
+     - unchanged
+   * - V1, M2, V2, M3, V3, M4
+     - changed: the new masks of the revision
+   * - V4, M5 and every layer above
+     - unchanged
+
+``make mask-diff`` compares every layer of the merged top GDS with release 1.3's and gives the
+area of each difference. The changes lie within 15.1 by 37.6 um in the south-west corner of the
+top, near the register port and spare islands i00 and i04.
+
+For software, ``IDENT`` reads 0x4243_4902 in release 1.4 and 0x4243_4901 in releases 1.0 to 1.3,
+and a write to ``SLICE_ENABLE`` whose bits 7:0 are all clear is ignored in release 1.4 (Goldeye-BCI
+interface, Register port). A driver that must run on both reads ``IDENT`` and writes zero to
+``SLICE_ENABLE`` only when bits 7:0 are 0x02 or more.
+
+The scan chains and their order are release 1.3's, and no spare flop is used. The eleven spare
+gates now in the logic are combinational and lie between scan flops: the zero detection of the
+write data (``spare_i04_nand2_0`` to ``_2``, ``spare_i04_ao21_0`` and ``_1``, ``spare_i04_inv_2``,
+``spare_i04_nor2_0`` and ``_2``) and the read data's ``IDENT`` bits (``spare_i00_inv_2``,
+``spare_i00_nor2_2``, ``spare_i00_ao22_1``). Generate the test patterns again from the release 1.4
+netlist, so that they cover these gates and the changed connections.
+
 Stopping the clock
 ------------------
 
