@@ -628,3 +628,14 @@ scan, timing on sign-off's parasitics, DRC and LVS were left to the release run.
        the mark of the cell and of both nets and sets it again, and it fails when the count of held
        nets and cells differs from the start's.
      - the connection step of every run of the revision
+
+The review also listed these weaknesses beside the rows. ``IDENT`` bits 7:0 count the metal
+revisions of one base, so the all-layer releases 1.0 to 1.3 read alike, and a later all-layer base
+needs a rule for bits 31:8 (listed as open). The revision's steps first lacked a scan shift on its
+netlist, now ``make metal-scan-shift``. ``scripts/metal_wires.py`` reads the DEF's nets alone and
+names a via that the DEF defines itself by its wire's layer, so the merged GDS comparison (``make
+mask-diff``) is the check of the masks. After the revision, island i04 keeps no NAND2 and no AO21
+near the register port, and every later change of ``IDENT`` draws on island i00. The nets_rerouted
+bound limits how many nets move, not which, and the clock tree's wires are held by the layer checks
+and timed by ``make metal-flat-timing``. No run of the patched testbench cuts a zero write with a
+``clk`` or ``reg_clk`` reset.

@@ -956,11 +956,27 @@ V4, M5, V5 and M6. ``make metal-wires`` compares every net's wires and vias with
 and fails when a layer outside the six changes.
 
 The changed points of the logic are the load condition of the eight ``slice_enable`` registers and
-the data inputs of ``reg_rdata[0]`` and ``reg_rdata[1]``. The new paths start at the ``reg_clk``
-write data and index registers and end at ``clk`` registers, where the crossing is qualified by the
-synchronized request like the OA222 paths that they join, and in the ``reg_clk`` domain from the
-address registers to the read data. Scan chains and their order are unchanged. The new gates are
-combinational and lie between scan flops, so test patterns must be generated again to cover them.
+the data inputs of ``reg_rdata[0]`` and ``reg_rdata[1]``. ``make metal-points`` finds exactly these
+ten points between the base's synthesis and the patched RTL's, and ``make metal-compare`` between
+release 1.3's routed netlist and the revision's. The paths through the zero detection start at the
+``reg_clk`` write data and index registers and end at ``clk`` registers. Like the OA222 paths that
+they join, they cross under the qualifying request and are bounded by the constraints' maximum
+delay of one ``clk`` period, with no hold check. The ``IDENT`` paths stay in the ``reg_clk`` domain.
+
+On sign-off's parasitics in run r26 (``make metal-paths``), the worst setup path through the zero
+detection keeps +439.8 ps at SS against the 943 ps bound (from ``cross_index[1]`` through ``keep``
+to ``slice_enable[2]``), and the paths through the NAND2, NOR2, INV and AO21 gates of the data bits
++451.5 to +467.0 ps. Through the ``IDENT`` gates setup keeps +664.4 ps (bit 1) and +691.2 ps (bit
+0) at SS, and hold +85.4 to +91.8 ps at FF. Hold is met without a cell, every gate lies within the
+islands' reach, and no part of the fix needs a base-layer change. The top's worst paths stay those
+of release 1.3 (setup +26.3 ps at SS, hold +10.1 ps at FF).
+
+Scan chains and their order are unchanged, and ``make metal-scan-shift`` shifts through all 20
+chains of the revised netlist. The new gates are combinational and lie between scan flops, so test
+patterns must be generated again to cover them. After the revision, island i04 keeps no NAND2 and
+no AO21, and island i00 three NAND2, two AO21 and two NOR2, so a later fix near the register port
+draws on island i00 or lies farther away. The free spares still reach every register of the top
+within 34.9 um of each type (``make metal-spare-report``).
 
 Clocking
 --------
