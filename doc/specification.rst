@@ -1177,6 +1177,18 @@ reads clear, and the bench fails when a result beat follows the read's window or
 while ``clk`` is stopped (``make power-rule``). Each check has a fault target that must find its
 fault, and the faults are described with the test cases.
 
+The RAM model that sign-off simulates for ``fakeram_256x64`` (``tb/models/
+fakeram_256x64_checked.sv``) reads and writes as the kit's model does and fails on a clock edge at
+which the bank's chip enable is low, after the first edge. The banks' clock gates pass only the
+edges of the cycles in which a bank reads or writes (Clock gating for power), so a gate that opens
+in an idle cycle fails every run that reaches it, in the RTL and in both netlists. A check in a
+bench file of its own, bound to the model, is refused by sign-off's design check as a bench that
+reaches inside the design, so the check lives in the model. It catches the slice's mutants 10 (bank
+0's gate latch stuck open) and 106 (a gate's test enable inverted), and a planted fault of the same
+kind (``tests/cases/bank_checks``). Mutant 98, which holds bank 1's chip enable high, gives the
+macro's pins the look of a read in every cycle and survives. The store sub-bank unit test catches
+it.
+
 This section gives the arguments that the mutant and coverage checks leave to the design.
 
 Surviving mutants
