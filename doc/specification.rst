@@ -1194,7 +1194,7 @@ This section gives the arguments that the mutant and coverage checks leave to th
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-The mutant checks of sign-off leave seven changes that no bench run catches, and the coverage
+The mutant checks of sign-off leave eight changes that no bench run catches, and the coverage
 check of the top leaves one line that no run reaches. None of them is a fault of the design. Each
 is answered below in one of three ways: a proof that the change is not seen at the ports, a check
 that fails if a run reaches the state in which the change would be seen, or a reason why the
@@ -1220,6 +1220,11 @@ each level's mutant check, whose ``mutants.csv`` gives the place and the change.
      - 94, 99
      - pass registers of the slice control
      - not seen at the ports, by the argument below; not proved
+   * - ``bci_slice``
+     - 98
+     - chip enable of sub-bank 1 held high
+     - reads the bank in idle cycles, which no port shows; the store sub-bank unit test catches it,
+       and it stays open
    * - ``goldeye_bci``
      - 90
      - request of the register port's crossing
