@@ -12,6 +12,11 @@ release since 1.0 is signed off (see the README), so release 1.0's package, buil
 commit 61354b3, is the signed-off one; where they differ, this page gives release 1.0's figure
 beside.
 
+Release 1.4 is a metal revision of release 1.3 (see Metal revision, release 1.4), signed off with
+release 1.3's two levels in run r26 from commit 859898b. ``make metal-package`` writes its package
+to ``build/metal/package/`` in the same form as the one below. Its slice folder is release 1.3's,
+file for file, and its top folder carries the revised top.
+
 Hand-off package
 ----------------
 

@@ -319,3 +319,13 @@ uncertainty. Figures that depend on the SRAMs' single abstract timing view are e
      - 0 judged
      - 3,415.4
      - `r25_release_1_3.rst`
+   * - r26
+     - both
+     - release 1.4: release 1.3 rebuilt byte for byte and signed off, the metal revision of SLICE_ENABLE and IDENT through eleven top spares on V1 to M4, its top signed off; all three SIGNOFF PASS under the release bars
+     - +26.3
+     - 0
+     - +10.1 ps at FF
+     - none
+     - 0 judged
+     - 3,415.4
+     - `r26_release_1_4.rst`

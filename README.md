@@ -8,15 +8,111 @@ and their quad derivatives on two 128-bit result ports. The block is eight ident
 ASAP7 for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C. Each slice stores its primitives' attributes in
 four `fakeram_256x64` sub-banks, since the memory release withdrew the 256x128 shape.
 
-<img src="doc/images/goldeye_bci.png" width="800" alt="routed goldeye_bci of release 1.3: eight slices with their four SRAM banks each (orange) and cells (blue), the top's own cells (green) along the spine, its spare-cell islands in red and its port registers in purple at both ends of the spine">
+<img src="doc/images/goldeye_bci_1_4.png" width="800" alt="routed goldeye_bci of release 1.4: eight slices with their four SRAM banks each (orange) and cells (blue), the top's own cells (green) along the spine, its spare islands in purple; the eleven spares that the metal revision uses lie in the south-west corner, shown in the close-up below">
 
-The picture shows the routed top of release 1.3 from its merged GDS: each slice's four SRAM banks
+The picture shows the routed top of release 1.4 from its merged GDS: each slice's four SRAM banks
 in orange, drawn from their abstract, the slices' cells in blue, and the top's own cells in green
-along the spine. The top's 29 spare-cell islands are drawn in red and its fenced port registers
-in purple at both ends of the spine, each a few microns wide (`make layout-pictures`, from the
-layout of run r25). `doc/images/bci_slice.png` shows the slice with its 39 islands.
+along the spine. The top's spare islands are drawn in purple. The eleven spares that the metal
+revision uses lie in islands i00 and i04 of the south-west corner, too small to show at this scale,
+and the close-up in the section on release 1.4 marks them in red (`make metal-picture`, from the
+layout of run r26). `doc/images/goldeye_bci.png` shows release 1.3's top with its port
+registers, and `doc/images/bci_slice.png` the slice with its 39 islands.
 
-## Release 1.3, not signed off
+## Release 1.4, signed off
+
+Release 1.4 is the first metal revision of release 1.3. It changes two things of the register port
+for software (Goldeye-BCI interface, Register port). `SLICE_ENABLE` ignores a write whose bits 7:0
+are all clear, so that a power-down sequence that writes zero while primitives still arrive no
+longer stalls the core. `IDENT` reads 0x4243_4902, and its bits 7:0 now give the layout revision
+(0x01 for an all-layer base, one more for each metal revision). The change is made through the
+top's spare cells on release 1.3's routed top. Every cell, the clock tree, the pins and every base
+layer, M1, V4 and each layer above it are release 1.3's, and the slice is not changed.
+
+<img src="doc/images/goldeye_bci_1_4_corner.png" width="400" alt="south-west corner of the revised top, 32 by 42 um: the register port's cells (green), spare islands i00 (bottom left) and i04 (top) in purple with the used spares in red, and the first SRAM bank (orange)">
+
+The close-up shows the corner of the top that the revision changes, 32 by 42 um (`make
+metal-picture`, from the layout of run r26): the register port's cells in green, spare islands
+i00 and i04 in purple with the used spares in red, and the first SRAM bank of a slice in orange.
+
+Its candidate is commit 859898b, built by `make signoff SIGNOFF_RELEASE=1` from a clean clone in
+run r26 (106 min). The run rebuilt release 1.3 at both levels, checked that the top's final DEF,
+database and GDS and the slice's GDS carry run r25's checksums, and signed both levels off. It then
+synthesized the patched RTL, made the metal revision, signed off the revised top, compared its
+netlist and masks with release 1.3's, and wrote and read back the package of release 1.4. All three
+sign-off runs end SIGNOFF PASS under the release bars, the first since release 1.0. The slice's
+mutant check now catches 26 of 30, since the RAM model that sign-off simulates fails on a bank that
+is clocked with its chip enable low (Goldeye-BCI specification, Verification). The run ended
+"signoff: 40 passed, 0 failed".
+
+| item | release 1.3 (r25) | release 1.4 (r26) |
+| --- | --- | --- |
+| sign-off under the release bars | not signed off: slice mutants 25 of 30, the top's levels follows | slice, top and revised top SIGNOFF PASS; slice mutants 26 of 30 and 17 of 20 |
+| cells added, removed, moved, resized | | 0, 0, 0, 0 |
+| spare cells used | | 11 of the top's 580: 8 of island i04 (3 NAND2, 2 AO21, 2 NOR2, 1 INV) and 3 of island i00 (INV, NOR2, AO22), and island i00's TIEHI as a tie; no spare flop |
+| nets rerouted | | 26 (bound 36), each one that the mapping names |
+| changed masks | | V1, M2, V2, M3, V3, M4 (XOR area 0.029, 0.359, 0.036, 4.680, 0.015 and 1.090 um²); base layers, M1, V4 and above and the slice's cell unchanged |
+| top wire length | 493,966 um | 494,261 um (M2 +7, M3 +243, M4 +45 um) |
+| changed paths, setup at SS | | through the zero detection +439.8 ps against the 943 ps crossing bound; through the `IDENT` bits +664.4 and +691.2 ps |
+| changed paths, hold at FF | | through the `IDENT` bits +85.4 to +91.8 ps; the crossing into `SLICE_ENABLE` has no hold check, as before |
+| top, setup at SS / hold at FF | +26.3 / +10.1 ps | +26.3 / +10.1 ps |
+| top port paths, flat across both levels | setup +34.8 ps at SS, hold +14.3 ps at FF | the same |
+| clock-path slew, flat, SS / TT / FF | 49.5 / 42.0 / 40.9 ps | the same (limits 68 / 60 / 57 ps) |
+| block power at the workload (estimate) | 182.55 mW | 182.55 mW |
+| static drop over both levels, VDD / VSS | 0.920% / 0.935% | the same |
+| SLVT share, slice / top | 13.75% / 1.79% | the same |
+| `IDENT` | 0x4243_4901 | 0x4243_4902 |
+
+- The fix is written by hand on the routed top's own names (`flow/metal/release_1_4.fix`). `make
+  metal-map` gives each gate the nearest free spare of its type, `make metal-layout` connects them
+  on release 1.3's routed top and routes the changed nets on M2 to M4 beside the held wires, and the
+  top's final stage, views and GDS follow (Goldeye-BCI specification, Metal revision of release
+  1.4). Taken from island i00, two branches moved their nets' M5 trunks to M3 and M4, so the
+  zero detection takes island i04, and no net changes a layer outside V1 to M4.
+- Sign-off of the revised top: its own configuration (`signoff/goldeye_bci_eco.toml`) freezes
+  release 1.3's routed top but for V1 to M4, with no cell added, removed, moved or resized and at
+  most 36 nets rerouted. Sign-off's `frozen` check counts the lower pad of each new VIA12 as an M1
+  change, so the 23 nets that it names are excepted, with that reason; `make mask-diff` shows M1 of
+  the merged GDS unchanged. `equiv` proves the routed netlist equal to the resynthesized patched
+  RTL, and `rtl` to the patched RTL.
+- `make metal-points` and `make metal-compare` find exactly the ten changed logic points (the
+  eight `slice_enable` loads and bits 0 and 1 of the read data) between release 1.3's synthesis
+  and the patched RTL's and between the two routed netlists; a netlist with one more connection
+  changed fails (`make metal-compare-fault`). `make mask-diff` compares every layer of the merged
+  GDS with release 1.3's, and one cell moved by a site fails it (`make mask-diff-fault`).
+- The patched testbench (`eco/tb.patch`) checks `IDENT`'s new value in every run that reads it,
+  and a `revision` run at the end of `registers` writes zero during traffic and behind a waiting
+  header and single bits after it. Three faults of the change fail it (`tests/cases/eco_faults`),
+  in sign-off's faults check and in the landing checks' new lane.
+- The scan chains and their order are release 1.3's (`make metal-scan-shift`: 20 of 20 chains),
+  and the free spares still reach every register of the top within 34.9 um of each type (`make
+  metal-spare-report`). The package of release 1.4 reads back within 5 ps of sign-off at all three
+  corners in both modes, and its slice files carry release 1.3's checksums.
+- The review before the release run (Design review, Review of the metal revision) found three
+  cases, each fixed: M1 under the new vias, a check of the start's checksums, and the hold marks of
+  the islands' tie nets.
+- Landing checks: 33 passed, 0 failed in 19 min 23 s on a clean clone of 71f67da with an empty home folder, while a sign-off run shared the machine; later commits change documents, records, pictures, the read-back's path report and tb/pending.
+
+Open, each a row of `tb/pending`: the slice's control survivor 98 (bank 1's chip enable held high),
+which no check at the macro's pins can tell from a read; the logic points of the two syntheses
+that only random patterns show equal; `IDENT`, which cannot tell the all-layer releases 1.0 to 1.3
+apart; the `frozen` exception of the 23 nets on M1; the zero detection, which no mutant reaches;
+the mask comparison's texts; and the rows carried from release 1.3.
+
+Each release rebuilds from a clone of its commit:
+
+| release | commit | command, from a clean clone with `build` linked to an empty folder |
+| --- | --- | --- |
+| 1.4 | 859898b | `make signoff SIGNOFF_RELEASE=1` (release 1.3's two levels, then the metal revision on its routed top; the package of release 1.4 is `build/metal/package`) |
+| 1.3 | 62f9d8c | `make signoff SIGNOFF_RELEASE=1` (at the head of main too: the package of release 1.3 is `build/package`) |
+| 1.2 | da00d6b | `make signoff SIGNOFF_RELEASE=1` (release 1.1's two levels, then the ECO on its routed top) |
+| 1.1 | f1fc4a9 | `make signoff SIGNOFF_RELEASE=1` |
+| 1.0 | 61354b3 | `make signoff SIGNOFF_RELEASE=1` |
+
+## Release 1.3, not signed off at its commit
+
+Run r26 rebuilt release 1.3's two levels byte for byte from the head of main and signed both off
+under the release bars, with the bank clock check of release 1.4's sign-off configuration. Run r25,
+below, is release 1.3's own record.
 
 Release 1.3 is the next full-layer base of the block, on the RTL of release 1.2. Release 1.2's
 patches are folded into `rtl/` and `tb/`, which the sign-off command's lock holds, and both
@@ -110,14 +206,7 @@ The functional-ECO stage (`flow/eco/`, `scripts/eco_cones.py`) stays as the bloc
 next functional change, with the patches (`ECO_PATCHES`) and the start database (`ECO_START_DB`)
 as inputs.
 
-Each release rebuilds from a clone of its commit:
-
-| release | commit | command, from a clean clone with `build` linked to an empty folder |
-| --- | --- | --- |
-| 1.3 | 62f9d8c | `make signoff SIGNOFF_RELEASE=1` |
-| 1.2 | da00d6b | `make signoff SIGNOFF_RELEASE=1` (release 1.1's two levels, then the ECO on its routed top) |
-| 1.1 | f1fc4a9 | `make signoff SIGNOFF_RELEASE=1` |
-| 1.0 | 61354b3 | `make signoff SIGNOFF_RELEASE=1` |
+Release 1.3 is also built by the head of main, which runs release 1.4 on it.
 
 ## Release 1.2, not signed off
 
@@ -375,7 +464,7 @@ OpenROAD and Python 3. `make help` lists the targets.
 
 | command | what it does |
 | --- | --- |
-| `bash .ci/run` | the landing checks (the test command): lock, design and testbench checks, mutants and coverage at both levels, the unit tests and the tracker's faults, the STATUS case check, the added checks of `STATUS` bit 2 with their faults, synthesis, the spare report on the slice's placement, the slice through global placement, equivalence, early constraint checks, the floorplan and scan check, the withdrawn-shape check, the model and case checks |
+| `bash .ci/run` | the landing checks (the test command): lock, design and testbench checks, mutants and coverage at both levels and on release 1.4's patched sources with its faults, the unit tests and the tracker's faults, the STATUS case check, the added checks of `STATUS` bit 2 with their faults, synthesis, the spare report on the slice's placement, the slice through global placement, equivalence, early constraint checks, the floorplan and scan check, the withdrawn-shape check, the model and case checks |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each (`SIGNOFF_RELEASE=1` applies the release bars, `SIGNOFF_RECORD=1` records the figures), the package and its read-back, and the project's own checks below |
 | `make eco-source`, `make eco-synth`, `make eco-final eco-views eco-gds`, `make equiv-eco` | the functional-ECO stage for a later change: its patches (`ECO_PATCHES`, `ECO_NEW_FILES`) applied to copies in `build/eco/src`, their synthesis, the ECO on the routed top (`ECO_START_DB`) with views and merged GDS, and its equivalence with the patched RTL |
 | `make equiv-top` | the routed top's netlist against its RTL, the slices as black boxes |
@@ -383,6 +472,9 @@ OpenROAD and Python 3. `make help` lists the targets.
 | `make status-probe` | `STATUS` against the result pieces still owed in the bench's runs |
 | `make check-status-edges`, `make check-high-half`, `make power-rule` | `STATUS` bit 2 against the interface's rule in every `clk` cycle, the router's half grants, and a power controller model that stops `clk`, each beside the locked bench; each has a fault target (`-faults`, `-fault`) that must fail |
 | `make spare-report`, `make spare-report-fault` | the spare islands of each final layout and every register's distance to each cell type, and the same with a quarter of the islands left out, which must fail |
+| `make metal-start-check`, `make metal-points`, `make metal-final metal-views metal-gds`, `make metal-wires` | release 1.4: the start's checksums, the change points of the patched synthesis, the metal revision on release 1.3's routed top with its views and GDS, and the changed wires by layer |
+| `make metal-compare`, `make mask-diff` (each with `-fault`) | the revised netlist's logic points and its merged GDS layer by layer against release 1.3's |
+| `make metal-spare-report`, `make metal-scan-shift`, `make metal-package`, `make metal-package-readback`, `make metal-paths`, `make metal-flat-timing`, `make metal-levels`, `make metal-picture` | the revised top's spares, scan shift, package and read-back, paths through the used spares on sign-off's parasitics, flat timing, levels and pictures |
 | `make spare-fixes` | three metal-only fixes worked through the islands of the routed levels, timed at SS |
 | `make technology` | the run-time copy of the kit without the withdrawn shape |
 | `make synth`, `make place`, `make final` | synthesis, placement, and the clock tree, routing, ECO, GDS and hand-off views of both levels |
@@ -417,5 +509,5 @@ for each corner, netlist, SPEF and the SDC of each mode. The integration notes l
 - `doc/design_review.rst`: the plan review's cases and what covers them.
 - `doc/integration.rst`: notes for chip integration.
 - `tb/README.rst`, `tests/cases/README.rst`: the testbench and its cases.
-- `runs/README.rst`: the table of runs and their records; run r25 records release 1.3.
+- `runs/README.rst`: the table of runs and their records; run r26 records release 1.4, and run r25 release 1.3.
 - `tools/README.rst`: the tools, their versions and which tool runs each step.
