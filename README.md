@@ -90,7 +90,7 @@ is clocked with its chip enable low (Goldeye-BCI specification, Verification). T
 - The review before the release run (Design review, Review of the metal revision) found three
   cases, each fixed: M1 under the new vias, a check of the start's checksums, and the hold marks of
   the islands' tie nets.
-- Landing checks: 33 passed, 0 failed in 19 min 23 s on a clean clone of 71f67da with an empty home folder, while a sign-off run shared the machine; later commits change documents, records, pictures, the read-back's path report and tb/pending.
+- Landing checks: "33 passed, 0 failed" in 13 min 57 s on a clean clone of 4dd3dd2 with an empty home folder, the new lane on release 1.4's patched sources (bench, faults, mutants, coverage) among them.
 
 Open, each a row of `tb/pending`: the slice's control survivor 98 (bank 1's chip enable held high),
 which no check at the macro's pins can tell from a read; the logic points of the two syntheses
