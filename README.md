@@ -92,11 +92,24 @@ is clocked with its chip enable low (Goldeye-BCI specification, Verification). T
   the islands' tie nets.
 - Landing checks: "33 passed, 0 failed" in 13 min 57 s on a clean clone of 4dd3dd2 with an empty home folder, the new lane on release 1.4's patched sources (bench, faults, mutants, coverage) among them.
 
-Open, each a row of `tb/pending`: the slice's control survivor 98 (bank 1's chip enable held high),
-which no check at the macro's pins can tell from a read; the logic points of the two syntheses
-that only random patterns show equal; `IDENT`, which cannot tell the all-layer releases 1.0 to 1.3
-apart; the `frozen` exception of the 23 nets on M1; the zero detection, which no mutant reaches;
-the mask comparison's texts; and the rows carried from release 1.3.
+Open, each a row of `tb/pending` with its figure (run r26, commit 859898b, unless another is named):
+
+- The slice's control survivor 98 (bank 1's chip enable held high): 17 of 20 control mutants
+  caught, the bar 14; no check at the macro's pins can tell its idle reads from due ones, and a
+  `bind` in a bench file, which could see more, is refused by sign-off's design check
+  (bench/inside). The store sub-bank unit test catches it.
+- `make metal-points` shows 1,040 of the 1,197 logic points of the two syntheses equal on random
+  patterns only; the ten changed points and the routed comparison are exact.
+- `IDENT` cannot tell the all-layer releases 1.0 to 1.3 apart (all read 0x4243_4901).
+- Sign-off's `frozen` check excepts 23 nets on M1, since it counts each new VIA12's lower pad;
+  their other layers rest on `make mask-diff` (M1, V4 and above unchanged) and `make metal-wires`.
+- No mutant of the patched sources' draw lands on the zero detection (30 of 30 and 19 of 20
+  caught); only the three faults of `tests/cases/eco_faults` exercise it.
+- The mask comparison checks texts cell by cell, not in the flattened top.
+- The bound of 36 rerouted nets and the review of the revision came after routed development
+  trials of the stage, not before its first routed run; the stage's recorded runs (commit 7b193c4
+  and r26) came after both.
+- The rows carried from release 1.3, each with its figure there.
 
 Each release rebuilds from a clone of its commit:
 
