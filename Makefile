@@ -172,6 +172,9 @@ include flow/layout.mk
 include flow/spares.mk
 include flow/metal.mk
 include flow/masks.mk
+include flow/views.mk
+include flow/clock.mk
+include flow/scan_enable.mk
 
 # Functional ECO stage on the routed top, kept for the block's next functional change
 # ECO_PATCHES names that change's patches to rtl/ and tb/, which are applied to copies in

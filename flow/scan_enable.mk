@@ -1,0 +1,1 @@
+# Timing of scan_en changes at both levels
