@@ -91,6 +91,7 @@ help:
 	@echo "  eco-scan-shift, eco-scan-boundary  scan checks of the ECO's top"
 	@echo "  unit-test-faults     the request tracker's unit test on each fault of tests/cases/status, which it must fail"
 	@echo "  status-probe         STATUS against the result pieces still owed in the bench's runs"
+	@echo "  fold-diff            rtl and tb against release 1.4's patched sources, only the IDENT lines may differ (-fault: one more line)"
 	@echo "  check-status-edges   STATUS bit 2 against the interface's rule in every clk cycle of the bench's runs (-faults)"
 	@echo "  check-high-half      no high half without the low half of its bus beat, at the router and the gather (-fault)"
 	@echo "  power-rule           a power controller model stops clk on STATUS bit 2 clear, no beat lost or late (-fault: on bit 0)"
@@ -116,13 +117,33 @@ $(BUILD)/%/synth/inputs.sha256: FORCE | $(PLATFORM_STAMP)
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Testbench run on the RTL
+# Every run of the bench takes the IDENT value that the design file's runs give.
 TEST ?= workload
 SEED ?= 1
+BENCH_IDENT = $(shell scripts/bench_ident.py designs/goldeye_bci.json)
 
 sim:
 	@mkdir -p $(BUILD)/sim
 	@printf '%s\n' $(RTL_goldeye_bci) tb/models/fakeram_256x64.v $(BENCH_FILES) > $(BUILD)/sim/files.f
-	$(call simulate,$(BUILD)/sim/files.f,goldeye_bci_tb,$(SEED),+test=$(TEST))
+	$(call simulate,$(BUILD)/sim/files.f,goldeye_bci_tb,$(SEED),+test=$(TEST) $(BENCH_IDENT))
+
+# rtl and tb against release 1.4's patched sources, of which only the IDENT lines may differ
+.PHONY: fold-diff fold-diff-fault
+FOLD_DIFF ?= $(BUILD)/fold_diff
+
+fold-diff:
+	@scripts/fold_diff.sh --out $(FOLD_DIFF)/sources
+
+# The same with one more line changed in a copy of tb, which must fail
+fold-diff-fault:
+	@rm -rf $(FOLD_DIFF)/fault && mkdir -p $(FOLD_DIFF)/fault && cp -r tb $(FOLD_DIFF)/fault/tb
+	@sed -i 's/^  bit           hold_quads = 1.b0;$$/  bit           hold_quads = 1'"'"'b1;/' $(FOLD_DIFF)/fault/tb/bci_traffic.sv
+	@scripts/fold_diff.sh --tb $(FOLD_DIFF)/fault/tb --out $(FOLD_DIFF)/fault/run > $(FOLD_DIFF)/fault/run.log 2>&1; \
+	  status=$$?; grep -A2 'not on the allowed list' $(FOLD_DIFF)/fault/run.log; tail -1 $(FOLD_DIFF)/fault/run.log; \
+	  if [ $$status -eq 1 ] && grep -q '^fold-diff: FAIL$$' $(FOLD_DIFF)/fault/run.log && \
+	    grep -q "^  tb/bci_traffic.sv	+  bit           hold_quads = 1'b1;$$" $(FOLD_DIFF)/fault/run.log; then \
+	    echo "fold-diff-fault: caught, the changed line of tb/bci_traffic.sv is not on the allowed list"; \
+	  else echo "fold-diff-fault: not caught (exit $$status)"; exit 1; fi
 
 # Unit tests of the datapath units
 # The FP32 test expects a zero lane result right after reset, where data flops without reset hold
@@ -183,7 +204,7 @@ include flow/scan_enable.mk
 # changed register and writes an empty edit list.
 ECO := $(BUILD)/eco
 ECO_SOURCE := $(ECO)/src
-ECO_PATCHES ?= eco/rtl.patch eco/tb.patch
+ECO_PATCHES ?=
 ECO_NEW_FILES ?=
 ECO_TOP_UNITS ?= $(TOP_UNITS)
 RTL_goldeye_bci_eco := $(foreach file,$(RTL_goldeye_bci),$(if $(filter rtl/lib/bci_clock_gate.sv,$(file)),$(file),$(ECO_SOURCE)/$(file))) \

@@ -346,8 +346,8 @@ drops ``reg_ack``. A new access starts only after ``reg_ack`` has fallen. ``reg_
      - ``IDENT``
      - read
      - ``reg_clk``
-     - 0x4243_4902
-     - block identity, bits 7:0 the layout revision
+     - 0x4243_4903
+     - block identity, bits 7:0 the layout number
    * - 0x01
      - ``SCRATCH``
      - read, write
@@ -393,9 +393,12 @@ completes and is acknowledged as any write is. At least one slice therefore stay
 power-down sequence may write zero while primitives are still arriving without stalling the core.
 A write with any of bits 7:0 set applies as before.
 
-``IDENT`` bits 31:8 read 0x4243_49 in every release. Bits 7:0 give the layout revision: 0x01 for an
-all-layer base and one more for each metal revision on that base. Releases 1.0 to 1.3 read
-0x4243_4901. Release 1.4, the first metal revision of release 1.3, reads 0x4243_4902.
+``IDENT`` bits 31:8 read 0x4243_49 in every release. Bits 7:0 number the layouts of the block in
+release order, so that every layout from release 1.4 on reads a value of its own. Releases 1.0 to
+1.3 share 0x01. Release 1.4, a metal revision of release 1.3, reads 0x02, and release 1.5, an
+all-layer base, reads 0x03. Every later layout takes the next unused number, whether it is an
+all-layer base or a metal revision. A metal revision changes the bits through the tie cells of its
+spare islands. A number is never reused, and a later layout never reads a lower one.
 
 In releases 1.0 to 1.3 a write of zero to ``SLICE_ENABLE`` clears every bit, and setup headers then
 wait until software writes a non-zero value. Software that must run on both kinds of part reads

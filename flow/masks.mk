@@ -1,6 +1,6 @@
 # Goldeye-BCI mask comparison
 
-MASK_OLD ?= $(BUILD)/goldeye_bci/final/goldeye_bci.gds
+MASK_OLD ?= $(if $(METAL_START),$(METAL_START)/goldeye_bci/final/goldeye_bci.gds)
 MASK_NEW ?= $(METAL_LEVEL)/final/goldeye_bci.gds
 MASK_TOP ?= goldeye_bci
 MASK_ALLOWED ?= $(METAL_LAYERS)
@@ -27,6 +27,7 @@ mask_compare = $(PYTHON_EXE) scripts/gds_mask_diff.py compare --old $(1) --new $
 
 # The files are no prerequisites, so that a missing one fails the comparison and never starts a layout.
 mask-diff:
+	$(call metal_need,MASK_OLD)
 	@$(call mask_compare,$(MASK_OLD),$(MASK_NEW),$(MASK_REPORT))
 
 # Fault copy with one standard cell of the top moved by one site
@@ -39,6 +40,7 @@ MASK_SITE_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.le
 MASK_BASE_LAYERS := fin|Gate|Active|LIG|LISD|V0
 
 mask-diff-fault:
+	$(call metal_need,MASK_OLD)
 	@rm -f $(MASK_FAULT_GDS)
 	@$(PYTHON_EXE) scripts/gds_mask_diff.py move-cell --gds $(MASK_NEW) --top $(MASK_TOP) \
 	  --master '$(MASK_FAULT_MASTER)' --site-lef $(MASK_SITE_LEF) --site asap7sc7p5t --out $(MASK_FAULT_GDS)

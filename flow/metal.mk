@@ -1,12 +1,17 @@
 # Goldeye-BCI metal revision of the routed top
 
-# Release 1.4 on release 1.3's routed top, as this checkout rebuilds it. Only the spare cells'
-# connections and the wires and vias from V1 to M4 may change.
-METAL := $(BUILD)/metal
+# A revision changes only the spare cells' connections and the wires and vias from V1 to M4 of a
+# released routed top. Its inputs have no default, since each revision names its own start and fix.
+# METAL_START is the start's build folder, METAL_START_SUMS the checksums of its files relative to
+# that folder, METAL_FIX the fix on the start's names and METAL_POINTS the logic points that it changes.
+METAL ?= $(BUILD)/metal
 METAL_LEVEL := $(METAL)/goldeye_bci
-METAL_START_DB := $(BUILD)/goldeye_bci/final/goldeye_bci.odb
-METAL_START_DEF := $(BUILD)/goldeye_bci/final/goldeye_bci.def
-METAL_FIX := flow/metal/release_1_4.fix
+METAL_START ?=
+METAL_START_SUMS ?=
+METAL_FIX ?=
+METAL_POINTS ?=
+METAL_START_DB = $(METAL_START)/goldeye_bci/final/goldeye_bci.odb
+METAL_START_DEF = $(METAL_START)/goldeye_bci/final/goldeye_bci.def
 METAL_EDITS := $(METAL_LEVEL)/eco_edits.tcl
 METAL_LAYERS := V1 M2 V2 M3 V3 M4
 METAL_LEFS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
@@ -14,6 +19,10 @@ METAL_LEFS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flav
 
 # Farthest that a spare may lie from a cell that it joins, the top's spare distance bound
 METAL_BOUND := 40
+
+# Stop unless the named inputs are given
+metal_need = @missing=""; $(foreach name,$(1),[ -n "$(strip $($(name)))" ] || missing="$$missing $(name)";) \
+  if [ -n "$$missing" ]; then echo "metal: give$$missing on the make command line"; exit 1; fi
 
 .PHONY: metal-map metal-layout metal-final metal-gds metal-wires metal-spare-report metal-picture
 
@@ -41,24 +50,22 @@ define metal_stamp
 	  else mv $(METAL_LEVEL)/$(1).sha256.new $(METAL_LEVEL)/$(1).sha256; fi
 endef
 
-# Check that the start is release 1.3's layout, as run r25 built it from commit 62f9d8c
+# Check that the start is the released layout
 # A change to the top's constraints or layout settings rebuilds the top, and a revision on any other
-# layout would not fit the base masks, so the start's files must keep release 1.3's checksums.
-METAL_START_SUMS := flow/metal/release_1_3.sha256
-METAL_SLICE_SUMS := flow/metal/release_1_3_slice_package.sha256
-
+# layout would not fit the base masks, so the start's files must keep the released checksums.
 .PHONY: metal-start-check metal-slice-package-check
 metal-start-check:
-	@cd $(BUILD) && sha256sum --strict -c $(CURDIR)/$(METAL_START_SUMS) \
-	  || { echo "metal-start-check: FAIL, the start is not release 1.3's layout"; exit 1; }
-	@echo "metal-start-check: PASS, the start files are release 1.3's"
+	$(call metal_need,METAL_START METAL_START_SUMS)
+	@cd $(METAL_START) && sha256sum --strict -c $(abspath $(METAL_START_SUMS)) \
+	  || { echo "metal-start-check: FAIL, the start in $(METAL_START) is not the released layout"; exit 1; }
+	@echo "metal-start-check: PASS, the start files in $(METAL_START) carry the checksums of $(METAL_START_SUMS)"
 
 # Map the fix onto the nearest free spares
-$(METAL_LEVEL)/5_1_metal_map.sha256: $(METAL_START_DEF) FORCE
+$(METAL_LEVEL)/5_1_metal_map.sha256: metal-start-check FORCE
+	$(call metal_need,METAL_FIX)
 	$(call metal_stamp,5_1_metal_map,scripts/metal_map.py $(METAL_FIX) $(METAL_START_DEF) $(METAL_LEFS))
 
 $(METAL_EDITS): $(METAL_LEVEL)/5_1_metal_map.sha256
-	@$(MAKE) --no-print-directory metal-start-check
 	@echo "layout: goldeye_bci metal map, report in $(METAL_LEVEL)/reports/metal_map.txt"
 	@python3 scripts/metal_map.py --fix $(METAL_FIX) --def $(METAL_START_DEF) --lef $(METAL_LEFS) \
 	  --bound $(METAL_BOUND) --edits $@ --report $(METAL_LEVEL)/reports/metal_map.txt \
@@ -109,27 +116,35 @@ $(METAL_LEVEL)/final/goldeye_bci.lef: $(METAL_LEVEL)/final/views.sha256 | $(META
 	$(call layout_run_corner,goldeye_bci,typical)
 	$(call layout_run_corner,goldeye_bci,fast)
 
-# Hand-off package of release 1.4, with the slice's views and GDS as release 1.3's
+# Hand-off package of the revision, with the slice's views and GDS as the start's
+# METAL_SLICE_SUMS holds the checksums of the start's slice package, and METAL_SIGNOFF is the output
+# folder of the revised top's own sign-off run.
+METAL_SLICE_SUMS ?=
+METAL_SIGNOFF ?=
+
 .PHONY: metal-package metal-package-readback metal-paths
 metal-package: $(METAL_LEVEL)/final/goldeye_bci.gds $(METAL_LEVEL)/final/goldeye_bci.lef
 	scripts/package.sh $(METAL) $(METAL)/package
 	@$(MAKE) --no-print-directory metal-slice-package-check
 
-# The slice's files in the package keep release 1.3's checksums
+# The slice's files in the package keep the start's checksums
 metal-slice-package-check:
-	@cd $(METAL)/package/bci_slice && sha256sum --strict -c $(CURDIR)/$(METAL_SLICE_SUMS) \
-	  || { echo "metal-slice-package-check: FAIL, the slice's package differs from release 1.3's"; exit 1; }
-	@echo "metal-slice-package-check: PASS, the slice's $$(wc -l < $(METAL_SLICE_SUMS)) files carry release 1.3's checksums"
+	$(call metal_need,METAL_SLICE_SUMS)
+	@cd $(METAL)/package/bci_slice && sha256sum --strict -c $(abspath $(METAL_SLICE_SUMS)) \
+	  || { echo "metal-slice-package-check: FAIL, the slice's package differs from the start's"; exit 1; }
+	@echo "metal-slice-package-check: PASS, the slice's $$(wc -l < $(METAL_SLICE_SUMS)) files carry the start's checksums"
 
 metal-package-readback:
+	$(call metal_need,METAL_SIGNOFF)
 	scripts/package_readback.sh $(METAL)/package/goldeye_bci $(PLATFORM_DIR) \
-	  --signoff $(BUILD)/signoff/goldeye_bci_eco/report.json --reports $(METAL)/checks/package_readback
+	  --signoff $(METAL_SIGNOFF)/report.json --reports $(METAL)/checks/package_readback
 
 # Worst paths through each used spare at every corner, on sign-off's parasitics
 metal-paths:
+	$(call metal_need,METAL_SIGNOFF)
 	scripts/package_readback.sh $(METAL)/package/goldeye_bci $(PLATFORM_DIR) \
-	  --signoff $(BUILD)/signoff/goldeye_bci_eco/report.json --reports $(METAL)/checks/metal_paths \
-	  --through $(METAL_LEVEL)/reports/metal_through.txt --spef-dir $(BUILD)/signoff/goldeye_bci_eco/parasitics
+	  --signoff $(METAL_SIGNOFF)/report.json --reports $(METAL)/checks/metal_paths \
+	  --through $(METAL_LEVEL)/reports/metal_through.txt --spef-dir $(METAL_SIGNOFF)/parasitics
 
 # Spares of the revised top, the used ones marked and the free ones' reach
 metal-spare-report: $(METAL_LEVEL)/final/goldeye_bci.def
@@ -138,7 +153,9 @@ metal-spare-report: $(METAL_LEVEL)/final/goldeye_bci.def
 
 # Pictures of the revised top and of its changed corner, the used spares in red and the free spares
 # in purple
-METAL_WINDOW := 0,0,32,42
+# METAL_PICTURE names the pictures in doc/images, and METAL_WINDOW is the corner's window in um.
+METAL_PICTURE ?=
+METAL_WINDOW ?=
 metal_used_spares = $$(sed -n 's/^[a-z0-9_]* *[A-Z0-9]* *\(spare_[a-z0-9_]*\) .*/\1/p' \
   $(METAL_LEVEL)/reports/metal_map.txt | paste -sd'|')
 define metal_picture
@@ -151,9 +168,10 @@ define metal_picture
 endef
 
 metal-picture: $(METAL_LEVEL)/final/goldeye_bci.gds
+	$(call metal_need,METAL_PICTURE METAL_WINDOW)
 	@mkdir -p doc/images $(BUILD)/pictures
-	$(call metal_picture,goldeye_bci_1_4,$(goldeye_bci_PICTURE_WIDTH),)
-	$(call metal_picture,goldeye_bci_1_4_corner,600,--window $(METAL_WINDOW) --mark-size 0.5)
+	$(call metal_picture,$(METAL_PICTURE),$(goldeye_bci_PICTURE_WIDTH),)
+	$(call metal_picture,$(METAL_PICTURE)_corner,600,--window $(METAL_WINDOW) --mark-size 0.5)
 
 # Flat timing across both levels and the levels' SLVT share and drops, on the revised top's
 # sign-off run
@@ -161,15 +179,20 @@ metal-picture: $(METAL_LEVEL)/final/goldeye_bci.gds
 metal-views: $(METAL_LEVEL)/final/goldeye_bci.lef
 
 metal-flat-timing:
-	scripts/flat_timing.sh --jobs 3 --top-out $(BUILD)/signoff/goldeye_bci_eco --reports $(BUILD)/checks/flat_eco
+	$(call metal_need,METAL_SIGNOFF)
+	scripts/flat_timing.sh --jobs 3 --top-out $(METAL_SIGNOFF) --reports $(METAL)/checks/flat
 
 metal-levels:
-	python3 scripts/check_levels.py --top-def $(BUILD)/signoff/goldeye_bci_eco/layout/final.def \
-	  --top-report $(BUILD)/signoff/goldeye_bci_eco/report.json
+	$(call metal_need,METAL_SIGNOFF)
+	python3 scripts/check_levels.py --top-def $(METAL_SIGNOFF)/layout/final.def \
+	  --top-report $(METAL_SIGNOFF)/report.json
 
-# Logic points that differ, with the patched RTL's resynthesis against the base's synthesis, and
+# Logic points that differ, with the patched RTL's resynthesis against the start's synthesis, and
 # with the revised routed netlist against the start's: each must be the fix's points exactly
-METAL_POINTS := flow/metal/release_1_4.points
+# The netlists are no prerequisites, so that a missing one fails the comparison and never starts a
+# layout.
+METAL_OLD_NETLIST ?= $(if $(METAL_START),$(METAL_START)/goldeye_bci/final/goldeye_bci.v)
+METAL_NEW_NETLIST ?= $(METAL_LEVEL)/final/goldeye_bci.v
 METAL_COMPARE_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/*_SS_*.lib.gz) \
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_*_SS_*.lib) \
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_DFFHQN*_SS_*.lib) $(SLICE_FINAL)/views/bci_slice_slow.lib
@@ -178,18 +201,23 @@ metal_compare = python3 scripts/netlist_compare.py --top goldeye_bci --constant 
 
 .PHONY: metal-points metal-compare metal-compare-fault
 metal-points:
+	$(call metal_need,METAL_START METAL_POINTS)
 	@mkdir -p $(METAL_LEVEL)/reports
-	$(call metal_compare,$(BUILD)/goldeye_bci/synth/goldeye_bci.flat.v,$(ECO)/synth/goldeye_bci.flat.v, \
+	$(call metal_compare,$(METAL_START)/goldeye_bci/synth/goldeye_bci.flat.v,$(ECO)/synth/goldeye_bci.flat.v, \
 	  $(METAL_LEVEL)/reports/points_synthesis.txt) --expect $(METAL_POINTS)
 
-metal-compare: $(METAL_LEVEL)/final/goldeye_bci.def
-	$(call metal_compare,$(BUILD)/goldeye_bci/final/goldeye_bci.v,$(METAL_LEVEL)/final/goldeye_bci.v, \
-	  $(METAL_LEVEL)/reports/points_routed.txt) --expect $(METAL_POINTS)
+metal-compare:
+	$(call metal_need,METAL_OLD_NETLIST METAL_POINTS)
+	@mkdir -p $(METAL_LEVEL)/reports
+	$(call metal_compare,$(METAL_OLD_NETLIST),$(METAL_NEW_NETLIST),$(METAL_LEVEL)/reports/points_routed.txt) \
+	  --expect $(METAL_POINTS)
 
 # The same with one more connection changed in a copy of the revised netlist, which must fail
-metal-compare-fault: $(METAL_LEVEL)/final/goldeye_bci.def
-	@python3 scripts/netlist_fault.py $(METAL_LEVEL)/final/goldeye_bci.v $(METAL_LEVEL)/fault.v
-	@$(call metal_compare,$(BUILD)/goldeye_bci/final/goldeye_bci.v,$(METAL_LEVEL)/fault.v, \
+metal-compare-fault:
+	$(call metal_need,METAL_OLD_NETLIST METAL_POINTS)
+	@mkdir -p $(METAL_LEVEL)/reports $(METAL_LEVEL)/logs
+	@python3 scripts/netlist_fault.py $(METAL_NEW_NETLIST) $(METAL_LEVEL)/fault.v
+	@$(call metal_compare,$(METAL_OLD_NETLIST),$(METAL_LEVEL)/fault.v, \
 	  $(METAL_LEVEL)/reports/points_fault.txt) --expect $(METAL_POINTS) > $(METAL_LEVEL)/logs/points_fault.log 2>&1; \
 	  status=$$?; tail -3 $(METAL_LEVEL)/logs/points_fault.log; \
 	  if [ $$status -eq 1 ]; then echo "metal-compare-fault: caught, a point beyond the fix differs"; \

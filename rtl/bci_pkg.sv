@@ -53,6 +53,7 @@ package bci_pkg;
   localparam logic [7:0] REG_DROP_COUNT = 8'h12;
   localparam logic [7:0] REG_QUAD_COUNT = 8'h13;
   localparam logic [7:0] REG_REQUEST_COUNT = 8'h14;
-  localparam logic [31:0] IDENT_VALUE = 32'h4243_4901;
+  // bits 7:0 number the block's layouts in release order, metal revisions included
+  localparam logic [31:0] IDENT_VALUE = 32'h4243_4903;
 
 endpackage

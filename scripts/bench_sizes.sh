@@ -10,6 +10,9 @@ declare -A figure
 failed=0
 mkdir -p "$out"
 
+# Take the IDENT value that the design file's runs give
+ident=$(scripts/bench_ident.py designs/goldeye_bci.json) || { echo "sizes FAIL: no IDENT value for the bench"; exit 1; }
+
 # Build and run the workload at each QUADS_IN_FLIGHT
 for size in "${sizes[@]}"; do
   folder=$out/quads_$size
@@ -22,7 +25,7 @@ for size in "${sizes[@]}"; do
   fi
 
   echo "sizes: running the workload at QUADS_IN_FLIGHT = $size, log in $folder/workload.log"
-  timeout "$limit_seconds" "$folder/bench" +test=workload > "$folder/workload.log" 2>&1
+  timeout "$limit_seconds" "$folder/bench" +test=workload "$ident" > "$folder/workload.log" 2>&1
   status=$?
   value=$(awk '$1 == "FIGURE" && $2 == "pixel_components_per_cycle" { print $3 }' "$folder/workload.log")
   if [[ $status -ne 0 || -z $value ]] || ! grep -qx "BENCH PASS" "$folder/workload.log"; then

@@ -11,12 +11,15 @@ passed=0
 failed=0
 mkdir -p "$out"
 
+# Take the IDENT value that the design file's runs give
+ident=$(scripts/bench_ident.py designs/goldeye_bci.json) || { echo "four-state check FAIL: no IDENT value for the bench"; exit 1; }
+
 # Run each short run from the unknown start
 for run in latency registers; do
   log=$out/$run.log
   echo "four-state: run $run from $files, log in $log"
   start=$SECONDS
-  timeout "$limit_seconds" tools/four_state_sim.sh "$files" "$seed" "+test=$run" > "$log" 2>&1
+  timeout "$limit_seconds" tools/four_state_sim.sh "$files" "$seed" "+test=$run" "$ident" > "$log" 2>&1
   status=$?
 
   # Judge it by its exit status, the bench's verdict and the unknown outputs it saw

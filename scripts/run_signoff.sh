@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Sign-off of both levels, the metal revision of the top, and the project's own checks
+# Sign-off of both levels and the project's own checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -79,23 +79,6 @@ step power-breakdown make power-breakdown
 step spare-report-fault make spare-report-fault
 step floorplan make check-floorplan
 step withdrawn-shape make check-shape
-
-# Release 1.4: the metal revision of release 1.3's routed top, its sign-off and its package
-step eco-synth make eco-synth
-step metal-start make metal-start-check
-step metal-points make metal-points
-step metal-layout make metal-final metal-gds metal-wires
-step metal-views make metal-views
-step signoff-eco signoff_level goldeye_bci_eco
-step metal-compare make metal-compare metal-compare-fault
-step mask-diff make mask-diff mask-diff-fault
-step metal-scan-shift make metal-scan-shift
-step metal-spares make metal-spare-report
-step metal-package make metal-package
-step metal-readback make metal-package-readback
-step metal-paths make metal-paths
-step flat-timing-eco make metal-flat-timing
-step levels-eco make metal-levels
 
 printf '%s\n' "${results[@]}"
 echo "signoff: $passed passed, $failed failed"

@@ -21,6 +21,9 @@ while [[ $# -gt 0 ]]; do
 done
 mkdir -p "$out"
 
+# Take the IDENT value that the design file's runs give
+ident=$(scripts/bench_ident.py designs/goldeye_bci.json) || { echo "status probe: FAIL, no IDENT value for the bench"; exit 1; }
+
 # List the sources as the bench's file list names them
 {
   while read -r file; do
@@ -46,7 +49,7 @@ fi
 failed=0
 for test in $tests; do
   log=$out/$test.log
-  timeout 600 "$out/obj/probe" +test="$test" > "$log" 2>&1
+  timeout 600 "$out/obj/probe" +test="$test" "$ident" > "$log" 2>&1
   status=$?
   if [[ $status -ne 0 ]] || ! grep -q '^BENCH PASS' "$log" || ! grep -q '^PROBE bit 2 read zero' "$log"; then
     echo "status probe: $test FAIL (exit status $status), log in $log"

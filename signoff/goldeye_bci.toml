@@ -84,3 +84,25 @@ fails = "bench"
 name = "drop_not_paid"
 build = "patch -s -p1 < tests/cases/status/drop_not_paid.patch"
 fails = "bench"
+
+# faults of the SLICE_ENABLE and IDENT rules, each planted in rtl/ of a copy of the project
+[[fault]]
+name = "zero_write_applies"
+build = "patch -s -p1 < tests/cases/slice_enable/zero_write_applies.patch"
+fails = "bench"
+
+[[fault]]
+name = "ident_unchanged"
+build = "patch -s -p1 < tests/cases/slice_enable/ident_unchanged.patch"
+fails = "bench"
+
+[[fault]]
+name = "bit7_not_seen"
+build = "patch -s -p1 < tests/cases/slice_enable/bit7_not_seen.patch"
+fails = "bench"
+
+# the design file's runs without their IDENT value, which every run of the bench must refuse
+[[fault]]
+name = "ident_not_given"
+build = "sed -i 's/ +ident=[0-9A-Fa-f]*//' designs/goldeye_bci.json"
+fails = "bench"

@@ -139,6 +139,7 @@ module bci_traffic (
   int           drop_percent = 0;
   int           drops_to_inject = 0;
   bit           hold_requests = 1'b0;
+  bit           hold_quads = 1'b0;
   bit           restart_on_reset = 1'b0;
   bit           checks_on = 1'b0;
   logic [15:0]  tag_xor = 16'h0000;
@@ -1210,7 +1211,7 @@ module bci_traffic (
       return;
     end
     port_idle_kind[PORT_QUAD] = (quad_next < quad_total) ? CYCLE_BENCH : CYCLE_EMPTY;
-    if (quads_one_at_a_time && quads_open > 0) begin
+    if (hold_quads || (quads_one_at_a_time && quads_open > 0)) begin
       return;
     end
     if (quad_next < quad_total && !(quad_gap_percent > 0 && chance(quad_gap_percent))) begin

@@ -21,7 +21,7 @@ define checked_runs
 	mkdir -p $(3) && sed "s#^rtl/#$(1)/#" tb/goldeye_bci_tb.f > $(3)/files.f && echo $(2) >> $(3)/files.f; \
 	for run in $(CHECK_RUNS); do \
 	  echo "  run $$run"; \
-	  $(call simulate,$(3)/files.f,goldeye_bci_tb,$(CHECK_SEED),$(SIMULATE_TWO_THREADS) +test=$$run) > $(3)/$$run.log 2>&1; \
+	  $(call simulate,$(3)/files.f,goldeye_bci_tb,$(CHECK_SEED),$(SIMULATE_TWO_THREADS) +test=$$run $(BENCH_IDENT)) > $(3)/$$run.log 2>&1; \
 	  echo $$? > $(3)/$$run.status; \
 	done
 endef

@@ -84,7 +84,8 @@ module bci_clk_registers
       drop_count <= drop_sum[16] ? 16'hFFFF : drop_sum[15:0];
       quad_count <= quad_count + 32'(quad_seen);
       request_count <= request_count + 32'(dispatch_seen[0]) + 32'(dispatch_seen[1]);
-      if (perform && cross_write && cross_index == REG_SLICE_ENABLE[2:0]) begin
+      // A write with every bit clear is ignored: the register keeps its value
+      if (perform && cross_write && cross_index == REG_SLICE_ENABLE[2:0] && |cross_write_data) begin
         slice_enable <= cross_write_data;
       end
     end

@@ -1,105 +1,0 @@
-{
-  "top": "goldeye_bci",
-  "files": [
-    "build/eco/src/rtl/bci_pkg.sv",
-    "rtl/fp/bci_fp32_add.sv",
-    "rtl/fp/bci_fp32_mul.sv",
-    "rtl/lib/bci_clock_gate.sv",
-    "rtl/lib/bci_reset_sync.sv",
-    "rtl/lib/bci_sram_256x64.sv",
-    "rtl/lib/bci_sync2.sv",
-    "rtl/slice/bci_attribute_store.sv",
-    "rtl/slice/bci_barycentric_buffer.sv",
-    "rtl/slice/bci_barycentric_pixels.sv",
-    "rtl/slice/bci_barycentric_unit.sv",
-    "rtl/slice/bci_lane.sv",
-    "rtl/slice/bci_quad_queue.sv",
-    "rtl/slice/bci_reciprocal.sv",
-    "rtl/slice/bci_slice.sv",
-    "rtl/slice/bci_slice_control.sv",
-    "rtl/slice/bci_store_banks.sv",
-    "build/eco/src/rtl/top/bci_clk_registers.sv",
-    "rtl/top/bci_quad_intake.sv",
-    "rtl/top/bci_register_port.sv",
-    "rtl/top/bci_request_router.sv",
-    "rtl/top/bci_request_tracker.sv",
-    "rtl/top/bci_result_gather.sv",
-    "rtl/top/bci_setup_steering.sv",
-    "rtl/top/bci_skid_buffer.sv",
-    "rtl/top/bci_slot_allocator.sv",
-    "rtl/top/goldeye_bci.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 0.943,
-      "target_ns": 0.943
-    },
-    {
-      "port": "reg_clk",
-      "period_ns": 5.0,
-      "target_ns": 5.0
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "reg_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "goldeye_bci_tb",
-    "files": [
-      "build/eco/src/tb/bci_traffic.sv",
-      "build/eco/src/tb/bci_register_driver.sv",
-      "build/eco/src/tb/goldeye_bci_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload",
-      "+test=derivative",
-      "+test=latency",
-      "+test=special",
-      "+test=large",
-      "+test=warp",
-      "+test=overtake",
-      "+test=empty",
-      "+test=mixed",
-      "+test=drop",
-      "+test=registers",
-      "+test=resets"
-    ]
-  },
-  "spec": "doc/specification.rst",
-  "model": "model/bci_model.py",
-  "macros": [
-    "fakeram_256x64",
-    "bci_slice"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "Makefile",
-    "sdc": [
-      "flow/constraints/goldeye_bci.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "area",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
