@@ -169,7 +169,7 @@ each reset's wire inside the block to one ``clk`` period and time no hold on it.
 Scan
 ----
 
-In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` high. Chains 0 to 15 run through
+In the ``shift`` mode both clocks run in phase at 10 ns with ``scan_en`` high. Chains 0 to 15 run through
 the slices (slice s, chain c on ``scan_in[2s + c]`` and ``scan_out[2s + c]``), chains 16 to 18
 through the top's ``clk`` flops and chain 19 through its ``reg_clk`` flops. No chain mixes the
 clocks. Every scan flop drives the next one's scan input from its inverting output, so a chain
@@ -208,8 +208,13 @@ places: every chain of the top and of the slice holds its flops in a new order, 
 ``clk`` chains changed length. Test patterns of release 1.2 must be regenerated for all twenty
 chains. The spare flops of the islands are plain flops and join no chain.
 
-No sign-off mode times a change of ``scan_en`` itself. Allow about 1.1 ns at SS between the last
-shift edge and the capture edge (run r11).
+Run both clocks in phase at 10 ns with a 50% duty cycle through shift and capture. Change
+``scan_en`` only while the clocks are low, within 3 ns after a falling edge (5 to 8 ns after the
+rising edge). Lower it in the period after the last shift edge, so that the capture edge follows
+10 ns after the last shift edge, and raise it in the period after the capture edge. The ``shift``
+constraints time this change at both levels. At SS its smallest margin is +211 ps, at the
+``scan_en`` pin of ``u_slice3`` (run r26's layouts). A tester that changes ``scan_en`` at a rising
+edge instead can break hold inside the slice.
 
 Spare cells
 -----------

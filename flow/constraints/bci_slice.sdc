@@ -44,9 +44,11 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
 # Scan enable
-# Hold scan_en at 0 in func and at 1 in shift, so that each mode times either the functional
-# or the shift paths of every scan flop and clock gate.
-set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+if {$mode eq "func"} {
+  # Hold scan_en at 0 in func, so that the mode times the functional paths of every scan flop and
+  # clock gate. Shift leaves it free and times its change between the shift and capture edges.
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Drivers and loads
 # The slice's timing view is written without the drivers, since a driving cell would be counted
@@ -104,4 +106,12 @@ port_budget $outside $spine_budget \
 port_budget $outside $spine_budget {} [get_ports {write_credit beat_* done_* ready_*}]
 
 # Scan ports
-port_budget $outside $scan_budget [get_ports {scan_en scan_in[*]}] [get_ports {scan_out[*]}]
+port_budget $outside $scan_budget [get_ports {scan_in[*]}] [get_ports {scan_out[*]}]
+
+# Scan enable, after the falling edge in shift
+# In shift, scan_en changes within its budget after the falling edge of clk and settles before the
+# next rising edge, so that no change lies next to a shift or capture edge. Counted from the rising
+# edge, its zero hold budget would fail the hold checks of the scan flops nearest the pin.
+set scan_enable_edge [expr {$mode eq "func" ? "" : "-clock_fall"}]
+set_input_delay {*}$outside {*}$scan_enable_edge -max $scan_budget [get_ports scan_en]
+set_input_delay {*}$outside {*}$scan_enable_edge -min 0 [get_ports scan_en]

@@ -41,9 +41,11 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # Scan enable
-# Hold scan_en at 0 in func and at 1 in shift, so that each mode times either the functional
-# or the shift paths of every scan flop and clock gate.
-set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+if {$mode eq "func"} {
+  # Hold scan_en at 0 in func, so that the mode times the functional paths of every scan flop and
+  # clock gate. Shift leaves it free and times its change between the shift and capture edges.
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -124,10 +126,21 @@ for {set chain 0} {$chain < 19} {incr chain} {
   lappend clk_scan_in "scan_in\[$chain\]"
   lappend clk_scan_out "scan_out\[$chain\]"
 }
-port_budget $clk_outside $scan_budget [get_ports [concat scan_en $clk_scan_in]] [get_ports $clk_scan_out]
-set_input_delay {*}$reg_outside -max [expr {$reg_scan_budget + $port_setup_margin}] -add_delay [get_ports scan_en]
-set_input_delay {*}$reg_outside -min [expr {-$port_hold_margin}] -add_delay [get_ports scan_en]
+port_budget $clk_outside $scan_budget [get_ports $clk_scan_in] [get_ports $clk_scan_out]
 port_budget $reg_outside $reg_scan_budget [get_ports {scan_in[19]}] [get_ports {scan_out[19]}]
+
+# Scan enable on both clocks, after the falling edges in shift
+# In shift, scan_en changes within its budget after the falling edge of clk and reg_clk, which the
+# tester runs in phase, and settles before the next rising edge. No change then lies next to a
+# shift or capture edge, which the slices' own constraints need for their hold checks at scan_en.
+set scan_enable_edge [expr {$mode eq "func" ? "" : "-clock_fall"}]
+set_input_delay {*}$clk_outside {*}$scan_enable_edge -max [expr {$scan_budget + $port_setup_margin}] \
+  [get_ports scan_en]
+set_input_delay {*}$clk_outside {*}$scan_enable_edge -min [expr {-$port_hold_margin}] [get_ports scan_en]
+set_input_delay {*}$reg_outside {*}$scan_enable_edge -max [expr {$reg_scan_budget + $port_setup_margin}] \
+  -add_delay [get_ports scan_en]
+set_input_delay {*}$reg_outside {*}$scan_enable_edge -min [expr {-$port_hold_margin}] -add_delay \
+  [get_ports scan_en]
 
 # Resets
 # Both reset pins are asynchronous and each enters a two-stage synchronizer of its own clock.

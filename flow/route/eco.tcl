@@ -43,7 +43,7 @@ puts [format "eco: routed, worst setup slack %.1f ps, total negative slack %.1f 
 # The scan enable's case analysis is lifted for the electrical repair, which would skip its net.
 unset_case_analysis [get_ports scan_en]
 repair_design
-set_case_analysis [expr {$::env(SIGNOFF_MODE) eq "shift" ? 1 : 0}] [get_ports scan_en]
+if {$::env(SIGNOFF_MODE) eq "func"} { set_case_analysis 0 [get_ports scan_en] }
 # Setup is repaired up to the flow's margin, since the routed top's port paths came out of routing
 # within a picosecond of their budgets (r12).
 if {[sta::worst_slack -max] < $::env(SETUP_SLACK_MARGIN)} {
