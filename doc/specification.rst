@@ -502,8 +502,9 @@ Scan modes across the hierarchy
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each level is timed in two modes, functional (``func``) and scan shift (``shift``), which its
-constraints select. Both hold ``scan_en`` by case analysis, at 0 in ``func`` and at 1 in
-``shift``.
+constraints select. ``func`` holds ``scan_en`` at 0 by case analysis. ``shift`` leaves it free, so
+that it times the shift paths, the capture paths and every path from ``scan_en`` to the scan
+flops, the clock gates and the slices' ``scan_en`` pins, all against the 10 ns clocks.
 
 The top times each slice by the slice's timing view of the corner, and one view serves both
 modes. It is written from the slice's functional constraints with ``scan_en`` left free, so it
@@ -524,8 +525,35 @@ holds these arcs:
      - setup and hold checks of the scan flops and clock gates
 
 The clock period does not enter these arcs, so the same view serves the 943 ps clock of ``func``
-and the 10 ns clock of ``shift``. What the top times at the slice pins then follows from its own
-case analysis:
+and the 10 ns clock of ``shift``.
+
+The tester runs ``clk`` and ``reg_clk`` in phase at 10 ns, high for the first half of each period,
+through shift, capture and the changes between them. ``scan_en`` changes only while the clocks are
+low, within 3 ns (30% of the period) after a falling edge. It falls in the period that follows the
+last shift edge, so the capture edge comes one period (10 ns) after the last shift edge. It rises
+in the period that follows the capture edge, and the first shift edge comes one period later. The
+tester may leave more periods, or pause the clocks, between the two, and needs no clock faster than
+the shift clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - time after the rising edge before it
+   * - earliest change of ``scan_en``
+     - 5 ns (the falling edge)
+   * - latest change of ``scan_en``
+     - 8 ns
+   * - next rising edge (capture or shift)
+     - 10 ns
+
+The window lies in the low half of the period because a change at a rising edge fails hold in the
+slice. Counted from the rising edge with no hold budget, the scan flop nearest the slice's
+``scan_en`` pin misses hold by 19.6 ps at SS and 13.4 ps at FF, since its clock arrives late and
+its enable passes one buffer. After the falling edge every hold check of ``scan_en`` has about 5 ns
+of slack. The 3 ns budget is the same fraction of the period as every other port's in ``shift``.
+
+What the top times at the slice pins then follows from its own constraints:
 
 .. list-table::
    :header-rows: 1
@@ -538,13 +566,34 @@ case analysis:
      - held at 0, not timed
    * - ``shift``
      - timed at 10 ns, with 0.3 of the period outside the top's scan ports
-     - held at 1, not timed
+     - timed by the view's checks, from 3 ns after the falling edge to the next rising edge
 
-Neither mode times a change of ``scan_en``. Its checks in the views serve an analysis that
-leaves ``scan_en`` free, as the scan boundary check does in ``shift``. At SS they ask for
-``scan_en`` to be stable at the slice pin from up to 0.89 ns before a rising edge at the slice's
-``clk`` pin to up to 205 ps after it. A change of ``scan_en`` between the last shift edge and
-the capture edge therefore needs about 1.1 ns, more than one functional cycle.
+The margin of ``scan_en`` at SS, on sign-off's parasitics of run r26's layouts, with the slice at
+the top by its slow view (``make scan-enable-timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - endpoints timed
+     - worst setup slack
+     - worst hold slack
+   * - ``bci_slice``
+     - 7,536 of 7,536 (7,484 scan flops, 52 clock gates)
+     - +960 ps
+     - +4,983 ps
+   * - ``goldeye_bci``, own registers
+     - 3,066 of 3,066 (2,998 scan flops, 68 clock gates)
+     - +823 ps
+     - +5,077 ps
+   * - ``goldeye_bci``, slice pins by the view
+     - 8 of 8
+     - +211 ps (``u_slice3``)
+     - +5,134 ps
+
+The slices farthest from the top's ``scan_en`` pin set the margin: ``u_slice3`` +211 ps and
+``u_slice7`` +218 ps, where the others have +404 to +714 ps. The spare flops (78 in the slice, 58 at
+the top) are plain flops and have no scan enable.
 
 The final stage writes one constraints file a mode for each level, ``LEVEL_func.sdc`` and
 ``LEVEL_shift.sdc``. Each is the level's constraints as read after the clock tree, with the
@@ -654,23 +703,34 @@ Only the registers join a fence. Their logic, and the buffers that repair adds l
 and the fences are dropped after global placement, which leaves the registers where it put them.
 The scan swap keeps each register in its fence.
 
-The port registers are leaves of the top's clock tree like any other register. The tree builder
-balances the branches behind clock gates against the free ones only coarsely. The skid buffers'
-data registers each sit behind their entry's clock gate, and the ready and result registers have
-no gate. In release 1.1's layout (sign-off of run r24), a skid buffer's data register was clocked
-44 ps after the reference register of the port budgets at FF, and a ready register 57 ps before it
-at SS. A late capture clock costs hold on the inputs and an early one costs setup, so the layout flow repairs the top's port paths against
-budgets tightened by 20 ps of setup and 8 ps of hold (``goldeye_bci_PORT_SETUP_MARGIN`` and
-``goldeye_bci_PORT_HOLD_MARGIN`` in ``flow/layout.mk``). That puts the hold buffers of the late
-data registers next to the pins, and leaves the goals of the top's port paths at sign-off: at least
+The port registers are leaves of the top's clock tree. Their arrivals are set by design
+(Clock arrivals of the top): the skid buffers' data registers, which take their inputs straight
+from the pins, are clocked ahead of the rest, and every other port register at the tree's
+reference arrival. The layout flow repairs the top's port paths against budgets tightened by 20 ps
+of setup and 8 ps of hold (``goldeye_bci_PORT_SETUP_MARGIN`` and ``goldeye_bci_PORT_HOLD_MARGIN``
+in ``flow/layout.mk``), which leaves the goals of the top's port paths at sign-off: at least
 +25 ps of setup at SS and at least +8 ps of hold at FF.
 
-The price is paid in hold buffers. Standing beside their pins, the late data registers have
-little wire ahead of them, and in release 1.3 1,704 of the top's 2,637 hold buffers lead into the
-data registers of the three skid buffers at the ports (1,134 of them into setup steering's 256),
-against 1,119 hold buffers in all in release 1.2. The fence at the east end also lengthens the
-loop from a request skid buffer's head entry through the router's logic in the spine and back,
-which is the top's worst setup path at sign-off (+26.3 ps at SS, run r25).
+Router loop
+~~~~~~~~~~~
+
+A request in a skid buffer's head entry is looked up (its handle's ready bit and slice, the
+slice's lane and half counts, the other port's head), and the dispatch choice pops it in the same
+cycle. The loop runs from the skid buffer's registers through that logic and back to the head
+entry's select and the buffer's clock gate enables. In release 1.3 the east fence held the skid
+buffers at their pins while global placement drew the lookup logic about 110 um west along the
+spine, towards the slices' dispatch registers, and the loop crossed that distance twice. It was
+the top's worst setup path at sign-off (+26.3 ps at SS, run r25), and four hold buffers of the
+head entry's data input sat on it as well.
+
+The floorplan therefore gathers the loop's logic into the east fence. The loop's cells are found on
+the netlist as those that both depend on and feed the request skid buffers' registers and clock
+gates (786 cells, 89 um2), and they join the fence with the port registers, which fill a fifth of
+it. The lookup tables' registers stay free, since they also feed the dispatch registers of all
+eight slices. A region of their own beside the fence (5.1 um wide) raised the loop's worst setup
+slack at SS at detailed placement from +95.2 to +111.5 ps, but it pushed the request registers
+up to 36 um from their pins, and after routing hold repair could not mend the request inputs
+(run r27).
 
 Spare cells
 -----------
@@ -1001,6 +1061,78 @@ which on a register leaf net broke the clock slew limit.
 
 Register accesses cross between the clocks only through the four-phase handshake of the register
 port, whose paths are bounded by ``set_max_delay`` of one ``clk`` period in both directions.
+
+Clock arrivals of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's port budgets count from the mean clock arrival at its registers, and every input path
+into a register is held against that reference with the 5% derates on both clock paths and no
+common path between them. At a tree latency of about 240 ps at FF and 400 ps at SS, the derates
+alone open a hold window of about 24 ps at FF and 40 ps at SS on each input, which the short
+paths from the pins to the port registers cannot cover. The skid buffers' data registers take
+most of the top's inputs (444 registers behind eight clock gates), so the tree clocks them ahead
+of the rest. Their inputs have setup to spare: above 100 ps at SS on the quad and setup streams,
+and on the requests, whose ready registers keep the reference arrival, about 30 ps. Their outputs
+run mostly into the slices and the steering's write registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - registers
+     - arrival at SS
+     - arrival at FF
+   * - port registers behind clock gates
+     - data registers of the quad intake, setup steering and request skid buffers
+     - 30 ps ahead of the reference, within 18 ps
+     - 16 ps ahead of the reference, within 10 ps
+   * - port registers without clock gates
+     - ready and valid registers of the skid buffers, handle announcements, result registers
+     - at the reference, within 15 ps
+     - at the reference, within 10 ps
+   * - the slices
+     - the registers inside each slice, through its clock pin and the slice's own tree
+     - 25 ps ahead of the reference, within 20 ps
+     - 12 ps ahead of the reference, within 14 ps
+   * - the rest
+     - every other register of the top on ``clk``, the register port's included
+     - at the reference, within 30 ps
+     - at the reference, within 15 ps
+
+The reference is the mean arrival of the top's registers without a lead (the second and last
+groups). At the typical corner the skid buffers' data registers lead by 22 ps within 14 ps, the
+slices' registers by 18 ps within 17 ps, and the other groups lie within 12 ps of the reference
+(22 ps for the rest). Sign-off holds every register on a port path within 47 ps of the mean of
+all registers, which the lead and its window stay inside. The slices' registers come early by
+about half of their own tree's spread, since the tree builder reaches each slice clock pin by the
+latest insertion that the slice's timing view gives.
+
+The layout flow builds the tree to these arrivals. The tree builder builds the top's tree under
+its skew bound of 25 ps. Each skid buffer's clock gate is then moved to the net of the free tree
+within 100 um whose arrival, less 0.3 ps/um for the wire to the gate, leads the gate's own by
+closest to 34 ps at SS on the tree's estimate (``goldeye_bci_PORT_GATE_LEAD``,
+``PORT_GATE_REACH`` and ``PORT_GATE_WIRE`` in ``flow/layout.mk``). The estimate before routing
+reads the lead short. One level up each gate's own branch gave about 50 ps after routing (run
+r27), past sign-off's window, so the choice takes any net of the tree and not only the gate's
+ancestors. The rest of the tree is left as built.
+
+The top repairs the hold of its register paths once, on the routed layout's extraction
+(``goldeye_bci_HOLD_BEFORE_ROUTING`` in ``flow/layout.mk``). On the estimates before routing, the
+tree came out 13 to 16% later than routed and the spread of its registers up to 2.7 times wider,
+so that hold repaired there bought buffers for skew that the routed tree does not have. In run
+r27 the global routing stage added 291 hold buffers on result outputs that kept 44 ps of hold
+slack after routing. The paths from the input pins are the exception. Their hold is set by the
+derates and the port budgets, which the tree's spread does not move, and the request inputs among
+them are short of setup as well. Left to the routed layout, some of them could not be mended
+without breaking setup (run r27), so they are repaired at the tree and at global routing, to no
+margin, while every other path is set aside, and topped up after routing like the rest. The slice
+keeps repairing every path at the tree and at global routing.
+
+``make flat-timing`` measures the arrivals on the final layout of both levels with sign-off's
+parasitics, in both modes at SS, typical and FF, and fails where a register lies outside its
+group's window. It also counts the top's hold buffers by the group that they lead into: the skid
+buffers' data registers, the other port registers, the slices, the register port, the rest and
+the outputs. A buffer that leads into several groups counts once, under the first of that order.
 
 Clock trunk
 ~~~~~~~~~~~

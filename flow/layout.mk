@@ -41,6 +41,27 @@ bci_slice_PORT_HOLD_MARGIN :=
 goldeye_bci_PORT_SETUP_MARGIN := 20
 goldeye_bci_PORT_HOLD_MARGIN := 8
 
+# Hold repair before routing, at the tree and at global routing: on every path, or on the paths
+# from the input pins alone
+# Before routing, the top's tree came out 13 to 16% later than routed and its register spread up
+# to 2.7 times wider (run r27), and hold repaired on those estimates bought buffers for skew that
+# the routed tree does not have. The top therefore repairs its register paths once, on the
+# extraction of its routed layout. The paths from its input pins are held against the port
+# budgets, which the tree's spread does not move, and the request inputs among them are short of
+# setup as well: left to the routed layout, their hold could not be mended without breaking setup
+# (run r27). They are repaired before routing, to no margin, and topped up after routing like the
+# rest.
+bci_slice_HOLD_BEFORE_ROUTING := all
+goldeye_bci_HOLD_BEFORE_ROUTING := inputs
+INPUT_HOLD_MARGIN := 0
+
+# Lead of the top's skid buffer data registers over the rest of its tree, in ps at SS on the tree's
+# estimate, with the reach and wire cost of the nets that their clock gates may move to
+bci_slice_PORT_GATE_LEAD :=
+goldeye_bci_PORT_GATE_LEAD := 34
+PORT_GATE_REACH := 100
+PORT_GATE_WIRE := 0.3
+
 # Planned clock trunk of each level, in flow/cts, or empty for the tree builder's own
 # The top's planned trunk lost to the tree builder's tree (run r09), so neither level uses one.
 bci_slice_CLOCK_TRUNK :=
@@ -70,7 +91,9 @@ FINAL_SCRIPTS = flow/route/finish.tcl flow/cts/corners.tcl flow/place/port_repor
 layout_settings = $(foreach name,NETLIST LEFS LIBS CORE_UTILIZATION MIN_ROUTING_LAYER \
   MAX_ROUTING_LAYER PLACE_DENSITY SCAN_CHAINS SCAN_ORDER PORT_SETUP_MARGIN PORT_HOLD_MARGIN,'$(name)=$($(1)_$(name))')
 late_settings = $(call layout_settings,$(1)) 'CTS_ARGS=$($(1)_CTS_ARGS)' \
-  'CLOCK_TRUNK=$($(1)_CLOCK_TRUNK)' \
+  'CLOCK_TRUNK=$($(1)_CLOCK_TRUNK)' 'PORT_GATE_LEAD=$($(1)_PORT_GATE_LEAD)' \
+  'PORT_GATE_REACH=$(PORT_GATE_REACH)' 'PORT_GATE_WIRE=$(PORT_GATE_WIRE)' \
+  'HOLD_BEFORE_ROUTING=$($(1)_HOLD_BEFORE_ROUTING)' 'INPUT_HOLD_MARGIN=$(INPUT_HOLD_MARGIN)' \
   'SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN)' 'HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN)' \
   'ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)'
 
@@ -81,7 +104,9 @@ layout_env = DESIGN_NAME=$(1) PLATFORM_DIR=$(PLATFORM_DIR) PLACE_SITE=asap7sc7p5
   MIN_ROUTING_LAYER=$($(1)_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$($(1)_MAX_ROUTING_LAYER) \
   PLACE_DENSITY=$($(1)_PLACE_DENSITY) SCAN_CHAINS='$($(1)_SCAN_CHAINS)' SCAN_ORDER=$($(1)_SCAN_ORDER) \
   PORT_SETUP_MARGIN='$($(1)_PORT_SETUP_MARGIN)' PORT_HOLD_MARGIN='$($(1)_PORT_HOLD_MARGIN)' \
-  CTS_ARGS='$($(1)_CTS_ARGS)' CLOCK_TRUNK='$($(1)_CLOCK_TRUNK)' REPAIR_SETTINGS_TCL=$(REPAIR_SETTINGS_TCL) \
+  CTS_ARGS='$($(1)_CTS_ARGS)' CLOCK_TRUNK='$($(1)_CLOCK_TRUNK)' PORT_GATE_LEAD='$($(1)_PORT_GATE_LEAD)' \
+  PORT_GATE_REACH=$(PORT_GATE_REACH) PORT_GATE_WIRE=$(PORT_GATE_WIRE) \
+  HOLD_BEFORE_ROUTING=$($(1)_HOLD_BEFORE_ROUTING) INPUT_HOLD_MARGIN=$(INPUT_HOLD_MARGIN) REPAIR_SETTINGS_TCL=$(REPAIR_SETTINGS_TCL) \
   SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) \
   HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   RESULTS_DIR=$(BUILD)/$(1) REPORTS_DIR=$(BUILD)/$(1)/reports SIGNOFF_MODE=func \
@@ -215,39 +240,9 @@ define merge_gds
 	@grep -iE 'error|warning' $(BUILD)/$(1)/logs/6_gds.log | head -5 || true
 endef
 
-# Hand-off views of a routed level: LEF, and Liberty of each corner
-# Each corner's timing view is written in a session of its own, from the constraints without
-# driving cells: with several corners loaded, every view would take the slow clock-to-output.
-# Each view serves both modes, since it is written with scan_en free. The top reads the slice's
-# views.
+# Hand-off views of a routed level, whose rules stand with the sign-off extraction they read
 SLICE_FINAL := $(BUILD)/bci_slice/final
 VIEW_CORNERS := slow typical fast
-
-# Write one corner's views of one level: level, corner
-define layout_run_corner
-	@echo "layout: $(1) $(2) view, log in $(BUILD)/$(1)/logs/6_view_$(2).log"
-	@$(call layout_env,$(1)) VIEW_WITHOUT_DRIVERS=1 VIEW_CORNER=$(2) PORT_SETUP_MARGIN= PORT_HOLD_MARGIN= $(PNR) \
-	  -log $(BUILD)/$(1)/logs/6_view_$(2).log flow/route/views.tcl > /dev/null 2>&1 \
-	  || { tail -30 $(BUILD)/$(1)/logs/6_view_$(2).log; exit 1; }
-	@grep -E '^views:' $(BUILD)/$(1)/logs/6_view_$(2).log || true
-endef
-
-# Views of one level: level
-define view_rules
-$(BUILD)/$(1)/final/views.sha256: $(BUILD)/$(1)/final/$(1).def $$($(1)_LIBS) FORCE
-	$$(call late_stamp,$(1),final/views,flow/route/views.tcl $(BUILD)/$(1)/final/$(1).def \
-	  $$(foreach corner,$$(VIEW_CORNERS),$$(subst _slow.lib,_$$(corner).lib,$$($(1)_LIBS))))
-
-$(BUILD)/$(1)/final/$(1).lef: $(BUILD)/$(1)/final/views.sha256
-	@mkdir -p $(BUILD)/$(1)/final/views
-	$$(call layout_run_corner,$(1),slow)
-	$$(call layout_run_corner,$(1),typical)
-	$$(call layout_run_corner,$(1),fast)
-
-$$(foreach corner,$$(VIEW_CORNERS),$(BUILD)/$(1)/final/views/$(1)_$$(corner).lib): $(BUILD)/$(1)/final/$(1).lef
-endef
-
-$(foreach level,$(LAYOUT_LEVELS),$(eval $(call view_rules,$(level))))
 
 # Level targets
 .PHONY: floorplan-slice place-global-slice place-slice floorplan-top place-global-top place-top \

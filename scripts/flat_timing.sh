@@ -41,7 +41,7 @@ while [[ $# -gt 0 ]]; do
 done
 slice_netlist=${slice_netlist:-$slice_out/layout/final.v}
 top_netlist=${top_netlist:-$top_out/layout/final.v}
-checks="flat_timing port_skew clock_slew port_margins"
+checks="flat_timing port_skew clock_slew port_margins clock_arrivals"
 pattern=${checks// /|}
 
 # Fail every check at once when an input is missing

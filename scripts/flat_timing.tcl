@@ -287,4 +287,5 @@ set script_dir [file dirname [file normalize [info script]]]
 source $script_dir/port_skew.tcl
 source $script_dir/clock_slew.tcl
 source $script_dir/port_margins.tcl
+source $script_dir/clock_arrivals.tcl
 puts "flat_timing: $session done in [expr {[clock seconds] - $started}] s"

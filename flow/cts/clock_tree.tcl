@@ -157,6 +157,59 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# Clock the skid buffers' data registers ahead of the rest
+# Their inputs come straight from the pins through little logic, and the port budgets count from
+# the mean arrival, so each picosecond that they are clocked early is hold that no buffer pays for
+# (Goldeye-BCI specification, Clock arrivals of the top). Each skid buffer's clock gate is moved
+# to the net of the free tree within PORT_GATE_REACH whose arrival, less its wire at
+# PORT_GATE_WIRE ps/um, leads the gate's own by closest to PORT_GATE_LEAD at SS. One level up
+# the tree gave a lead of about 50 ps after routing (run r27), beyond sign-off's window for port
+# registers, so the choice takes any net of the tree and not only the gate's ancestors.
+if {$::env(PORT_GATE_LEAD) ne ""} {
+  set reach [expr {$::env(PORT_GATE_REACH) * [$block getDbUnitsPerMicron]}]
+  set tree_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![on_free_tree $net]} continue
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal] && [string match BUF* [[[$pin getInst] getMaster] getName]]} {
+        lappend tree_nets [list $net [$pin getInst]]
+      }
+    }
+  }
+  foreach gate [$block getInsts] {
+    set name [$gate getName]
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    if {![regexp {^(u_router/g_port[^.]*\.u_skid|u_intake/u_skid|u_steering/u_skid)\.} $name]} continue
+    set clock_pin [$gate findITerm CLK]
+    set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+    lassign [$gate getLocation] gate_x gate_y
+    set best ""
+    set best_error 1e30
+    foreach entry $tree_nets {
+      lassign $entry net driver
+      lassign [$driver getLocation] driver_x driver_y
+      set distance [expr {abs($driver_x - $gate_x) + abs($driver_y - $gate_y)}]
+      if {$distance > $reach} continue
+      set lead [expr {$arrival - [get_property [get_pins [$driver getName]/Y] arrival_max_rise] \
+        - $::env(PORT_GATE_WIRE) * $distance / [$block getDbUnitsPerMicron]}]
+      set error [expr {abs($lead - $::env(PORT_GATE_LEAD))}]
+      if {$error < $best_error} {
+        set best_error $error
+        set best [list $net $driver $lead $distance]
+      }
+    }
+    if {$best eq ""} {
+      error "clock_tree: no tree net within $::env(PORT_GATE_REACH) um of $name"
+    }
+    lassign $best net driver lead distance
+    $clock_pin disconnect
+    $clock_pin connect $net
+    puts [format "clock_tree: %s clocked from %s, %.1f um away, %.1f ps ahead" $name [$driver getName] \
+      [expr {$distance / double([$block getDbUnitsPerMicron])}] $lead]
+  }
+  estimate_parasitics -placement
+}
+
 # Legalize the tree
 detailed_placement
 estimate_parasitics -placement
@@ -165,15 +218,23 @@ report_clock_skew -hold -digits 1
 puts [format "clock_tree: after the tree, worst setup slack %.1f ps, worst hold slack %.1f ps" \
   [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# Repair setup, then hold at both corners
+# Repair setup, and hold where the level repairs it before routing, at both corners
 # Placement repair left SLVT just under its share of 35%, so later repairs use LVT and RVT only.
 set_dont_use *_ASAP7_75t_SL
 # Lift the scan enable's case analysis for the electrical repair, which would skip its net
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis [expr {$::env(SIGNOFF_MODE) eq "shift" ? 1 : 0}] [get_ports scan_en]
+if {$::env(SIGNOFF_MODE) eq "func"} { set_case_analysis 0 [get_ports scan_en] }
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
+if {$::env(HOLD_BEFORE_ROUTING) eq "all"} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
+} elseif {$::env(HOLD_BEFORE_ROUTING) eq "inputs"} {
+  # Repair hold on the paths from the input pins alone, every other launch set aside for now
+  set launchers [concat [all_registers] [get_cells -quiet * -filter "ref_name == bci_slice"]]
+  set_false_path -hold -from $launchers
+  repair_timing -hold -hold_margin $::env(INPUT_HOLD_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
+  unset_path_exceptions -hold -from $launchers
+}
 detailed_placement
 check_placement -verbose
 

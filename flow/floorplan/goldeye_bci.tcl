@@ -183,6 +183,79 @@ foreach {name patterns} $port_groups {
     $name [expr {$x1 - $x0}] [expr {$y1 - $y0}] $x0 [llength [$group getInsts]] $area]
 }
 
+# Gather the router's request loop into the east fence
+# The loop runs from a request skid buffer's registers through the handle lookup and the
+# dispatch choice back to the buffer's pop. Left free, global placement drew its logic about
+# 110 um west along the spine, towards the dispatch registers of the slices, and the loop then
+# crossed that distance twice. Its cells are found on the netlist as those that both depend on
+# and feed the skid buffers' registers and clock gates, and they join the east fence, which
+# their registers fill to a fifth. A region of their own beside the fence pushed the request
+# registers away from their pins and left request inputs that hold repair could not mend (run
+# r27).
+proc net_cells {net direction} {
+  set cells {}
+  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
+    return $cells
+  }
+  foreach pin [$net getITerms] {
+    if {$direction eq "forward" ? [$pin isInputSignal] : [$pin isOutputSignal]} {
+      lappend cells [$pin getInst]
+    }
+  }
+  return $cells
+}
+
+proc cone {starts direction} {
+  set seen [dict create]
+  set queue {}
+  foreach inst $starts {
+    foreach pin [$inst getITerms] {
+      if {$direction eq "forward" ? [$pin isOutputSignal] : [$pin isInputSignal]} {
+        lappend queue {*}[net_cells [$pin getNet] $direction]
+      }
+    }
+  }
+  while {[llength $queue]} {
+    set inst [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    set name [$inst getName]
+    if {[dict exists $seen $name]} continue
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(DFF|SDF|ICG|TIE)} [$master getName]]} continue
+    dict set seen $name $inst
+    foreach pin [$inst getITerms] {
+      if {$direction eq "forward" ? [$pin isOutputSignal] : [$pin isInputSignal]} {
+        lappend queue {*}[net_cells [$pin getNet] $direction]
+      }
+    }
+  }
+  return $seen
+}
+
+set loop_ends {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_router/g_port[^.]*\.u_skid\.} [$inst getName]] &&
+      [regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]} {
+    lappend loop_ends $inst
+  }
+}
+set after [cone $loop_ends forward]
+set before [cone $loop_ends backward]
+set loop_area 0.0
+set loop_cells {}
+dict for {name inst} $after {
+  if {![dict exists $before $name]} continue
+  lappend loop_cells $inst
+  set master [$inst getMaster]
+  set loop_area [expr {$loop_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set group [$block findGroup east_ports]
+foreach inst $loop_cells {
+  $group addInst $inst
+}
+puts [format "top floorplan: east_ports fence also holds %d cells of the loop of %d registers and gates, %.0f um2" \
+  [llength $loop_cells] [llength $loop_ends] $loop_area]
+
 # Find the clock entry area at the foot of the middle channel
 # The clk pin stands at the middle of the south edge, in a channel that holds no cells. Its wire
 # ran 135 um up the channel to the tree's first buffer, which the port's BUFx4 driver then

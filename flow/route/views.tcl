@@ -23,11 +23,13 @@ foreach lib $::env(ADDITIONAL_LIBS) {
 }
 read_db $final/$::env(DESIGN_NAME).odb
 
-# Write the abstract once
+# Write the abstract once, unless no abstract is asked for
 # Every layer that the level uses is blocked, so a level above routes only over it.
-if {$view_corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $final/$::env(DESIGN_NAME).lef
-  puts "views: abstract $final/$::env(DESIGN_NAME).lef"
+set lef_file $::env(VIEW_LEF)
+set write_lef [expr {$view_corner eq "slow" && $lef_file ne ""}]
+if {$write_lef} {
+  write_abstract_lef -bloat_occupied_layers $lef_file
+  puts "views: abstract $lef_file"
 }
 
 # Add the supply straps of the highest supply layer as pins
@@ -51,10 +53,9 @@ proc supply_straps {net} {
   return [dict get $layers [tcl::mathfunc::max {*}[dict keys $layers]]]
 }
 
-if {$view_corner eq "slow"} {
+if {$write_lef} {
   set block [ord::get_db_block]
   set micron [expr {double([$block getDbUnitsPerMicron])}]
-  set lef_file $final/$::env(DESIGN_NAME).lef
   set stream [open $lef_file]
   set lef [read $stream]
   close $stream
@@ -93,14 +94,21 @@ if {$view_corner eq "slow"} {
   close $stream
 }
 
-# Time the routed level through its tree and extracted wires
+# Time the routed level through its tree and sign-off's extraction of this corner
 # The constraints take this corner's name for their corner-dependent limits.
 set ::env(SIGNOFF_CORNER) $code
 set ::clock_tree_built 1
 source $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
-read_spef $final/$::env(DESIGN_NAME).spef
+set spef $::env(VIEW_SPEF)
+read_spef $spef
+with_output_to_variable annotation { report_parasitic_annotation }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  error "views: no annotation counts after read_spef $spef"
+}
+puts "views: parasitics $spef, $unannotated drivers without and $partial with part of their nets"
 puts [format "views: %s corner, worst setup slack %.1f ps, worst hold slack %.1f ps" $view_corner \
   [sta::worst_slack -max] [sta::worst_slack -min]]
 
@@ -111,7 +119,8 @@ puts [format "views: %s corner, worst setup slack %.1f ps, worst hold slack %.1f
 unset_case_analysis [get_ports scan_en]
 
 # Write the timing view
-file mkdir $final/views
-set view $final/views/$::env(DESIGN_NAME)_$view_corner.lib
+set view_dir $::env(VIEW_DIR)
+file mkdir $view_dir
+set view $view_dir/$::env(DESIGN_NAME)_$view_corner.lib
 write_timing_model -library_name $::env(DESIGN_NAME)_$view_corner $view
 puts "views: timing view $view"
