@@ -1084,8 +1084,8 @@ run mostly into the slices and the steering's write registers.
      - arrival at FF
    * - port registers behind clock gates
      - data registers of the quad intake, setup steering and request skid buffers
-     - 30 ps ahead of the reference, within 18 ps
-     - 16 ps ahead of the reference, within 10 ps
+     - 30 ps ahead of the reference, within 12 ps
+     - 16 ps ahead of the reference, within 8 ps
    * - port registers without clock gates
      - ready and valid registers of the skid buffers, handle announcements, result registers
      - at the reference, within 15 ps
@@ -1100,21 +1100,24 @@ run mostly into the slices and the steering's write registers.
      - at the reference, within 15 ps
 
 The reference is the mean arrival of the top's registers without a lead (the second and last
-groups). At the typical corner the skid buffers' data registers lead by 22 ps within 14 ps, the
+groups). At the typical corner the skid buffers' data registers lead by 22 ps within 10 ps, the
 slices' registers by 18 ps within 17 ps, and the other groups lie within 12 ps of the reference
 (22 ps for the rest). Sign-off holds every register on a port path within 47 ps of the mean of
-all registers, which the lead and its window stay inside. The slices' registers come early by
+all registers. The lead's window ends at 42 ps, and the mean of all registers lies about 5 ps
+ahead of the reference, so that a register at the window's edge keeps about 10 ps to sign-off's
+limit. The slices' registers come early by
 about half of their own tree's spread, since the tree builder reaches each slice clock pin by the
 latest insertion that the slice's timing view gives.
 
 The layout flow builds the tree to these arrivals. The tree builder builds the top's tree under
 its skew bound of 25 ps. Each skid buffer's clock gate is then moved to the net of the free tree
-within 100 um whose arrival, less 0.3 ps/um for the wire to the gate, leads the gate's own by
-closest to 34 ps at SS on the tree's estimate (``goldeye_bci_PORT_GATE_LEAD``,
-``PORT_GATE_REACH`` and ``PORT_GATE_WIRE`` in ``flow/layout.mk``). The estimate before routing
-reads the lead short. One level up each gate's own branch gave about 50 ps after routing (run
-r27), past sign-off's window, so the choice takes any net of the tree and not only the gate's
-ancestors. The rest of the tree is left as built.
+within 60 um whose arrival, less 0.3 ps/um for the wire to the gate, leads the gate's own by
+closest to 30 ps at SS on the tree's estimate (``goldeye_bci_PORT_GATE_LEAD``,
+``goldeye_bci_PORT_GATE_REACH`` and ``goldeye_bci_PORT_GATE_WIRE`` in ``flow/layout.mk``). The
+gates move one at a time, each on arrivals timed after the moves before it. One level up each
+gate's own branch gave about 50 ps after routing (run r27), past sign-off's window, so the choice
+takes any net of the tree and not only the gate's ancestors, and a gate moves no further than
+60 um so that no long wire adds lead after routing. The rest of the tree is left as built.
 
 The top repairs the hold of its register paths once, on the routed layout's extraction
 (``goldeye_bci_HOLD_BEFORE_ROUTING`` in ``flow/layout.mk``). On the estimates before routing, the

@@ -58,9 +58,11 @@ INPUT_HOLD_MARGIN := 0
 # Lead of the top's skid buffer data registers over the rest of its tree, in ps at SS on the tree's
 # estimate, with the reach and wire cost of the nets that their clock gates may move to
 bci_slice_PORT_GATE_LEAD :=
-goldeye_bci_PORT_GATE_LEAD := 34
-PORT_GATE_REACH := 100
-PORT_GATE_WIRE := 0.3
+bci_slice_PORT_GATE_REACH :=
+bci_slice_PORT_GATE_WIRE :=
+goldeye_bci_PORT_GATE_LEAD := 30
+goldeye_bci_PORT_GATE_REACH := 60
+goldeye_bci_PORT_GATE_WIRE := 0.3
 
 # Planned clock trunk of each level, in flow/cts, or empty for the tree builder's own
 # The top's planned trunk lost to the tree builder's tree (run r09), so neither level uses one.
@@ -92,7 +94,7 @@ layout_settings = $(foreach name,NETLIST LEFS LIBS CORE_UTILIZATION MIN_ROUTING_
   MAX_ROUTING_LAYER PLACE_DENSITY SCAN_CHAINS SCAN_ORDER PORT_SETUP_MARGIN PORT_HOLD_MARGIN,'$(name)=$($(1)_$(name))')
 late_settings = $(call layout_settings,$(1)) 'CTS_ARGS=$($(1)_CTS_ARGS)' \
   'CLOCK_TRUNK=$($(1)_CLOCK_TRUNK)' 'PORT_GATE_LEAD=$($(1)_PORT_GATE_LEAD)' \
-  'PORT_GATE_REACH=$(PORT_GATE_REACH)' 'PORT_GATE_WIRE=$(PORT_GATE_WIRE)' \
+  'PORT_GATE_REACH=$($(1)_PORT_GATE_REACH)' 'PORT_GATE_WIRE=$($(1)_PORT_GATE_WIRE)' \
   'HOLD_BEFORE_ROUTING=$($(1)_HOLD_BEFORE_ROUTING)' 'INPUT_HOLD_MARGIN=$(INPUT_HOLD_MARGIN)' \
   'SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN)' 'HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN)' \
   'ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)'
@@ -105,7 +107,7 @@ layout_env = DESIGN_NAME=$(1) PLATFORM_DIR=$(PLATFORM_DIR) PLACE_SITE=asap7sc7p5
   PLACE_DENSITY=$($(1)_PLACE_DENSITY) SCAN_CHAINS='$($(1)_SCAN_CHAINS)' SCAN_ORDER=$($(1)_SCAN_ORDER) \
   PORT_SETUP_MARGIN='$($(1)_PORT_SETUP_MARGIN)' PORT_HOLD_MARGIN='$($(1)_PORT_HOLD_MARGIN)' \
   CTS_ARGS='$($(1)_CTS_ARGS)' CLOCK_TRUNK='$($(1)_CLOCK_TRUNK)' PORT_GATE_LEAD='$($(1)_PORT_GATE_LEAD)' \
-  PORT_GATE_REACH=$(PORT_GATE_REACH) PORT_GATE_WIRE=$(PORT_GATE_WIRE) \
+  PORT_GATE_REACH='$($(1)_PORT_GATE_REACH)' PORT_GATE_WIRE='$($(1)_PORT_GATE_WIRE)' \
   HOLD_BEFORE_ROUTING=$($(1)_HOLD_BEFORE_ROUTING) INPUT_HOLD_MARGIN=$(INPUT_HOLD_MARGIN) REPAIR_SETTINGS_TCL=$(REPAIR_SETTINGS_TCL) \
   SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) \
   HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \

@@ -11,9 +11,9 @@ source [file join [file dirname [file normalize [info script]]] clock_groups.tcl
 # The reference is the mean arrival of the top's registers that have no lead (Goldeye-BCI
 # specification, Clock arrivals of the top).
 set arrival_targets {
-  SS {port_gated {-30 18} port_free {0 15} rest {0 30} slice {-25 20}}
-  TT {port_gated {-22 14} port_free {0 12} rest {0 22} slice {-18 17}}
-  FF {port_gated {-16 10} port_free {0 10} rest {0 15} slice {-12 14}}
+  SS {port_gated {-30 12} port_free {0 15} rest {0 30} slice {-25 20}}
+  TT {port_gated {-22 10} port_free {0 12} rest {0 22} slice {-18 17}}
+  FF {port_gated {-16 8}  port_free {0 10} rest {0 15} slice {-12 14}}
 }
 if {![dict exists $arrival_targets $corner]} {
   puts "clock_arrivals: $session FAIL, no targets for corner $corner"

@@ -164,18 +164,25 @@ estimate_parasitics -placement
 # to the net of the free tree within PORT_GATE_REACH whose arrival, less its wire at
 # PORT_GATE_WIRE ps/um, leads the gate's own by closest to PORT_GATE_LEAD at SS. One level up
 # the tree gave a lead of about 50 ps after routing (run r27), beyond sign-off's window for port
-# registers, so the choice takes any net of the tree and not only the gate's ancestors.
-if {$::env(PORT_GATE_LEAD) ne ""} {
-  set reach [expr {$::env(PORT_GATE_REACH) * [$block getDbUnitsPerMicron]}]
-  set tree_nets {}
+# registers, so the choice takes any net of the tree and not only the gate's ancestors. The gates
+# move one at a time, each on arrivals timed after the moves before it, since a moved gate loads
+# the net that it joins.
+proc tree_nets {block} {
+  set nets {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || ![on_free_tree $net]} continue
     foreach pin [$net getITerms] {
       if {[$pin isOutputSignal] && [string match BUF* [[[$pin getInst] getMaster] getName]]} {
-        lappend tree_nets [list $net [$pin getInst]]
+        lappend nets [list $net [$pin getInst]]
       }
     }
   }
+  return $nets
+}
+
+if {$::env(PORT_GATE_LEAD) ne ""} {
+  set micron [$block getDbUnitsPerMicron]
+  set reach [expr {$::env(PORT_GATE_REACH) * $micron}]
   foreach gate [$block getInsts] {
     set name [$gate getName]
     if {![string match ICG* [[$gate getMaster] getName]]} continue
@@ -185,13 +192,13 @@ if {$::env(PORT_GATE_LEAD) ne ""} {
     lassign [$gate getLocation] gate_x gate_y
     set best ""
     set best_error 1e30
-    foreach entry $tree_nets {
+    foreach entry [tree_nets $block] {
       lassign $entry net driver
       lassign [$driver getLocation] driver_x driver_y
       set distance [expr {abs($driver_x - $gate_x) + abs($driver_y - $gate_y)}]
       if {$distance > $reach} continue
       set lead [expr {$arrival - [get_property [get_pins [$driver getName]/Y] arrival_max_rise] \
-        - $::env(PORT_GATE_WIRE) * $distance / [$block getDbUnitsPerMicron]}]
+        - $::env(PORT_GATE_WIRE) * $distance / $micron}]
       set error [expr {abs($lead - $::env(PORT_GATE_LEAD))}]
       if {$error < $best_error} {
         set best_error $error
@@ -204,10 +211,10 @@ if {$::env(PORT_GATE_LEAD) ne ""} {
     lassign $best net driver lead distance
     $clock_pin disconnect
     $clock_pin connect $net
+    estimate_parasitics -placement
     puts [format "clock_tree: %s clocked from %s, %.1f um away, %.1f ps ahead" $name [$driver getName] \
-      [expr {$distance / double([$block getDbUnitsPerMicron])}] $lead]
+      [expr {$distance / double($micron)}] $lead]
   }
-  estimate_parasitics -placement
 }
 
 # Legalize the tree
