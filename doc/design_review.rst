@@ -639,3 +639,57 @@ near the register port, and every later change of ``IDENT`` draws on island i00.
 bound limits how many nets move, not which, and the clock tree's wires are held by the layer checks
 and timed by ``make metal-flat-timing``. No run of the patched testbench cuts a zero write with a
 ``clk`` or ``reg_clk`` reset.
+
+Review of release 1.5
+---------------------
+
+Release 1.5 was reviewed before its recorded layout runs, by a reviewer who had no part in the
+changes, after development trials of the top's tree and hold repair (run r27). The review read the
+specification's Clock arrivals of the top, Port registers, Router loop and Scan modes across the
+hierarchy, the notes on the slice views, and the scripts that implement them. It timed trial t25
+of run r27 again at SS and FF on the router's extraction: the arrival of each register group, the
+hold endpoints under +12 ps at FF with their setup slack at SS, and hold in ``shift`` at FF. It ran
+no sign-off, no ``make flat-timing``, ``make view-agreement`` or ``make scan-enable-timing``, and
+no layout stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - id
+     - case
+     - failing case and fix
+     - covered by
+   * - R1
+     - The lead of the skid buffers' data registers against sign-off's window for port registers
+       (47.15 ps from the mean arrival of all registers, at every corner).
+     - On t25 the earliest data register led the reference by 47.8 ps at SS, inside the project's
+       window of 30 ps within 18 ps by 0.2 ps, and lay 43.3 ps from the mean of all registers, 3.8
+       ps inside sign-off's limit. Three gates had moved onto one net on arrivals timed before any
+       of them moved, and the intake's gate onto a net 61.5 um away. A layout could pass ``make
+       flat-timing`` and fail sign-off's clocks check. Fixed: the gates move one at a time on
+       arrivals timed after each move, to a 30 ps lead within 60 um, and the window is 30 ps
+       within 12 ps at SS and 16 ps within 8 ps at FF, which ends about 10 ps inside sign-off's
+       limit.
+     - ``make flat-timing`` (clock arrivals) and sign-off's clocks check, in the release run
+   * - R2
+     - Hold repaired once after routing, at a margin of 5 ps on the router's extraction.
+     - On t25 the routed repair left 13 endpoints between +4 and +8 ps at FF and 39 under +10 ps.
+       An endpoint whose hold need exceeds its setup slack above the 10 ps setup margin is left
+       as it is without an error, and no later stage repairs hold. Where sign-off's extraction
+       reads faster paths than the router's, the margin is all that covers the difference. The
+       router's extraction and sign-off's agreed within 0.6 ps on hold at FF in runs r21 (the top)
+       and r26 (the slice, +10.9 against +10.6 ps), so the margin stays at 5 ps. Fixed: the routed
+       repair prints the endpoints left under its margin, and the paths from the input pins, which
+       are short of setup, are repaired before routing as well.
+     - sign-off's hold check at FF on the recorded layout, and the repair's count in the layout
+       log of the release run
+   * - R3
+     - The slice views against flat timing on inputs of different layouts.
+     - The views are written from the slice's extraction in its layout folder, while ``make
+       view-agreement`` read the slice's netlist and parasitics from its sign-off folder. After a
+       new slice layout and before its sign-off ran again, the check compared new views with the
+       old slice, and it could pass with wrong views or fail with right ones. Fixed: the check
+       compares the sums of the slice's extraction that the views were written from with those of
+       the sign-off run that it reads, and fails on a difference.
+     - ``make view-agreement`` in the release run, after both levels' sign-off

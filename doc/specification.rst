@@ -1119,17 +1119,17 @@ gate's own branch gave about 50 ps after routing (run r27), past sign-off's wind
 takes any net of the tree and not only the gate's ancestors, and a gate moves no further than
 60 um so that no long wire adds lead after routing. The rest of the tree is left as built.
 
-The top repairs the hold of its register paths once, on the routed layout's extraction
-(``goldeye_bci_HOLD_BEFORE_ROUTING`` in ``flow/layout.mk``). On the estimates before routing, the
-tree came out 13 to 16% later than routed and the spread of its registers up to 2.7 times wider,
-so that hold repaired there bought buffers for skew that the routed tree does not have. In run
-r27 the global routing stage added 291 hold buffers on result outputs that kept 44 ps of hold
-slack after routing. The paths from the input pins are the exception. Their hold is set by the
-derates and the port budgets, which the tree's spread does not move, and the request inputs among
-them are short of setup as well. Left to the routed layout, some of them could not be mended
-without breaking setup (run r27), so they are repaired at the tree and at global routing, to no
-margin, while every other path is set aside, and topped up after routing like the rest. The slice
-keeps repairing every path at the tree and at global routing.
+The top repairs hold at the tree, at global routing and after routing, like the slice, but before
+routing to no margin (``goldeye_bci_HOLD_SLACK_MARGIN`` in ``flow/layout.mk``), and tops it up to
+5 ps on the routed layout's extraction. On the estimates before routing, the tree came out 13 to
+16% later than routed and the spread of its registers up to 2.7 times wider, so that hold
+repaired there to 10 ps bought buffers for skew that the routed tree does not have: 2,733 hold
+buffers against 2,227 to no margin on the same placement (run r27). Hold repaired after routing
+alone took fewer (1,255 to 1,444 where it closed), but in 9 of 17 trials it left request inputs
+unmended, since the paths from ``vary*_valid`` into the ready and tracker registers are short of
+setup as well. The routed repair then mends any endpoint that it left by a buffer at the
+endpoint's own pin, where that pin's setup allows it, and the layout log counts the endpoints
+still under the margin.
 
 ``make flat-timing`` measures the arrivals on the final layout of both levels with sign-off's
 parasitics, in both modes at SS, typical and FF, and fails where a register lies outside its

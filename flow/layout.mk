@@ -28,8 +28,14 @@ bci_slice_PLACE_DENSITY := 0.65
 goldeye_bci_PLACE_DENSITY := 0.60
 
 # Repair margins after the tree, in ps
+# The top repairs hold before routing to no margin and tops it up to ECO_HOLD_MARGIN on the
+# routed layout. Before routing its tree came out 13 to 16% later than routed and its register
+# spread up to 2.7 times wider (run r27), and hold repaired there to 10 ps bought 506 more
+# buffers for skew that the routed tree does not have. Hold repaired after routing alone left
+# request inputs that are short of setup as well unmended in 9 of 17 trials.
 SETUP_SLACK_MARGIN := 10
-HOLD_SLACK_MARGIN := 10
+bci_slice_HOLD_SLACK_MARGIN := 10
+goldeye_bci_HOLD_SLACK_MARGIN := 0
 ECO_HOLD_MARGIN := 5
 
 # Port margins of each level, in ps, on top of the repair margins
@@ -40,20 +46,6 @@ bci_slice_PORT_SETUP_MARGIN :=
 bci_slice_PORT_HOLD_MARGIN :=
 goldeye_bci_PORT_SETUP_MARGIN := 20
 goldeye_bci_PORT_HOLD_MARGIN := 8
-
-# Hold repair before routing, at the tree and at global routing: on every path, or on the paths
-# from the input pins alone
-# Before routing, the top's tree came out 13 to 16% later than routed and its register spread up
-# to 2.7 times wider (run r27), and hold repaired on those estimates bought buffers for skew that
-# the routed tree does not have. The top therefore repairs its register paths once, on the
-# extraction of its routed layout. The paths from its input pins are held against the port
-# budgets, which the tree's spread does not move, and the request inputs among them are short of
-# setup as well: left to the routed layout, their hold could not be mended without breaking setup
-# (run r27). They are repaired before routing, to no margin, and topped up after routing like the
-# rest.
-bci_slice_HOLD_BEFORE_ROUTING := all
-goldeye_bci_HOLD_BEFORE_ROUTING := inputs
-INPUT_HOLD_MARGIN := 0
 
 # Lead of the top's skid buffer data registers over the rest of its tree, in ps at SS on the tree's
 # estimate, with the reach and wire cost of the nets that their clock gates may move to
@@ -95,8 +87,7 @@ layout_settings = $(foreach name,NETLIST LEFS LIBS CORE_UTILIZATION MIN_ROUTING_
 late_settings = $(call layout_settings,$(1)) 'CTS_ARGS=$($(1)_CTS_ARGS)' \
   'CLOCK_TRUNK=$($(1)_CLOCK_TRUNK)' 'PORT_GATE_LEAD=$($(1)_PORT_GATE_LEAD)' \
   'PORT_GATE_REACH=$($(1)_PORT_GATE_REACH)' 'PORT_GATE_WIRE=$($(1)_PORT_GATE_WIRE)' \
-  'HOLD_BEFORE_ROUTING=$($(1)_HOLD_BEFORE_ROUTING)' 'INPUT_HOLD_MARGIN=$(INPUT_HOLD_MARGIN)' \
-  'SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN)' 'HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN)' \
+  'SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN)' 'HOLD_SLACK_MARGIN=$($(1)_HOLD_SLACK_MARGIN)' \
   'ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)'
 
 layout_env = DESIGN_NAME=$(1) PLATFORM_DIR=$(PLATFORM_DIR) PLACE_SITE=asap7sc7p5t \
@@ -108,9 +99,9 @@ layout_env = DESIGN_NAME=$(1) PLATFORM_DIR=$(PLATFORM_DIR) PLACE_SITE=asap7sc7p5
   PORT_SETUP_MARGIN='$($(1)_PORT_SETUP_MARGIN)' PORT_HOLD_MARGIN='$($(1)_PORT_HOLD_MARGIN)' \
   CTS_ARGS='$($(1)_CTS_ARGS)' CLOCK_TRUNK='$($(1)_CLOCK_TRUNK)' PORT_GATE_LEAD='$($(1)_PORT_GATE_LEAD)' \
   PORT_GATE_REACH='$($(1)_PORT_GATE_REACH)' PORT_GATE_WIRE='$($(1)_PORT_GATE_WIRE)' \
-  HOLD_BEFORE_ROUTING=$($(1)_HOLD_BEFORE_ROUTING) INPUT_HOLD_MARGIN=$(INPUT_HOLD_MARGIN) REPAIR_SETTINGS_TCL=$(REPAIR_SETTINGS_TCL) \
+  REPAIR_SETTINGS_TCL=$(REPAIR_SETTINGS_TCL) \
   SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) \
-  HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  HOLD_SLACK_MARGIN=$($(1)_HOLD_SLACK_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   RESULTS_DIR=$(BUILD)/$(1) REPORTS_DIR=$(BUILD)/$(1)/reports SIGNOFF_MODE=func \
   SLICE_POWER=$$(awk '/^Total power/ {print $$4; exit}' $(BUILD)/bci_slice/logs/ir_drop.log 2>/dev/null)
 

@@ -153,5 +153,36 @@ Findings:
   worst path no longer appeared among the top's three worst register paths at SS (the worst was
   +32.0 ps, in the router's half ages).
 
-The flow takes t25's settings: the gates moved to the tree net nearest a 34 ps lead within
-150 um, hold repaired after routing only, and the loop cells in the east fence.
+Three further trials ran on the placement of release 1.5's first full layout (slice views from
+sign-off's extraction, the loop cells in the east fence), with the gates moved one at a time to a
+30 ps lead within 60 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - hold repaired
+     - hold buffers
+     - hold after the last repair
+     - request ports, setup at SS / hold at FF
+   * - dev1
+     - input paths before routing to no margin, the rest after routing
+     - 1,955 and 14 at endpoint pins
+     - -13.0 ps (``vary1_valid`` into ``u_router/g_port[1].u_skid.in_ready``: +1.9 ps of hold
+       and +24.3 ps of setup, against budgets without the flow's margins)
+     - missed
+   * - t33
+     - at every stage, 10 ps before routing
+     - 2,733
+     - met
+     - +31.7 / +13.7 ps
+   * - t34
+     - at every stage, no margin before routing
+     - 2,227
+     - met
+     - +31.9 / +13.7 ps
+
+The flow takes t34's settings: the gates moved one at a time to a 30 ps lead within 60 um, hold
+repaired at every stage but to no margin before routing, and the loop cells in the east fence.
+Hold repaired after routing alone (t5 to t25) took 1,255 to 1,444 hold buffers where it closed,
+and left the request inputs unmended in 9 of its 17 trials.

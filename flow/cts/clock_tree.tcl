@@ -225,7 +225,7 @@ report_clock_skew -hold -digits 1
 puts [format "clock_tree: after the tree, worst setup slack %.1f ps, worst hold slack %.1f ps" \
   [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# Repair setup, and hold where the level repairs it before routing, at both corners
+# Repair setup, then hold at both corners
 # Placement repair left SLVT just under its share of 35%, so later repairs use LVT and RVT only.
 set_dont_use *_ASAP7_75t_SL
 # Lift the scan enable's case analysis for the electrical repair, which would skip its net
@@ -233,15 +233,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 if {$::env(SIGNOFF_MODE) eq "func"} { set_case_analysis 0 [get_ports scan_en] }
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-if {$::env(HOLD_BEFORE_ROUTING) eq "all"} {
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
-} elseif {$::env(HOLD_BEFORE_ROUTING) eq "inputs"} {
-  # Repair hold on the paths from the input pins alone, every other launch set aside for now
-  set launchers [concat [all_registers] [get_cells -quiet * -filter "ref_name == bci_slice"]]
-  set_false_path -hold -from $launchers
-  repair_timing -hold -hold_margin $::env(INPUT_HOLD_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
-  unset_path_exceptions -hold -from $launchers
-}
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 

@@ -53,6 +53,28 @@ if {[sta::worst_slack -min] < $::env(ECO_HOLD_MARGIN)} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
 }
 
+# Mend the hold endpoints that repair left, each by a buffer at its own pin
+# Repair buffers a shared input net where several of its loads miss hold, and gives up where that
+# would break the setup of another load, as on a request valid pin that feeds both the ready
+# logic and short paths into the skid buffer and the tracker. A buffer in front of the endpoint's
+# pin alone delays only that path. An endpoint whose own setup slack would fall under the setup
+# margin with the buffer's delay at SS (about 40 ps) is left, and counted below.
+set hold_cell [get_lib_cells */BUFx2_ASAP7_75t_R]
+for {set round 0} {$round < 4} {incr round} {
+  set mended 0
+  foreach path [find_timing_paths -path_delay min -slack_max [expr {$::env(ECO_HOLD_MARGIN) - 0.001}] \
+      -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} continue
+    set setup [get_property [find_timing_paths -to $pin -path_delay max] slack]
+    if {$setup < $::env(SETUP_SLACK_MARGIN) + 40} continue
+    insert_buffer -buffer_cell $hold_cell -load_pins $pin -buffer_name hold -net_name hold_net
+    incr mended
+  }
+  puts "eco: round $round, $mended hold endpoints mended by a buffer at their pin"
+  if {!$mended} break
+}
+
 # Legalize the new and resized cells alone
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -122,4 +144,11 @@ write_spef $::env(RESULTS_DIR)/5_3_eco_repaired.spef
 read_spef $::env(RESULTS_DIR)/5_3_eco_repaired.spef
 puts [format "eco: repaired, worst setup slack %.1f ps, total negative slack %.1f ps, worst hold slack %.1f ps, %d routing violations" \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] $violations]
+
+# Count the hold endpoints left under the margin
+# Hold repair leaves an endpoint that it cannot mend within the setup margin without an error, and
+# no later stage repairs hold.
+set hold_left [find_timing_paths -path_delay min -slack_max [expr {$::env(ECO_HOLD_MARGIN) - 0.001}] \
+  -group_path_count 100000 -endpoint_path_count 1]
+puts [format "eco: %d hold endpoints left under the margin of %s ps" [llength $hold_left] $::env(ECO_HOLD_MARGIN)]
 write_db $::env(RESULTS_DIR)/5_3_eco.odb

@@ -32,15 +32,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 if {$::env(SIGNOFF_MODE) eq "func"} { set_case_analysis 0 [get_ports scan_en] }
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-if {$::env(HOLD_BEFORE_ROUTING) eq "all"} {
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
-} elseif {$::env(HOLD_BEFORE_ROUTING) eq "inputs"} {
-  # Repair hold on the paths from the input pins alone, every other launch set aside for now
-  set launchers [concat [all_registers] [get_cells -quiet * -filter "ref_name == bci_slice"]]
-  set_false_path -hold -from $launchers
-  repair_timing -hold -hold_margin $::env(INPUT_HOLD_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
-  unset_path_exceptions -hold -from $launchers
-}
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt
 repair_antennas
