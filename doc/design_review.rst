@@ -674,14 +674,16 @@ no layout stage.
      - ``make flat-timing`` (clock arrivals) and sign-off's clocks check, in the release run
    * - R2
      - Hold repaired once after routing, at a margin of 5 ps on the router's extraction.
-     - On t25 the routed repair left 13 endpoints between +4 and +8 ps at FF and 39 under +10 ps.
+     - On trial t25 the routed repair left 13 endpoints between +4 and +8 ps at FF and 39 under +10 ps.
        An endpoint whose hold need exceeds its setup slack above the 10 ps setup margin is left
        as it is without an error, and no later stage repairs hold. Where sign-off's extraction
        reads faster paths than the router's, the margin is all that covers the difference. The
        router's extraction and sign-off's agreed within 0.6 ps on hold at FF in runs r21 (the top)
-       and r26 (the slice, +10.9 against +10.6 ps), so the margin stays at 5 ps. Fixed: the routed
-       repair prints the endpoints left under its margin, and the paths from the input pins, which
-       are short of setup, are repaired before routing as well.
+       and r26 (the slice, +10.9 against +10.6 ps), so the margin stays at 5 ps. Fixed: the top repairs
+       hold before routing as well, to no margin, so that setup repair follows the hold buffers on
+       the paths that are short of both; the routed repair mends an endpoint that it left by a
+       buffer at its own pin where the pin's setup allows it, and prints the endpoints still under
+       its margin.
      - sign-off's hold check at FF on the recorded layout, and the repair's count in the layout
        log of the release run
    * - R3

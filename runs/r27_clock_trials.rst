@@ -167,8 +167,8 @@ sign-off's extraction, the loop cells in the east fence), with the gates moved o
      - request ports, setup at SS / hold at FF
    * - dev1
      - input paths before routing to no margin, the rest after routing
-     - 1,955 and 14 at endpoint pins
-     - -13.0 ps (``vary1_valid`` into ``u_router/g_port[1].u_skid.in_ready``: +1.9 ps of hold
+     - 2,185, and 2,200 with 14 more at endpoint pins
+     - -23.1 ps, and -13.0 ps after the 14 (``vary1_valid`` into ``u_router/g_port[1].u_skid.in_ready``: +1.9 ps of hold
        and +24.3 ps of setup, against budgets without the flow's margins)
      - missed
    * - t33
