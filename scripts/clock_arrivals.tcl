@@ -15,6 +15,13 @@ set arrival_targets {
   TT {port_gated {-22 10} port_free {0 12} rest {0 22} slice {-18 17}}
   FF {port_gated {-16 8}  port_free {0 10} rest {0 15} slice {-12 14}}
 }
+# Give the skid buffers' data registers no lead, to see the check fail
+if {[info exists ::env(CLOCK_ARRIVAL_FAULT)] && $::env(CLOCK_ARRIVAL_FAULT)} {
+  foreach target_corner [dict keys $arrival_targets] {
+    dict set arrival_targets $target_corner port_gated [list 0 [lindex [dict get $arrival_targets $target_corner port_gated] 1]]
+  }
+  arrival_progress "note: fault run, the skid buffers' data registers are given no lead"
+}
 if {![dict exists $arrival_targets $corner]} {
   puts "clock_arrivals: $session FAIL, no targets for corner $corner"
   return
