@@ -723,14 +723,23 @@ spine, towards the slices' dispatch registers, and the loop crossed that distanc
 the top's worst setup path at sign-off (+26.3 ps at SS, run r25), and four hold buffers of the
 head entry's data input sat on it as well.
 
-The floorplan therefore gathers the loop's logic into the east fence. The loop's cells are found on
+Placement runs tried to gather the loop's logic at the fence (run r27). Its cells were found on
 the netlist as those that both depend on and feed the request skid buffers' registers and clock
-gates (786 cells, 89 um2), and they join the fence with the port registers, which fill a fifth of
-it. The lookup tables' registers stay free, since they also feed the dispatch registers of all
-eight slices. A region of their own beside the fence (5.1 um wide) raised the loop's worst setup
-slack at SS at detailed placement from +95.2 to +111.5 ps, but it pushed the request registers
-up to 36 um from their pins, and after routing hold repair could not mend the request inputs
-(run r27).
+gates (786 to 816 cells, about 90 um2). In a region of their own beside the fence (5.1 um wide)
+they raised the loop's worst setup slack at SS at detailed placement from +95.2 to +111.5 ps, and
+inside the fence they left the loop off the top's worst paths. Both times they pushed the request
+registers up to 35 um from their pins, and the request inputs lost the window between their
+setup and hold goals. On the first full layout of release 1.5, ``vary1_valid`` into
+``u_router/g_port[1].u_skid.in_ready`` ended at +1.9 ps of hold at FF with +24.3 ps of setup at
+SS, which no hold buffer could mend without breaking setup. The loop's logic is therefore left
+free, as in release 1.3, and no restructure of the loop in the RTL was made in this release.
+
+What shortened the loop instead is its endpoint. Its worst paths end at the head entry's data
+input, which it shares with the request input's path from the pin, and in release 1.3 four hold
+buffers of that input sat on it (about 110 ps at SS). With the skid buffers' data registers
+clocked ahead of the reference (Clock arrivals of the top), the input's hold needs fewer buffers,
+and without the fence the loop no longer appears among the top's three worst register paths at
+SS on the first full layout (its worst was +36.7 ps, in the router's half ages).
 
 Spare cells
 -----------
@@ -1084,8 +1093,8 @@ run mostly into the slices and the steering's write registers.
      - arrival at FF
    * - port registers behind clock gates
      - data registers of the quad intake, setup steering and request skid buffers
-     - 30 ps ahead of the reference, within 12 ps
-     - 16 ps ahead of the reference, within 8 ps
+     - 25 ps ahead of the reference, within 20 ps
+     - 13 ps ahead of the reference, within 12 ps
    * - port registers without clock gates
      - ready and valid registers of the skid buffers, handle announcements, result registers
      - at the reference, within 15 ps
@@ -1097,15 +1106,17 @@ run mostly into the slices and the steering's write registers.
    * - the rest
      - every other register of the top on ``clk``, the register port's included
      - at the reference, within 30 ps
-     - at the reference, within 15 ps
+     - at the reference, within 18 ps
 
 The reference is the mean arrival of the top's registers without a lead (the second and last
-groups). At the typical corner the skid buffers' data registers lead by 22 ps within 10 ps, the
+groups). At the typical corner the skid buffers' data registers lead by 19 ps within 16 ps, the
 slices' registers by 18 ps within 17 ps, and the other groups lie within 12 ps of the reference
 (22 ps for the rest). Sign-off holds every register on a port path within 47 ps of the mean of
-all registers. The lead's window ends at 42 ps, and the mean of all registers lies about 5 ps
-ahead of the reference, so that a register at the window's edge keeps about 10 ps to sign-off's
-limit. The slices' registers come early by
+all registers. The lead's window ends at 45 ps at SS, and the mean of all registers lies 3 to
+5 ps ahead of the reference. The windows are as wide as the tree comes out after routing: aimed
+at 30 ps on the tree's estimate, the lead came out between 17 and 50 ps on average over the
+trials of run r27, since the estimate before routing misjudges the nets that the gates move to.
+The slices' registers come early by
 about half of their own tree's spread, since the tree builder reaches each slice clock pin by the
 latest insertion that the slice's timing view gives.
 
