@@ -600,6 +600,56 @@ The final stage writes one constraints file a mode for each level, ``LEVEL_func.
 port delays resolved against the routed layout's mean register arrival, and needs no script of
 the project to be read.
 
+Slice timing views
+~~~~~~~~~~~~~~~~~~
+
+The top is laid out and signed off with the slice as a macro, timed through one Liberty view of
+the slice at each corner. The views are written from the routed slice on the parasitics that
+sign-off extracts from its final layout, so the top sees the slice's paths as the slice's own
+sign-off does. The router's extraction gave about 9% more capacitance. The layout flow runs
+sign-off's parasitics check alone on the slice's final layout into ``build/bci_slice/extraction``
+(about 4.5 minutes with its timing sessions), keeps its SPEF of each corner, and writes each
+corner's view in a session of its own, from the slice constraints without driving cells and
+with ``scan_en`` free. The SRAM has a typical view only, which stands in at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - parasitics
+     - cell corner
+   * - ``bci_slice_slow.lib``
+     - SS
+     - SS
+   * - ``bci_slice_typical.lib``
+     - TT
+     - TT
+   * - ``bci_slice_fast.lib``
+     - FF
+     - FF
+
+``make view-agreement`` times the top through the views and flat, with both levels' final
+netlists and sign-off parasitics, in both modes at SS, typical and FF, counting the port budgets
+from the reference registers of the top's sign-off run. For every input and output pin of the
+eight slices, the clock aside, it takes the worst setup and the worst hold slack of the paths that
+cross the pin, and it passes when every pin agrees within 5 ps. A pin that paths cross in one
+session only fails, and a pin that no path crosses in either session (the ``scan_en`` pins in
+``func``) is counted and listed. The pins of each slice are searched as two groups, inputs and
+outputs: each endpoint's worst path is credited to the one pin of the group that it crosses, a
+pin's result is final once no endpoint of its fan-out holds a worse path credited to another pin,
+and the rest are searched again until none is left. On release 1.4's build this gave the same
+slack to 0.01 ps as one search per pin on samples of 150 to 300 pins in each mode and corner
+sampled, at a fraction of the 1.8 s a pin that one search per pin took flat.
+``make view-sources`` first compares the parasitics that the views were written from with those
+that the slice's sign-off timed, and fails on a difference (``-fault``: one net's capacitance
+changed). ``make view-agreement-fault`` runs the comparison on views written from the router's
+extraction, which must fail.
+
+On release 1.4's slice (run r26's layouts) the views from sign-off's extraction agreed within
+2.35 ps on setup and 1.48 ps on hold at SS, 1.97 and 1.16 ps at typical and 1.64 and 1.13 ps at
+FF, in both modes. Views from the router's extraction differed by up to 9.10 ps at SS (251 pins
+over 5 ps), 6.29 ps at typical (102 pins) and 4.46 ps at FF.
+
 Slice port budgets
 ------------------
 

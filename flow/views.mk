@@ -72,9 +72,32 @@ VIEW_AGREEMENT ?= $(BUILD)/checks/view_agreement
 VIEW_AGREEMENT_VIEWS ?= $(SLICE_FINAL)/views
 VIEW_AGREEMENT_JOBS := 4
 
-.PHONY: view-agreement view-agreement-fault
+.PHONY: view-agreement view-agreement-fault view-sources view-sources-fault
 
-view-agreement:
+# The views must come from the extraction of the slice that sign-off timed: the two parasitics
+# files are compared line by line, their date lines aside.
+VIEW_SOURCE_SPEF ?= $(BUILD)/bci_slice/extraction/parasitics/SS.spef
+SIGNOFF_SLICE_SPEF ?= $(BUILD)/signoff/bci_slice/parasitics/SS.spef
+
+view-sources:
+	@test -s $(VIEW_SOURCE_SPEF) && test -s $(SIGNOFF_SLICE_SPEF) \
+	  || { echo "view-sources: FAIL, $(VIEW_SOURCE_SPEF) or $(SIGNOFF_SLICE_SPEF) is missing"; exit 1; }
+	@mkdir -p $(VIEW_AGREEMENT)
+	@grep -v '^\*DATE' $(VIEW_SOURCE_SPEF) > $(VIEW_AGREEMENT)/view_source.spef
+	@grep -v '^\*DATE' $(SIGNOFF_SLICE_SPEF) > $(VIEW_AGREEMENT)/signoff_source.spef
+	@if cmp -s $(VIEW_AGREEMENT)/view_source.spef $(VIEW_AGREEMENT)/signoff_source.spef; then \
+	  echo "view-sources: PASS, the views' parasitics are those of the slice that sign-off timed"; \
+	  else echo "view-sources: FAIL, $(VIEW_SOURCE_SPEF) differs from $(SIGNOFF_SLICE_SPEF)"; exit 1; fi
+
+# The same comparison on a parasitics file of another layout, which must fail
+view-sources-fault:
+	@mkdir -p $(VIEW_AGREEMENT)
+	@sed '0,/^\*D_NET/s/^\*D_NET \(\S*\) \(\S*\)/*D_NET \1 1\2/' $(SIGNOFF_SLICE_SPEF) > $(VIEW_AGREEMENT)/other_layout.spef
+	@if $(MAKE) --no-print-directory view-sources SIGNOFF_SLICE_SPEF=$(VIEW_AGREEMENT)/other_layout.spef; \
+	  then echo "view-sources-fault: not caught"; exit 1; \
+	  else echo "view-sources-fault: caught, a parasitics file with one net's capacitance changed"; fi
+
+view-agreement: view-sources
 	scripts/view_agreement.sh --views $(VIEW_AGREEMENT_VIEWS) --reports $(VIEW_AGREEMENT)/views \
 	  --jobs $(VIEW_AGREEMENT_JOBS)
 
