@@ -253,6 +253,19 @@ every power figure on this page (0.08 uW a slice and 0.06 uW at the top, typical
 design review gives three fixes worked through the islands of this release (Goldeye-BCI design
 review, Review of the spare-cell plan).
 
+Identity of each layout
+-----------------------
+
+Every layout of the block reads its own ``IDENT`` value. Bits 31:8 read 0x4243_49 in every
+release, and bits 7:0 number the layouts in release order, whether a layout is an all-layer base
+or a metal revision: releases 1.0 to 1.3 share 0x01, release 1.4 (a metal revision of release 1.3)
+reads 0x02, and release 1.5 (an all-layer base with release 1.4's function) reads 0x03. Every later
+layout takes the next unused number, and a metal revision changes the bits through the tie cells
+of its spare islands. A number is never used twice, and a later layout never reads a lower one, so
+a driver can test a feature by comparing bits 7:0 with the first layout that has it. The
+testbench takes the value that it expects from the design file of the layout that it runs, and a
+run without it fails.
+
 Metal revision, release 1.4
 ---------------------------
 
@@ -279,9 +292,9 @@ area of each difference. The changes lie within 15.1 by 37.6 um in the south-wes
 top, near the register port and spare islands i00 and i04.
 
 For software, ``IDENT`` reads 0x4243_4902 in release 1.4 and 0x4243_4901 in releases 1.0 to 1.3,
-and a write to ``SLICE_ENABLE`` whose bits 7:0 are all clear is ignored in release 1.4 (Goldeye-BCI
-interface, Register port). A driver that must run on both reads ``IDENT`` and writes zero to
-``SLICE_ENABLE`` only when bits 7:0 are 0x02 or more.
+and a write to ``SLICE_ENABLE`` whose bits 7:0 are all clear is ignored from release 1.4 on
+(Goldeye-BCI interface, Register port). A driver that must run on several releases reads
+``IDENT`` and writes zero to ``SLICE_ENABLE`` only when bits 7:0 are 0x02 or more.
 
 The scan chains and their order are release 1.3's, and no spare flop is used. The eleven spare
 gates now in the logic are combinational and lie between scan flops: the zero detection of the
@@ -289,6 +302,110 @@ write data (``spare_i04_nand2_0`` to ``_2``, ``spare_i04_ao21_0`` and ``_1``, ``
 ``spare_i04_nor2_0`` and ``_2``) and the read data's ``IDENT`` bits (``spare_i00_inv_2``,
 ``spare_i00_nor2_2``, ``spare_i00_ao22_1``). Generate the test patterns again from the release 1.4
 netlist, so that they cover these gates and the changed connections.
+
+Making a metal revision
+-----------------------
+
+A metal revision of the top changes only the spare cells' connections and the wires and vias from
+V1 to M4 of a released routed top. The make targets of the revision stage take their inputs from
+the command line, and none of them has a default, so a target that lacks one stops with a line
+that names it (``metal: give METAL_FIX on the make command line``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - what you give
+   * - ``METAL_START``
+     - the build folder that holds the released layout, with ``goldeye_bci/final`` and
+       ``goldeye_bci/synth`` of the top and ``bci_slice/final`` of the slice
+   * - ``METAL_START_SUMS``
+     - the SHA-256 checksums of the start's files (final DEF, database and GDS of the top, GDS of
+       the slice), each path relative to ``METAL_START``
+   * - ``METAL_FIX``
+     - the fix, written by hand as gates of the spare types and connections on the start's names
+   * - ``METAL_POINTS``
+     - the logic points that the fix changes, one a line
+   * - ``ECO_PATCHES``
+     - the patches of ``rtl/`` and ``tb/`` that give the same change, for the resynthesis that
+       ``make metal-points`` compares
+   * - ``METAL_SLICE_SUMS``
+     - the checksums of the start's slice package files
+   * - ``METAL_SIGNOFF``
+     - the output folder of the revised top's own sign-off run
+   * - ``METAL_PICTURE``, ``METAL_WINDOW``
+     - the name of the pictures in ``doc/images`` and the close-up's window in um
+   * - ``METAL``
+     - the revision's build folder, ``build/metal`` unless you give another one inside the build
+       folder
+
+Run the targets in this order. Each prints its progress and ends with a pass or fail line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it checks or builds
+   * - ``make metal-start-check``
+     - every start file carries its checksum from ``METAL_START_SUMS``, so that the revision fits
+       the masks of the released layout; every layout stage below runs it first
+   * - ``make eco-synth``, ``make metal-points``
+     - the resynthesized patched RTL differs from the start's synthesis in exactly the points of
+       ``METAL_POINTS``
+   * - ``make metal-final metal-gds metal-wires metal-views``
+     - the fix mapped onto the nearest free spares within the spare distance bound, connected and
+       routed on M2 to M4, then the final layout, its GDS and views; ``metal-wires`` fails on a
+       changed wire or via outside V1 to M4
+   * - sign-off of the revised top
+     - its own configuration, with the top's locked limits, a ``[frozen]`` table on the start's
+       DEF and the bounds of a metal revision (no cell added, removed, moved or resized)
+   * - ``make metal-compare``
+     - the revised routed netlist differs from the start's in exactly the points of
+       ``METAL_POINTS``
+   * - ``make metal-compare-fault``
+     - the same comparison on a copy of the revised netlist with one more connection moved, which
+       must fail
+   * - ``make mask-diff``
+     - the merged GDS differs from the start's only on V1 to M4, with the slice's cell unchanged
+   * - ``make mask-diff-fault``
+     - the same comparison on a copy with one standard cell moved by a site, which must fail on a
+       base layer
+   * - ``make metal-scan-shift``, ``make metal-spare-report``
+     - shift through every chain of the revised top, and the used and free spares
+   * - ``make metal-package``, ``make metal-package-readback``, ``make metal-paths``
+     - the package, whose slice files must keep ``METAL_SLICE_SUMS``, read back against the
+       sign-off run, and the worst paths through each used spare
+   * - ``make metal-flat-timing``, ``make metal-levels``
+     - flat timing across both levels and the levels' SLVT share and drops, on the revised top's
+       sign-off run
+
+The two comparisons and their faults read only the files that you name and never start a layout.
+``make metal-compare`` and ``make metal-compare-fault`` take the netlists from
+``METAL_OLD_NETLIST`` and ``METAL_NEW_NETLIST`` (by default the start's and the revision's final
+netlists), and ``make mask-diff`` and ``make mask-diff-fault`` take the files from ``MASK_OLD`` and
+``MASK_NEW`` (by default the start's and the revision's merged GDS).
+
+Sign-off's frozen check counts the lower pad of each new VIA12 as an M1 change, so the revised
+top's configuration must except the nets whose pins the fix changes, with that reason, and
+``make mask-diff`` then shows that the merged M1 is unchanged. ``make mask-diff`` compares only the
+top's own texts after flattening, so a moved instance of a cell that holds only texts is not seen.
+
+Release 1.4 was the first metal revision, made on release 1.3's layout. It stays rebuildable from
+commit 859898b, whose ``make signoff`` runs the whole stage with its inputs fixed, its patches in
+``eco/`` and its sign-off configuration in ``signoff/goldeye_bci_eco.toml``. Given to this stage,
+its inputs are the following, with a build folder that holds release 1.3's layout. The fix, the
+points and the two checksum files stay in ``flow/metal/`` as the example.
+
+.. code-block:: sh
+
+   make metal-final METAL_START=build METAL_START_SUMS=flow/metal/release_1_3.sha256 \
+       METAL_FIX=flow/metal/release_1_4.fix METAL_POINTS=flow/metal/release_1_4.points \
+       METAL_SLICE_SUMS=flow/metal/release_1_3_slice_package.sha256 \
+       METAL_SIGNOFF=build/signoff/goldeye_bci_eco METAL_PICTURE=goldeye_bci_1_4 METAL_WINDOW=0,0,32,42
+
+Release 1.5 is a new all-layer base, so it is built by the layout stages and not by this one. Its
+``IDENT`` reads 0x4243_4903, and the next layout of the block, a metal revision or a new base,
+takes 0x04 in bits 7:0 (Goldeye-BCI interface, Register port).
 
 Stopping the clock
 ------------------
