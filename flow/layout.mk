@@ -297,10 +297,12 @@ PYTHON_EXE ?= python3
 bci_slice_PICTURE_WIDTH := 560
 goldeye_bci_PICTURE_WIDTH := 800
 
-# Spare cells in red, and the top's fenced port registers in purple
+# Spare cells in red, the top's fenced port registers in purple and the router's other cells in
+# cyan
 bci_slice_PICTURE_MARKS := --mark '^spare_'
 goldeye_bci_PICTURE_MARKS := --mark '^spare_' \
-  --mark '^u_router/g_port[^.]*\.u_skid\.|^u_router/vary_handle|^u_gather/result_|^u_intake/u_skid\.|^u_steering/u_skid\.'
+  --mark '^u_router/g_port[^.]*\.u_skid\.|^u_router/vary_handle|^u_gather/result_|^u_intake/u_skid\.|^u_steering/u_skid\.' \
+  --mark '^u_router/(?!g_port[^.]*\.u_skid\.|vary_handle)'
 
 # Draw one level: level
 define layout_picture

@@ -23,8 +23,8 @@ BANK_COLOURS = [0xe8a030, 0xc07818]
 BANK_PIN_COLOUR = 0x6a3000
 
 # Marked cells, drawn a few microns wide so that single cells show at this scale
-MARK_LAYERS = [db.LayerInfo(1000, 2), db.LayerInfo(1000, 3)]
-MARK_COLOURS = [[0xe0201c, 0x900000], [0x7a2fb0, 0x3c1060]]
+MARK_LAYERS = [db.LayerInfo(1000, 2), db.LayerInfo(1000, 3), db.LayerInfo(1000, 4)]
+MARK_COLOURS = [[0xe0201c, 0x900000], [0x7a2fb0, 0x3c1060], [0x10b8c8, 0x086070]]
 MARK_MIN_UM = 3.0
 
 
