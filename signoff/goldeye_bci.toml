@@ -50,8 +50,8 @@ reason = "bits 63:46 of a quad are reserved and ignored by the interface"
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "reg_rst_n"]
-modes = ["func"]
-reason = "both resets are asynchronous at the pin and each enters a two-stage synchronizer in its own clock"
+modes = ["func", "shift"]
+reason = "both resets are asynchronous at the pin and each enters a two-stage synchronizer in its own clock; the shift mode leaves scan_en free, so its capture paths reach the synchronizers too"
 
 # register port handshake
 [[crossing]]
