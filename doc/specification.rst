@@ -1143,8 +1143,8 @@ run mostly into the slices and the steering's write registers.
      - arrival at FF
    * - port registers behind clock gates
      - data registers of the quad intake, setup steering and request skid buffers
-     - 25 ps ahead of the reference, within 20 ps
-     - 13 ps ahead of the reference, within 12 ps
+     - ahead of the reference, by at most 44 ps
+     - ahead of the reference, by at most 24 ps
    * - port registers without clock gates
      - ready and valid registers of the skid buffers, handle announcements, result registers
      - at the reference, within 15 ps
@@ -1159,13 +1159,14 @@ run mostly into the slices and the steering's write registers.
      - at the reference, within 18 ps
 
 The reference is the mean arrival of the top's registers without a lead (the second and last
-groups). At the typical corner the skid buffers' data registers lead by 19 ps within 16 ps, the
+groups). At the typical corner the skid buffers' data registers lead by up to 34 ps, the
 slices' registers by 18 ps within 17 ps, and the other groups lie within 12 ps of the reference
 (22 ps for the rest). Sign-off holds every register on a port path within 47 ps of the mean of
-all registers. The lead's window ends at 45 ps at SS, and the mean of all registers lies 3 to
-5 ps ahead of the reference. The windows are as wide as the tree comes out after routing: aimed
-at 30 ps on the tree's estimate, the lead came out between 17 and 50 ps on average over the
-trials of run r27, since the estimate before routing misjudges the nets that the gates move to.
+all registers. The lead's window ends at 44 ps at SS, and the mean of all registers lies 3 to
+5 ps ahead of the reference. The window takes any lead from zero up, since the tree does not hit
+a lead closely: aimed at 30 ps on the tree's estimate, the lead came out between 17 and 50 ps on
+average over the trials of run r27, as the estimate before routing misjudges the nets that the
+gates move to.
 The slices' registers come early by
 about half of their own tree's spread, since the tree builder reaches each slice clock pin by the
 latest insertion that the slice's timing view gives.

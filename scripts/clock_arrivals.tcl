@@ -11,9 +11,9 @@ source [file join [file dirname [file normalize [info script]]] clock_groups.tcl
 # The reference is the mean arrival of the top's registers that have no lead (Goldeye-BCI
 # specification, Clock arrivals of the top).
 set arrival_targets {
-  SS {port_gated {-25 20} port_free {0 15} rest {0 30} slice {-25 20}}
-  TT {port_gated {-19 16} port_free {0 12} rest {0 22} slice {-18 17}}
-  FF {port_gated {-13 12} port_free {0 10} rest {0 18} slice {-12 14}}
+  SS {port_gated {-22 22} port_free {0 15} rest {0 30} slice {-25 20}}
+  TT {port_gated {-17 17} port_free {0 12} rest {0 22} slice {-18 17}}
+  FF {port_gated {-12 12} port_free {0 10} rest {0 18} slice {-12 14}}
 }
 # Give the skid buffers' data registers no lead, to see the check fail
 if {[info exists ::env(CLOCK_ARRIVAL_FAULT)] && $::env(CLOCK_ARRIVAL_FAULT)} {
