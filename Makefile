@@ -91,7 +91,7 @@ help:
 	@echo "  eco-scan-shift, eco-scan-boundary  scan checks of the ECO's top"
 	@echo "  unit-test-faults     the request tracker's unit test on each fault of tests/cases/status, which it must fail"
 	@echo "  status-probe         STATUS against the result pieces still owed in the bench's runs"
-	@echo "  clock-arrivals-fault the clock arrival check at SS against targets without the skid buffers' lead, which must fail"
+	@echo "  clock-arrivals-fault the clock arrival check at SS against targets that have the skid buffers lag, which must fail"
 	@echo "  view-agreement       the top through the slice views against flat timing at every slice pin (-fault: router-extraction views)"
 	@echo "  scan-enable-timing   scan_en against the tester's rule at SS, both levels (-fault: a 7 ns tester period)"
 	@echo "  fold-diff            rtl and tb against release 1.4's patched sources, only the IDENT lines may differ (-fault: one more line)"

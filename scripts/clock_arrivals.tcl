@@ -15,12 +15,13 @@ set arrival_targets {
   TT {port_gated {-17 17} port_free {0 12} rest {0 22} slice {-18 17}}
   FF {port_gated {-12 12} port_free {0 10} rest {0 18} slice {-12 14}}
 }
-# Give the skid buffers' data registers no lead, to see the check fail
+# Turn the skid buffers' data registers' lead into a lag, to see the check fail
 if {[info exists ::env(CLOCK_ARRIVAL_FAULT)] && $::env(CLOCK_ARRIVAL_FAULT)} {
   foreach target_corner [dict keys $arrival_targets] {
-    dict set arrival_targets $target_corner port_gated [list 0 [lindex [dict get $arrival_targets $target_corner port_gated] 1]]
+    lassign [dict get $arrival_targets $target_corner port_gated] lead allowed
+    dict set arrival_targets $target_corner port_gated [list [expr {-$lead}] $allowed]
   }
-  arrival_progress "note: fault run, the skid buffers' data registers are given no lead"
+  arrival_progress "note: fault run, the skid buffers' data registers are to lag the reference"
 }
 if {![dict exists $arrival_targets $corner]} {
   puts "clock_arrivals: $session FAIL, no targets for corner $corner"
