@@ -668,9 +668,10 @@ no layout stage.
        ps inside sign-off's limit. Three gates had moved onto one net on arrivals timed before any
        of them moved, and the intake's gate onto a net 61.5 um away. A layout could pass ``make
        flat-timing`` and fail sign-off's clocks check. Fixed: the gates move one at a time on
-       arrivals timed after each move, to a 30 ps lead within 60 um, and the window is 30 ps
-       within 12 ps at SS and 16 ps within 8 ps at FF, which ends about 10 ps inside sign-off's
-       limit.
+       arrivals timed after each move, to a 30 ps lead within 60 um, and the window ends at a lead
+       of 44 ps at SS and 24 ps at FF, inside sign-off's limit with the mean of all registers 3 to
+       5 ps ahead of the reference. On the first full layout the lead came out 4.5 to 25.7 ps at
+       SS.
      - ``make flat-timing`` (clock arrivals) and sign-off's clocks check, in the release run
    * - R2
      - Hold repaired once after routing, at a margin of 5 ps on the router's extraction.
@@ -695,3 +696,14 @@ no layout stage.
        compares the sums of the slice's extraction that the views were written from with those of
        the sign-off run that it reads, and fails on a difference.
      - ``make view-agreement`` in the release run, after both levels' sign-off
+
+The review also listed these weaknesses beside the rows. A moved clock gate gets no buffer of its
+own, and its wire loads the net that it joins; ``make flat-timing`` reads the slew at every clock
+pin. The lead costs the request inputs setup (+50.0 ps without it in trial t15, +31.5 to
++38.3 ps with it in t22 to t25) and the skid buffers' outputs hold. The layout flow times only
+``func``, so the hold of the shift paths and the ``scan_en`` paths is checked by sign-off and by
+``make scan-enable-timing`` (at SS only) but repaired by no stage. ``make view-agreement`` rests on
+the group search, which was shown equal to one search per pin on samples only, and it removes the
+clock gates' enable condition from its cell views although ``scan_en`` is now free in ``shift``.
+The final constraints of each level keep the flow's port margins, so their budgets are tighter than
+the hand-off budgets of the interface.
