@@ -1003,8 +1003,9 @@ every cell, the clock tree, the pins and every base layer, M1, V4 and the layers
 Only the spare cells' connections and the wires and vias of V1, M2, V2, M3, V3 and M4 change. The
 slice is not changed.
 
-The RTL change is ``eco/rtl.patch``. ``make eco-source`` applies it to copies of ``rtl/`` and
-``tb/`` and ``make eco-synth`` synthesizes the patched top with the settings of the base. The fix
+The RTL change was ``eco/rtl.patch`` of commit 859898b, which ``make eco-source`` applied to copies
+of ``rtl/`` and ``tb/`` and ``make eco-synth`` synthesized with the settings of the base; release
+1.5 folds it into ``rtl/``. The fix
 on the routed top is written by hand in ``flow/metal/release_1_4.fix`` as gates of the spare types
 and the pins that move to them, with the routed top's own instance names. ``scripts/metal_map.py``
 gives each gate the free spare of its type that lies nearest to the cells that it joins, and
