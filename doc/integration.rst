@@ -123,7 +123,7 @@ Clocks
 ``clk`` is 943 ps and ``reg_clk`` 5 ns, asynchronous to each other. Each is one pin on the south
 edge. ``clk`` enters at the foot of the middle channel, where four rows are kept for the first
 clock buffers, and the tree builder's tree serves the top's registers and the eight slices' clock
-pins. A planned trunk along the spine was built and lost to it (run r09). The block was closed with
+pins, with the skid buffers' eight clock gates moved to nearby nets of it. A planned trunk along the spine was built and lost to it (run r09). The block was closed with
 each clock pin driven by a ``BUFx4_ASAP7_75t_R``, and every clock pin inside it stays within 68 ps
 of transition at SS, 60 ps at typical and 57 ps at FF. Each hand-off SDC carries the limit of its
 corner.
@@ -139,18 +139,20 @@ register inside the block, including the slices' registers, at 10 ps input trans
      - typical
      - FF
    * - ``clk``
-     - 341 to 414 ps
-     - 259 to 310 ps
-     - 213 to 251 ps
+     - 352 to 433 ps
+     - 268 to 327 ps
+     - 220 to 267 ps
    * - ``reg_clk``
-     - 97 to 105 ps
-     - 72 to 77 ps
-     - 57 to 62 ps
+     - 96 to 104 ps
+     - 71 to 78 ps
+     - 57 to 63 ps
 
-These are the rising edge's figures of release 1.3's views. The SS figures rest partly on the
-SRAMs' view and are estimates (see Estimates). Release 1.2 gave 353 to 426 ps for ``clk`` and 68 to
-75 ps for ``reg_clk`` at SS, and release 1.0 349 to 401 ps and 78 to 90 ps. The ``reg_clk`` tree
-of release 1.3 is about 30 ps deeper at SS than release 1.2's.
+These are the rising edge's figures of release 1.5's views (run r28). The SS figures rest partly on
+the SRAMs' view and are estimates (see Estimates). Release 1.3 gave 341 to 414 ps for ``clk`` and
+97 to 105 ps for ``reg_clk`` at SS, release 1.2 353 to 426 ps and 68 to 75 ps, and release 1.0
+349 to 401 ps and 78 to 90 ps. From release 1.5 on, the data registers of the top's skid buffers
+are clocked ahead of the mean arrival from which the port budgets count, by 4.5 to 25.7 ps at SS
+(Goldeye-BCI specification, Clock arrivals of the top); the budgets themselves are unchanged.
 
 The clock gates of release 1.1 lie inside the slices. None of them is at a port, and the block
 has no clock output. Each gate's test enable is ``scan_en``, so every gated register is clocked
@@ -533,7 +535,9 @@ Every view is built from a clean checkout by make, with the tools listed in the 
      - the run-time copy of the kit without the withdrawn SRAM shape
    * - ``make final-slice``
      - the slice to GDS, with its LEF, timing views, netlist, SPEF and mode SDCs in
-       ``build/bci_slice/final/``
+       ``build/bci_slice/final/``; the timing views are written from sign-off's extraction of the
+       final layout, kept in ``build/bci_slice/extraction`` (Goldeye-BCI specification, Slice
+       timing views)
    * - ``make final-top``
      - the same for the top, which reads the slice's views, in ``build/goldeye_bci/final/``
    * - ``make package``
