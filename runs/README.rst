@@ -329,3 +329,23 @@ uncertainty. Figures that depend on the SRAMs' single abstract timing view are e
      - 0 judged
      - 3,415.4
      - `r26_release_1_4.rst`
+   * - r27
+     - ``goldeye_bci``
+     - development trials of the top's clock arrivals, hold repair and router loop, each routed from placement or floorplan with copies of the stage scripts; their figures on the router's extraction
+     - see record
+     - 0
+     - closed in 9 of 17 trials with hold repaired after routing only, in every trial with it before routing too
+     - none
+     - not run
+     - see record
+     - `r27_clock_trials.rst`
+   * - r28
+     - both
+     - release 1.5: release 1.4 folded into the sources, the skid buffers' data registers clocked ahead, the slice views from sign-off's extraction, scan_en timed in shift; both SIGNOFF PASS under the release bars
+     - +23.9 (+41.7 in func)
+     - 0
+     - +1.1 ps at FF
+     - none
+     - 0 judged
+     - 3,382.1
+     - `r28_release_1_5.rst`

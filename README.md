@@ -8,17 +8,115 @@ and their quad derivatives on two 128-bit result ports. The block is eight ident
 ASAP7 for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C. Each slice stores its primitives' attributes in
 four `fakeram_256x64` sub-banks, since the memory release withdrew the 256x128 shape.
 
-<img src="doc/images/goldeye_bci_1_4.png" width="800" alt="routed goldeye_bci of release 1.4: eight slices with their four SRAM banks each (orange) and cells (blue), the top's own cells (green) along the spine, its spare islands in purple; the eleven spares that the metal revision uses lie in the south-west corner, shown in the close-up below">
+<img src="doc/images/goldeye_bci.png" width="800" alt="routed goldeye_bci of release 1.5: eight slices (cells blue, SRAM banks orange), the top's cells (green) along the spine, its fenced port registers in purple at both mouths of the spine, the request router's other cells in cyan along the spine, and the spare islands in red">
 
-The picture shows the routed top of release 1.4 from its merged GDS: each slice's four SRAM banks
-in orange, drawn from their abstract, the slices' cells in blue, and the top's own cells in green
-along the spine. The top's spare islands are drawn in purple. The eleven spares that the metal
-revision uses lie in islands i00 and i04 of the south-west corner, too small to show at this scale,
-and the close-up in the section on release 1.4 marks them in red (`make metal-picture`, from the
-layout of run r26). `doc/images/goldeye_bci.png` shows release 1.3's top with its port
-registers, and `doc/images/bci_slice.png` the slice with its 39 islands.
+The picture shows the routed top of release 1.5 from its merged GDS (`make layout-pictures`,
+run r28): the slices' cells in blue and their SRAM banks in orange, drawn from their abstract, the
+top's own cells in green along the spine, its fenced port registers in purple at the spine's two
+mouths, the request router's other cells in cyan and the top's spare islands in red. The router's
+logic is spread along the spine, towards the dispatch registers of the eight slices, with its two
+largest clusters about 100 and 300 um west of the east port registers (Goldeye-BCI specification,
+Router loop). `doc/images/goldeye_bci_1_4.png` shows release 1.4's top,
+`doc/images/goldeye_bci_1_3.png` release 1.3's with its port registers, and
+`doc/images/bci_slice.png` the slice with its 39 islands, which release 1.5 keeps byte for byte.
+
+## Release 1.5
+
+Release 1.5 is the next all-layer base of the block, with release 1.4's function. Release 1.4's
+patches are folded into `rtl/` and `tb/`, and `IDENT` reads 0x4243_4903: every layout of the block
+now reads a value of its own in bits 7:0, numbered in release order, and the testbench takes the
+value that it expects from the design file of the layout that it runs (Goldeye-BCI interface,
+Register port). Both levels are laid out again with four changes:
+
+- The top's clock is designed to stated arrivals by register group (Goldeye-BCI specification,
+  Clock arrivals of the top). The skid buffers' data registers, which take most of the top's
+  inputs, are clocked ahead of the reference arrival by moving each of their eight clock gates to a
+  nearby net of the tree, and hold is repaired before routing to no margin and topped up after
+  routing. `make flat-timing` measures every group's arrival on the final layout against its
+  window and counts the top's hold buffers by the group that they lead into.
+- The slice's timing views are written from the parasitics that sign-off extracts from the slice's
+  final layout, and `make view-agreement` compares the top's timing through them with flat timing
+  on every path through a slice pin.
+- `scan_en` is timed in the shift mode of both levels against a tester rule: it changes within
+  3 ns after a falling edge of the 10 ns clocks, and the next shift or capture edge comes at least
+  one period later (Goldeye-BCI integration notes, Scan). `make scan-enable-timing` times every
+  path from `scan_en` at SS.
+- The metal revision's patches, configuration and landing lane are retired. Its stage and the mask
+  comparison stay as the block's tools for its next metal revision, with the start layout and the
+  fix as make variables (integration notes, Making a metal revision).
+
+Its candidate is commit ecfca32, built by `make signoff SIGNOFF_RELEASE=1` from a clean clone in run r28
+(102 min). Both levels end SIGNOFF PASS under the release bars: the slice with 30 checks passed
+(mutants 26 of 30 and 17 of 20) and the top with 31 (mutants 30 of 30 and 19 of 20), the record
+among them. The slice is release 1.3's byte for byte (its GDS carries run r25's checksum). The run
+ended "signoff: 28 passed, 1 failed": `make flat-timing` fails on the top's port paths (hold
++1.1 ps at FF and setup +23.5 ps on `scan_en` in `shift`, against the goals of +8 and +25 ps),
+while its clock arrival check passes in all six sessions. Every other own check and every fault
+target passed.
+
+| item | release 1.4 (r26) | release 1.5 (r28) |
+| --- | --- | --- |
+| hold buffers in the top, by the group that they lead into | 2,846: data registers of the skid buffers 2,061, other port registers 29, register port 89, rest 663, outputs 4 | 2,184: 1,425, 36, 104, 590, 29 (goal 1,119, missed) |
+| clock arrival from the reference at SS, mean (least to largest) | skid data registers -4.0 (-12.3 to +4.2) ps, other port registers +3.2 ps, rest +0.4 (-14.9 to +17.4) ps, slices' registers -23.7 ps | -16.6 (-25.7 to -4.5) ps, +5.2 ps, -0.8 (-19.4 to +23.0) ps, -27.0 ps |
+| the same at FF | -2.3, +3.3, -0.3, -10.5 ps | -9.4 (-15.4 to -2.6), +3.4, -0.6, -13.2 ps |
+| top, setup at SS | +26.3 ps (the router loop) | +41.7 ps in `func` (the router loop); +23.9 ps in `shift`, from `scan_en` to `u_slice3`, timed for the first time |
+| top, hold at FF | +10.1 ps | +1.1 ps (`vary1_valid` into a request skid buffer's `head_valid`) |
+| slice, setup at SS / hold at FF | +32.3 / +10.6 ps | +32.3 / +10.6 ps |
+| top port paths, flat across both levels | setup +34.8 ps at SS, hold +14.3 ps at FF | setup +58.0 ps in `func` and +23.5 ps in `shift` (`scan_en`) at SS, hold +1.1 ps at FF (goals +25 / +8, missed) |
+| slice views against flat timing, worst difference at any slice pin | views from the router's extraction: up to 9.10 ps (SS), 251 pins over 5 ps | views from sign-off's extraction: within 2.04 ps on setup and 1.29 ps on hold at every corner in both modes, 0 pins over 5 ps; views from the router's extraction of the same slice fail, up to 9.06 ps at SS (230 pins over 5 ps) |
+| `scan_en` margin at SS | not timed | +23.9 ps at `u_slice3`'s pin through the view's check (+29.1 to +661.0 ps at the other slices), +713.3 ps to the top's own scan flops and gates, +960.4 ps inside the slice; hold +4,983 ps and more |
+| block power at the workload (estimate) | 182.55 mW | 182.81 mW |
+| top cell area, placed cells | 3,415.4 um², 26,841 | 3,382.1 um², 26,090 |
+| clock-path slew, flat, SS / TT / FF | 49.5 / 42.0 / 40.9 ps | 56.2 / 47.7 / 45.0 ps (limits 68 / 60 / 57 ps) |
+| SLVT share, slice / top | 13.75% / 1.79% | 13.75% / 1.31% |
+| static drop over both levels, VDD / VSS | 0.920% / 0.935% | 0.921% / 0.936% |
+| `IDENT` | 0x4243_4902 | 0x4243_4903 |
+
+The figures of release 1.4's layout in the hold buffer, clock arrival and view rows were measured
+in this release's development on run r26's build, with the same scripts (run r27). The latency of 14 cycles and the throughputs of 8.000 and
+6.000 hold (bench figures in both sign-off runs), as do the die areas, the absence of
+`fakeram_256x128`, the spare islands' reach, scan shift through every chain (`make
+scan-shift-slice`, `scan-shift-top`), the package read back within 5 ps of sign-off at every corner
+in both modes (`make package-readback`), and the landing checks (below).
+
+Open, each a row of `tb/pending` with its figure (run r28, commit ecfca32, unless another is named):
+
+- The top has 2,184 hold buffers against the goal of 1,119 (`top_own:hold_buffers`). The derates
+  on a tree of about 400 ps open a hold window of about 40 ps at SS and 24 ps at FF on every input,
+  the lead of the skid buffers' data registers is bounded by sign-off's window for port registers
+  (47 ps) and by how closely the tree can be aimed, and hold repaired after routing alone, which
+  took 1,255 to 1,444 buffers in development trials, left request inputs unmended in 9 of 17 of
+  them (run r27).
+- The top's hold slack is +1.1 ps at FF, under release 1.4's +10.1 ps and the port goal of +8 ps
+  (`top_own:hold_margin`). The flow's routed repair read +13.2 ps on that request input in a
+  session that loads both corners, where a one-corner session on the same parasitics read -0.1 ps;
+  the cause was not isolated.
+- The router's loop was not moved at its cause (`top_own:router_loop_rtl`). Gathered at the east
+  fence by placement, it took the request inputs' window between their setup and hold goals
+  (run r27), and no RTL restructure was made. Its worst path is +41.7 ps at SS, above the slice's
+  +32.3 ps, because its endpoint no longer carries the request input's hold buffers.
+- The shift mode's path from `scan_en` to `u_slice3` has +23.9 ps of setup at SS and now sets the
+  top's setup figure (`top_own:shift_scan_en_setup`), and the port paths' setup goal of +25 ps is
+  missed there by 1.5 ps in flat timing.
+- The review of release 1.5 came after routed development trials (`top_own:review_after_trials`),
+  and the view agreement's group search was shown exact on samples only
+  (`levels_own:view_group_search`).
+- No mutant of the top's draw lands on the zero detection of `SLICE_ENABLE` writes
+  (`top_own:zero_check_mutants`); its faults do.
+- The rows carried from release 1.4, each with its figure there.
+
+Closed by this release: `top_own:scan_en_change` (the shift mode times `scan_en`),
+`levels_own:view_parasitics` (the views come from sign-off's extraction and agree with flat timing
+within 5 ps), and the metal revision's rows that no longer apply: `eco_own:points_random` and
+`eco_own:frozen_m1_except` went with the revision's configuration and steps,
+`eco_own:ident_base_revision` is settled by the identity rule, and `eco_own:bound_after_trials`
+recorded how release 1.4's bound was set. `eco_own:mask_diff_texts` stays as
+`levels_own:mask_diff_texts` with the mask comparison.
 
 ## Release 1.4, signed off
+
+Release 1.4 rebuilds from commit 859898b, whose patches, revision configuration and landing lane
+release 1.5 retires.
 
 Release 1.4 is the first metal revision of release 1.3. It changes two things of the register port
 for software (Goldeye-BCI interface, Register port). `SLICE_ENABLE` ignores a write whose bits 7:0
@@ -68,7 +166,8 @@ is clocked with its chip enable low (Goldeye-BCI specification, Verification). T
   top's final stage, views and GDS follow (Goldeye-BCI specification, Metal revision of release
   1.4). Taken from island i00, two branches moved their nets' M5 trunks to M3 and M4, so the
   zero detection takes island i04, and no net changes a layer outside V1 to M4.
-- Sign-off of the revised top: its own configuration (`signoff/goldeye_bci_eco.toml`) freezes
+- Sign-off of the revised top: its own configuration (`signoff/goldeye_bci_eco.toml` of commit
+  859898b, retired in release 1.5 with the patches and the landing lane) freezes
   release 1.3's routed top but for V1 to M4, with no cell added, removed, moved or resized and at
   most 36 nets rerouted. Sign-off's `frozen` check counts the lower pad of each new VIA12 as an M1
   change, so the 23 nets that it names are excepted, with that reason; `make mask-diff` shows M1 of
@@ -115,8 +214,9 @@ Each release rebuilds from a clone of its commit:
 
 | release | commit | command, from a clean clone with `build` linked to an empty folder |
 | --- | --- | --- |
+| 1.5 | ecfca32 | `make signoff SIGNOFF_RELEASE=1` (the package of release 1.5 is `build/package`) |
 | 1.4 | 859898b | `make signoff SIGNOFF_RELEASE=1` (release 1.3's two levels, then the metal revision on its routed top; the package of release 1.4 is `build/metal/package`) |
-| 1.3 | 62f9d8c | `make signoff SIGNOFF_RELEASE=1` (at the head of main too: the package of release 1.3 is `build/package`) |
+| 1.3 | 62f9d8c | `make signoff SIGNOFF_RELEASE=1` |
 | 1.2 | da00d6b | `make signoff SIGNOFF_RELEASE=1` (release 1.1's two levels, then the ECO on its routed top) |
 | 1.1 | f1fc4a9 | `make signoff SIGNOFF_RELEASE=1` |
 | 1.0 | 61354b3 | `make signoff SIGNOFF_RELEASE=1` |
@@ -477,7 +577,7 @@ OpenROAD and Python 3. `make help` lists the targets.
 
 | command | what it does |
 | --- | --- |
-| `bash .ci/run` | the landing checks (the test command): lock, design and testbench checks, mutants and coverage at both levels and on release 1.4's patched sources with its faults, the unit tests and the tracker's faults, the STATUS case check, the added checks of `STATUS` bit 2 with their faults, synthesis, the spare report on the slice's placement, the slice through global placement, equivalence, early constraint checks, the floorplan and scan check, the withdrawn-shape check, the model and case checks |
+| `bash .ci/run` | the landing checks (the test command): lock, design and testbench checks, mutants and coverage at both levels, the top's faults (STATUS, `SLICE_ENABLE` and `IDENT`), the unit tests and the tracker's faults, the STATUS case check, the added checks of `STATUS` bit 2 with their faults, synthesis, the spare report on the slice's placement, the slice through global placement, equivalence, early constraint checks, the floorplan and scan check, the withdrawn-shape check, the model and case checks |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each (`SIGNOFF_RELEASE=1` applies the release bars, `SIGNOFF_RECORD=1` records the figures), the package and its read-back, and the project's own checks below |
 | `make eco-source`, `make eco-synth`, `make eco-final eco-views eco-gds`, `make equiv-eco` | the functional-ECO stage for a later change: its patches (`ECO_PATCHES`, `ECO_NEW_FILES`) applied to copies in `build/eco/src`, their synthesis, the ECO on the routed top (`ECO_START_DB`) with views and merged GDS, and its equivalence with the patched RTL |
 | `make equiv-top` | the routed top's netlist against its RTL, the slices as black boxes |
@@ -485,14 +585,17 @@ OpenROAD and Python 3. `make help` lists the targets.
 | `make status-probe` | `STATUS` against the result pieces still owed in the bench's runs |
 | `make check-status-edges`, `make check-high-half`, `make power-rule` | `STATUS` bit 2 against the interface's rule in every `clk` cycle, the router's half grants, and a power controller model that stops `clk`, each beside the locked bench; each has a fault target (`-faults`, `-fault`) that must fail |
 | `make spare-report`, `make spare-report-fault` | the spare islands of each final layout and every register's distance to each cell type, and the same with a quarter of the islands left out, which must fail |
-| `make metal-start-check`, `make metal-points`, `make metal-final metal-views metal-gds`, `make metal-wires` | release 1.4: the start's checksums, the change points of the patched synthesis, the metal revision on release 1.3's routed top with its views and GDS, and the changed wires by layer |
-| `make metal-compare`, `make mask-diff` (each with `-fault`) | the revised netlist's logic points and its merged GDS layer by layer against release 1.3's |
+| `make metal-start-check`, `make metal-points`, `make metal-final metal-views metal-gds`, `make metal-wires` | a metal revision of a released top, its inputs given as make variables (integration notes, Making a metal revision): the start's checksums, the change points of the patched synthesis, the revision on the start's routed top with its views and GDS, and the changed wires by layer |
+| `make metal-compare`, `make mask-diff` (each with `-fault`) | the revised netlist's logic points and its merged GDS layer by layer against the start's |
 | `make metal-spare-report`, `make metal-scan-shift`, `make metal-package`, `make metal-package-readback`, `make metal-paths`, `make metal-flat-timing`, `make metal-levels`, `make metal-picture` | the revised top's spares, scan shift, package and read-back, paths through the used spares on sign-off's parasitics, flat timing, levels and pictures |
 | `make spare-fixes` | three metal-only fixes worked through the islands of the routed levels, timed at SS |
 | `make technology` | the run-time copy of the kit without the withdrawn shape |
 | `make synth`, `make place`, `make final` | synthesis, placement, and the clock tree, routing, ECO, GDS and hand-off views of both levels |
 | `make scan-shift` | shift through every scan chain of the routed netlists |
-| `make flat-timing` | flat timing of both routed levels at SS, typical and FF in both modes, with port register skew and the slew at every clock pin |
+| `make flat-timing` | flat timing of both routed levels at SS, typical and FF in both modes, with port register skew, the slew at every clock pin, the clock arrival of each register group against its window and the top's hold buffers by group (`make clock-arrivals-fault` must fail) |
+| `make view-sources`, `make view-agreement` (each with `-fault`) | the slice views' parasitics against the slice's sign-off, and the top through the slice views against flat timing at every slice pin |
+| `make scan-enable-timing` (`-fault`) | every path from `scan_en` to a scan flop, clock gate or slice pin at SS against the tester's rule |
+| `make fold-diff` (`-fault`) | `rtl/` and `tb/` against release 1.4's patched sources, of which only the `IDENT` lines may differ |
 | `make scan-boundary` | every scan pin of the top and the slices timed in both modes |
 | `make mutant-proofs`, `make mutant-store-reach` | the answers to the surviving mutants |
 | `make cell-breakdown` | cells of each final layout by purpose |
