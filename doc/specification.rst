@@ -787,9 +787,10 @@ free, as in release 1.3, and no restructure of the loop in the RTL was made in t
 What shortened the loop instead is its endpoint. Its worst paths end at the head entry's data
 input, which it shares with the request input's path from the pin, and in release 1.3 four hold
 buffers of that input sat on it (about 110 ps at SS). With the skid buffers' data registers
-clocked ahead of the reference (Clock arrivals of the top), the input's hold needs fewer buffers,
-and without the fence the loop no longer appears among the top's three worst register paths at
-SS on the first full layout (its worst was +36.7 ps, in the router's half ages).
+clocked ahead of the reference (Clock arrivals of the top), the input's hold needs fewer buffers.
+At sign-off the loop is still the top's worst functional path at SS, from
+``u_router/g_port[0].u_skid.head_data[4]`` to the other port's head entry, at +41.7 ps against
++26.3 ps in release 1.3 (run r28).
 
 Spare cells
 -----------
