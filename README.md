@@ -77,7 +77,8 @@ in this release's development on run r26's build, with the same scripts (run r27
 6.000 hold (bench figures in both sign-off runs), as do the die areas, the absence of
 `fakeram_256x128`, the spare islands' reach, scan shift through every chain (`make
 scan-shift-slice`, `scan-shift-top`), the package read back within 5 ps of sign-off at every corner
-in both modes (`make package-readback`), and the landing checks (below).
+in both modes (`make package-readback`), and the landing checks: "29 passed, 0 failed" in 10 min
+5 s on a clean clone of a8e8446 with an empty home folder, the top's faults lane among them.
 
 Open, each a row of `tb/pending` with its figure (run r28, commit ecfca32, unless another is named):
 
