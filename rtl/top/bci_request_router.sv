@@ -59,6 +59,8 @@ module bci_request_router
   logic [1:0]           spare_valid;
   request_t [1:0]       spare;
   logic [1:0]           spare_stale;
+  logic [1:0]           spare_marked;
+  logic [1:0]           spare_marked_held;
   logic [1:0]           head_stale;
   logic [1:0]           head_fresh;
   logic [1:0]           pop;
@@ -80,6 +82,8 @@ module bci_request_router
       .spare_valid (spare_valid[p]),
       .spare_data  (spare[p]),
       .spare_mark  (spare_stale[p]),
+      .spare_marked_now  (spare_marked[p]),
+      .spare_marked_held (spare_marked_held[p]),
       .head_marked (head_stale[p]),
       .head_fresh  (head_fresh[p])
     );
@@ -240,19 +244,28 @@ module bci_request_router
   logic                       priority_port;
 
   // A request is checked in its first cycle in the buffer. It is dropped when its handle
-  // was not ready then, or when a last request of its handle was accepted before it.
+  // was not ready then, or when a last request of its handle was accepted before it. A last
+  // request that was itself marked to be dropped freed nothing, so it drops no later request.
+  // Marks set in the same cycle are left out of these checks, which keeps them free of loops
+  // and differs only where two last requests of one handle meet.
   logic [1:0] head_after_last;
   logic [1:0] spare_after_last;
+  logic [1:0] head_last_kept;
+  logic [1:0] spare_last_kept;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
+      head_last_kept[p] = head_valid[p] & head[p].last & ~head_stale[p];
+      spare_last_kept[p] = spare_valid[p] & spare[p].last & ~spare_marked_held[p];
+    end
+    for (int p = 0; p < 2; p++) begin
       head_after_last[p] = head_fresh[p] & (
-          (head_valid[1-p] & head[1-p].last & (head[1-p].handle == head[p].handle)) |
-          (spare_valid[1-p] & spare[1-p].last & (spare[1-p].handle == head[p].handle)));
+          (head_last_kept[1-p] & (head[1-p].handle == head[p].handle)) |
+          (spare_last_kept[1-p] & (spare[1-p].handle == head[p].handle)));
       spare_after_last[p] =
-          (head_valid[p] & head[p].last & (head[p].handle == spare[p].handle)) |
-          (head_valid[1-p] & head[1-p].last & (head[1-p].handle == spare[p].handle)) |
-          (spare_valid[1-p] & spare[1-p].last & (spare[1-p].handle == spare[p].handle));
+          (head_last_kept[p] & (head[p].handle == spare[p].handle)) |
+          (head_last_kept[1-p] & (head[1-p].handle == spare[p].handle)) |
+          (spare_last_kept[1-p] & (spare[1-p].handle == spare[p].handle));
       spare_stale[p] = ~handle_ready[spare[p].handle] | spare_after_last[p];
       lookup_ready[p] = handle_ready[head[p].handle] & ~head_stale[p] & ~head_after_last[p];
       lookup_slice[p] = handle_slice[head[p].handle];
@@ -264,14 +277,22 @@ module bci_request_router
     end
   end
 
-  // Hold a last request behind an older request of its quad on the other port. Requests
-  // behind it on its own port are younger, and two last requests of one quad do not wait
-  // for each other, so the rule cannot deadlock.
+  // Hold a last request behind an older request of its quad on the other port
+  // A request of the quad that the other port accepted after the last one is marked to be
+  // dropped, so only unmarked entries hold it. Requests behind it on its own port are younger,
+  // and two last requests of one quad do not wait for each other, so the rule cannot deadlock.
+  logic [1:0] head_kept;
+  logic [1:0] spare_kept;
+
   always_comb begin
     for (int p = 0; p < 2; p++) begin
+      head_kept[p] = head_valid[p] & lookup_ready[p] & ~head[p].last;
+      spare_kept[p] = spare_valid[p] & ~spare_marked[p] & ~spare[p].last;
+    end
+    for (int p = 0; p < 2; p++) begin
       last_blocked[p] = head[p].last & (
-          (head_valid[1-p] & ~head[1-p].last & (head[1-p].handle == head[p].handle)) |
-          (spare_valid[1-p] & ~spare[1-p].last & (spare[1-p].handle == head[p].handle)));
+          (head_kept[1-p] & (head[1-p].handle == head[p].handle)) |
+          (spare_kept[1-p] & (spare[1-p].handle == head[p].handle)));
     end
   end
 
@@ -521,9 +542,9 @@ module bci_request_router
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         go[p] & head[p].derivative |-> half_room[lookup_slice[p]]);
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        go[p] & head[p].last |-> !(head_valid[1-p] & !head[1-p].last &
+        go[p] & head[p].last |-> !(head_valid[1-p] & !drop[1-p] & !head[1-p].last &
                                    head[1-p].handle == head[p].handle) &&
-                                 !(spare_valid[1-p] & !spare[1-p].last &
+                                 !(spare_valid[1-p] & !spare_marked[1-p] & !spare[1-p].last &
                                    spare[1-p].handle == head[p].handle));
   end
 

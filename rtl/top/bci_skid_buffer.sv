@@ -15,6 +15,8 @@ module bci_skid_buffer #(
   output logic             spare_valid,
   output logic [WIDTH-1:0] spare_data,
   input  logic             spare_mark,
+  output logic             spare_marked_now,
+  output logic             spare_marked_held,
   output logic             head_marked,
   output logic             head_fresh
 );
@@ -87,9 +89,9 @@ module bci_skid_buffer #(
   // Mark a spare entry in its first cycle and carry the mark to the head
   logic spare_fresh;
   logic spare_marked;
-  logic spare_marked_now;
 
   assign spare_marked_now = spare_marked | (spare_fresh & spare_mark);
+  assign spare_marked_held = spare_marked;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
