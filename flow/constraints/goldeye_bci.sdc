@@ -149,10 +149,13 @@ set_max_delay -ignore_clock_latency $clk_period -from [get_ports {rst_n reg_rst_
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # Register crossing
-# clk and reg_clk are asynchronous. Every path between them ends at a two-stage synchronizer or
-# at data held still while the synchronized request or acknowledge is pending. Bound each to one
-# clk period and drop hold. Clock groups would cut these paths with no bound at all.
+# clk and reg_clk are asynchronous in func. Every path between them ends at a two-stage
+# synchronizer or at data held still while the synchronized request or acknowledge is pending.
+# Bound each to one clk period. Clock groups would cut these paths with no bound at all.
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks reg_clk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks reg_clk]
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+
+# Keep hold timed between the clocks in every mode. The tester pulses both together at capture, and
+# clk's tree arrives far later than reg_clk's, so a clk register could take what reg_clk launched
+# in the same pulse. Both clocks also rise at 0 in func, so func checks the same hold and the flow
+# repairs it there.
