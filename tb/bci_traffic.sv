@@ -70,6 +70,8 @@ module bci_traffic (
   localparam int POLICY_SINGLE = 4;
   localparam int POLICY_PAIR = 5;
   localparam int POLICY_TIMED = 6;
+  localparam int POLICY_LANE = 7;
+  localparam int POLICY_SCRIPT = 8;
 
   // what a port does in one cycle
   localparam int CYCLE_TRANSFER = 0;
@@ -87,6 +89,10 @@ module bci_traffic (
 
   // value beat latency of a request accepted while the block is idle
   localparam int UNCONTENDED_LATENCY = 14;
+
+  // cycles for which a request holds its slice's lane
+  localparam int PLAIN_LANE_CYCLES = 4;
+  localparam int DERIVATIVE_LANE_CYCLES = 6;
 
   // A last request that stands after a request of a quad TURN_DISTANCE or more places later keeps
   // its quad in flight while intake goes once round the handles. Hold it until TURN_HOLD cycles
@@ -146,6 +152,9 @@ module bci_traffic (
   int unsigned  random_state = 32'h1234_5678;
   int           window_start_percent = 40;
   int           window_end_percent = 90;
+  int           window_offset_cycles = 0;
+  int           window_length_cycles = 0;
+  int           quad_limit = 32'h7FFF_FFFF;
   int           timed_cycle = 0;
   bit           quads_one_at_a_time = 1'b0;
 
@@ -177,6 +186,7 @@ module bci_traffic (
   int           pairs_together = 0;
   int           pairs_apart = 0;
   int           last_requests_ahead = 0;
+  int           late_requests_accepted = 0;
   int           pass_cycles [PORTS][CYCLE_KINDS];
   int           window_cycles [PORTS][CYCLE_KINDS];
   int           slice_pass_cycles [SLICES][CYCLE_KINDS];
@@ -226,6 +236,12 @@ module bci_traffic (
   int           pair_first = 0;
   int           outstanding = 0;
   int           last_event_cycle = 0;
+  int           lane_free_cycle [SLICES];
+
+  // scripted requests: a line of the case, or a request that follows its quad's last request
+  int           script_item [2][$];
+  int           script_cycle [2][$];
+  logic [5:0]   script_fields [2][$];
 
   // STATUS model
   logic [2:0]   status_known [STATUS_HISTORY];
@@ -516,13 +532,15 @@ module bci_traffic (
       POLICY_RANDOM:   return int'(next_random() % 2);
       POLICY_SLICE:    return line_slice(line) < SLICES / 2 ? 0 : 1;
       POLICY_OVERTAKE: return line_last(line) ? 0 : 1;
+      POLICY_LANE:     return 0;
       default:         return line % 2;
     endcase
   endfunction
 
-  // Keep one list per slice where the port serves slices, and one list in case order otherwise
+  // Keep one list per slice where the port serves slices, and one list in case order otherwise. In
+  // lane order both ports take from the lists of port 0.
   function automatic int assign_list(int line);
-    return (policy == POLICY_SLICE) ? line_slice(line) : 0;
+    return (policy == POLICY_SLICE || policy == POLICY_LANE) ? line_slice(line) : 0;
   endfunction
 
   function automatic int queued_lines(int port);
@@ -571,7 +589,14 @@ module bci_traffic (
       port_item[port] = ITEM_NONE;
       port_turn[port] = 0;
       port_list[port] = 0;
+      script_item[port].delete();
+      script_cycle[port].delete();
+      script_fields[port].delete();
     end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      lane_free_cycle[slice] = 0;
+    end
+    late_requests_accepted = 0;
     latest_primitive = -1;
     lines_accepted = 0;
     lines_done = 0;
@@ -609,7 +634,7 @@ module bci_traffic (
 
   function automatic void start_pass();
     clear_traffic();
-    for (int line = 0; line < line_total; line++) begin
+    for (int line = 0; line < line_total && policy != POLICY_SCRIPT; line++) begin
       int port = assign_port(line);
       port_queue[port][assign_list(line)].push_back(line);
     end
@@ -622,6 +647,36 @@ module bci_traffic (
 
   function automatic void queue_drop(int port);
     port_queue[port][0].push_front(ITEM_DROP);
+  endfunction
+
+  // Schedule a line of the case on a port, to be presented from a cycle on
+  function automatic void script_line(int port, int line, int from_cycle);
+    script_item[port].push_back(line);
+    script_cycle[port].push_back(from_cycle);
+    script_fields[port].push_back(6'd0);
+  endfunction
+
+  // Schedule a request for a quad's handle after the quad's last request, which must be dropped
+  function automatic void script_late(int port, int quad, int component, bit derivative, bit last, int from_cycle);
+    script_item[port].push_back(-1 - quad);
+    script_cycle[port].push_back(from_cycle);
+    script_fields[port].push_back({last, derivative, 4'(component)});
+  endfunction
+
+  function automatic bit script_empty();
+    return script_item[0].size() == 0 && script_item[1].size() == 0 && !port_active[0] && !port_active[1];
+  endfunction
+
+  // A drop counts as settled once it is retired and its settling time has passed
+  function automatic bit drops_settled();
+    for (int port = 0; port < 2; port++) begin
+      foreach (port_fifo_item[port][index]) begin
+        if (port_fifo_item[port][index] < 0) begin
+          return 1'b0;
+        end
+      end
+    end
+    return cycle > drops_settle_cycle;
   endfunction
 
   function automatic bit pass_done();
@@ -775,9 +830,8 @@ module bci_traffic (
     return 1'b1;
   endfunction
 
-  // Present the next line of a list
-  function automatic void present_line(int port, int list);
-    int item = port_queue[port][list].pop_front();
+  // Present a line
+  function automatic void present_line(int port, int item);
     int quad = line_quad(item);
     int tag = take_tag(item);
     line_tag[item] = tag;
@@ -792,10 +846,100 @@ module bci_traffic (
     end
   endfunction
 
+  // Present a request for the handle of a quad whose last request was accepted
+  function automatic void present_late(int port, int quad, logic [5:0] fields);
+    int handle = quad_handle[quad];
+    int tag = take_tag(TAG_DROPPED);
+    drop_pending[handle]++;
+    port_item[port] = ITEM_DROP;
+    port_handle[port] = handle;
+    port_word[port] = {tag[11:0], fields[5], fields[4], fields[3:0], handle[5:0]};
+    port_active[port] = 1'b1;
+  endfunction
+
+  // Give the slice of the line that a port presents, or -1
+  function automatic int presented_slice(int port);
+    if (!port_active[port] || port_item[port] < 0) begin
+      return -1;
+    end
+    return line_slice(port_item[port]);
+  endfunction
+
+  // Lane order: offer a slice its next request once the lane of its previous request is free, so that
+  // no request waits at the head of a port for a busy lane. Among the slices that may take one, the
+  // slice whose next request is of the oldest quad goes first, on either port.
+  function automatic void choose_lane_request(int port);
+    int chosen = -1;
+    int wait_kind = CYCLE_EMPTY;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      int kind;
+      if (port_queue[0][slice].size() == 0) begin
+        continue;
+      end
+      if (presented_slice(1 - port) == slice || cycle < lane_free_cycle[slice]) begin
+        kind = CYCLE_BENCH;
+      end else begin
+        kind = line_wait(port_queue[0][slice][0]);
+      end
+      if (kind == CYCLE_TRANSFER) begin
+        if (chosen < 0 || line_quad(port_queue[0][slice][0]) < line_quad(port_queue[0][chosen][0])) begin
+          chosen = slice;
+        end
+      end else if (kind < wait_kind) begin
+        wait_kind = kind;
+      end
+    end
+    if (chosen < 0) begin
+      port_idle_kind[port] = wait_kind;
+      return;
+    end
+    present_line(port, port_queue[0][chosen].pop_front());
+    port_list[port] = chosen;
+  endfunction
+
+  // Scripted order: each item from its cycle on, in the order given for its port
+  function automatic void choose_script_request(int port);
+    int item;
+    port_idle_kind[port] = CYCLE_BENCH;
+    if (script_item[port].size() == 0) begin
+      port_idle_kind[port] = CYCLE_EMPTY;
+      return;
+    end
+    if (cycle < script_cycle[port][0]) begin
+      return;
+    end
+    item = script_item[port][0];
+    if (item >= 0) begin
+      int kind = line_rule_wait(item);
+      if (kind != CYCLE_TRANSFER) begin
+        port_idle_kind[port] = kind;
+        return;
+      end
+      present_line(port, item);
+    end else begin
+      if (line_state[quad_last_line[-1 - item]] < LINE_ACCEPTED) begin
+        port_idle_kind[port] = CYCLE_EARLIER;
+        return;
+      end
+      present_late(port, -1 - item, script_fields[port][0]);
+    end
+    void'(script_item[port].pop_front());
+    void'(script_cycle[port].pop_front());
+    void'(script_fields[port].pop_front());
+  endfunction
+
   // Choose what a request port presents
   function automatic void choose_request(int port);
     int wait_kind = CYCLE_BENCH;
     if (port_active[port]) begin
+      return;
+    end
+    if (policy == POLICY_LANE) begin
+      choose_lane_request(port);
+      return;
+    end
+    if (policy == POLICY_SCRIPT) begin
+      choose_script_request(port);
       return;
     end
     port_idle_kind[port] = CYCLE_BENCH;
@@ -819,7 +963,7 @@ module bci_traffic (
       end else begin
         kind = line_wait(port_queue[port][list][0]);
         if (kind == CYCLE_TRANSFER) begin
-          present_line(port, list);
+          present_line(port, port_queue[port][list].pop_front());
         end
       end
       if (kind == CYCLE_TRANSFER) begin
@@ -853,18 +997,23 @@ module bci_traffic (
     return slice < SLICES / 2 ? 0 : 1;
   endfunction
 
+  // Give the port whose lists hold a slice's lines
+  function automatic int slice_queue_port(int slice);
+    return policy == POLICY_LANE ? 0 : slice_port(slice);
+  endfunction
+
   function automatic void count_slice_cycles();
     logic ready [2];
     ready[0] = vary0_ready;
     ready[1] = vary1_ready;
-    if (policy != POLICY_SLICE) begin
+    if (policy != POLICY_SLICE && policy != POLICY_LANE) begin
       return;
     end
     for (int slice = 0; slice < SLICES; slice++) begin
-      int port = slice_port(slice);
+      int port = slice_queue_port(slice);
       int kind;
-      if (port_active[port] && port_item[port] >= 0 && port_list[port] == slice) begin
-        kind = (ready[port] === 1'b1) ? CYCLE_TRANSFER : CYCLE_READY_LOW;
+      if (presented_slice(0) == slice || presented_slice(1) == slice) begin
+        kind = (ready[presented_slice(0) == slice ? 0 : 1] === 1'b1) ? CYCLE_TRANSFER : CYCLE_READY_LOW;
       end else if (port_queue[port][slice].size() == 0) begin
         kind = CYCLE_EMPTY;
       end else begin
@@ -898,6 +1047,17 @@ module bci_traffic (
                  counts[CYCLE_BENCH], counts[CYCLE_EMPTY]);
       end
     end
+    if (policy == POLICY_LANE) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int kind = 0; kind < CYCLE_KINDS; kind++) begin
+          counts[kind] = window ? slice_window_cycles[slice][kind] : slice_pass_cycles[slice][kind];
+        end
+        $display("%s: slice %0d on both request ports: %0d transfers, %0d with its port's ready low, %0d waiting for an announcement, %0d for the earlier requests of a quad, %0d for its lane or a port, %0d with nothing left",
+                 label, slice, counts[CYCLE_TRANSFER], counts[CYCLE_READY_LOW], counts[CYCLE_ANNOUNCEMENT],
+                 counts[CYCLE_EARLIER], counts[CYCLE_BENCH], counts[CYCLE_EMPTY]);
+      end
+      return;
+    end
     if (policy != POLICY_SLICE) begin
       return;
     end
@@ -916,7 +1076,7 @@ module bci_traffic (
   function automatic int slices_with_lines();
     int total = 0;
     for (int slice = 0; slice < SLICES; slice++) begin
-      if (port_queue[slice_port(slice)][slice].size() > 0) begin
+      if (port_queue[slice_queue_port(slice)][slice].size() > 0) begin
         total++;
       end
     end
@@ -936,12 +1096,19 @@ module bci_traffic (
       drop_accept_cycles[port].push_back(cycle);
       dropped_tags.push_back(int'(port_word[port][23:12]));
       dropped_tag_cycles.push_back(cycle);
+      if (policy == POLICY_SCRIPT) begin
+        late_requests_accepted++;
+        $display("cycle %0d: port %0d accepts a request for handle %0d after its last request (component %0d%s%s)",
+                 cycle, port, port_handle[port], port_word[port][9:6],
+                 select_text(port_word[port][10], ", derivative", ""), select_text(port_word[port][11], ", last", ""));
+      end
       return;
     end
     begin
       int quad = line_quad(item);
       line_state[item] = LINE_ACCEPTED;
       line_accept_cycle[item] = cycle;
+      lane_free_cycle[line_slice(item)] = cycle + (line_derivative(item) ? DERIVATIVE_LANE_CYCLES : PLAIN_LANE_CYCLES);
       lines_accepted++;
       requests_since_reset++;
       flight_change[(cycle + FLIGHT_START) % STATUS_HISTORY]++;
@@ -1214,7 +1381,7 @@ module bci_traffic (
     if (hold_quads || (quads_one_at_a_time && quads_open > 0)) begin
       return;
     end
-    if (quad_next < quad_total && !(quad_gap_percent > 0 && chance(quad_gap_percent))) begin
+    if (quad_next < quad_total && quad_next < quad_limit && !(quad_gap_percent > 0 && chance(quad_gap_percent))) begin
       int handle = quads_since_reset % HANDLES;
       if (drop_pending[handle] == 0) begin
         quad_active = 1'b1;
@@ -1261,13 +1428,28 @@ module bci_traffic (
     return word;
   endfunction
 
-  // Steady-state window, by completed requests, from the cycle after its start to its end
+  // Steady-state window, by completed requests or by cycles from the start of the pass, from the cycle
+  // after its start to its end
+  function automatic bit window_opens();
+    if (window_length_cycles > 0) begin
+      return pass_active && cycle >= pass_start_cycle + window_offset_cycles;
+    end
+    return lines_done * 100 >= line_total * window_start_percent;
+  endfunction
+
+  function automatic bit window_closes();
+    if (window_length_cycles > 0) begin
+      return window_start_cycle >= 0 && cycle >= window_start_cycle + window_length_cycles;
+    end
+    return lines_done * 100 >= line_total * window_end_percent;
+  endfunction
+
   function automatic void track_window();
-    if (window_start_cycle < 0 && lines_done * 100 >= line_total * window_start_percent) begin
+    if (window_start_cycle < 0 && window_opens()) begin
       window_start_cycle = cycle;
       window_start_requests = lines_done;
     end
-    if (window_end_cycle < 0 && lines_done * 100 >= line_total * window_end_percent) begin
+    if (window_end_cycle < 0 && window_closes()) begin
       window_end_cycle = cycle;
       window_end_requests = lines_done;
       window_end_slices = slices_with_lines();

@@ -38,6 +38,18 @@ module goldeye_bci_tb;
   localparam int FIRST_SET_OFFSET = 3;
   localparam int LAST_SET_OFFSET = 17;
 
+  // Four requests a quad: rates over 3,000 cycles after 1,000 cycles of start
+  localparam int FOUR_REQUEST_START_CYCLES = 1000;
+  localparam int FOUR_REQUEST_WINDOW_CYCLES = 3000;
+
+  // Requests after their quad's last request. The first variant starts no earlier than cycle 71 after
+  // time 0, where release 1.5 was seen to stop both request ports. A variant fails when a request
+  // still has no result LAST_ORDER_LIMIT cycles after its last planned request.
+  localparam int MAX_SCHEDULE = 1024;
+  localparam int LAST_ORDER_FIRST_CYCLE = 71;
+  localparam int LAST_ORDER_LIMIT = 200;
+  localparam int ANNOUNCE_LIMIT = 400;
+
   // clocks and resets
   logic         clk = 1'b0;
   logic         reg_clk = 1'b0;
@@ -118,6 +130,10 @@ module goldeye_bci_tb;
   int           beat_watch_most = 0;
   int           beat_watch_excess = 0;
   int           value_beat_history [SLICE_REQUEST_CYCLES] = '{0, 0, 0, 0};
+
+  // schedule of the last_order case
+  logic [47:0]  schedule_words [MAX_SCHEDULE];
+  int           schedule_total = 0;
 
   goldeye_bci dut (
     .clk               (clk),
@@ -756,6 +772,7 @@ module goldeye_bci_tb;
     $display("FIGURE pixel_components_per_cycle %0.3f", 4.0 * real'(requests) / real'(cycles));
     $display("FIGURE workload_window_start_ns %0.1f", u_traffic.window_start_cycle * period_ns);
     $display("FIGURE workload_window_end_ns %0.1f", u_traffic.window_end_cycle * period_ns);
+    run_four_request(1'b0);
   endtask
 
   task automatic run_derivative();
@@ -771,6 +788,37 @@ module goldeye_bci_tb;
       return;
     end
     $display("FIGURE derivative_cycles_per_request %0.3f", 8.0 * real'(cycles) / real'(requests));
+    run_four_request(1'b1);
+  endtask
+
+  // Send four-quad primitives with four requests a quad, giving each slice its next request on either
+  // port as its lane frees, and measure over a window of fixed cycles from the start of the pass
+  task automatic run_four_request(input bit derivative);
+    int cycles;
+    int requests;
+    load(derivative ? "four_request/derivative" : "four_request/plain");
+    u_traffic.policy = u_traffic.POLICY_LANE;
+    u_traffic.window_offset_cycles = FOUR_REQUEST_START_CYCLES;
+    u_traffic.window_length_cycles = FOUR_REQUEST_WINDOW_CYCLES;
+    run_pass();
+    check_window(cycles, requests);
+    u_traffic.window_length_cycles = 0;
+    if (cycles <= 0 || requests <= 0) begin
+      return;
+    end
+    if (cycles != FOUR_REQUEST_WINDOW_CYCLES) begin
+      fail($sformatf("the four-request window holds %0d cycles, expected %0d", cycles, FOUR_REQUEST_WINDOW_CYCLES));
+    end
+    if (derivative) begin
+      $display("FIGURE four_request_derivative_cycles_per_request %0.3f", 8.0 * real'(cycles) / real'(requests));
+    end else begin
+      $display("FIGURE four_request_pixel_components_per_cycle %0.3f", 4.0 * real'(requests) / real'(cycles));
+    end
+  endtask
+
+  task automatic run_four_request_both();
+    run_four_request(1'b0);
+    run_four_request(1'b1);
   endtask
 
   task automatic run_latency();
@@ -898,6 +946,243 @@ module goldeye_bci_tb;
     check_quiet_registers(32'h2);
     write_register(ADDRESS_DROP_COUNT, 32'd0);
     u_registers.read_check(ADDRESS_DROP_COUNT, 32'd0, "DROP_COUNT cleared after saturation");
+
+    // Run the requests after their quad's last request here as well, since the bench has at most twelve runs
+    run_last_order();
+  endtask
+
+  // Requests after their quad's last request
+
+  function automatic int schedule_variant(int entry);
+    return int'(schedule_words[entry][47:40]);
+  endfunction
+
+  function automatic int schedule_item(int entry);
+    return int'(schedule_words[entry][39:24]);
+  endfunction
+
+  function automatic int schedule_offset(int entry);
+    return int'(schedule_words[entry][23:16]);
+  endfunction
+
+  function automatic bit schedule_late(int entry);
+    return schedule_words[entry][11];
+  endfunction
+
+  function automatic int schedule_port(int entry);
+    return int'(schedule_words[entry][10]);
+  endfunction
+
+  // Give the quad that an entry names
+  function automatic int schedule_quad(int entry);
+    return schedule_late(entry) ? schedule_item(entry) : u_traffic.line_quad(schedule_item(entry));
+  endfunction
+
+  // Read the schedule of a case: the number of entries, then one entry a line
+  function automatic bit load_schedule(string name);
+    string path = $sformatf("tests/cases/%s/schedule.hex", name);
+    if (!u_traffic.file_exists(path)) begin
+      fail($sformatf("schedule %s cannot be opened", path));
+      return 1'b0;
+    end
+    foreach (schedule_words[entry]) begin
+      schedule_words[entry] = '0;
+    end
+    $readmemh(path, schedule_words);
+    schedule_total = int'(schedule_words[0]);
+    if (schedule_total <= 0 || schedule_total >= MAX_SCHEDULE) begin
+      fail($sformatf("schedule %s holds %0d entries, outside 1 to %0d", path, schedule_total, MAX_SCHEDULE - 1));
+      return 1'b0;
+    end
+    for (int entry = 0; entry < schedule_total; entry++) begin
+      schedule_words[entry] = schedule_words[entry + 1];
+      if ((schedule_late(entry) && schedule_item(entry) >= u_traffic.quad_total) ||
+          (!schedule_late(entry) && schedule_item(entry) >= u_traffic.line_total)) begin
+        fail($sformatf("schedule entry %0d (%012h) names no quad or line of case %s", entry, schedule_words[entry], name));
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic string line_progress(int line);
+    case (u_traffic.line_state[line])
+      u_traffic.LINE_QUEUED:    return "was never presented";
+      u_traffic.LINE_PRESENTED: return "was presented and not accepted";
+      u_traffic.LINE_ACCEPTED:  return $sformatf("was accepted in cycle %0d and has no value beat",
+                                                 u_traffic.line_accept_cycle[line]);
+      u_traffic.LINE_VALUE:     return $sformatf("was accepted in cycle %0d and has no derivative half",
+                                                 u_traffic.line_accept_cycle[line]);
+      default:                  return "is done";
+    endcase
+  endfunction
+
+  // Report a variant whose requests stopped: every request without its result, and DROP_COUNT, which
+  // must count each late request, since a dropped request never holds its port
+  task automatic report_stalled_variant(input int variant, input int first, input int last);
+    logic [31:0] status;
+    fail($sformatf("watchdog: variant %0d still has requests without results %0d cycles after its last planned request",
+                   variant, LAST_ORDER_LIMIT));
+    $display("cycle %0d: vary0_ready %b, vary1_ready %b, %0d late requests accepted", u_traffic.cycle, vary0_ready,
+             vary1_ready, u_traffic.late_requests_accepted);
+    for (int entry = first; entry < last; entry++) begin
+      int line = schedule_item(entry);
+      if (!schedule_late(entry) && u_traffic.line_state[line] != u_traffic.LINE_DONE) begin
+        fail($sformatf("variant %0d: %s on port %0d %s", variant, u_traffic.describe_line(line),
+                       schedule_port(entry), line_progress(line)));
+      end
+    end
+    check_register(ADDRESS_DROP_COUNT, "DROP_COUNT with requests stopped behind a late request");
+    u_registers.read(ADDRESS_STATUS, status);
+    $display("cycle %0d: STATUS reads %08h", u_traffic.cycle, status);
+    u_traffic.dump_state();
+  endtask
+
+  // A last request may leave only once its quad's earlier request has left and that request's lane is
+  // free. In these variants nothing else holds it, so its value beat comes no later than the earlier
+  // request's value beat plus that lane time, or 14 cycles after its acceptance.
+  function automatic void check_last_dispatch(int variant, int first, int last);
+    for (int entry = first; entry < last; entry++) begin
+      int line = schedule_item(entry);
+      int earlier = -1;
+      int bound;
+      if (schedule_late(entry) || !u_traffic.line_last(line)) begin
+        continue;
+      end
+      for (int other = first; other < last; other++) begin
+        int candidate = schedule_item(other);
+        if (!schedule_late(other) && candidate != line &&
+            u_traffic.line_quad(candidate) == u_traffic.line_quad(line) &&
+            (earlier < 0 || u_traffic.line_value_cycle[candidate] > u_traffic.line_value_cycle[earlier])) begin
+          earlier = candidate;
+        end
+      end
+      if (earlier < 0) begin
+        continue;
+      end
+      bound = u_traffic.line_value_cycle[earlier] +
+              (u_traffic.line_derivative(earlier) ? u_traffic.DERIVATIVE_LANE_CYCLES : u_traffic.PLAIN_LANE_CYCLES);
+      if (u_traffic.line_accept_cycle[line] + u_traffic.UNCONTENDED_LATENCY > bound) begin
+        bound = u_traffic.line_accept_cycle[line] + u_traffic.UNCONTENDED_LATENCY;
+      end
+      if (u_traffic.line_value_cycle[line] > bound) begin
+        fail($sformatf("variant %0d: value beat of %s in cycle %0d, after cycle %0d, by which the value beat of line %0d in cycle %0d lets it come",
+                       variant, u_traffic.describe_line(line), u_traffic.line_value_cycle[line], bound, earlier,
+                       u_traffic.line_value_cycle[earlier]));
+      end
+    end
+  endfunction
+
+  // Present the entries of one variant from its start cycle, once its quads are announced
+  task automatic run_order_variant(input int first, input int last);
+    int variant = schedule_variant(first);
+    int newest_quad = 0;
+    int start_cycle;
+    int final_cycle;
+    int waited = 0;
+    bit done = 1'b0;
+
+    // Release the variant's quads and wait for their announcements
+    for (int entry = first; entry < last; entry++) begin
+      if (schedule_quad(entry) > newest_quad) begin
+        newest_quad = schedule_quad(entry);
+      end
+    end
+    u_traffic.quad_limit = newest_quad + 1;
+    while (u_traffic.quads_announced <= newest_quad) begin
+      @(posedge clk);
+      if (++waited > ANNOUNCE_LIMIT) begin
+        fail($sformatf("variant %0d: only %0d of its quads up to %0d were announced within %0d cycles", variant,
+                       u_traffic.quads_announced, newest_quad, ANNOUNCE_LIMIT));
+        u_traffic.dump_state();
+        finish_run();
+      end
+    end
+
+    // Schedule its requests
+    start_cycle = u_traffic.cycle + 2;
+    if (start_cycle < LAST_ORDER_FIRST_CYCLE) begin
+      start_cycle = LAST_ORDER_FIRST_CYCLE;
+    end
+    final_cycle = start_cycle;
+    for (int entry = first; entry < last; entry++) begin
+      int at_cycle = start_cycle + schedule_offset(entry);
+      if (schedule_late(entry)) begin
+        logic [47:0] word = schedule_words[entry];
+        u_traffic.script_late(schedule_port(entry), schedule_item(entry), int'(word[3:0]), word[9], word[8], at_cycle);
+      end else begin
+        u_traffic.script_line(schedule_port(entry), schedule_item(entry), at_cycle);
+      end
+      if (at_cycle > final_cycle) begin
+        final_cycle = at_cycle;
+      end
+    end
+
+    // Wait for every result
+    while (!done) begin
+      @(posedge clk);
+      done = u_traffic.script_empty();
+      for (int entry = first; entry < last && done; entry++) begin
+        done = schedule_late(entry) || u_traffic.line_state[schedule_item(entry)] == u_traffic.LINE_DONE;
+      end
+      if (!done && u_traffic.cycle > final_cycle + LAST_ORDER_LIMIT) begin
+        report_stalled_variant(variant, first, last);
+        finish_run();
+      end
+    end
+    for (int entry = first; entry < last; entry++) begin
+      int line = schedule_item(entry);
+      if (!schedule_late(entry)) begin
+        $display("cycle %0d: variant %0d: %s on port %0d, planned for cycle %0d, accepted in %0d, value beat in %0d, done in %0d",
+                 u_traffic.cycle, variant, u_traffic.describe_line(line), schedule_port(entry),
+                 start_cycle + schedule_offset(entry), u_traffic.line_accept_cycle[line],
+                 u_traffic.line_value_cycle[line], u_traffic.line_done_cycle[line]);
+      end
+    end
+    check_last_dispatch(variant, first, last);
+
+    // Read DROP_COUNT once the late requests are settled
+    waited = 0;
+    while (!u_traffic.drops_settled()) begin
+      @(posedge clk);
+      if (++waited > LAST_ORDER_LIMIT) begin
+        fail($sformatf("variant %0d: a late request was not retired within %0d cycles of the last result", variant,
+                       LAST_ORDER_LIMIT));
+        break;
+      end
+    end
+    check_register(ADDRESS_DROP_COUNT, $sformatf("DROP_COUNT after variant %0d", variant));
+  endtask
+
+  // Present each variant of the sequence that stopped both request ports of release 1.5, one variant
+  // at a time with the block otherwise idle
+  task automatic run_last_order();
+    int first = 0;
+    int variants = 0;
+    int late_before = u_traffic.drops_accepted;
+    load("last_order");
+    if (!load_schedule("last_order")) begin
+      return;
+    end
+    u_traffic.policy = u_traffic.POLICY_SCRIPT;
+    u_traffic.quad_limit = 0;
+    @(posedge clk);
+    u_traffic.start_pass();
+    while (first < schedule_total) begin
+      int last = first;
+      while (last < schedule_total && schedule_variant(last) == schedule_variant(first)) begin
+        last++;
+      end
+      run_order_variant(first, last);
+      variants++;
+      first = last;
+    end
+    u_traffic.quad_limit = 32'h7FFF_FFFF;
+    wait_pass();
+    $display("cycle %0d: %0d variants done, %0d late requests dropped", u_traffic.cycle, variants,
+             u_traffic.drops_accepted - late_before);
+    check_quiet_registers(32'h2);
+    u_traffic.policy = u_traffic.POLICY_ALTERNATE;
   endtask
 
   task automatic run_registers();
@@ -1529,8 +1814,9 @@ module goldeye_bci_tb;
     u_registers.random_state = 32'h2545_F491 ^ 32'(seed * 32'hC2B2_AE35);
     status_random = 32'h6A09_E667 ^ 32'(seed * 32'h9E37_79B9);
     case (test_name)
-      "workload":   watchdog_cycles = 12000;
-      "derivative": watchdog_cycles = 10000;
+      "workload":   watchdog_cycles = 25000;
+      "derivative": watchdog_cycles = 22000;
+      "four_request": watchdog_cycles = 20000;
       "large":      watchdog_cycles = 30000;
       "mixed":      watchdog_cycles = 20000;
       "drop":       watchdog_cycles = 60000;
@@ -1559,6 +1845,8 @@ module goldeye_bci_tb;
       "status":     run_status();
       "revision":   run_revision();
       "resets":     run_resets();
+      "four_request": run_four_request_both();
+      "last_order": run_last_order();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
