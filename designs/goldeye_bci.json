@@ -67,18 +67,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +ident=42434903",
-      "+test=derivative +ident=42434903",
-      "+test=latency +ident=42434903",
-      "+test=special +ident=42434903",
-      "+test=large +ident=42434903",
-      "+test=warp +ident=42434903",
-      "+test=overtake +ident=42434903",
-      "+test=empty +ident=42434903",
-      "+test=mixed +ident=42434903",
-      "+test=drop +ident=42434903",
-      "+test=registers +ident=42434903",
-      "+test=resets +ident=42434903"
+      "+test=workload +ident=42434904",
+      "+test=derivative +ident=42434904",
+      "+test=latency +ident=42434904",
+      "+test=special +ident=42434904",
+      "+test=large +ident=42434904",
+      "+test=warp +ident=42434904",
+      "+test=overtake +ident=42434904",
+      "+test=empty +ident=42434904",
+      "+test=mixed +ident=42434904",
+      "+test=drop +ident=42434904",
+      "+test=registers +ident=42434904",
+      "+test=resets +ident=42434904"
     ]
   },
   "spec": "doc/specification.rst",

@@ -5,7 +5,7 @@ package bci_pkg;
 `ifdef BCI_QUADS_IN_FLIGHT
   localparam int QUADS_IN_FLIGHT = `BCI_QUADS_IN_FLIGHT;
 `else
-  localparam int QUADS_IN_FLIGHT = 2;
+  localparam int QUADS_IN_FLIGHT = 4;
 `endif
   localparam int SLICE_COUNT = 8;
   localparam int SLOTS_PER_SLICE = 32;
@@ -54,6 +54,6 @@ package bci_pkg;
   localparam logic [7:0] REG_QUAD_COUNT = 8'h13;
   localparam logic [7:0] REG_REQUEST_COUNT = 8'h14;
   // bits 7:0 number the block's layouts in release order, metal revisions included
-  localparam logic [31:0] IDENT_VALUE = 32'h4243_4903;
+  localparam logic [31:0] IDENT_VALUE = 32'h4243_4904;
 
 endpackage
