@@ -56,6 +56,18 @@ goldeye_bci_PORT_GATE_LEAD := 30
 goldeye_bci_PORT_GATE_REACH := 60
 goldeye_bci_PORT_GATE_WIRE := 0.3
 
+# Second clock of each level whose tree is delayed, by a chain of DELAYED_CLOCK_CELL at its root,
+# to the mean arrival of clk at the registers that DELAYED_CLOCK_TARGET matches, plus
+# DELAYED_CLOCK_LAG ps at SS
+bci_slice_DELAYED_CLOCK :=
+bci_slice_DELAYED_CLOCK_TARGET :=
+bci_slice_DELAYED_CLOCK_CELL :=
+bci_slice_DELAYED_CLOCK_LAG :=
+goldeye_bci_DELAYED_CLOCK := reg_clk
+goldeye_bci_DELAYED_CLOCK_TARGET := u_registers/u_clk_registers*
+goldeye_bci_DELAYED_CLOCK_CELL := BUFx4_ASAP7_75t_L
+goldeye_bci_DELAYED_CLOCK_LAG := 0
+
 # Planned clock trunk of each level, in flow/cts, or empty for the tree builder's own
 # The top's planned trunk lost to the tree builder's tree (run r09), so neither level uses one.
 bci_slice_CLOCK_TRUNK :=
@@ -87,6 +99,8 @@ layout_settings = $(foreach name,NETLIST LEFS LIBS CORE_UTILIZATION MIN_ROUTING_
 late_settings = $(call layout_settings,$(1)) 'CTS_ARGS=$($(1)_CTS_ARGS)' \
   'CLOCK_TRUNK=$($(1)_CLOCK_TRUNK)' 'PORT_GATE_LEAD=$($(1)_PORT_GATE_LEAD)' \
   'PORT_GATE_REACH=$($(1)_PORT_GATE_REACH)' 'PORT_GATE_WIRE=$($(1)_PORT_GATE_WIRE)' \
+  'DELAYED_CLOCK=$($(1)_DELAYED_CLOCK)' 'DELAYED_CLOCK_TARGET=$($(1)_DELAYED_CLOCK_TARGET)' \
+  'DELAYED_CLOCK_CELL=$($(1)_DELAYED_CLOCK_CELL)' 'DELAYED_CLOCK_LAG=$($(1)_DELAYED_CLOCK_LAG)' \
   'SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN)' 'HOLD_SLACK_MARGIN=$($(1)_HOLD_SLACK_MARGIN)' \
   'ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)'
 
@@ -99,6 +113,8 @@ layout_env = DESIGN_NAME=$(1) PLATFORM_DIR=$(PLATFORM_DIR) PLACE_SITE=asap7sc7p5
   PORT_SETUP_MARGIN='$($(1)_PORT_SETUP_MARGIN)' PORT_HOLD_MARGIN='$($(1)_PORT_HOLD_MARGIN)' \
   CTS_ARGS='$($(1)_CTS_ARGS)' CLOCK_TRUNK='$($(1)_CLOCK_TRUNK)' PORT_GATE_LEAD='$($(1)_PORT_GATE_LEAD)' \
   PORT_GATE_REACH='$($(1)_PORT_GATE_REACH)' PORT_GATE_WIRE='$($(1)_PORT_GATE_WIRE)' \
+  DELAYED_CLOCK='$($(1)_DELAYED_CLOCK)' DELAYED_CLOCK_TARGET='$($(1)_DELAYED_CLOCK_TARGET)' \
+  DELAYED_CLOCK_CELL='$($(1)_DELAYED_CLOCK_CELL)' DELAYED_CLOCK_LAG='$($(1)_DELAYED_CLOCK_LAG)' \
   REPAIR_SETTINGS_TCL=$(REPAIR_SETTINGS_TCL) \
   SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) \
   HOLD_SLACK_MARGIN=$($(1)_HOLD_SLACK_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \

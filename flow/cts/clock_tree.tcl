@@ -162,11 +162,36 @@ estimate_parasitics -placement
 # the mean arrival, so each picosecond that they are clocked early is hold that no buffer pays for
 # (Goldeye-BCI specification, Clock arrivals of the top). Each skid buffer's clock gate is moved
 # to the net of the free tree within PORT_GATE_REACH whose arrival, less its wire at
-# PORT_GATE_WIRE ps/um, leads the gate's own by closest to PORT_GATE_LEAD at SS. One level up
-# the tree gave a lead of about 50 ps after routing (run r27), beyond sign-off's window for port
-# registers, so the choice takes any net of the tree and not only the gate's ancestors. The gates
-# move one at a time, each on arrivals timed after the moves before it, since a moved gate loads
-# the net that it joins.
+# PORT_GATE_WIRE ps/um, brings the gate's registers closest to PORT_GATE_LEAD ahead of the mean
+# arrival of clk's registers at SS. One level up the tree gave a lead of about 50 ps after routing
+# (run r27), beyond sign-off's window for port registers, so the choice takes any net of the tree
+# and not only the gate's ancestors. A lead counted from the gate's own arrival left a request
+# port's registers 80 ps behind the mean where the tree clocked that gate late (run r29). The
+# gates move one at a time, each on arrivals timed after the moves before it, since a moved gate
+# loads the net that it joins.
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc clock_sinks {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend pins {*}[clock_sinks [[$inst findITerm Y] getNet]]
+    } elseif {[string match *DFF* $master] || [string match SDF* $master]} {
+      lappend pins [get_pins [$inst getName]/CLK]
+    }
+  }
+  return $pins
+}
+
 proc tree_nets {block} {
   set nets {}
   foreach net [$block getNets] {
@@ -189,6 +214,12 @@ if {$::env(PORT_GATE_LEAD) ne ""} {
     if {![regexp {^(u_router/g_port[^.]*\.u_skid|u_intake/u_skid|u_steering/u_skid)\.} $name]} continue
     set clock_pin [$gate findITerm CLK]
     set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+    set registers [clock_sinks [[$gate findITerm GCLK] getNet]]
+    if {![llength $registers]} {
+      error "clock_tree: no register behind $name"
+    }
+    set mean [mean_arrival [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins]]
+    set wanted [expr {[mean_arrival $registers] - $mean + $::env(PORT_GATE_LEAD)}]
     lassign [$gate getLocation] gate_x gate_y
     set best ""
     set best_error 1e30
@@ -199,7 +230,7 @@ if {$::env(PORT_GATE_LEAD) ne ""} {
       if {$distance > $reach} continue
       set lead [expr {$arrival - [get_property [get_pins [$driver getName]/Y] arrival_max_rise] \
         - $::env(PORT_GATE_WIRE) * $distance / $micron}]
-      set error [expr {abs($lead - $::env(PORT_GATE_LEAD))}]
+      set error [expr {abs($lead - $wanted)}]
       if {$error < $best_error} {
         set best_error $error
         set best [list $net $driver $lead $distance]
@@ -212,9 +243,67 @@ if {$::env(PORT_GATE_LEAD) ne ""} {
     $clock_pin disconnect
     $clock_pin connect $net
     estimate_parasitics -placement
-    puts [format "clock_tree: %s clocked from %s, %.1f um away, %.1f ps ahead" $name [$driver getName] \
-      [expr {$distance / double($micron)}] $lead]
+    puts [format "clock_tree: %s clocked from %s, %.1f um away, %.1f ps earlier, registers %.1f ps ahead of the mean" \
+      $name [$driver getName] [expr {$distance / double($micron)}] $lead \
+      [expr {$mean - [mean_arrival $registers]}]]
   }
+}
+
+# Delay a second clock's tree to the first's arrival at the registers that it feeds
+# The tester pulses clk and reg_clk together at capture, and clk's tree is several times deeper
+# than reg_clk's. Left so, every path from a reg_clk register into the clk registers of the
+# register crossing missed hold by up to 270 ps, and hold repair spent about 3,800 buffers on them
+# and still missed (run r29). A chain of buffers at the root of DELAYED_CLOCK brings its mean
+# arrival at SS to the mean arrival at the registers that DELAYED_CLOCK_TARGET names, plus
+# DELAYED_CLOCK_LAG ps, and hold repair then only trims. The port budgets of DELAYED_CLOCK count
+# from its mean arrival, so they move with it.
+if {$::env(DELAYED_CLOCK) ne ""} {
+  set delayed_clock $::env(DELAYED_CLOCK)
+  set target_pins {}
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    if {[string match $::env(DELAYED_CLOCK_TARGET) [get_full_name $pin]]} {
+      lappend target_pins $pin
+    }
+  }
+  if {![llength $target_pins]} {
+    error "clock_tree: no clk register matches $::env(DELAYED_CLOCK_TARGET)"
+  }
+  set delayed_pins [all_registers -clock [get_clocks $delayed_clock] -clock_pins]
+  set delay_master [[ord::get_db] findMaster $::env(DELAYED_CLOCK_CELL)]
+  set port [$block findBTerm $delayed_clock]
+  set port_net [$port getNet]
+  lassign [$port getFirstPinLocation] found port_x port_y
+  set target [expr {[mean_arrival $target_pins] + $::env(DELAYED_CLOCK_LAG)}]
+  set step 0.0
+  for {set count 0} {$count < 64} {incr count} {
+    set arrival [mean_arrival $delayed_pins]
+    if {$target - $arrival < 0.5 * $step} break
+    set buffer [odb::dbInst_create $block $delay_master "${delayed_clock}_delay_$count"]
+    $buffer setLocation $port_x $port_y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "${delayed_clock}_delayed_$count"]
+    $net setSigType CLOCK
+    foreach load [$port_net getITerms] {
+      $load disconnect
+      $load connect $net
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    estimate_parasitics -placement
+    set step [expr {[mean_arrival $delayed_pins] - $arrival}]
+  }
+  puts [format "clock_tree: %s delayed by %d buffers, mean arrival %.1f ps against %.1f ps at the crossing's clk registers" \
+    $delayed_clock $count [mean_arrival $delayed_pins] [expr {$target - $::env(DELAYED_CLOCK_LAG)}]]
+  global_connect
+}
+
+# Read the constraints again on the tree as moved
+# The port budgets count from the register nearest the mean arrival when the constraints are read,
+# and a skid buffer's register chosen before its gate moved would take the budgets along with it.
+if {$::env(PORT_GATE_LEAD) ne "" || $::env(DELAYED_CLOCK) ne ""} {
+  source $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
 }
 
 # Legalize the tree
