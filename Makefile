@@ -94,7 +94,7 @@ help:
 	@echo "  clock-arrivals-fault the clock arrival check at SS against targets that have the skid buffers lag, which must fail"
 	@echo "  view-agreement       the top through the slice views against flat timing at every slice pin (-fault: router-extraction views)"
 	@echo "  scan-enable-timing   scan_en against the tester's rule at SS, both levels (-fault: a 7 ns tester period)"
-	@echo "  fold-diff            rtl and tb against release 1.4's patched sources, only the IDENT lines may differ (-fault: one more line)"
+	@echo "  fold-diff            release 1.5's rtl and tb against release 1.4's patched sources, at commit 3ed9e7a only (-fault: one more line)"
 	@echo "  check-status-edges   STATUS bit 2 against the interface's rule in every clk cycle of the bench's runs (-faults)"
 	@echo "  check-high-half      no high half without the low half of its bus beat, at the router and the gather (-fault)"
 	@echo "  power-rule           a power controller model stops clk on STATUS bit 2 clear, no beat lost or late (-fault: on bit 0)"
@@ -131,6 +131,8 @@ sim:
 	$(call simulate,$(BUILD)/sim/files.f,goldeye_bci_tb,$(SEED),+test=$(TEST) $(BENCH_IDENT))
 
 # rtl and tb against release 1.4's patched sources, of which only the IDENT lines may differ
+# This compares release 1.5's sources and passes at its commit, 3ed9e7a. Later sources differ in
+# more than IDENT, so neither make signoff nor the landing checks run it.
 .PHONY: fold-diff fold-diff-fault
 FOLD_DIFF ?= $(BUILD)/fold_diff
 

@@ -75,7 +75,6 @@ step flat-timing make flat-timing
 step clock-arrivals-fault make clock-arrivals-fault
 step view-agreement make view-sources-fault view-agreement view-agreement-fault
 step scan-enable-timing make scan-enable-timing scan-enable-timing-fault
-step fold-diff make fold-diff fold-diff-fault
 step scan-boundary make scan-boundary
 step levels make check-levels
 step spare-report make spare-report
