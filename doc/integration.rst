@@ -210,7 +210,9 @@ places: every chain of the top and of the slice holds its flops in a new order, 
 ``clk`` chains changed length. Test patterns of release 1.2 must be regenerated for all twenty
 chains. The spare flops of the islands are plain flops and join no chain.
 
-Run both clocks in phase at 10 ns with a 50% duty cycle through shift and capture. Change
+Run both clocks in phase at 10 ns with a 50% duty cycle through shift and capture, and pulse both
+at capture. The constraints time hold between the two clocks in every mode, so each register of the
+crossing captures the value that the other clock's register held before the pulse. Change
 ``scan_en`` only while the clocks are low, within 3 ns after a falling edge (5 to 8 ns after the
 rising edge). Lower it in the period after the last shift edge, so that the capture edge follows
 10 ns after the last shift edge, and raise it in the period after the capture edge. The ``shift``

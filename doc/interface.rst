@@ -36,7 +36,8 @@ Each reset passes a two-stage synchronizer in its own domain, and every flop beh
 synchronously. You must hold ``rst_n`` low for at least 16 ``clk`` cycles and ``reg_rst_n`` low for
 at least 4 ``reg_clk`` cycles, with the clock running. These lengths cover the synchronizer, the
 reset pipeline to the slices and the deepest pipeline that must be cleared. A reset may start in any
-cycle, including the middle of a transfer or of a register access.
+cycle, including the middle of a transfer or of a register access. Before the first register
+access, run ``clk`` and hold ``rst_n`` low for its least length.
 
 Quad intake
 -----------
@@ -204,9 +205,9 @@ Varying requests
      - out
      - the port takes the request in this cycle if its valid is high
 
-The two ports are alike and independent. ``vary0_ready`` and ``vary1_ready`` come from registers,
-so a port takes up to two more requests after its ready falls; each port holds them in a two-entry
-skid buffer.
+The two ports are alike and independent. Transfers follow the same rule as the quad intake.
+``vary0_ready`` and ``vary1_ready`` come from registers, so a port takes up to two more requests
+after its ready falls; each port holds them in a two-entry skid buffer.
 
 .. list-table::
    :header-rows: 1
@@ -293,11 +294,13 @@ Each slice completes a plain request every four cycles and a derivative request 
 eight slices give eight pixel-components a cycle at the result ports. These rates hold while every
 slice has requests waiting, which needs:
 
-- Primitives of at most ``QUADS_IN_FLIGHT`` + 3 quads, or work for other slices while one holds a
-  large primitive, since all quads of a primitive use one slice.
-- At least eight requests for each quad at ``QUADS_IN_FLIGHT`` = 2, and four at 4 or 5, since a
-  slice's freed credit returns as an announced quad only after about 40 cycles.
-- At least two requests for each setup beat of the primitive.
+- Primitives of at most ``QUADS_IN_FLIGHT`` quads (4 as delivered). All quads of a primitive use one
+  slice and intake is in order, so a slice whose credits one primitive holds stops intake for the
+  slices behind it.
+- At least four requests for each quad (eight if the block is built with ``QUADS_IN_FLIGHT`` = 2),
+  since a slice's freed credit returns as an announced quad only after about 40 cycles.
+- At least eight requests for every three setup beats of the primitive, since the steering takes a
+  primitive of b beats in b + 1 cycles and the store serves its reads before its writes.
 - Quads requested in a mix that keeps every slice busy.
 
 Register port
@@ -331,7 +334,8 @@ Register port
 An access is a four-phase handshake on ``reg_clk``. You raise ``reg_req`` with ``reg_write``,
 ``reg_addr`` and ``reg_wdata`` held until ``reg_ack`` rises. You then drop ``reg_req``, and the block
 drops ``reg_ack``. A new access starts only after ``reg_ack`` has fallen. ``reg_rdata`` is zero while
-``reg_ack`` is low.
+``reg_ack`` is low. Drop ``reg_req`` while ``reg_rst_n`` is low; a request still high when it rises
+starts a new access.
 
 .. list-table::
    :header-rows: 1
@@ -387,8 +391,8 @@ drops ``reg_ack``. A new access starts only after ``reg_ack`` has fallen. ``reg_
 
 Other addresses read as zero and ignore writes. Unused bits read as zero. An access to a ``clk``
 register crosses to ``clk`` and back, and takes a few ``clk`` and ``reg_clk`` cycles more than one to a
-``reg_clk`` register. A change of ``SLICE_ENABLE`` applies to primitives whose header is accepted after
-it. A write whose bits 7:0 are all clear is ignored. The register keeps its value, and the access
+``reg_clk`` register. A change of ``SLICE_ENABLE`` applies to primitives whose header is given a slot
+after it. A write whose bits 7:0 are all clear is ignored. The register keeps its value, and the access
 completes and is acknowledged as any write is. At least one slice therefore stays enabled, and a
 power-down sequence may write zero while primitives are still arriving without stalling the core.
 A write with any of bits 7:0 set applies as before.
@@ -412,19 +416,20 @@ Requests in flight
 at the rising edge that ends cycle t sets the bit from cycle t + 3. The bit stays set through the
 cycle after the request's last result beat is present at a result port, which is its value beat
 for a plain request and the derivative beat that carries its half for a derivative request. A
-dropped request keeps the bit set until the cycle in which ``DROP_COUNT`` counts it (or would count
-it, were the count not saturated or cleared by a write in that cycle), and the bit falls in that
-cycle. The bit is set in every cycle that the rule of some request covers. A request accepted in the
-cycle in which another request's last beat is present sets the bit only from its own cycle t + 3,
-so the bit reads clear for one cycle between the two when no third request covers it. A reset of
-``clk`` clears the bit with the requests.
+dropped request is dropped when it reaches the head of its port. It keeps the bit set until the
+cycle in which ``DROP_COUNT`` holds the new count (or would hold it, were the count not saturated or
+cleared by a write), which is cycle t + 4 when no request waits ahead of it on that port, and the
+bit falls in that cycle. The bit is set in every cycle that the rule of some request covers. A
+request accepted in the cycle in which another request's last beat is present sets the bit only
+from its own cycle t + 3, so the bit reads clear for one cycle between the two when no third
+request covers it. A reset of ``clk`` clears the bit with the requests.
 
 Bit 0 does not give this rule. It clears when the completion of a quad's last request reaches the
 slot allocator, which follows the request's final read of the barycentric buffer. That request's
 last beat can still be on its way: in the testbench runs of release 1.1 (run r23), result beats reached the
 pins up to three ``clk`` cycles after bit 0 had cleared.
 
-A read of ``STATUS`` returns the register's value in one ``clk`` cycle. When the previous access
+A read of a ``clk`` register returns its value in one ``clk`` cycle. When the previous access
 has ended at least four ``reg_clk`` cycles earlier, that cycle begins at the second or third rising
 edge of ``clk`` after the second rising edge of ``reg_clk`` at which ``reg_req`` is high. In any
 case it lies between the rise of ``reg_req`` and the rise of ``reg_ack``.
@@ -458,6 +463,9 @@ Where events meet
      - the last request waits until the earlier one is dispatched; both results are correct
    * - a request for a handle not announced, or already freed
      - dropped, counted in ``DROP_COUNT``, no result
+   * - a request accepted after the last request of its quad, while the last one waits
+     - dropped and counted when it reaches the head of its port; the last request does not wait
+       for it
    * - setup writes and reads on one sub-bank or word
      - reads take the newest data accepted for the word, from the write queue when it is not yet
        written; reads have priority over writes
@@ -475,8 +483,8 @@ Where events meet
      - held, then performed and acknowledged exactly once after ``clk`` leaves reset
    * - ``reg_rst_n`` alone
      - ``SCRATCH`` returns to 0 and ``reg_ack`` is low from the third ``reg_clk`` edge after
-       ``reg_rst_n`` falls; the ``clk`` domain is unaffected; an access
-       in progress is never acknowledged, and a write in progress to a ``clk`` register takes effect
+       ``reg_rst_n`` falls; the ``clk`` domain is unaffected; an access in progress that is not
+       acknowledged by then never is, and a write in progress to a ``clk`` register takes effect
        at most once
    * - both resets together
      - every register takes its reset value

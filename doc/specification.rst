@@ -64,8 +64,8 @@ also gives
     ddx = add(add(+0, mul(dxb1, d1)), mul(dxb2, d2))
     ddy = add(add(+0, mul(dyb1, d1)), mul(dyb2, d2))
 
-so the two extra lane passes reuse the lane with a0 forced to +0. Since each sum starts at +0,
-ddx and ddy are never −0.
+so the two extra lane passes reuse the lane with a0 forced to +0. ddx and ddy are −0 only where
+rule 4 flushes a negative last sum to zero.
 
 Pipeline and latency
 --------------------
@@ -134,7 +134,8 @@ entry in use holds the handle and slot of one quad in flight. A slot is in use w
 primitive or a credit entry names it, so it is free exactly when it is closed and has no quad in
 flight. At most ``SLICE_CREDITS`` + 8 of the 32 slots can be in use, so every enabled slice always
 has a free slot. A setup header takes the lowest free slot of the next enabled slice, in
-round-robin order from the slice after the last one used, and waits while the open list is full
+round-robin order from the slice after the last one used, starting at slice 0 after reset, and
+waits while the open list is full
 or no slice is enabled. A completion names its handle, which is matched within its own slice, and
 frees that credit entry and with it the handle and the slot's hold.
 
@@ -168,7 +169,10 @@ A port's value beats always use that port's result bus, so the bus slot in cycle
 for every dispatched request, and derivative halves take the positions that value beats leave.
 Requests behind a last request on its own port are younger, so they do not hold it. A request is
 judged at acceptance: it is dropped if its handle was not announced when it entered the skid
-buffer, or if a last request of that handle was accepted before it. The ready bit of a handle is
+buffer, or if a last request of that handle was accepted before it or in the same cycle on the
+other port. A last request that is itself dropped frees nothing and drops no later request. A
+request judged to be dropped is marked until it leaves its port, and a marked request holds no last
+request, so requests accepted after a last request never hold it. The ready bit of a handle is
 set two cycles after its announcement, before any request for it can arrive.
 
 A derivative half enters its slice's half queue at D + 13. The router grants halves from its own
@@ -383,9 +387,12 @@ from 2 to 5.
 
 The credits also bound the rate of quads with few requests. A freed credit comes back as an
 announced quad only after the completion has gone west, the next quad has passed in-order intake
-and the spine, and its barycentrics are computed. At ``QUADS_IN_FLIGHT`` = 2 a slice therefore keeps
-its lane busy only with quads of about eight requests or more, as in the sustained workload, and
-quads with fewer requests need a larger ``QUADS_IN_FLIGHT``.
+and the spine, and its barycentrics are computed, about 40 cycles. The delivered
+``QUADS_IN_FLIGHT`` of 4 gives seven credits, which keep a slice's lane busy with four requests a
+quad in primitives of up to four quads: 8.000 pixel-components a cycle with plain requests and
+6.000 cycles a derivative request per slice (the testbench's four-request passes). At
+``QUADS_IN_FLIGHT`` = 2 the five credits need about eight requests a quad, and four requests a quad
+give 6.23 pixel-components a cycle and 6.36 cycles a derivative request.
 
 Slice control and derivatives
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -533,7 +540,9 @@ low, within 3 ns (30% of the period) after a falling edge. It falls in the perio
 last shift edge, so the capture edge comes one period (10 ns) after the last shift edge. It rises
 in the period that follows the capture edge, and the first shift edge comes one period later. The
 tester may leave more periods, or pause the clocks, between the two, and needs no clock faster than
-the shift clock.
+the shift clock. Since both clocks capture in the same pulse, hold is timed between ``clk`` and
+``reg_clk`` in both modes, and the register crossing's ``clk`` registers take at capture the values
+that ``reg_clk``'s registers held before it (Clock arrivals of the top).
 
 .. list-table::
    :header-rows: 1
@@ -1175,13 +1184,27 @@ latest insertion that the slice's timing view gives.
 
 The layout flow builds the tree to these arrivals. The tree builder builds the top's tree under
 its skew bound of 25 ps. Each skid buffer's clock gate is then moved to the net of the free tree
-within 60 um whose arrival, less 0.3 ps/um for the wire to the gate, leads the gate's own by
-closest to 30 ps at SS on the tree's estimate (``goldeye_bci_PORT_GATE_LEAD``,
-``goldeye_bci_PORT_GATE_REACH`` and ``goldeye_bci_PORT_GATE_WIRE`` in ``flow/layout.mk``). The
-gates move one at a time, each on arrivals timed after the moves before it. One level up each
-gate's own branch gave about 50 ps after routing (run r27), past sign-off's window, so the choice
-takes any net of the tree and not only the gate's ancestors, and a gate moves no further than
-60 um so that no long wire adds lead after routing. The rest of the tree is left as built.
+within 60 um whose arrival, less 0.3 ps/um for the wire to the gate, brings the gate's registers
+closest to 30 ps ahead of the mean arrival of the top's ``clk`` registers at SS on the tree's
+estimate (``goldeye_bci_PORT_GATE_LEAD``, ``goldeye_bci_PORT_GATE_REACH`` and
+``goldeye_bci_PORT_GATE_WIRE`` in ``flow/layout.mk``). The gates move one at a time, each on
+arrivals timed after the moves before it. One level up each gate's own branch gave about 50 ps
+after routing (run r27), past sign-off's window, so the choice takes any net of the tree and not
+only the gate's ancestors, and a gate moves no further than 60 um so that no long wire adds lead
+after routing. A lead counted from each gate's own arrival, as in release 1.5, left one request
+port's registers behind the mean where the tree had clocked its gate late (run r29). The port
+budgets count from the register nearest the mean when the constraints are read, so the flow reads
+them again once the gates have moved. The rest of the tree is left as built.
+
+``reg_clk`` has a tree of its own, whose 126 registers the tree builder reaches in about 115 ps at
+SS, against about 470 ps for ``clk`` at the register crossing's ``clk`` registers. The tester
+pulses both clocks together at capture, so hold is timed between them (Scan modes across the
+hierarchy). The flow puts a chain of ``BUFx4_ASAP7_75t_L`` at the root of ``reg_clk``'s tree
+until the mean arrival of its registers at SS reaches that of ``clk`` at the registers of
+``u_registers/u_clk_registers`` (``goldeye_bci_DELAYED_CLOCK`` and the settings beside it in
+``flow/layout.mk``), 14 buffers in this release. Without the chain, hold repair spent about
+3,800 buffers on the crossing's paths and still missed by up to 106 ps (run r29). The register
+port's budgets count from ``reg_clk``'s own mean arrival, so they move with it.
 
 The top repairs hold at the tree, at global routing and after routing, like the slice, but before
 routing to no margin (``goldeye_bci_HOLD_SLACK_MARGIN`` in ``flow/layout.mk``), and tops it up to
@@ -1318,9 +1341,9 @@ value the requirements accept, counted these slice instances:
      - 1,386
      - 40,332
 
-``QUADS_IN_FLIGHT`` is set to 2, the value nearest the planned 26,000 instances. The sustained
-workload keeps its throughput there (8.000 pixel-components a cycle at 2, 4 and 5). At 2 the units
-count:
+``QUADS_IN_FLIGHT`` is set to the planned 4, at which four requests a quad keep the throughput and
+2 does not (Barycentric buffer); 3 was not measured. The sustained workload, whose quads carry 8 or 16 requests,
+gives 8.000 pixel-components a cycle at 2, 4 and 5. Synthesis of this release at 4 counts:
 
 .. list-table::
    :header-rows: 1
@@ -1330,29 +1353,29 @@ count:
      - synthesized
    * - ``u_lane``
      - 8,000
-     - 6,528
+     - 6,511
    * - ``u_barycentric``
      - 12,000
-     - 20,084
+     - 19,802
    * - ``u_buffer``
      - 3,000
-     - 3,455
+     - 4,735
    * - ``u_store``, ``u_queue``, ``u_control``
      - 3,000
-     - 8,162
+     - 8,390
    * - ``bci_slice``
      - 26,000
-     - 38,237
+     - 39,448
    * - ``goldeye_bci`` own logic
      - 15,000
-     - 13,211
+     - 14,054
 
 The barycentric unit already shares its operators over the four cycles of a quad (four
 multipliers, six adders and one reciprocal for fourteen products and twenty-two sums a quad), so
 its size follows from one quad every four cycles. The store, queue and control exceed their plan
 because the store's forwarding and bank select, the write queue of eight beats and the quad queue
 were not counted in it. No value of ``QUADS_IN_FLIGHT`` brings the slice near 26,000, so the
-planned slice size is corrected to 38,000 instances, within the locked limit of 52,000. No function
+planned slice size is corrected to 39,500 instances, within the locked limit of 52,000. No function
 was cut or added to reach a size.
 
 Verification
