@@ -300,11 +300,9 @@ if {$::env(DELAYED_CLOCK) ne ""} {
 # Read the constraints again on the tree as moved
 # The port budgets count from the register nearest the mean arrival when the constraints are read,
 # and a skid buffer's register chosen before its gate moved would take the budgets along with it.
-if {$::env(PORT_GATE_LEAD) ne "" || $::env(DELAYED_CLOCK) ne ""} {
-  source $::env(SDC_FILE)
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-}
+source $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 # Legalize the tree
 detailed_placement
