@@ -195,6 +195,9 @@ $(BUILD)/goldeye_bci/synth/goldeye_bci.v: $(BUILD)/goldeye_bci/synth/inputs.sha2
 
 # Layout stages and the spare-cell reports
 include flow/layout.mk
+
+# The top's GDS takes in the slice's, which flow/layout.mk names only after it has made its rules
+$(BUILD)/goldeye_bci/final/goldeye_bci.gds: $(BUILD)/bci_slice/final/bci_slice.gds
 include flow/spares.mk
 include flow/metal.mk
 include flow/masks.mk
