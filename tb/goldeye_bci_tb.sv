@@ -860,6 +860,14 @@ module goldeye_bci_tb;
     run_pass();
   endtask
 
+  task automatic run_special();
+    run_plain("special", u_traffic.POLICY_ALTERNATE);
+
+    // Follow with a NaN in one A or B coefficient of one plane, which the special case leaves out
+    $display("cycle %0d: case nan_planes", u_traffic.cycle);
+    run_plain("nan_planes", u_traffic.POLICY_ALTERNATE);
+  endtask
+
   task automatic run_overtake();
     load("overtake");
     u_traffic.policy = u_traffic.POLICY_OVERTAKE;
@@ -1834,7 +1842,7 @@ module goldeye_bci_tb;
       "workload":   run_workload();
       "derivative": run_derivative();
       "latency":    run_latency();
-      "special":    run_plain("special", u_traffic.POLICY_ALTERNATE);
+      "special":    run_special();
       "large":      run_plain("large", u_traffic.POLICY_ALTERNATE);
       "warp":       run_plain("warp", u_traffic.POLICY_ALTERNATE);
       "overtake":   run_overtake();
