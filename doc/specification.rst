@@ -604,6 +604,10 @@ The slices farthest from the top's ``scan_en`` pin set the margin: ``u_slice3`` 
 ``u_slice7`` +218 ps, where the others have +404 to +714 ps. The spare flops (78 in the slice, 58 at
 the top) are plain flops and have no scan enable.
 
+The functional mode holds ``scan_en`` at 0, so the layout flow's repairs do not time its net, which
+only the electrical repair buffers. On this release's layout those buffers reach ``u_slice7``'s pin
+93 ps past the tester's rule at SS (run r29).
+
 The final stage writes one constraints file a mode for each level, ``LEVEL_func.sdc`` and
 ``LEVEL_shift.sdc``. Each is the level's constraints as read after the clock tree, with the
 port delays resolved against the routed layout's mean register arrival, and needs no script of
@@ -1194,7 +1198,9 @@ only the gate's ancestors, and a gate moves no further than 60 um so that no lon
 after routing. A lead counted from each gate's own arrival, as in release 1.5, left one request
 port's registers behind the mean where the tree had clocked its gate late (run r29). The port
 budgets count from the register nearest the mean when the constraints are read, so the flow reads
-them again once the gates have moved. The rest of the tree is left as built.
+them again once the gates have moved. The rest of the tree is left as built. Aimed this way, the
+intake's earliest data register came out 47.3 ps ahead of the mean after routing, over sign-off's
+limit of 47.15 ps (run r29).
 
 ``reg_clk`` has a tree of its own, whose 126 registers the tree builder reaches in about 115 ps at
 SS, against about 470 ps for ``clk`` at the register crossing's ``clk`` registers. The tester

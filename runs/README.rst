@@ -349,3 +349,13 @@ uncertainty. Figures that depend on the SRAMs' single abstract timing view are e
      - 0 judged
      - 3,382.1
      - `r28_release_1_5.rst`
+   * - r29
+     - both
+     - release 1.6's layouts in the working tree: QUADS_IN_FLIGHT 4 against 5, hold timed between the clocks and reg_clk's tree delayed to clk's, the skid buffers' lead from the mean; working-tree sign-off with the record; two trials at the top dropped
+     - -93.3 in shift (scan_en); func as in the record
+     - 0
+     - see record
+     - none
+     - 0 judged
+     - 7,079.1 slice, 3,382.1 top in the record
+     - `r29_release_1_6_layouts.rst`
