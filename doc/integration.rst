@@ -216,9 +216,10 @@ crossing captures the value that the other clock's register held before the puls
 ``scan_en`` only while the clocks are low, within 3 ns after a falling edge (5 to 8 ns after the
 rising edge). Lower it in the period after the last shift edge, so that the capture edge follows
 10 ns after the last shift edge, and raise it in the period after the capture edge. The ``shift``
-constraints time this change at both levels. At SS its smallest margin is +211 ps, at the
-``scan_en`` pin of ``u_slice3`` (run r26's layouts). A tester that changes ``scan_en`` at a rising
-edge instead can break hold inside the slice.
+constraints time this change at both levels. Release 1.6 misses it by 93.3 ps at SS at the
+``scan_en`` pin of ``u_slice7`` (run r29), so change ``scan_en`` within 2.9 ns after the falling
+edge for this layout. A tester that changes ``scan_en`` at a rising edge instead can break hold
+inside the slice.
 
 Spare cells
 -----------
@@ -263,7 +264,8 @@ Identity of each layout
 Every layout of the block reads its own ``IDENT`` value. Bits 31:8 read 0x4243_49 in every
 release, and bits 7:0 number the layouts in release order, whether a layout is an all-layer base
 or a metal revision: releases 1.0 to 1.3 share 0x01, release 1.4 (a metal revision of release 1.3)
-reads 0x02, and release 1.5 (an all-layer base with release 1.4's function) reads 0x03. Every later
+reads 0x02, release 1.5 (an all-layer base with release 1.4's function) reads 0x03, and release 1.6
+(an all-layer base) reads 0x04. Every later
 layout takes the next unused number, and a metal revision changes the bits through the tie cells
 of its spare islands. A number is never used twice, and a later layout never reads a lower one, so
 a driver can test a feature by comparing bits 7:0 with the first layout that has it. The
@@ -407,9 +409,9 @@ points and the two checksum files stay in ``flow/metal/`` as the example.
        METAL_SLICE_SUMS=flow/metal/release_1_3_slice_package.sha256 \
        METAL_SIGNOFF=build/signoff/goldeye_bci_eco METAL_PICTURE=goldeye_bci_1_4 METAL_WINDOW=0,0,32,42
 
-Release 1.5 is a new all-layer base, so it is built by the layout stages and not by this one. Its
-``IDENT`` reads 0x4243_4903, and the next layout of the block, a metal revision or a new base,
-takes 0x04 in bits 7:0 (Goldeye-BCI interface, Register port).
+Releases 1.5 and 1.6 are new all-layer bases, so they are built by the layout stages and not by
+this one. Release 1.6's ``IDENT`` reads 0x4243_4904, and the next layout of the block, a metal
+revision or a new base, takes 0x05 in bits 7:0 (Goldeye-BCI interface, Register port).
 
 Stopping the clock
 ------------------

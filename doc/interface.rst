@@ -350,7 +350,7 @@ starts a new access.
      - ``IDENT``
      - read
      - ``reg_clk``
-     - 0x4243_4903
+     - 0x4243_4904
      - block identity, bits 7:0 the layout number
    * - 0x01
      - ``SCRATCH``
@@ -399,8 +399,8 @@ A write with any of bits 7:0 set applies as before.
 
 ``IDENT`` bits 31:8 read 0x4243_49 in every release. Bits 7:0 number the layouts of the block in
 release order, so that every layout from release 1.4 on reads a value of its own. Releases 1.0 to
-1.3 share 0x01. Release 1.4, a metal revision of release 1.3, reads 0x02, and release 1.5, an
-all-layer base, reads 0x03. Every later layout takes the next unused number, whether it is an
+1.3 share 0x01. Release 1.4, a metal revision of release 1.3, reads 0x02, release 1.5, an
+all-layer base, reads 0x03, and release 1.6, the next base, reads 0x04. Every later layout takes the next unused number, whether it is an
 all-layer base or a metal revision. A metal revision changes the bits through the tie cells of its
 spare islands. A number is never reused, and a later layout never reads a lower one.
 
