@@ -139,18 +139,20 @@ register inside the block, including the slices' registers, at 10 ps input trans
      - typical
      - FF
    * - ``clk``
-     - 352 to 433 ps
-     - 268 to 327 ps
-     - 220 to 267 ps
+     - 385 to 470 ps
+     - 291 to 351 ps
+     - 237 to 284 ps
    * - ``reg_clk``
-     - 96 to 104 ps
-     - 71 to 78 ps
-     - 57 to 63 ps
+     - 479 to 495 ps
+     - 354 to 365 ps
+     - 280 to 289 ps
 
-These are the rising edge's figures of release 1.5's views (run r28). The SS figures rest partly on
-the SRAMs' view and are estimates (see Estimates). Release 1.3 gave 341 to 414 ps for ``clk`` and
-97 to 105 ps for ``reg_clk`` at SS, release 1.2 353 to 426 ps and 68 to 75 ps, and release 1.0
-349 to 401 ps and 78 to 90 ps. From release 1.5 on, the data registers of the top's skid buffers
+These are the rising edge's figures of release 1.6's views (run r30). The SS figures rest partly on
+the SRAMs' view and are estimates (see Estimates). From release 1.6 on, ``reg_clk``'s tree starts
+with a chain of 15 buffers that brings its registers to ``clk``'s arrival at the register crossing,
+since hold is timed between the two clocks. Release 1.5 gave 352 to 433 ps for ``clk`` and 96 to
+104 ps for ``reg_clk`` at SS, release 1.3 341 to 414 ps and 97 to 105 ps, release 1.2 353 to 426 ps
+and 68 to 75 ps, and release 1.0 349 to 401 ps and 78 to 90 ps. From release 1.5 on, the data registers of the top's skid buffers
 are clocked ahead of the mean arrival from which the port budgets count, by 4.5 to 25.7 ps at SS
 (Goldeye-BCI specification, Clock arrivals of the top); the budgets themselves are unchanged.
 

@@ -359,3 +359,13 @@ uncertainty. Figures that depend on the SRAMs' single abstract timing view are e
      - 0 judged
      - 7,079.1 slice, 3,382.1 top in the record
      - `r29_release_1_6_layouts.rst`
+   * - r30
+     - both
+     - release 1.6 from a clean clone of 2a7ace4 under the release bars: layouts equal to r29's; neither level signed off (die areas, the top's scan_en setup, port skew, levels, record and a mutant run stopped by the sign-off command)
+     - -93.3 (+30.3 in func)
+     - -93.3
+     - +8.2 ps at FF
+     - none
+     - 0 judged
+     - 7,079.1 slice, 3,461.2 top
+     - `r30_release_1_6.rst`

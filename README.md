@@ -8,17 +8,102 @@ and their quad derivatives on two 128-bit result ports. The block is eight ident
 ASAP7 for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C. Each slice stores its primitives' attributes in
 four `fakeram_256x64` sub-banks, since the memory release withdrew the 256x128 shape.
 
-<img src="doc/images/goldeye_bci.png" width="800" alt="routed goldeye_bci of release 1.5: eight slices (cells blue, SRAM banks orange), the top's cells (green) along the spine, its fenced port registers in purple at both mouths of the spine, the request router's other cells in cyan along the spine, and the spare islands in red">
+<img src="doc/images/goldeye_bci.png" width="800" alt="routed goldeye_bci of release 1.6: eight slices (cells blue, SRAM banks orange), the top's cells (green) along the spine, its fenced port registers in purple at both mouths of the spine, the request router's other cells in cyan along the spine, and the spare islands in red">
 
-The picture shows the routed top of release 1.5 from its merged GDS (`make layout-pictures`,
-run r28): the slices' cells in blue and their SRAM banks in orange, drawn from their abstract, the
+The picture shows the routed top of release 1.6 from its merged GDS (`make layout-pictures`,
+run r29): the slices' cells in blue and their SRAM banks in orange, drawn from their abstract, the
 top's own cells in green along the spine, its fenced port registers in purple at the spine's two
-mouths, the request router's other cells in cyan and the top's spare islands in red. The router's
-logic is spread along the spine, towards the dispatch registers of the eight slices, with its two
-largest clusters about 100 and 300 um west of the east port registers (Goldeye-BCI specification,
-Router loop). `doc/images/goldeye_bci_1_4.png` shows release 1.4's top,
-`doc/images/goldeye_bci_1_3.png` release 1.3's with its port registers, and
-`doc/images/bci_slice.png` the slice with its 39 islands, which release 1.5 keeps byte for byte.
+mouths, the request router's other cells in cyan and the top's spare islands in red.
+`doc/images/goldeye_bci_1_4.png` shows release 1.4's top, `doc/images/goldeye_bci_1_3.png`
+release 1.3's with its port registers, and `doc/images/bci_slice.png` release 1.6's slice with its
+39 islands.
+
+## Release 1.6, not signed off
+
+Release 1.6 is a new layout of both levels with three changes to the RTL, the constraints and
+the testbench, and `IDENT` reads 0x4243_4904:
+
+- A last request no longer waits for a request of its quad that the other port accepted after it.
+  Such a request is marked to be dropped, and the router held a last request behind any entry of
+  its handle in the other port, marked or not. Two quads whose last requests waited on each other's
+  ports that way stopped both request ports for good. The testbench's `last_order` run, which
+  `drop` ends with, presents that case in 22 variants and fails on release 1.5 by its watchdog and
+  its `DROP_COUNT` check (Goldeye-BCI testbench, Runs).
+- `QUADS_IN_FLIGHT` is 4, the planned value, in place of 2. At 2 a slice's five credits did not
+  cover a four-quad primitive while a freed credit takes about 40 cycles to return, so four
+  requests a quad gave 6.233 pixel-components a cycle and 6.361 cycles a derivative request per
+  slice. The testbench's four-request passes, which `workload` and `derivative` end with, give
+  8.000 and 6.000 at 4 and at 5, and the top's two new goals on them pass. The interface's
+  Throughput section gives the conditions under which the rates hold.
+- Hold is timed between `clk` and `reg_clk` in every mode, since the tester pulses both at capture.
+  The layout flow delays `reg_clk`'s tree by a chain of 15 buffers to `clk`'s arrival at the
+  register crossing, which the crossing's hold needs (Goldeye-BCI specification, Clock arrivals of
+  the top). The port budgets of the register port follow `reg_clk`'s mean arrival.
+
+The interface and the specification also state ten corrections: the throughput conditions, the
+sign of ddx and ddy, the allocator's start, the transfer rule of the request ports, `reg_req`
+during `reg_rst_n`, when `SLICE_ENABLE` applies, the read cycle of `clk` registers, the drop count's
+cycle, and the start of `clk` before the first access.
+
+Its candidate is commit 2a7ace4, built by `make signoff SIGNOFF_RELEASE=1` from a clean clone in
+run r30. The run rebuilt both levels byte for byte equal to the working-tree layouts of run r29.
+Neither level reaches SIGNOFF PASS under the release bars. The slice passes 29 checks (mutants 26 of
+30 and 17 of 20, the record among them) and fails its die-area goal alone. The top passes 25 and
+fails its die-area goal, its levels check, its shift setup on `scan_en`, one port register's skew,
+its record (the working-tree run took its power without the slices) and its mutant check, which
+stopped on a fault of the sign-off command ("Text file busy") and passed on the same commit in the
+landing checks. Each failure is a row of `tb/pending`. OWN_CHECKS_SENTENCE The landing checks gave
+"29 passed, 0 failed" in 18 min 50 s on a clean clone of 2a7ace4 with an empty home folder, run
+beside the release run.
+
+| item | release 1.5 (r28) | release 1.6 (r29, r30) |
+| --- | --- | --- |
+| throughput, four requests a quad in four-quad primitives | 6.233 pixel-components a cycle, 6.361 cycles a derivative request per slice | 8.000, 6.000 (goals 8.0 and 6.0) |
+| throughput of the workload, derivative requests, latency | 8.000, 6.000, 14 cycles | 8.000, 6.000, 14 cycles |
+| top, setup at SS | +41.7 ps in `func`; +23.9 ps in `shift` (`scan_en` to `u_slice3`) | +30.3 ps in `func`; -93.3 ps in `shift` (`scan_en` to `u_slice7`), open |
+| top, hold at FF | +1.1 ps | +8.2 ps, the crossing's paths between the clocks included |
+| slice, setup at SS / hold at FF | +32.3 / +10.6 ps | +29.2 / +10.9 ps |
+| port register skew of the top at SS | within 47.15 ps | 47.3 ps at one intake register, open |
+| slice cells synthesized, placed; cell area | 38,128, 42,867; 6,563 um² | 39,444, 45,307; 7,079 um² |
+| top placed cells, cell area | 26,090, 3,382.1 um² | 26,231, 3,461.2 um² |
+| die areas, slice and top (limits 13,930 and 147,560 um²) | 13,927.7 and 147,555 um² | 14,579 and 152,882 um², open |
+| slice power, its standard cells (estimate) | 21.22 mW, 8.53 mW | 23.13 mW, 10.12 mW (goal at most 10.3 mW) |
+| block power at the workload (estimate) | 182.81 mW | 198.32 mW, each slice at the 23.13 mW of its own run (goal at most 242 mW); the working-tree record holds 13.26 mW, taken without the slices |
+| hold buffers in the top, by the group that they lead into | 2,184: skid data registers 1,425, other port registers 36, register port 104, rest 590, outputs 29 | 2,549: 1,328, 74, 359, 609, 179 (goal 1,119, missed) |
+| skid data registers from the reference at SS (least / mean / largest) | -25.7 / -16.6 / -4.5 ps | -52.2 / -34.0 / -17.3 ps (window down to -44 ps, 92 registers outside, open) |
+| top port paths, flat across both levels | setup +58.0 ps in `func` and +23.5 ps in `shift` at SS, hold +1.1 ps at FF | setup +30.3 ps in `func` at SS, hold +8.2 ps at FF (goals +25 / +8, met); `scan_en` in `shift` -93.3 ps |
+| mutants caught, slice / top | 26 of 30, 17 of 20 / 30 of 30, 19 of 20 | 26 of 30 on the testbench with `nan_planes` (25 before), 17 of 20 / 30 of 30, 19 of 20 |
+| `IDENT` | 0x4243_4903 | 0x4243_4904 |
+
+Open, each a row of `tb/pending` with its figure:
+
+- The slice's die is 14,579 um² against the limit of 13,930 um², and the top's 152,882 um² against
+  147,560 um² (`bci_slice:goals:die_area_um2`, `goldeye_bci:goals:die_area_um2`). The limits are
+  the outlines at RTL freeze with `QUADS_IN_FLIGHT` 2. The requirements set the slice's starting
+  utilization at 53%, which the floorplan check holds, so the larger buffer of `QUADS_IN_FLIGHT` 4
+  grows the die. The top's levels check follows the slice's open goal
+  (`goldeye_bci:levels:bci_slice`).
+- The shift mode's path from `scan_en` to `u_slice7`'s pin misses the tester's rule by 93.3 ps at
+  SS (`goldeye_bci:slack:setup/shift/SS`, `top_own:shift_scan_en_setup`). The functional mode
+  holds `scan_en` at 0, so no repair of the flow times its net, and 20 buffers of the electrical
+  repair along the steering take 990 ps. A repair in the shift mode at global routing mended it
+  but cost the request ports their setup, and was dropped (run r29).
+- One intake data register leads the port registers' mean by 47.3 ps at SS, over sign-off's
+  47.15 ps (`goldeye_bci:clocks:port_skew/func/SS/clk`). The skid buffers' gates aim their
+  registers' mean 30 ps ahead on the tree's estimate, and the routed lead of that gate's earliest
+  register came out 17 ps beyond it.
+- `make flat-timing` fails: the arrival windows miss in all six sessions, since the intake's data
+  registers lead too far (`top_own:clock_arrivals`), and the port skew and the `scan_en` margin
+  above fail there too.
+- The top has 2,549 hold buffers against the goal of 1,119 (`top_own:hold_buffers`). The register
+  port's grew from 104 to 359 and the outputs' from 29 to 179 with `reg_clk`'s later tree.
+- The rows of release 1.5 stay open with their figures (router loop, review, view group search
+  and the rest). Its hold margin row closes: the top's hold at FF is +8.2 ps over every port path,
+  against the goal of +8 ps.
+
+Scripts of earlier releases that no longer run here stay in the tree outside `make signoff` and
+the landing checks: `make fold-diff` compares release 1.5's sources with release 1.4's patched
+ones and runs at commit 3ed9e7a.
 
 ## Release 1.5
 
@@ -215,6 +300,7 @@ Each release rebuilds from a clone of its commit:
 
 | release | commit | command, from a clean clone with `build` linked to an empty folder |
 | --- | --- | --- |
+| 1.6 | 2a7ace4 | `make signoff SIGNOFF_RELEASE=1` (the package of release 1.6 is `build/package`) |
 | 1.5 | ecfca32 | `make signoff SIGNOFF_RELEASE=1` (the package of release 1.5 is `build/package`) |
 | 1.4 | 859898b | `make signoff SIGNOFF_RELEASE=1` (release 1.3's two levels, then the metal revision on its routed top; the package of release 1.4 is `build/metal/package`) |
 | 1.3 | 62f9d8c | `make signoff SIGNOFF_RELEASE=1` |
@@ -534,10 +620,12 @@ run and commit:
   sign-off command does on ASAP7, on a sample of windows (36 of the slice's 144 and 308 of the
   top's 1,540, 0 judged markers).
 
-## Targets and results of release 1.0
+## Targets and results
 
 Figures come from run r16 (`runs/`), `make signoff SIGNOFF_RELEASE=1` from a clean checkout of
-the release commit 61354b3, on the RTL frozen at d7b5888. Every figure equals that of run r15.
+release 1.0's commit 61354b3, on the RTL frozen at d7b5888, unless a row names a later run. Every
+figure of run r16 equals that of run r15. The release sections above give each later release's
+figures.
 Sign-off figures are from the installed `signoff` command. Timing that rests on the SRAMs' single
 typical view, power and static drop are estimates.
 
@@ -551,6 +639,7 @@ typical view, power and static drop are estimates.
 | throughput, plain requests | 8 pixel-components a cycle | 8.000 | testbench `workload` run, in sign-off r16 |
 | throughput, derivative requests | at most 6.0 cycles a request per slice | 6.000 | testbench `derivative` run, in sign-off r16 |
 | throughput at `QUADS_IN_FLIGHT` 2, 4 and 5 | unchanged | 8.000, 8.000, 8.000 | `scripts/bench_sizes.sh` on the release commit, r16 |
+| throughput with four requests a quad in four-quad primitives, at the delivered `QUADS_IN_FLIGHT` of 4 | 8 pixel-components a cycle; at most 6.0 cycles a derivative request per slice | 8.000; 6.000 (at `QUADS_IN_FLIGHT` 2, 6.233 and 6.361) | testbench four-request passes, in sign-off, release 1.6 (r30) |
 | SLVT share | at most 35% per level | slice 20.8%, top 0.75% | `make check-levels`, r16 |
 | static IR drop per rail (estimate) | 2.5%: slice 1.0%, top 1.5% | VDD 1.478%, VSS 1.471% over both levels | sign-off and `make check-levels`, r16 |
 | port registers off the mean clock arrival | 5% of the period or 30 ps | slice 7 ps, top 17 ps | sign-off, r16 |
@@ -596,7 +685,7 @@ OpenROAD and Python 3. `make help` lists the targets.
 | `make flat-timing` | flat timing of both routed levels at SS, typical and FF in both modes, with port register skew, the slew at every clock pin, the clock arrival of each register group against its window and the top's hold buffers by group (`make clock-arrivals-fault` must fail) |
 | `make view-sources`, `make view-agreement` (each with `-fault`) | the slice views' parasitics against the slice's sign-off, and the top through the slice views against flat timing at every slice pin |
 | `make scan-enable-timing` (`-fault`) | every path from `scan_en` to a scan flop, clock gate or slice pin at SS against the tester's rule |
-| `make fold-diff` (`-fault`) | `rtl/` and `tb/` against release 1.4's patched sources, of which only the `IDENT` lines may differ |
+| `make fold-diff` (`-fault`) | release 1.5's `rtl/` and `tb/` against release 1.4's patched sources, of which only the `IDENT` lines may differ; it runs at commit 3ed9e7a and is left out of `make signoff` |
 | `make scan-boundary` | every scan pin of the top and the slices timed in both modes |
 | `make mutant-proofs`, `make mutant-store-reach` | the answers to the surviving mutants |
 | `make cell-breakdown` | cells of each final layout by purpose |
@@ -626,5 +715,5 @@ for each corner, netlist, SPEF and the SDC of each mode. The integration notes l
 - `doc/design_review.rst`: the plan review's cases and what covers them.
 - `doc/integration.rst`: notes for chip integration.
 - `tb/README.rst`, `tests/cases/README.rst`: the testbench and its cases.
-- `runs/README.rst`: the table of runs and their records; run r26 records release 1.4, and run r25 release 1.3.
+- `runs/README.rst`: the table of runs and their records; run r30 records release 1.6, r29 its layouts, r28 release 1.5, r26 release 1.4 and r25 release 1.3.
 - `tools/README.rst`: the tools, their versions and which tool runs each step.
