@@ -577,8 +577,8 @@ What the top times at the slice pins then follows from its own constraints:
      - timed at 10 ns, with 0.3 of the period outside the top's scan ports
      - timed by the view's checks, from 3 ns after the falling edge to the next rising edge
 
-The margin of ``scan_en`` at SS, on sign-off's parasitics of run r26's layouts, with the slice at
-the top by its slow view (``make scan-enable-timing``):
+The margin of ``scan_en`` at SS, on sign-off's parasitics of release 1.6's layouts (run r29), with
+the slice at the top by its slow view (``make scan-enable-timing``):
 
 .. list-table::
    :header-rows: 1
@@ -588,20 +588,20 @@ the top by its slow view (``make scan-enable-timing``):
      - worst setup slack
      - worst hold slack
    * - ``bci_slice``
-     - 7,536 of 7,536 (7,484 scan flops, 52 clock gates)
-     - +960 ps
-     - +4,983 ps
+     - 8,436 of 8,436 (8,372 scan flops, 64 clock gates)
+     - +965 ps
+     - +4,981 ps
    * - ``goldeye_bci``, own registers
-     - 3,066 of 3,066 (2,998 scan flops, 68 clock gates)
-     - +823 ps
-     - +5,077 ps
+     - 3,274 of 3,274 (3,190 scan flops, 84 clock gates)
+     - +588 ps
+     - +5,056 ps
    * - ``goldeye_bci``, slice pins by the view
      - 8 of 8
-     - +211 ps (``u_slice3``)
-     - +5,134 ps
+     - -92 ps (``u_slice7``)
+     - +5,204 ps
 
-The slices farthest from the top's ``scan_en`` pin set the margin: ``u_slice3`` +211 ps and
-``u_slice7`` +218 ps, where the others have +404 to +714 ps. The spare flops (78 in the slice, 58 at
+The slices farthest from the top's ``scan_en`` pin set the margin: ``u_slice7`` misses by 92 ps and
+``u_slice3`` has +34 ps, where the others have +359 to +648 ps. The spare flops (78 in the slice, 58 at
 the top) are plain flops and have no scan enable.
 
 The functional mode holds ``scan_en`` at 0, so the layout flow's repairs do not time its net, which
