@@ -52,7 +52,8 @@ Neither level reaches SIGNOFF PASS under the release bars. The slice passes 29 c
 fails its die-area goal, its levels check, its shift setup on `scan_en`, one port register's skew,
 its record (the working-tree run took its power without the slices) and its mutant check, which
 stopped on a fault of the sign-off command ("Text file busy") and passed on the same commit in the
-landing checks. Each failure is a row of `tb/pending`. The run was stopped after 190 min, in the view agreement, so the own checks after it did not
+landing checks. Each other failure is a row of `tb/pending`; the mutant check has none, since a row
+over a check that passes fails that check, and it passed in the landing checks and in run r29. The run was stopped after 190 min, in the view agreement, so the own checks after it did not
 run in it (run r30 lists them). Of the own checks that ran, the package read-back and `make
 flat-timing` fail on the items above, and every other passed. The landing checks gave
 "29 passed, 0 failed" in 18 min 50 s on a clean clone of 2a7ace4 with an empty home folder, run
