@@ -100,9 +100,20 @@ Open, each a row of `tb/pending` with its figure:
   above fail there too.
 - The top has 2,549 hold buffers against the goal of 1,119 (`top_own:hold_buffers`). The register
   port's grew from 104 to 359 and the outputs' from 29 to 179 with `reg_clk`'s later tree.
+- The top's mutant check stopped on a fault of the sign-off command in run r30 and passed on the
+  same commit in the landing checks (`top_own:release_mutant_stop`); the package read-back fails on
+  the shift mode's `scan_en` path (`top_own:package_readback`); and the own checks after the view
+  agreement did not run in run r30, which was stopped at 190 min (`top_own:release_checks_not_run`,
+  with their results on run r29's equal layouts).
 - The rows of release 1.5 stay open with their figures (router loop, review, view group search
   and the rest). Its hold margin row closes: the top's hold at FF is +8.2 ps over every port path,
   against the goal of +8 ps.
+
+Closed in this release, all figures from run r30 on commit 2a7ace4 unless named: the request-port
+deadlock (`last_order` passes in sign-off's bench, and fails on release 1.5's commit 3ed9e7a), the
+four-request throughput goals (8.000 and 6.000, their row left `tb/pending`), hold between `clk`
+and `reg_clk` in both modes (top hold +8.2 ps at FF), and the top's hold margin row of release 1.5
+(+8.2 ps over every port path at FF, against the goal of +8 ps, `make flat-timing` in run r30).
 
 Scripts of earlier releases that no longer run here stay in the tree outside `make signoff` and
 the landing checks: `make fold-diff` compares release 1.5's sources with release 1.4's patched
