@@ -38,6 +38,12 @@ bci_slice_HOLD_SLACK_MARGIN := 10
 goldeye_bci_HOLD_SLACK_MARGIN := 0
 ECO_HOLD_MARGIN := 5
 
+# Setup margin of the shift mode's repair on the routed layout, in ps, or empty for none
+# The functional mode holds scan_en at 0, so only this repair times the scan enable's net. The
+# flow's shift constraints count the port setup margin into the scan enable's budget as well.
+bci_slice_ECO_SHIFT_MARGIN :=
+goldeye_bci_ECO_SHIFT_MARGIN := 10
+
 # Port margins of each level, in ps, on top of the repair margins
 # The top's port goals are +25 ps of setup at SS and +8 ps of hold at FF at sign-off. The flow
 # repairs setup to +10 ps, which read +0.3 ps at sign-off in runs r18 and r19, and hold on the
@@ -47,14 +53,17 @@ bci_slice_PORT_HOLD_MARGIN :=
 goldeye_bci_PORT_SETUP_MARGIN := 20
 goldeye_bci_PORT_HOLD_MARGIN := 8
 
-# Lead of the top's skid buffer data registers over the rest of its tree, in ps at SS on the tree's
-# estimate, with the reach and wire cost of the nets that their clock gates may move to
+# Lead of the top's skid buffer data registers over the rest of its tree, in ps at SS, with the reach
+# and wire cost of the nets that their clock gates may move to on the tree's estimate, and the
+# buffer that takes up a lead beyond the aim in front of a gate on the routed tree
 bci_slice_PORT_GATE_LEAD :=
 bci_slice_PORT_GATE_REACH :=
 bci_slice_PORT_GATE_WIRE :=
+bci_slice_PORT_GATE_CELL :=
 goldeye_bci_PORT_GATE_LEAD := 30
 goldeye_bci_PORT_GATE_REACH := 60
 goldeye_bci_PORT_GATE_WIRE := 0.3
+goldeye_bci_PORT_GATE_CELL := BUFx2_ASAP7_75t_L
 
 # Second clock of each level whose tree is delayed, by a chain of DELAYED_CLOCK_CELL at its root,
 # to the mean arrival of clk at the registers that DELAYED_CLOCK_TARGET matches, plus
@@ -99,6 +108,7 @@ layout_settings = $(foreach name,NETLIST LEFS LIBS CORE_UTILIZATION MIN_ROUTING_
 late_settings = $(call layout_settings,$(1)) 'CTS_ARGS=$($(1)_CTS_ARGS)' \
   'CLOCK_TRUNK=$($(1)_CLOCK_TRUNK)' 'PORT_GATE_LEAD=$($(1)_PORT_GATE_LEAD)' \
   'PORT_GATE_REACH=$($(1)_PORT_GATE_REACH)' 'PORT_GATE_WIRE=$($(1)_PORT_GATE_WIRE)' \
+  'PORT_GATE_CELL=$($(1)_PORT_GATE_CELL)' 'ECO_SHIFT_MARGIN=$($(1)_ECO_SHIFT_MARGIN)' \
   'DELAYED_CLOCK=$($(1)_DELAYED_CLOCK)' 'DELAYED_CLOCK_TARGET=$($(1)_DELAYED_CLOCK_TARGET)' \
   'DELAYED_CLOCK_CELL=$($(1)_DELAYED_CLOCK_CELL)' 'DELAYED_CLOCK_LAG=$($(1)_DELAYED_CLOCK_LAG)' \
   'SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN)' 'HOLD_SLACK_MARGIN=$($(1)_HOLD_SLACK_MARGIN)' \
@@ -113,6 +123,7 @@ layout_env = DESIGN_NAME=$(1) PLATFORM_DIR=$(PLATFORM_DIR) PLACE_SITE=asap7sc7p5
   PORT_SETUP_MARGIN='$($(1)_PORT_SETUP_MARGIN)' PORT_HOLD_MARGIN='$($(1)_PORT_HOLD_MARGIN)' \
   CTS_ARGS='$($(1)_CTS_ARGS)' CLOCK_TRUNK='$($(1)_CLOCK_TRUNK)' PORT_GATE_LEAD='$($(1)_PORT_GATE_LEAD)' \
   PORT_GATE_REACH='$($(1)_PORT_GATE_REACH)' PORT_GATE_WIRE='$($(1)_PORT_GATE_WIRE)' \
+  PORT_GATE_CELL='$($(1)_PORT_GATE_CELL)' ECO_SHIFT_MARGIN='$($(1)_ECO_SHIFT_MARGIN)' \
   DELAYED_CLOCK='$($(1)_DELAYED_CLOCK)' DELAYED_CLOCK_TARGET='$($(1)_DELAYED_CLOCK_TARGET)' \
   DELAYED_CLOCK_CELL='$($(1)_DELAYED_CLOCK_CELL)' DELAYED_CLOCK_LAG='$($(1)_DELAYED_CLOCK_LAG)' \
   REPAIR_SETTINGS_TCL=$(REPAIR_SETTINGS_TCL) \

@@ -39,6 +39,80 @@ read_spef $::env(RESULTS_DIR)/5_3_eco_routed.spef
 puts [format "eco: routed, worst setup slack %.1f ps, total negative slack %.1f ps, worst hold slack %.1f ps" \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 
+# Trim the skid buffers' lead on the routed tree
+# The tree stage moves each skid buffer's clock gate to the net whose arrival brings its registers
+# nearest PORT_GATE_LEAD ahead of the mean of clk's registers, but the nets within reach arrive in
+# steps: the nearest one left the intake's registers 46 ps ahead on the tree's estimate and up to
+# 52 ps after routing, beyond the port registers' skew limit (run r29). On the routed wires, a
+# buffer of PORT_GATE_CELL goes in front of a gate whose registers lead by more than the aim, and
+# stays while they still lead by half the aim or more. A buffer of about 24 ps kept only where it
+# brought the registers nearer the aim left the intake's head registers 41.6 ps ahead (run r32).
+# Moving the gates at the tree stage instead changed the tree and its repair, and the request
+# ports lost 10 ps of setup (run r31).
+proc clock_sinks {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend pins {*}[clock_sinks [[$inst findITerm Y] getNet]]
+    } elseif {[string match *DFF* $master] || [string match SDF* $master]} {
+      lappend pins [get_pins [$inst getName]/CLK]
+    }
+  }
+  return $pins
+}
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+if {$::env(PORT_GATE_CELL) ne ""} {
+  set gate_master [[ord::get_db] findMaster $::env(PORT_GATE_CELL)]
+  set gate_buffers 0
+  foreach gate [$block getInsts] {
+    set name [$gate getName]
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    if {![regexp {^(u_router/g_port[^.]*\.u_skid|u_intake/u_skid|u_steering/u_skid)\.} $name]} continue
+    set registers [clock_sinks [[$gate findITerm GCLK] getNet]]
+    set clock_pin [$gate findITerm CLK]
+    set mean [mean_arrival [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins]]
+    set ahead [expr {$mean - [mean_arrival $registers]}]
+    set buffers 0
+    while {$ahead > $::env(PORT_GATE_LEAD) && $buffers < 4} {
+      set buffer [odb::dbInst_create $block $gate_master "port_gate_delay_$gate_buffers"]
+      $buffer setLocation {*}[$gate getLocation]
+      $buffer setPlacementStatus PLACED
+      set delayed [odb::dbNet_create $block "port_gate_delayed_$gate_buffers"]
+      $delayed setSigType CLOCK
+      set source [$clock_pin getNet]
+      $clock_pin disconnect
+      $clock_pin connect $delayed
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm Y] connect $delayed
+      set now [expr {[mean_arrival [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins]] \
+        - [mean_arrival $registers]}]
+      puts [format "eco: %s registers %.1f ps ahead of the mean with %d buffers, %.1f ps with one more" \
+        $name $ahead $buffers $now]
+      if {$now < 0.5 * $::env(PORT_GATE_LEAD)} {
+        $clock_pin disconnect
+        $clock_pin connect $source
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $delayed
+        break
+      }
+      set ahead $now
+      incr buffers
+      incr gate_buffers
+    }
+    puts [format "eco: %s registers %.1f ps ahead of the mean, behind %d buffers of %s" $name $ahead \
+      $buffers $::env(PORT_GATE_CELL)]
+  }
+}
+
 # Repair what fails on the extracted wires, slew and load first
 # The scan enable's case analysis is lifted for the electrical repair, which would skip its net.
 unset_case_analysis [get_ports scan_en]
@@ -73,6 +147,33 @@ for {set round 0} {$round < 4} {incr round} {
   }
   puts "eco: round $round, $mended hold endpoints mended by a buffer at their pin"
   if {!$mended} break
+}
+
+# Repair the scan enable's setup in the shift mode
+# The functional mode holds scan_en at 0, so no repair above times its net, and the electrical
+# repair's buffers along the steering left u_slice7's pin 93 ps short of the tester's rule at SS
+# (run r29). The shift constraints are read after every functional repair, since reading the
+# constraints again chooses the port budgets' reference register anew: a shift repair at global
+# routing moved it and cost the request ports their setup (run r29). Only the shift mode's paths
+# under the margin are repaired, which are those from scan_en.
+if {$::env(ECO_SHIFT_MARGIN) ne ""} {
+  set ::env(SIGNOFF_MODE) shift
+  source $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  # The functional mode's case analysis outlives a new reading of the constraints
+  unset_case_analysis [get_ports scan_en]
+  set shift_worst [sta::worst_slack -max]
+  set shift_path [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
+  puts [format "eco: shift mode, worst setup slack %.1f ps, at %s" $shift_worst \
+    [get_full_name [get_property $shift_path endpoint]]]
+  if {$shift_worst < $::env(ECO_SHIFT_MARGIN)} {
+    repair_timing -setup -setup_margin $::env(ECO_SHIFT_MARGIN)
+  }
+  puts [format "eco: shift mode repaired, worst setup slack %.1f ps, worst hold slack %.1f ps" \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
+  set ::env(SIGNOFF_MODE) func
+  source $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
 }
 
 # Legalize the new and resized cells alone
