@@ -1,15 +1,19 @@
 #!/usr/bin/env bash
 # Sign-off of both levels and the project's own checks
+# Steps that read nothing that another running step writes run side by side in lanes, each lane
+# a sequence of steps in the background; the run waits for every lane before the steps that read
+# their results. A step's result is a file of its own, so that a lane's count reaches the summary,
+# and a step without a result file counts as failed.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 log_dir=build/signoff_logs
 mkdir -p "$log_dir"
-passed=0
-failed=0
-results=()
+rm -f "$log_dir"/*.result
+names=()
+lanes=()
 
-# Run one step, log it and count it
+# Run one step, log it and write its result: name, command
 step() {
   local name=$1
   shift
@@ -20,14 +24,42 @@ step() {
   local status=$?
   local result=PASS
   [[ $status -eq 0 ]] || result=FAIL
-  results+=("$(printf '%-16s %s (%d s)' "$name" "$result" $((SECONDS - start)))")
+  printf '%-20s %s (%d s)\n' "$name" "$result" $((SECONDS - start)) > "$log_dir/$name.result"
   echo "signoff: $name: $result, exit status $status, $((SECONDS - start)) s"
-  if [[ $result == PASS ]]; then
-    passed=$((passed + 1))
-  else
-    failed=$((failed + 1))
+  if [[ $result == FAIL ]]; then
     tail -5 "$log"
   fi
+}
+
+# Run steps in order in the foreground: name command, ...
+# Each argument is one step, its name first.
+run() {
+  local entry
+  for entry in "$@"; do
+    read -r -a words <<< "$entry"
+    names+=("${words[0]}")
+    step "${words[@]}"
+  done
+}
+
+# Run steps in order in a lane of their own in the background: name command, ...
+lane() {
+  local entry
+  for entry in "$@"; do
+    read -r -a words <<< "$entry"
+    names+=("${words[0]}")
+  done
+  ( for entry in "$@"; do read -r -a words <<< "$entry"; step "${words[@]}"; done ) &
+  lanes+=($!)
+}
+
+# Wait for every lane
+join() {
+  local pid
+  for pid in "${lanes[@]}"; do
+    wait "$pid"
+  done
+  lanes=()
 }
 
 # Run the sign-off command on one level and judge its verdict
@@ -46,43 +78,61 @@ signoff_level() {
   [[ $verdict == PASS ]]
 }
 
-# Build both levels to GDS
-# The top is built in a make run of its own, so that its synthesis reads the slice's views.
-step technology make technology
-step layout-slice make final-slice
-step layout-top make final-top
+# Build the slice to GDS
+run "technology make technology" "layout-slice make final-slice"
 
-# Run the sign-off command on each level, the slice first
-step signoff-slice signoff_level bci_slice
-step signoff-top signoff_level goldeye_bci
+# Sign off the slice beside the top's layout, which reads only the slice's views
+# The top is built in a make run of its own, so that its synthesis reads the slice's views. The
+# top's sign-off comes after the slice's, whose report gives it the slices' power and level.
+lane "signoff-slice signoff_level bci_slice"
+lane "layout-top make final-top"
+join
 
-# Write the hand-off package and read the top's back
-step package make package
-step package-readback make package-readback
+# Sign off the top beside the own checks that read no sign-off output
+lane "signoff-top signoff_level goldeye_bci"
+lane "package make package" \
+  "equiv-top make equiv-top" \
+  "status-probe make status-probe" \
+  "status-edges make check-status-edges check-status-edges-faults" \
+  "high-half make check-high-half check-high-half-fault" \
+  "power-rule make power-rule power-rule-fault" \
+  "scan-shift-slice make scan-shift-slice" \
+  "scan-shift-top make scan-shift-top" \
+  "four-state scripts/four_state_check.sh" \
+  "mutant-proofs make mutant-proofs" \
+  "mutant-store-reach make mutant-store-reach" \
+  "floorplan make check-floorplan" \
+  "withdrawn-shape make check-shape"
+join
 
-# Run the project's own checks
-step equiv-top make equiv-top
-step status-probe make status-probe
-step status-edges make check-status-edges check-status-edges-faults
-step high-half make check-high-half check-high-half-fault
-step power-rule make power-rule power-rule-fault
-step scan-shift-slice make scan-shift-slice
-step scan-shift-top make scan-shift-top
-step four-state scripts/four_state_check.sh
-step mutant-proofs make mutant-proofs
-step mutant-store-reach make mutant-store-reach
-step flat-timing make flat-timing
-step clock-arrivals-fault make clock-arrivals-fault
-step view-agreement make view-sources-fault view-agreement view-agreement-fault
-step scan-enable-timing make scan-enable-timing scan-enable-timing-fault
-step scan-boundary make scan-boundary
-step levels make check-levels
-step spare-report make spare-report
-step power-breakdown make power-breakdown
-step spare-report-fault make spare-report-fault
-step floorplan make check-floorplan
-step withdrawn-shape make check-shape
+# The own checks that read the sign-off outputs, in two lanes
+lane "view-agreement make view-sources-fault view-agreement view-agreement-fault"
+lane "package-readback make package-readback" \
+  "flat-timing make flat-timing" \
+  "clock-arrivals-fault make clock-arrivals-fault" \
+  "scan-enable-timing make scan-enable-timing scan-enable-timing-fault" \
+  "scan-boundary make scan-boundary" \
+  "levels make check-levels" \
+  "spare-report make spare-report" \
+  "power-breakdown make power-breakdown" \
+  "spare-report-fault make spare-report-fault"
+join
 
-printf '%s\n' "${results[@]}"
+# Count every step from its result file
+passed=0
+failed=0
+for name in "${names[@]}"; do
+  if [[ -f $log_dir/$name.result ]]; then
+    cat "$log_dir/$name.result"
+    if grep -q ' PASS ' "$log_dir/$name.result"; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+    fi
+  else
+    printf '%-20s FAIL (no result)\n' "$name"
+    failed=$((failed + 1))
+  fi
+done
 echo "signoff: $passed passed, $failed failed"
 [[ $failed -eq 0 ]]
