@@ -106,7 +106,9 @@ lane "package make package" \
 join
 
 # The own checks that read the sign-off outputs, in two lanes
-lane "view-agreement make view-sources-fault view-agreement view-agreement-fault"
+# A flat session of both levels holds about 6 GB, so the view agreement's three beside
+# flat-timing's three keep to the machine's memory.
+lane "view-agreement make VIEW_AGREEMENT_JOBS=3 view-sources-fault view-agreement view-agreement-fault"
 lane "package-readback make package-readback" \
   "flat-timing make flat-timing" \
   "clock-arrivals-fault make clock-arrivals-fault" \
