@@ -218,9 +218,8 @@ crossing captures the value that the other clock's register held before the puls
 ``scan_en`` only while the clocks are low, within 3 ns after a falling edge (5 to 8 ns after the
 rising edge). Lower it in the period after the last shift edge, so that the capture edge follows
 10 ns after the last shift edge, and raise it in the period after the capture edge. The ``shift``
-constraints time this change at both levels. Release 1.6 misses it by 93.3 ps at SS at the
-``scan_en`` pin of ``u_slice7`` (run r29), so change ``scan_en`` within 2.9 ns after the falling
-edge for this layout. A tester that changes ``scan_en`` at a rising edge instead can break hold
+constraints time this change at both levels. Release 1.6's layout meets it with 74 ps to spare at
+SS at the ``scan_en`` pin of ``u_slice7``, the least margin of any pin (run r32). A tester that changes ``scan_en`` at a rising edge instead can break hold
 inside the slice.
 
 Spare cells

@@ -577,7 +577,7 @@ What the top times at the slice pins then follows from its own constraints:
      - timed at 10 ns, with 0.3 of the period outside the top's scan ports
      - timed by the view's checks, from 3 ns after the falling edge to the next rising edge
 
-The margin of ``scan_en`` at SS, on sign-off's parasitics of release 1.6's layouts (run r29), with
+The margin of ``scan_en`` at SS, on sign-off's parasitics of release 1.6's layouts (run r32), with
 the slice at the top by its slow view (``make scan-enable-timing``):
 
 .. list-table::
@@ -593,20 +593,25 @@ the slice at the top by its slow view (``make scan-enable-timing``):
      - +4,981 ps
    * - ``goldeye_bci``, own registers
      - 3,274 of 3,274 (3,190 scan flops, 84 clock gates)
-     - +588 ps
-     - +5,056 ps
+     - +755 ps
+     - +5,058 ps
    * - ``goldeye_bci``, slice pins by the view
      - 8 of 8
-     - -92 ps (``u_slice7``)
-     - +5,204 ps
+     - +74 ps (``u_slice7``)
+     - +5,205 ps
 
-The slices farthest from the top's ``scan_en`` pin set the margin: ``u_slice7`` misses by 92 ps and
-``u_slice3`` has +34 ps, where the others have +359 to +648 ps. The spare flops (78 in the slice, 58 at
-the top) are plain flops and have no scan enable.
+The slices farthest from the top's ``scan_en`` pin set the margin: ``u_slice7`` has +74 ps and
+``u_slice3`` +123 ps, where the others have +421 to +648 ps. The spare flops (78 in the slice, 58
+at the top) are plain flops and have no scan enable.
 
-The functional mode holds ``scan_en`` at 0, so the layout flow's repairs do not time its net, which
-only the electrical repair buffers. On this release's layout those buffers reach ``u_slice7``'s pin
-93 ps past the tester's rule at SS (run r29).
+The functional mode holds ``scan_en`` at 0, so the flow's functional repairs do not time its net,
+which the electrical repair buffers. The repair after routing therefore reads the shift
+constraints once every functional repair is done and repairs setup in that mode to
+``goldeye_bci_ECO_SHIFT_MARGIN`` (10 ps, in ``flow/layout.mk``) over a budget that counts the
+top's 20 ps port margin, which only the paths from ``scan_en`` need. On this release's layout it
+took ``u_slice7``'s pin from -139 to +35 ps on the flow's extraction by upsizing five buffers
+(run r32). A shift repair at global routing, before the functional repairs of the later stages,
+moved the port budgets' reference register and cost the request ports their setup (run r29).
 
 The final stage writes one constraints file a mode for each level, ``LEVEL_func.sdc`` and
 ``LEVEL_shift.sdc``. Each is the level's constraints as read after the clock tree, with the
@@ -1200,7 +1205,17 @@ port's registers behind the mean where the tree had clocked its gate late (run r
 budgets count from the register nearest the mean when the constraints are read, so the flow reads
 them again once the gates have moved. The rest of the tree is left as built. Aimed this way, the
 intake's earliest data register came out 47.3 ps ahead of the mean after routing, over sign-off's
-limit of 47.15 ps (run r29).
+limit of 47.15 ps (run r29), since the nets within reach of the intake's gates arrive in steps and
+the nearest step left their registers 46 ps ahead on the estimate.
+
+The repair after routing trims that lead on the routed tree. A ``BUFx2_ASAP7_75t_L``
+(``goldeye_bci_PORT_GATE_CELL``) goes in front of each gate whose registers lead the mean of the
+top's ``clk`` registers by more than 30 ps at SS on the routed wires, and stays while they still
+lead by 15 ps or more. In release 1.6 both intake gates took one, which brought their registers
+from 41.6 and 46.6 ps ahead to 16.2 and 21.6 ps on the flow's extraction, beside 17.5 to 19.0 ps
+for the request ports' gates and 25.9 and 28.0 ps for the steering's (run r32). The same buffers
+placed at the tree stage changed the rest of the tree and its repair, and cost the request ports
+10 ps of setup (run r31).
 
 ``reg_clk`` has a tree of its own, whose 126 registers the tree builder reaches in about 115 ps at
 SS, against about 470 ps for ``clk`` at the register crossing's ``clk`` registers. The tester
