@@ -1203,19 +1203,17 @@ only the gate's ancestors, and a gate moves no further than 60 um so that no lon
 after routing. A lead counted from each gate's own arrival, as in release 1.5, left one request
 port's registers behind the mean where the tree had clocked its gate late (run r29). The port
 budgets count from the register nearest the mean when the constraints are read, so the flow reads
-them again once the gates have moved. The rest of the tree is left as built. Aimed this way, the
-intake's earliest data register came out 47.3 ps ahead of the mean after routing, over sign-off's
-limit of 47.15 ps (run r29), since the nets within reach of the intake's gates arrive in steps and
-the nearest step left their registers 46 ps ahead on the estimate.
+them again once the gates have moved. The rest of the tree is left as built. The nets within
+reach of the intake's gates arrive in steps, and the nearest leaves their registers about 46 ps
+ahead on the estimate, past sign-off's port skew limit of 47.15 ps once routed (run r29).
 
-The repair after routing trims that lead on the routed tree. A ``BUFx2_ASAP7_75t_L``
+The repair after routing therefore trims the lead on the routed tree. A ``BUFx2_ASAP7_75t_L``
 (``goldeye_bci_PORT_GATE_CELL``) goes in front of each gate whose registers lead the mean of the
 top's ``clk`` registers by more than 30 ps at SS on the routed wires, and stays while they still
-lead by 15 ps or more. In release 1.6 both intake gates took one, which brought their registers
-from 41.6 and 46.6 ps ahead to 16.2 and 21.6 ps on the flow's extraction, beside 17.5 to 19.0 ps
-for the request ports' gates and 25.9 and 28.0 ps for the steering's (run r32). The same buffers
-placed at the tree stage changed the rest of the tree and its repair, and cost the request ports
-10 ps of setup (run r31).
+lead by 15 ps or more. In release 1.6 both intake gates take one, which leaves their registers
+16.2 and 21.6 ps ahead on the flow's extraction, beside 17.5 to 19.0 ps for the request ports'
+gates and 25.9 and 28.0 ps for the steering's (run r32). The trim works after routing, since
+buffers placed at the tree stage change the rest of the tree and its repair (run r31).
 
 ``reg_clk`` has a tree of its own, whose 126 registers the tree builder reaches in about 115 ps at
 SS, against about 470 ps for ``clk`` at the register crossing's ``clk`` registers. The tester

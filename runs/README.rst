@@ -369,3 +369,23 @@ uncertainty. Figures that depend on the SRAMs' single abstract timing view are e
      - 0 judged
      - 7,079.1 slice, 3,461.2 top
      - `r30_release_1_6.rst`
+   * - r31
+     - ``goldeye_bci``
+     - final (flow only): buffers in front of the intake's gates at the tree stage; dropped, the request ports lost 10 ps of setup
+     - -0.4 (flow)
+     - -0.4 (flow)
+     - -1.0 ps (flow)
+     - none
+     - 0 (router)
+     - not judged
+     - `r31_gate_buffers_at_the_tree.rst`
+   * - r32
+     - ``goldeye_bci``
+     - release 1.6's top with the lead trimmed and scan_en repaired after routing; working-tree sign-off with the record
+     - +28.5 (func), +73.9 in shift
+     - 0
+     - +8.5 ps at FF
+     - none
+     - 0 judged
+     - 3,467.8
+     - `r32_release_1_6_eco.rst`

@@ -11,7 +11,7 @@ four `fakeram_256x64` sub-banks, since the memory release withdrew the 256x128 s
 <img src="doc/images/goldeye_bci.png" width="800" alt="routed goldeye_bci of release 1.6: eight slices (cells blue, SRAM banks orange), the top's cells (green) along the spine, its fenced port registers in purple at both mouths of the spine, the request router's other cells in cyan along the spine, and the spare islands in red">
 
 The picture shows the routed top of release 1.6 from its merged GDS (`make layout-pictures`,
-run r29): the slices' cells in blue and their SRAM banks in orange, drawn from their abstract, the
+run r32): the slices' cells in blue and their SRAM banks in orange, drawn from their abstract, the
 top's own cells in green along the spine, its fenced port registers in purple at the spine's two
 mouths, the request router's other cells in cyan and the top's spare islands in red.
 `doc/images/goldeye_bci_1_4.png` shows release 1.4's top, `doc/images/goldeye_bci_1_3.png`
