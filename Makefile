@@ -415,9 +415,10 @@ cell-breakdown:
 	  $(BUILD)/goldeye_bci/final/goldeye_bci.def
 
 # Flat timing across both levels, clock insertion, port register skew and clock pin slew, read
-# from the sign-off runs' final netlists and parasitics
+# from the sign-off runs' final netlists and parasitics, in FLAT_TIMING_JOBS sessions at a time
+FLAT_TIMING_JOBS ?= 3
 flat-timing:
-	scripts/flat_timing.sh --jobs 3
+	scripts/flat_timing.sh --jobs $(FLAT_TIMING_JOBS)
 
 # SLVT share of each level and the static drops of both levels added per rail
 check-levels:

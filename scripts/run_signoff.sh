@@ -106,11 +106,12 @@ lane "package make package" \
 join
 
 # The own checks that read the sign-off outputs, in two lanes
-# A flat session of both levels holds about 6 GB, so the view agreement's three beside
-# flat-timing's three keep to the machine's memory.
-lane "view-agreement make VIEW_AGREEMENT_JOBS=3 view-sources-fault view-agreement view-agreement-fault"
+# A flat session of both levels grows to about 9.4 GB. Three of the view agreement's beside three
+# of flat-timing's ran out of the machine's 47 GB, and the kernel stopped two of flat-timing's
+# sessions (run r33), so each lane runs two at a time.
+lane "view-agreement make VIEW_AGREEMENT_JOBS=2 view-sources-fault view-agreement view-agreement-fault"
 lane "package-readback make package-readback" \
-  "flat-timing make flat-timing" \
+  "flat-timing make FLAT_TIMING_JOBS=2 flat-timing" \
   "clock-arrivals-fault make clock-arrivals-fault" \
   "scan-enable-timing make scan-enable-timing scan-enable-timing-fault" \
   "scan-boundary make scan-boundary" \
