@@ -389,3 +389,13 @@ uncertainty. Figures that depend on the SRAMs' single abstract timing view are e
      - 0 judged
      - 3,467.8
      - `r32_release_1_6_eco.rst`
+   * - r33
+     - both
+     - release 1.6 from a clean clone of 0d23afe under the release bars: layouts equal to r32's; both levels fail only their die-area goals (and the top its levels check with them); every own step ran, make flat-timing failed on two sessions stopped for memory and was run again alone
+     - +28.5 (func), +73.9 in shift
+     - 0
+     - +8.5 ps at FF
+     - none
+     - 0 judged
+     - 7,079.1 slice, 3,467.8 top
+     - `r33_release_1_6.rst`

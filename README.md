@@ -18,7 +18,7 @@ mouths, the request router's other cells in cyan and the top's spare islands in 
 release 1.3's with its port registers, and `doc/images/bci_slice.png` release 1.6's slice with its
 39 islands.
 
-## Release 1.6, not signed off
+## Release 1.6, not signed off (die areas)
 
 Release 1.6 is a new layout of both levels with three changes to the RTL, the constraints and
 the testbench, and `IDENT` reads 0x4243_4904:
@@ -45,37 +45,49 @@ sign of ddx and ddy, the allocator's start, the transfer rule of the request por
 during `reg_rst_n`, when `SLICE_ENABLE` applies, the read cycle of `clk` registers, the drop count's
 cycle, and the start of `clk` before the first access.
 
-Its candidate is commit 2a7ace4, built by `make signoff SIGNOFF_RELEASE=1` from a clean clone in
-run r30. The run rebuilt both levels byte for byte equal to the working-tree layouts of run r29.
-Neither level reaches SIGNOFF PASS under the release bars. The slice passes 29 checks (mutants 26 of
-30 and 17 of 20, the record among them) and fails its die-area goal alone. The top passes 25 and
-fails its die-area goal, its levels check, its shift setup on `scan_en`, one port register's skew,
-its record (the working-tree run took its power without the slices) and its mutant check, which
-stopped on a fault of the sign-off command ("Text file busy") and passed on the same commit in the
-landing checks. Each other failure is a row of `tb/pending`; the mutant check has none, since a row
-over a check that passes fails that check, and it passed in the landing checks and in run r29. The run was stopped after 190 min, in the view agreement, so the own checks after it did not
-run in it (run r30 lists them). Of the own checks that ran, the package read-back and `make
-flat-timing` fail on the items above, and every other passed. The landing checks gave
-"29 passed, 0 failed" in 18 min 50 s on a clean clone of 2a7ace4 with an empty home folder, run
+The repair after routing of the top also makes two changes that release 1.6's first layout
+(run r29) needed, each traced in the run records:
+
+- A buffer in front of a skid buffer's clock gate trims a lead that the tree stage could not aim:
+  the intake's two gates each take one, which brings their registers from 41.6 and 46.6 ps ahead
+  of the mean to 16.2 and 21.6 ps on the flow's extraction (Goldeye-BCI specification, Clock
+  arrivals of the top; run r32).
+- The shift constraints are read once every functional repair is done, and setup is repaired in
+  that mode, which only the paths from `scan_en` need: five buffers upsized took `u_slice7`'s pin
+  from -139 to +35 ps on the flow's extraction (run r32).
+
+Its candidate is commit 0d23afe, built by `make signoff SIGNOFF_RELEASE=1` from a clean clone in
+run r33. The run took 139 min and rebuilt both levels byte for byte equal to the working-tree layouts
+of run r32. Neither level reaches SIGNOFF PASS under the release bars, and each fails only on the
+die area: the slice passes 29 checks and fails its die-area goal alone, and the top passes 29 and
+fails its die-area goal and its levels check, which follows the slice's. Both failures are open
+rows, which the release bars do not let stand. Of the 26 other steps, 25 passed. `make
+flat-timing` failed in it, since the machine ran out of memory with six flat sessions in the
+last two lanes and the kernel stopped two of them; run again alone on the same build, it failed
+only on the arrival windows at FF (below). The view agreement ran to its end for the first time:
+every boundary pin lies within 5 ps of flat timing in all six mode and corner pairs (worst
+4.43 ps of setup and 3.44 ps of hold at SS), and its fault run was caught. The landing checks gave
+"29 passed, 0 failed" in 27 min 50 s on a clean clone of 0d23afe with an empty home folder, run
 beside the release run.
 
-| item | release 1.5 (r28) | release 1.6 (r29, r30) |
+| item | release 1.5 (r28) | release 1.6 (r32, r33) |
 | --- | --- | --- |
 | throughput, four requests a quad in four-quad primitives | 6.233 pixel-components a cycle, 6.361 cycles a derivative request per slice | 8.000, 6.000 (goals 8.0 and 6.0) |
 | throughput of the workload, derivative requests, latency | 8.000, 6.000, 14 cycles | 8.000, 6.000, 14 cycles |
-| top, setup at SS | +41.7 ps in `func`; +23.9 ps in `shift` (`scan_en` to `u_slice3`) | +30.3 ps in `func`; -93.3 ps in `shift` (`scan_en` to `u_slice7`), open |
-| top, hold at FF | +1.1 ps | +8.2 ps, the crossing's paths between the clocks included |
+| top, setup at SS | +41.7 ps in `func`; +23.9 ps in `shift` (`scan_en` to `u_slice3`) | +28.5 ps in `func`; +73.9 ps in `shift` (`scan_en` to `u_slice7`) |
+| top, hold at FF | +1.1 ps | +8.5 ps, the crossing's paths between the clocks included |
 | slice, setup at SS / hold at FF | +32.3 / +10.6 ps | +29.2 / +10.9 ps |
-| port register skew of the top at SS | within 47.15 ps | 47.3 ps at one intake register, open |
+| port register skew of the top at SS | within 47.15 ps | 31.7 ps (`u_steering/u_skid.head_data[96]`) |
 | slice cells synthesized, placed; cell area | 38,128, 42,867; 6,563 um² | 39,444, 45,307; 7,079 um² |
-| top placed cells, cell area | 26,090, 3,382.1 um² | 26,231, 3,461.2 um² |
+| top placed cells, cell area | 26,090, 3,382.1 um² | 26,303, 3,467.8 um² |
 | die areas, slice and top (limits 13,930 and 147,560 um²) | 13,927.7 and 147,555 um² | 14,579 and 152,882 um², open |
 | slice power, its standard cells (estimate) | 21.22 mW, 8.53 mW | 23.13 mW, 10.12 mW (goal at most 10.3 mW) |
-| block power at the workload (estimate) | 182.81 mW | 198.32 mW, each slice at the 23.13 mW of its own run (goal at most 242 mW); the working-tree record holds 13.26 mW, taken without the slices |
-| hold buffers in the top, by the group that they lead into | 2,184: skid data registers 1,425, other port registers 36, register port 104, rest 590, outputs 29 | 2,549: 1,328, 74, 359, 609, 179 (goal 1,119, missed) |
-| skid data registers from the reference at SS (least / mean / largest) | -25.7 / -16.6 / -4.5 ps | -52.2 / -34.0 / -17.3 ps (window down to -44 ps, 92 registers outside, open) |
-| top port paths, flat across both levels | setup +58.0 ps in `func` and +23.5 ps in `shift` at SS, hold +1.1 ps at FF | setup +30.3 ps in `func` at SS, hold +8.2 ps at FF (goals +25 / +8, met); `scan_en` in `shift` -93.3 ps |
-| mutants caught, slice / top | 26 of 30, 17 of 20 / 30 of 30, 19 of 20 | 26 of 30 on the testbench with `nan_planes` (25 before), 17 of 20 / 30 of 30, 19 of 20 |
+| block power at the workload (estimate) | 182.81 mW | 198.33 mW, each slice at the 23.13 mW of its own run (goal at most 242 mW) |
+| hold buffers in the top, by the group that they lead into | 2,184: skid data registers 1,425, other port registers 36, register port 104, rest 590, outputs 29 | 2,619: 1,402, 74, 359, 605, 179 (goal 1,119, missed) |
+| skid data registers from the reference at SS (least / mean / largest) | -25.7 / -16.6 / -4.5 ps | -35.9 / -29.1 / -17.2 ps (window down to -44 ps) |
+| top port paths, flat across both levels | setup +58.0 ps in `func` and +23.5 ps in `shift` at SS, hold +1.1 ps at FF | setup +28.5 ps in `func` at SS, hold +8.5 ps at FF (goals +25 / +8, met); `scan_en` +74.4 ps in `shift` |
+| clock slew, flat, SS / TT / FF | 56.2 / 47.7 / 45.0 ps | 58.1 / 54.9 / 53.5 ps |
+| mutants caught, slice / top | 26 of 30, 17 of 20 / 30 of 30, 19 of 20 | 26 of 30, 17 of 20 / 30 of 30, 19 of 20 |
 | `IDENT` | 0x4243_4903 | 0x4243_4904 |
 
 Open, each a row of `tb/pending` with its figure:
@@ -84,36 +96,31 @@ Open, each a row of `tb/pending` with its figure:
   147,560 um² (`bci_slice:goals:die_area_um2`, `goldeye_bci:goals:die_area_um2`). The limits are
   the outlines at RTL freeze with `QUADS_IN_FLIGHT` 2. The requirements set the slice's starting
   utilization at 53%, which the floorplan check holds, so the larger buffer of `QUADS_IN_FLIGHT` 4
-  grows the die. The top's levels check follows the slice's open goal
-  (`goldeye_bci:levels:bci_slice`).
-- The shift mode's path from `scan_en` to `u_slice7`'s pin misses the tester's rule by 93.3 ps at
-  SS (`goldeye_bci:slack:setup/shift/SS`, `top_own:shift_scan_en_setup`). The functional mode
-  holds `scan_en` at 0, so no repair of the flow times its net, and 20 buffers of the electrical
-  repair along the steering take 990 ps. A repair in the shift mode at global routing mended it
-  but cost the request ports their setup, and was dropped (run r29).
-- One intake data register leads the port registers' mean by 47.3 ps at SS, over sign-off's
-  47.15 ps (`goldeye_bci:clocks:port_skew/func/SS/clk`). The skid buffers' gates aim their
-  registers' mean 30 ps ahead on the tree's estimate, and the routed lead of that gate's earliest
-  register came out 17 ps beyond it.
-- `make flat-timing` fails: the arrival windows miss in all six sessions, since the intake's data
-  registers lead too far (`top_own:clock_arrivals`), and the port skew and the `scan_en` margin
-  above fail there too.
-- The top has 2,549 hold buffers against the goal of 1,119 (`top_own:hold_buffers`). The register
-  port's grew from 104 to 359 and the outputs' from 29 to 179 with `reg_clk`'s later tree.
-- The top's mutant check stopped on a fault of the sign-off command in run r30 and passed on the
-  same commit in the landing checks (`top_own:release_mutant_stop`); the package read-back fails on
-  the shift mode's `scan_en` path (`top_own:package_readback`); and the own checks after the view
-  agreement did not run in run r30, which was stopped at 190 min (`top_own:release_checks_not_run`,
-  with their results on run r29's equal layouts).
+  grows the die: the limits misstate the requirements once the throughput repair is made, and
+  under the release bars these open goals keep both levels from SIGNOFF PASS. The top's levels
+  check follows the slice's open goal (`goldeye_bci:levels:bci_slice`).
+- `make flat-timing` fails its arrival windows at FF in both modes: 16 slice registers lie up to
+  0.2 ps outside the slices' window (`top_own:clock_arrivals`); the top's tree clocks `u_slice1`
+  and `u_slice5` about 8 ps earlier than the other slices. Every other group, corner and part of
+  flat timing passes.
+- The top has 2,619 hold buffers against the goal of 1,119 (`top_own:hold_buffers`). The register
+  port's grew from 104 to 359 and the outputs' from 29 to 179 with `reg_clk`'s later tree, and the
+  skid buffers' by 74 with the intake's lead trimmed.
+- `make signoff`'s last two lanes ran out of memory in run r33 and now run two flat sessions
+  each, which no whole release run has used yet (`top_own:release_lanes`).
 - The rows of release 1.5 stay open with their figures (router loop, review, view group search
-  and the rest). Its hold margin row closes: the top's hold at FF is +8.2 ps over every port path,
-  against the goal of +8 ps.
+  and the rest).
 
-Closed in this release, all figures from run r30 on commit 2a7ace4 unless named: the request-port
-deadlock (`last_order` passes in sign-off's bench, and fails on release 1.5's commit 3ed9e7a), the
-four-request throughput goals (8.000 and 6.000, their row left `tb/pending`), hold between `clk`
-and `reg_clk` in both modes (top hold +8.2 ps at FF), and the top's hold margin row of release 1.5
-(+8.2 ps over every port path at FF, against the goal of +8 ps, `make flat-timing` in run r30).
+Closed in this release: the request-port deadlock (`last_order` passes in sign-off's bench, and
+fails on release 1.5's commit 3ed9e7a), the four-request throughput goals (8.000 and 6.000, their
+row left `tb/pending`), hold between `clk` and `reg_clk` in both modes (top hold +8.5 ps at FF),
+the top's hold margin row of release 1.5 (+8.5 ps over every port path at FF, against the goal of
++8 ps), the shift mode's `scan_en` setup (+73.9 ps at SS at sign-off, +74.4 ps in `make
+scan-enable-timing`), the port register skew (31.7 ps against 47.15 ps) and the record's power
+(198.33 mW, with the slices).
+Release run r33 also closes the rows of release 1.6's first run: the top's mutant check passed
+(30 of 30, 19 of 20), the package read-back passed in every mode and corner, within 0 ps of
+sign-off, and every own check ran.
 
 Scripts of earlier releases that no longer run here stay in the tree outside `make signoff` and
 the landing checks: `make fold-diff` compares release 1.5's sources with release 1.4's patched
@@ -653,7 +660,7 @@ typical view, power and static drop are estimates.
 | throughput, plain requests | 8 pixel-components a cycle | 8.000 | testbench `workload` run, in sign-off r16 |
 | throughput, derivative requests | at most 6.0 cycles a request per slice | 6.000 | testbench `derivative` run, in sign-off r16 |
 | throughput at `QUADS_IN_FLIGHT` 2, 4 and 5 | unchanged | 8.000, 8.000, 8.000 | `scripts/bench_sizes.sh` on the release commit, r16 |
-| throughput with four requests a quad in four-quad primitives, at the delivered `QUADS_IN_FLIGHT` of 4 | 8 pixel-components a cycle; at most 6.0 cycles a derivative request per slice | 8.000; 6.000 (at `QUADS_IN_FLIGHT` 2, 6.233 and 6.361) | testbench four-request passes, in sign-off, release 1.6 (r30) |
+| throughput with four requests a quad in four-quad primitives, at the delivered `QUADS_IN_FLIGHT` of 4 | 8 pixel-components a cycle; at most 6.0 cycles a derivative request per slice | 8.000; 6.000 (at `QUADS_IN_FLIGHT` 2, 6.233 and 6.361) | testbench four-request passes, in sign-off, release 1.6 (r33) |
 | SLVT share | at most 35% per level | slice 20.8%, top 0.75% | `make check-levels`, r16 |
 | static IR drop per rail (estimate) | 2.5%: slice 1.0%, top 1.5% | VDD 1.478%, VSS 1.471% over both levels | sign-off and `make check-levels`, r16 |
 | port registers off the mean clock arrival | 5% of the period or 30 ps | slice 7 ps, top 17 ps | sign-off, r16 |
@@ -729,5 +736,5 @@ for each corner, netlist, SPEF and the SDC of each mode. The integration notes l
 - `doc/design_review.rst`: the plan review's cases and what covers them.
 - `doc/integration.rst`: notes for chip integration.
 - `tb/README.rst`, `tests/cases/README.rst`: the testbench and its cases.
-- `runs/README.rst`: the table of runs and their records; run r30 records release 1.6, r29 its layouts, r28 release 1.5, r26 release 1.4 and r25 release 1.3.
+- `runs/README.rst`: the table of runs and their records; run r33 records release 1.6, r32 its top's repair after routing, r29 its layouts, r28 release 1.5, r26 release 1.4 and r25 release 1.3.
 - `tools/README.rst`: the tools, their versions and which tool runs each step.
