@@ -321,7 +321,7 @@ Each release rebuilds from a clone of its commit:
 
 | release | commit | command, from a clean clone with `build` linked to an empty folder |
 | --- | --- | --- |
-| 1.6 | 2a7ace4 | `make signoff SIGNOFF_RELEASE=1` (the package of release 1.6 is `build/package`) |
+| 1.6 | 0d23afe | `make signoff SIGNOFF_RELEASE=1` (the package of release 1.6 is `build/package`; run r33) |
 | 1.5 | ecfca32 | `make signoff SIGNOFF_RELEASE=1` (the package of release 1.5 is `build/package`) |
 | 1.4 | 859898b | `make signoff SIGNOFF_RELEASE=1` (release 1.3's two levels, then the metal revision on its routed top; the package of release 1.4 is `build/metal/package`) |
 | 1.3 | 62f9d8c | `make signoff SIGNOFF_RELEASE=1` |
@@ -689,7 +689,7 @@ OpenROAD and Python 3. `make help` lists the targets.
 | command | what it does |
 | --- | --- |
 | `bash .ci/run` | the landing checks (the test command): lock, design and testbench checks, mutants and coverage at both levels, the top's faults (STATUS, `SLICE_ENABLE` and `IDENT`), the unit tests and the tracker's faults, the STATUS case check, the added checks of `STATUS` bit 2 with their faults, synthesis, the spare report on the slice's placement, the slice through global placement, equivalence, early constraint checks, the floorplan and scan check, the withdrawn-shape check, the model and case checks |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each (`SIGNOFF_RELEASE=1` applies the release bars, `SIGNOFF_RECORD=1` records the figures), the package and its read-back, and the project's own checks below |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each (`SIGNOFF_RELEASE=1` applies the release bars, `SIGNOFF_RECORD=1` records the figures), the package and its read-back, and the project's own checks below; steps that read nothing another running step writes run side by side in lanes, in about 140 min (run r33) |
 | `make eco-source`, `make eco-synth`, `make eco-final eco-views eco-gds`, `make equiv-eco` | the functional-ECO stage for a later change: its patches (`ECO_PATCHES`, `ECO_NEW_FILES`) applied to copies in `build/eco/src`, their synthesis, the ECO on the routed top (`ECO_START_DB`) with views and merged GDS, and its equivalence with the patched RTL |
 | `make equiv-top` | the routed top's netlist against its RTL, the slices as black boxes |
 | `make unit-test-faults` | the request tracker's unit test on each fault of `tests/cases/status`, each of which it must fail |
