@@ -49,7 +49,9 @@ Own checks
   timing in all six mode and corner pairs (worst 4.43 ps of setup and 3.44 ps of hold at SS,
   16 pin checks crossed by no path in either session in ``func``), and views from the router's
   own extraction failed it in four pairs (worst 10.56 ps), so its fault run was caught;
-- ``make check-levels``, the spare reports, the power breakdown, the floorplan, scan shift and
+- ``make check-levels``: SLVT 12.74% in the slice and 1.01% in the top, static drop over both
+  levels 1.113% on VDD and 1.103% on VSS (an estimate; limit 2.5%);
+- the spare reports, the power breakdown, the floorplan, scan shift and
   boundary, four-state, status, mutant proof and withdrawn-shape checks.
 
 ``make flat-timing`` failed. Its three sessions ran beside three of the view agreement's, each

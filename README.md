@@ -87,6 +87,8 @@ beside the release run.
 | skid data registers from the reference at SS (least / mean / largest) | -25.7 / -16.6 / -4.5 ps | -35.9 / -29.1 / -17.2 ps (window down to -44 ps) |
 | top port paths, flat across both levels | setup +58.0 ps in `func` and +23.5 ps in `shift` at SS, hold +1.1 ps at FF | setup +28.5 ps in `func` at SS, hold +8.5 ps at FF (goals +25 / +8, met); `scan_en` +74.4 ps in `shift` |
 | clock slew, flat, SS / TT / FF | 56.2 / 47.7 / 45.0 ps | 58.1 / 54.9 / 53.5 ps |
+| SLVT share, slice / top | 13.75% / 1.31% | 12.74% / 1.01% |
+| static drop over both levels, VDD / VSS (estimate) | 0.921% / 0.936% | 1.113% / 1.103% (limit 2.5%; the top's own 1.004% / 0.991%; the cause of the rise was not examined) |
 | mutants caught, slice / top | 26 of 30, 17 of 20 / 30 of 30, 19 of 20 | 26 of 30, 17 of 20 / 30 of 30, 19 of 20 |
 | `IDENT` | 0x4243_4903 | 0x4243_4904 |
 
