@@ -122,7 +122,8 @@ scan-enable-timing`), the port register skew (31.7 ps against 47.15 ps) and the 
 (198.33 mW, with the slices).
 Release run r33 also closes the rows of release 1.6's first run: the top's mutant check passed
 (30 of 30, 19 of 20), the package read-back passed in every mode and corner, within 0 ps of
-sign-off, and every own check ran.
+sign-off, and every own step ran to its end (`make flat-timing` with two of its six sessions
+stopped for memory, and again alone on the same build).
 
 Scripts of earlier releases that no longer run here stay in the tree outside `make signoff` and
 the landing checks: `make fold-diff` compares release 1.5's sources with release 1.4's patched
