@@ -92,6 +92,11 @@ beside the release run.
 | mutants caught, slice / top | 26 of 30, 17 of 20 / 30 of 30, 19 of 20 | 26 of 30, 17 of 20 / 30 of 30, 19 of 20 |
 | `IDENT` | 0x4243_4903 | 0x4243_4904 |
 
+Figures in the table and the lists below come from release run r33 on commit 0d23afe unless they
+name another run; run r32 ran the working tree that became commits 8a03a70 (layout) and 0d23afe
+(record), and built the same layouts byte for byte. Release 1.5's come from run r28 on commit
+ecfca32.
+
 Open, each a row of `tb/pending` with its figure:
 
 - The slice's die is 14,579 um² against the limit of 13,930 um², and the top's 152,882 um² against
@@ -100,20 +105,22 @@ Open, each a row of `tb/pending` with its figure:
   utilization at 53%, which the floorplan check holds, so the larger buffer of `QUADS_IN_FLIGHT` 4
   grows the die: the limits misstate the requirements once the throughput repair is made, and
   under the release bars these open goals keep both levels from SIGNOFF PASS. The top's levels
-  check follows the slice's open goal (`goldeye_bci:levels:bci_slice`).
+  check follows the slice's open goal (`goldeye_bci:levels:bci_slice`). Run r33, commit 0d23afe.
 - `make flat-timing` fails its arrival windows at FF in both modes: 16 slice registers lie up to
   0.2 ps outside the slices' window (`top_own:clock_arrivals`); the top's tree clocks `u_slice1`
   and `u_slice5` about 8 ps earlier than the other slices. Every other group, corner and part of
-  flat timing passes.
+  flat timing passes. `make flat-timing` alone on run r33's build, commit 0d23afe (the same in
+  run r32). A scratch layout with smaller leaf buffers at those two slices, not committed, met the
+  windows but took the request ports' hold at FF to +7.6 ps against the goal of +8 ps.
 - The top has 2,619 hold buffers against the goal of 1,119 (`top_own:hold_buffers`). The register
   port's grew from 104 to 359 and the outputs' from 29 to 179 with `reg_clk`'s later tree, and the
-  skid buffers' by 74 with the intake's lead trimmed.
+  skid buffers' by 74 with the intake's lead trimmed. Run r33, commit 0d23afe.
 - `make signoff`'s last two lanes ran out of memory in run r33 and now run two flat sessions
-  each, which no whole release run has used yet (`top_own:release_lanes`).
+  each (commit e5b03c3), which no whole release run has used yet (`top_own:release_lanes`).
 - The rows of release 1.5 stay open with their figures (router loop, review, view group search
   and the rest).
 
-Closed in this release: the request-port deadlock (`last_order` passes in sign-off's bench, and
+Closed in this release, all in run r33 on commit 0d23afe unless named: the request-port deadlock (`last_order` passes in sign-off's bench, and
 fails on release 1.5's commit 3ed9e7a), the four-request throughput goals (8.000 and 6.000, their
 row left `tb/pending`), hold between `clk` and `reg_clk` in both modes (top hold +8.5 ps at FF),
 the top's hold margin row of release 1.5 (+8.5 ps over every port path at FF, against the goal of
