@@ -1215,6 +1215,15 @@ lead by 15 ps or more. In release 1.6 both intake gates take one, which leaves t
 gates and 25.9 and 28.0 ps for the steering's (run r32). The trim works after routing, since
 buffers placed at the tree stage change the rest of the tree and its repair (run r31).
 
+Two slices are clocked earlier than the rest on sign-off's extraction. In run r33 the registers
+of ``u_slice1`` and ``u_slice5`` arrived 20.3 and 20.4 ps ahead of the reference at FF on average,
+against 11.6 to 13.4 ps for the other six, and 16 of them lay up to 0.2 ps beyond the slices'
+window. The flow's own extraction puts their clock pins only about 3 ps ahead of the others, so
+the flow cannot find them by its own timing. The repair after routing therefore gives the leaf
+buffers that drive the clock pins of ``u_slice1`` and ``u_slice5`` (``goldeye_bci_ECO_LATE_LEAVES``)
+a ``BUFx4f_ASAP7_75t_L`` (``goldeye_bci_ECO_LATE_LEAF_CELL``) in place of their
+``BUFx6f_ASAP7_75t_L``, before any of its repairs.
+
 ``reg_clk`` has a tree of its own, whose 126 registers the tree builder reaches in about 115 ps at
 SS, against about 470 ps for ``clk`` at the register crossing's ``clk`` registers. The tester
 pulses both clocks together at capture, so hold is timed between them (Scan modes across the
@@ -1236,6 +1245,18 @@ unmended, since the paths from ``vary*_valid`` into the ready and tracker regist
 setup as well. The routed repair then mends any endpoint that it left by a buffer at the
 endpoint's own pin, where that pin's setup allows it, and the layout log counts the endpoints
 still under the margin.
+
+The input ports' paths are then topped up to 4 ps beyond that margin
+(``goldeye_bci_ECO_PORT_HOLD_EXTRA``). The port budgets count from the register nearest the mean
+arrival, which the flow picks with both corners loaded and sign-off with one corner at a time, so
+the flow can read a port path's hold some ps better than sign-off does: ``vary1_valid``'s path into
+its skid buffer's spare valid register read 5.1 ps over its margin in the flow and 0.5 ps over the
+8 ps goal at sign-off (run r33). The later leaves above moved sign-off's reference register and
+left that path 0.4 ps under the goal. Its setup is too short for a buffer, so an endpoint under
+the top-up takes, where a buffer does not fit, the drive strength or flavour of its scan flop
+(``SDFHx1`` to ``SDFHx4``, RVT or LVT) with the most hold for which its own setup and the paths
+that it launches stay within the flow's margins. The larger scan flops need up to 5 ps less hold
+at FF, for more setup.
 
 ``make flat-timing`` measures the arrivals on the final layout of both levels with sign-off's
 parasitics, in both modes at SS, typical and FF, and fails where a register lies outside its

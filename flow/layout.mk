@@ -44,6 +44,27 @@ ECO_HOLD_MARGIN := 5
 bci_slice_ECO_SHIFT_MARGIN :=
 goldeye_bci_ECO_SHIFT_MARGIN := 10
 
+# Partition instances whose clock pin's leaf buffer the repair on the routed layout changes to
+# ECO_LATE_LEAF_CELL, to bring their registers into the window of the top's clock arrivals
+# Sign-off's extraction put u_slice1's and u_slice5's registers 20.3 and 20.4 ps ahead of the
+# reference at FF, against 11.6 to 13.4 ps for the other slices, and 16 of them beyond the window
+# of 12 ps ahead within 14 ps (run r33). The flow's own extraction shows their clock pins only
+# 3 ps ahead of the others, so the flow cannot find them by itself.
+bci_slice_ECO_LATE_LEAVES :=
+bci_slice_ECO_LATE_LEAF_CELL :=
+goldeye_bci_ECO_LATE_LEAVES := u_slice1 u_slice5
+goldeye_bci_ECO_LATE_LEAF_CELL := BUFx4f_ASAP7_75t_L
+
+# Hold margin of the input ports' paths on the routed layout beyond ECO_HOLD_MARGIN, in ps, or
+# empty for none
+# The flow picks the port budgets' reference register with both corners loaded, and sign-off with
+# the fast corner alone. vary1_valid's path into the request skid buffer's spare valid register
+# read 5.1 ps of hold slack in the flow and 0.5 ps over the 8 ps port goal at sign-off (run r33),
+# and 0.4 ps under it once the later leaves above had moved sign-off's reference register (a
+# scratch layout of run r34).
+bci_slice_ECO_PORT_HOLD_EXTRA :=
+goldeye_bci_ECO_PORT_HOLD_EXTRA := 4
+
 # Port margins of each level, in ps, on top of the repair margins
 # The top's port goals are +25 ps of setup at SS and +8 ps of hold at FF at sign-off. The flow
 # repairs setup to +10 ps, which read +0.3 ps at sign-off in runs r18 and r19, and hold on the
@@ -109,6 +130,8 @@ late_settings = $(call layout_settings,$(1)) 'CTS_ARGS=$($(1)_CTS_ARGS)' \
   'CLOCK_TRUNK=$($(1)_CLOCK_TRUNK)' 'PORT_GATE_LEAD=$($(1)_PORT_GATE_LEAD)' \
   'PORT_GATE_REACH=$($(1)_PORT_GATE_REACH)' 'PORT_GATE_WIRE=$($(1)_PORT_GATE_WIRE)' \
   'PORT_GATE_CELL=$($(1)_PORT_GATE_CELL)' 'ECO_SHIFT_MARGIN=$($(1)_ECO_SHIFT_MARGIN)' \
+  'ECO_LATE_LEAVES=$($(1)_ECO_LATE_LEAVES)' 'ECO_LATE_LEAF_CELL=$($(1)_ECO_LATE_LEAF_CELL)' \
+  'ECO_PORT_HOLD_EXTRA=$($(1)_ECO_PORT_HOLD_EXTRA)' \
   'DELAYED_CLOCK=$($(1)_DELAYED_CLOCK)' 'DELAYED_CLOCK_TARGET=$($(1)_DELAYED_CLOCK_TARGET)' \
   'DELAYED_CLOCK_CELL=$($(1)_DELAYED_CLOCK_CELL)' 'DELAYED_CLOCK_LAG=$($(1)_DELAYED_CLOCK_LAG)' \
   'SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN)' 'HOLD_SLACK_MARGIN=$($(1)_HOLD_SLACK_MARGIN)' \
@@ -124,6 +147,8 @@ layout_env = DESIGN_NAME=$(1) PLATFORM_DIR=$(PLATFORM_DIR) PLACE_SITE=asap7sc7p5
   CTS_ARGS='$($(1)_CTS_ARGS)' CLOCK_TRUNK='$($(1)_CLOCK_TRUNK)' PORT_GATE_LEAD='$($(1)_PORT_GATE_LEAD)' \
   PORT_GATE_REACH='$($(1)_PORT_GATE_REACH)' PORT_GATE_WIRE='$($(1)_PORT_GATE_WIRE)' \
   PORT_GATE_CELL='$($(1)_PORT_GATE_CELL)' ECO_SHIFT_MARGIN='$($(1)_ECO_SHIFT_MARGIN)' \
+  ECO_LATE_LEAVES='$($(1)_ECO_LATE_LEAVES)' ECO_LATE_LEAF_CELL='$($(1)_ECO_LATE_LEAF_CELL)' \
+  ECO_PORT_HOLD_EXTRA='$($(1)_ECO_PORT_HOLD_EXTRA)' \
   DELAYED_CLOCK='$($(1)_DELAYED_CLOCK)' DELAYED_CLOCK_TARGET='$($(1)_DELAYED_CLOCK_TARGET)' \
   DELAYED_CLOCK_CELL='$($(1)_DELAYED_CLOCK_CELL)' DELAYED_CLOCK_LAG='$($(1)_DELAYED_CLOCK_LAG)' \
   REPAIR_SETTINGS_TCL=$(REPAIR_SETTINGS_TCL) \

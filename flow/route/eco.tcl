@@ -113,6 +113,25 @@ if {$::env(PORT_GATE_CELL) ne ""} {
   }
 }
 
+# Delay the clock pins of the partitions that sign-off finds clocked early
+# The leaf buffer that drives each listed instance's clock pin takes ECO_LATE_LEAF_CELL in place of
+# its own cell, before any repair, so that the repairs below time the later arrival.
+foreach name $::env(ECO_LATE_LEAVES) {
+  set clock_net [[$block findInst $name] findITerm clk]
+  set leaf {}
+  foreach iterm [[$clock_net getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf [$iterm getInst]
+    }
+  }
+  if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
+    error "eco: the clock pin of $name is not driven by a clock buffer"
+  }
+  set old_master [[$leaf getMaster] getName]
+  replace_cell [get_cells [$leaf getName]] $::env(ECO_LATE_LEAF_CELL)
+  puts "eco: [$leaf getName], the leaf of $name's clock pin, from $old_master to $::env(ECO_LATE_LEAF_CELL)"
+}
+
 # Repair what fails on the extracted wires, slew and load first
 # The scan enable's case analysis is lifted for the electrical repair, which would skip its net.
 unset_case_analysis [get_ports scan_en]
@@ -147,6 +166,75 @@ for {set round 0} {$round < 4} {incr round} {
   }
   puts "eco: round $round, $mended hold endpoints mended by a buffer at their pin"
   if {!$mended} break
+}
+
+# Top up the hold of the input ports' paths
+# The flow's port budgets can read a few ps more hold than sign-off's (see ECO_PORT_HOLD_EXTRA in
+# flow/layout.mk), so the port paths are mended up to ECO_HOLD_MARGIN plus ECO_PORT_HOLD_EXTRA. An
+# endpoint takes a buffer at its own pin where its setup allows one, within the same rule as above.
+# Elsewhere its register takes the drive strength or flavour of its scan flop that gives the most
+# hold while its own setup and the setup and hold of the paths that it launches stay within the
+# margins. A request valid input's path into its skid buffer's spare valid register is also the
+# register's worst setup path, 32 ps over the flow's port budget at SS against a buffer's 28 ps
+# (run r34), and the scan flops' hold times differ by up to 5 ps at FF.
+proc register_checks {register} {
+  set hold [get_property [lindex [find_timing_paths -to [get_pins $register/D] -path_delay min] 0] slack]
+  set setup [get_property [lindex [find_timing_paths -to [get_pins $register/D] -path_delay max] 0] slack]
+  set launch_setup [get_property [lindex [find_timing_paths -from [get_pins $register/CLK] -path_delay max] 0] slack]
+  set launch_hold [get_property [lindex [find_timing_paths -from [get_pins $register/CLK] -path_delay min] 0] slack]
+  return [list $hold $setup $launch_setup $launch_hold]
+}
+if {$::env(ECO_PORT_HOLD_EXTRA) ne ""} {
+  set port_hold [expr {$::env(ECO_HOLD_MARGIN) + $::env(ECO_PORT_HOLD_EXTRA)}]
+  set mended 0
+  set resized 0
+  set kept 0
+  foreach path [find_timing_paths -from [all_inputs] -path_delay min -slack_max [expr {$port_hold - 0.001}] \
+      -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} continue
+    set slack [get_property $path slack]
+    set setup [get_property [find_timing_paths -to $pin -path_delay max] slack]
+    if {$setup >= $::env(SETUP_SLACK_MARGIN) + 40} {
+      puts [format "eco: port hold %.1f ps at %s, from %s, by a buffer" $slack [get_full_name $pin] \
+        [get_full_name [get_property $path startpoint]]]
+      insert_buffer -buffer_cell $hold_cell -load_pins $pin -buffer_name hold -net_name hold_net
+      incr mended
+      continue
+    }
+    set register [get_cells -of_objects $pin]
+    set register_name [get_full_name $register]
+    set own [get_property $register ref_name]
+    if {![regexp {^SDFHx[0-9]+_ASAP7_75t_[RL]$} $own] || [get_full_name $pin] ne "$register_name/D"} {
+      puts [format "eco: port hold %.1f ps at %s left, setup %.1f ps" $slack [get_full_name $pin] $setup]
+      incr kept
+      continue
+    }
+    set best $own
+    set best_hold [lindex [register_checks $register_name] 0]
+    foreach master {SDFHx1_ASAP7_75t_R SDFHx2_ASAP7_75t_R SDFHx3_ASAP7_75t_R SDFHx4_ASAP7_75t_R
+        SDFHx1_ASAP7_75t_L SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L SDFHx4_ASAP7_75t_L} {
+      if {$master eq $own} continue
+      replace_cell $register $master
+      lassign [register_checks $register_name] hold setup launch_setup launch_hold
+      if {$setup >= $::env(SETUP_SLACK_MARGIN) && $launch_setup >= $::env(SETUP_SLACK_MARGIN)
+          && $launch_hold >= $::env(ECO_HOLD_MARGIN) && $hold > $best_hold} {
+        set best $master
+        set best_hold $hold
+      }
+    }
+    replace_cell $register $best
+    lassign [register_checks $register_name] hold setup launch_setup launch_hold
+    puts [format "eco: port hold %.1f ps at %s, from %s, %s as %s: hold %.1f ps, setup %.1f ps, launched setup %.1f ps and hold %.1f ps" \
+      $slack [get_full_name $pin] [get_full_name [get_property $path startpoint]] $own $best $hold $setup \
+      $launch_setup $launch_hold]
+    if {$best ne $own} {
+      incr resized
+    } else {
+      incr kept
+    }
+  }
+  puts "eco: port endpoints under $port_hold ps of hold: $mended mended by a buffer, $resized by their register's cell, $kept left"
 }
 
 # Repair the scan enable's setup in the shift mode
