@@ -399,3 +399,13 @@ uncertainty. Figures that depend on the SRAMs' single abstract timing view are e
      - 0 judged
      - 7,079.1 slice, 3,467.8 top
      - `r33_release_1_6.rst`
+   * - r34
+     - ``goldeye_bci``
+     - later leaves at u_slice1 and u_slice5 and a port hold top-up by scan flop size after routing; flat timing at SS and FF passed in both modes; working-tree sign-off with the record
+     - +27.6 (func), +76.6 in shift
+     - 0
+     - +11.2 ps at FF
+     - none
+     - 0 judged
+     - 3,468.2
+     - `r34_late_leaves_port_hold.rst`

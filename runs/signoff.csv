@@ -30,16 +30,16 @@ goldeye_bci,bench_status_quad_bit_clear_between_value_and_half,48
 goldeye_bci,bench_status_reads_between_value_and_half,48
 goldeye_bci,bench_workload_window_end_ns,3590.9
 goldeye_bci,bench_workload_window_start_ns,1659.7
-goldeye_bci,cell_area_um2,3467.75
+goldeye_bci,cell_area_um2,3468.22
 goldeye_bci,core_area_um2,152882
 goldeye_bci,die_area_um2,152882
 goldeye_bci,excepted_endpoints,3472
 goldeye_bci,exceptions,5
-goldeye_bci,hold_slack_ns,0.0085
+goldeye_bci,hold_slack_ns,0.011199
 goldeye_bci,max_delays_ns,10.943
 goldeye_bci,period_ns,0.943
-goldeye_bci,power_mw,198.334
-goldeye_bci,setup_slack_ns,0.028468
+goldeye_bci,power_mw,198.34
+goldeye_bci,setup_slack_ns,0.027577
 goldeye_bci,synth_cells,14009
 goldeye_bci,timed_endpoints,20366
-goldeye_bci,wire_length_um,502850
+goldeye_bci,wire_length_um,502906
