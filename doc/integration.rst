@@ -139,23 +139,24 @@ register inside the block, including the slices' registers, at 10 ps input trans
      - typical
      - FF
    * - ``clk``
-     - 398 to 470 ps
-     - 300 to 351 ps
-     - 244 to 284 ps
+     - 401 to 475 ps
+     - 303 to 355 ps
+     - 246 to 287 ps
    * - ``reg_clk``
      - 479 to 495 ps
      - 354 to 365 ps
      - 280 to 289 ps
 
-These are the rising edge's figures of release 1.6's views (run r32). The SS figures rest partly on
+These are the rising edge's figures of release 1.6's views (run r34). The SS figures rest partly on
 the SRAMs' view and are estimates (see Estimates). From release 1.6 on, ``reg_clk``'s tree starts
 with a chain of 15 buffers that brings its registers to ``clk``'s arrival at the register crossing,
-since hold is timed between the two clocks, and the intake's two clock gates each stand behind a
-buffer that trims their registers' lead. Release 1.5 gave 352 to 433 ps for ``clk`` and 96 to
+since hold is timed between the two clocks, the intake's two clock gates each stand behind a
+buffer that trims their registers' lead, and the clock pins of ``u_slice1`` and ``u_slice5`` have
+smaller leaf buffers than the other slices', which brings their registers into the slices' window. Release 1.5 gave 352 to 433 ps for ``clk`` and 96 to
 104 ps for ``reg_clk`` at SS, release 1.3 341 to 414 ps and 97 to 105 ps, release 1.2 353 to 426 ps
 and 68 to 75 ps, and release 1.0 349 to 401 ps and 78 to 90 ps. From release 1.5 on, the data registers of the top's skid buffers
-are clocked ahead of the mean arrival from which the port budgets count, by 17.2 to 35.9 ps at SS
-in release 1.6 (run r32) and 4.5 to 25.7 ps in release 1.5 (Goldeye-BCI specification, Clock
+are clocked ahead of the mean arrival from which the port budgets count, by 16.2 to 36.8 ps at SS
+in release 1.6 (run r34) and 4.5 to 25.7 ps in release 1.5 (Goldeye-BCI specification, Clock
 arrivals of the top); the budgets themselves are unchanged.
 
 The clock gates of release 1.1 lie inside the slices. None of them is at a port, and the block
@@ -220,8 +221,8 @@ crossing captures the value that the other clock's register held before the puls
 ``scan_en`` only while the clocks are low, within 3 ns after a falling edge (5 to 8 ns after the
 rising edge). Lower it in the period after the last shift edge, so that the capture edge follows
 10 ns after the last shift edge, and raise it in the period after the capture edge. The ``shift``
-constraints time this change at both levels. Release 1.6's layout meets it with 74 ps to spare at
-SS at the ``scan_en`` pin of ``u_slice7``, the least margin of any pin (run r32). A tester that changes ``scan_en`` at a rising edge instead can break hold
+constraints time this change at both levels. Release 1.6's layout meets it with 77 ps to spare at
+SS at the ``scan_en`` pin of ``u_slice7``, the least margin of any pin (run r35). A tester that changes ``scan_en`` at a rising edge instead can break hold
 inside the slice.
 
 Spare cells

@@ -409,3 +409,13 @@ uncertainty. Figures that depend on the SRAMs' single abstract timing view are e
      - 0 judged
      - 3,468.2
      - `r34_late_leaves_port_hold.rst`
+   * - r35
+     - both
+     - release 1.6 from a clean clone of 7b996c8 under the release bars: layouts equal to r34's; both levels fail only their die-area goals (and the top its levels check with them); every own step passed, make flat-timing in all six sessions
+     - +27.6 (func), +76.6 in shift
+     - 0
+     - +11.2 ps at FF
+     - none
+     - 0 judged
+     - 7,079.1 slice, 3,468.2 top
+     - `r35_release_1_6.rst`

@@ -11,7 +11,7 @@ four `fakeram_256x64` sub-banks, since the memory release withdrew the 256x128 s
 <img src="doc/images/goldeye_bci.png" width="800" alt="routed goldeye_bci of release 1.6: eight slices (cells blue, SRAM banks orange), the top's cells (green) along the spine, its fenced port registers in purple at both mouths of the spine, the request router's other cells in cyan along the spine, and the spare islands in red">
 
 The picture shows the routed top of release 1.6 from its merged GDS (`make layout-pictures`,
-run r32): the slices' cells in blue and their SRAM banks in orange, drawn from their abstract, the
+run r34): the slices' cells in blue and their SRAM banks in orange, drawn from their abstract, the
 top's own cells in green along the spine, its fenced port registers in purple at the spine's two
 mouths, the request router's other cells in cyan and the top's spare islands in red.
 `doc/images/goldeye_bci_1_4.png` shows release 1.4's top, `doc/images/goldeye_bci_1_3.png`
@@ -45,8 +45,8 @@ sign of ddx and ddy, the allocator's start, the transfer rule of the request por
 during `reg_rst_n`, when `SLICE_ENABLE` applies, the read cycle of `clk` registers, the drop count's
 cycle, and the start of `clk` before the first access.
 
-The repair after routing of the top also makes two changes that release 1.6's first layout
-(run r29) needed, each traced in the run records:
+The repair after routing of the top also makes four changes that release 1.6's first layouts
+(runs r29 and r33) needed, each traced in the run records:
 
 - A buffer in front of a skid buffer's clock gate trims a lead that the tree stage could not aim:
   the intake's two gates each take one, which brings their registers from 41.6 and 46.6 ps ahead
@@ -55,45 +55,52 @@ The repair after routing of the top also makes two changes that release 1.6's fi
 - The shift constraints are read once every functional repair is done, and setup is repaired in
   that mode, which only the paths from `scan_en` need: five buffers upsized took `u_slice7`'s pin
   from -139 to +35 ps on the flow's extraction (run r32).
+- The leaf buffers of `u_slice1`'s and `u_slice5`'s clock pins are a `BUFx4f_ASAP7_75t_L` in place
+  of a `BUFx6f_ASAP7_75t_L`. Sign-off's extraction clocked those two slices' registers 7 to 9 ps
+  ahead of the other six, and 16 of them lay up to 0.2 ps outside the slices' window at FF (run
+  r33). The flow's own extraction shows only about 3 ps between the slices' clock pins, so the
+  two slices are named in `flow/layout.mk` (run r34).
+- The input ports' paths are topped up to 4 ps more hold than the rest, since the flow picks the
+  port budgets' reference register with both corners loaded and sign-off with one at a time. A
+  buffer goes at the endpoint's pin where its setup allows one, and elsewhere the endpoint's scan
+  flop takes the size or flavour with the most hold within the setup margins: six request
+  registers became `SDFHx4_ASAP7_75t_L`, whose hold time at FF is about 5 ps shorter, and the
+  request ports' hold at FF rose from +8.5 to +12.3 ps in flat timing (run r34).
 
-Its candidate is commit 0d23afe, built by `make signoff SIGNOFF_RELEASE=1` from a clean clone in
-run r33. The run took 139 min and rebuilt both levels byte for byte equal to the working-tree layouts
-of run r32. Neither level reaches SIGNOFF PASS under the release bars, and each fails only on the
-die area: the slice passes 29 checks and fails its die-area goal alone, and the top passes 29 and
-fails its die-area goal and its levels check, which follows the slice's. Both failures are open
-rows, which the release bars do not let stand. Of the 26 other steps, 25 passed. `make
-flat-timing` failed in it, since the machine ran out of memory with six flat sessions in the
-last two lanes and the kernel stopped two of them; run again alone on the same build, it failed
-only on the arrival windows at FF (below). The view agreement ran to its end for the first time:
-every boundary pin lies within 5 ps of flat timing in all six mode and corner pairs (worst
-4.43 ps of setup and 3.44 ps of hold at SS), and its fault run was caught. The landing checks gave
-"29 passed, 0 failed" in 27 min 50 s on a clean clone of 0d23afe with an empty home folder, run
-beside the release run.
+Its candidate is commit 7b996c8, built by `make signoff SIGNOFF_RELEASE=1` from a clean clone in
+run r35. The run took 156 min and rebuilt both levels byte for byte equal to the working-tree
+layouts of run r34. Neither level reaches SIGNOFF PASS under the release bars, and each fails only
+on the die area: the slice passes 29 checks and fails its die-area goal alone, and the top passes
+29 and fails its die-area goal and its levels check, which follows the slice's. Both failures are
+open rows, which the release bars do not let stand. All 26 other steps passed, every own check among them. `make flat-timing` passed in all six
+mode and corner sessions, two at a time in each of the last two lanes, with every register inside
+its arrival window. The view agreement put every boundary pin within 5 ps of flat timing in all six mode and corner pairs (worst 4.70 ps of setup and 3.50 ps of hold at SS), and its fault run was caught. The landing checks gave "29 passed, 0 failed" on a clean clone of
+7b996c8 with an empty home folder, in 32 min run beside the release run at a lower priority.
 
-| item | release 1.5 (r28) | release 1.6 (r32, r33) |
+| item | release 1.5 (r28) | release 1.6 (r34, r35) |
 | --- | --- | --- |
 | throughput, four requests a quad in four-quad primitives | 6.233 pixel-components a cycle, 6.361 cycles a derivative request per slice | 8.000, 6.000 (goals 8.0 and 6.0) |
 | throughput of the workload, derivative requests, latency | 8.000, 6.000, 14 cycles | 8.000, 6.000, 14 cycles |
-| top, setup at SS | +41.7 ps in `func`; +23.9 ps in `shift` (`scan_en` to `u_slice3`) | +28.5 ps in `func`; +73.9 ps in `shift` (`scan_en` to `u_slice7`) |
-| top, hold at FF | +1.1 ps | +8.5 ps, the crossing's paths between the clocks included |
+| top, setup at SS | +41.7 ps in `func`; +23.9 ps in `shift` (`scan_en` to `u_slice3`) | +27.6 ps in `func`; +76.6 ps in `shift` (`scan_en` to `u_slice7`) |
+| top, hold at FF | +1.1 ps | +11.2 ps, the crossing's paths between the clocks included |
 | slice, setup at SS / hold at FF | +32.3 / +10.6 ps | +29.2 / +10.9 ps |
-| port register skew of the top at SS | within 47.15 ps | 31.7 ps (`u_steering/u_skid.head_data[96]`) |
+| port register skew of the top at SS | within 47.15 ps | 32.5 ps (`u_steering/u_skid.head_data[96]`) |
 | slice cells synthesized, placed; cell area | 38,128, 42,867; 6,563 um² | 39,444, 45,307; 7,079 um² |
-| top placed cells, cell area | 26,090, 3,382.1 um² | 26,303, 3,467.8 um² |
+| top placed cells, cell area | 26,090, 3,382.1 um² | 26,303, 3,468.2 um² |
 | die areas, slice and top (limits 13,930 and 147,560 um²) | 13,927.7 and 147,555 um² | 14,579 and 152,882 um², open |
 | slice power, its standard cells (estimate) | 21.22 mW, 8.53 mW | 23.13 mW, 10.12 mW (goal at most 10.3 mW) |
-| block power at the workload (estimate) | 182.81 mW | 198.33 mW, each slice at the 23.13 mW of its own run (goal at most 242 mW) |
+| block power at the workload (estimate) | 182.81 mW | 198.34 mW, each slice at the 23.13 mW of its own run (goal at most 242 mW) |
 | hold buffers in the top, by the group that they lead into | 2,184: skid data registers 1,425, other port registers 36, register port 104, rest 590, outputs 29 | 2,619: 1,402, 74, 359, 605, 179 (goal 1,119, missed) |
-| skid data registers from the reference at SS (least / mean / largest) | -25.7 / -16.6 / -4.5 ps | -35.9 / -29.1 / -17.2 ps (window down to -44 ps) |
-| top port paths, flat across both levels | setup +58.0 ps in `func` and +23.5 ps in `shift` at SS, hold +1.1 ps at FF | setup +28.5 ps in `func` at SS, hold +8.5 ps at FF (goals +25 / +8, met); `scan_en` +74.4 ps in `shift` |
+| skid data registers from the reference at SS (least / mean / largest) | -25.7 / -16.6 / -4.5 ps | -36.8 / -29.7 / -16.2 ps (window down to -44 ps) |
+| top port paths, flat across both levels | setup +58.0 ps in `func` and +23.5 ps in `shift` at SS, hold +1.1 ps at FF | setup +27.6 ps in `func` at SS, hold +12.3 ps at FF (goals +25 / +8, met); `scan_en` +77.4 ps in `shift` |
 | clock slew, flat, SS / TT / FF | 56.2 / 47.7 / 45.0 ps | 58.1 / 54.9 / 53.5 ps |
 | SLVT share, slice / top | 13.75% / 1.31% | 12.74% / 1.01% |
-| static drop over both levels, VDD / VSS (estimate) | 0.921% / 0.936% | 1.113% / 1.103% (limit 2.5%; the top's own 1.004% / 0.991%; the cause of the rise was not examined) |
+| static drop over both levels, VDD / VSS (estimate) | 0.921% / 0.936% | 1.113% / 1.103% (limit 2.5%; the top's own 1.004% / 0.992%; the block's 8.5% more power accounts for about 0.07 points of the top's rise, run r35) |
 | mutants caught, slice / top | 26 of 30, 17 of 20 / 30 of 30, 19 of 20 | 26 of 30, 17 of 20 / 30 of 30, 19 of 20 |
 | `IDENT` | 0x4243_4903 | 0x4243_4904 |
 
-Figures in the table and the lists below come from release run r33 on commit 0d23afe unless they
-name another run; run r32 ran the working tree that became commits 8a03a70 (layout) and 0d23afe
+Figures in the table and the lists below come from release run r35 on commit 7b996c8 unless they
+name another run; run r34 ran the working tree that became commits cd2ec78 (layout) and 7b996c8
 (record), and built the same layouts byte for byte. Release 1.5's come from run r28 on commit
 ecfca32.
 
@@ -105,32 +112,30 @@ Open, each a row of `tb/pending` with its figure:
   utilization at 53%, which the floorplan check holds, so the larger buffer of `QUADS_IN_FLIGHT` 4
   grows the die: the limits misstate the requirements once the throughput repair is made, and
   under the release bars these open goals keep both levels from SIGNOFF PASS. The top's levels
-  check follows the slice's open goal (`goldeye_bci:levels:bci_slice`). Run r33, commit 0d23afe.
-- `make flat-timing` fails its arrival windows at FF in both modes: 16 slice registers lie up to
-  0.2 ps outside the slices' window (`top_own:clock_arrivals`); the top's tree clocks `u_slice1`
-  and `u_slice5` about 8 ps earlier than the other slices. Every other group, corner and part of
-  flat timing passes. `make flat-timing` alone on run r33's build, commit 0d23afe (the same in
-  run r32). A scratch layout with smaller leaf buffers at those two slices, not committed, met the
-  windows but took the request ports' hold at FF to +7.6 ps against the goal of +8 ps.
+  check follows the slice's open goal (`goldeye_bci:levels:bci_slice`). Run r35, commit 7b996c8.
 - The top has 2,619 hold buffers against the goal of 1,119 (`top_own:hold_buffers`). The register
   port's grew from 104 to 359 and the outputs' from 29 to 179 with `reg_clk`'s later tree, and the
-  skid buffers' by 74 with the intake's lead trimmed. Run r33, commit 0d23afe.
-- `make signoff`'s last two lanes ran out of memory in run r33 and now run two flat sessions
-  each (commit e5b03c3), which no whole release run has used yet (`top_own:release_lanes`).
+  skid buffers' by 74 with the intake's lead trimmed. Run r35, commit 7b996c8.
+- `make bump-sources` gives its generator release 1.5's outline of the top, not release 1.6's
+  larger die, so the committed feed points were not redrawn for release 1.6
+  (`top_own:bump_map_outline`). On the whole die the generator leaves the 123 VDD points as they
+  are and adds 16 VSS points along the north edge, whose pads would overhang the die by 6.5 um.
+  The VDD drop does not depend on it; the VSS drop is judged on 16 fewer feed points.
 - The rows of release 1.5 stay open with their figures (router loop, review, view group search
   and the rest).
 
-Closed in this release, all in run r33 on commit 0d23afe unless named: the request-port deadlock (`last_order` passes in sign-off's bench, and
-fails on release 1.5's commit 3ed9e7a), the four-request throughput goals (8.000 and 6.000, their
-row left `tb/pending`), hold between `clk` and `reg_clk` in both modes (top hold +8.5 ps at FF),
-the top's hold margin row of release 1.5 (+8.5 ps over every port path at FF, against the goal of
-+8 ps), the shift mode's `scan_en` setup (+73.9 ps at SS at sign-off, +74.4 ps in `make
-scan-enable-timing`), the port register skew (31.7 ps against 47.15 ps) and the record's power
-(198.33 mW, with the slices).
-Release run r33 also closes the rows of release 1.6's first run: the top's mutant check passed
-(30 of 30, 19 of 20), the package read-back passed in every mode and corner, within 0 ps of
-sign-off, and every own step ran to its end (`make flat-timing` with two of its six sessions
-stopped for memory, and again alone on the same build).
+Closed in this release, in run r35 on commit 7b996c8 unless named: the request-port deadlock
+(`last_order` passes in sign-off's bench, and fails on release 1.5's commit 3ed9e7a), the
+four-request throughput goals (8.000 and 6.000, their row left `tb/pending`), hold between `clk`
+and `reg_clk` in both modes (top hold +11.2 ps at FF), the top's hold margin row of release 1.5
+(+12.3 ps over every port path at FF in flat timing, against the goal of +8 ps), the shift mode's
+`scan_en` setup (+76.6 ps at SS at sign-off, +77.4 ps in `make scan-enable-timing`), the port
+register skew (32.5 ps against 47.15 ps), the record's power (198.34 mW, with the slices), the
+top's mutant check (30 of 30, 19 of 20) and the package read-back (within 0 ps of sign-off in
+every mode and corner). The clock arrival windows at FF (`top_own:clock_arrivals`; 16 slice
+registers up to 0.2 ps outside in run r33) now pass: the slices' earliest register lies at
+-25.3 ps against the window's -26 ps. The last two lanes of `make signoff` ran two flat sessions
+each and no session was stopped (`top_own:release_lanes`).
 
 Scripts of earlier releases that no longer run here stay in the tree outside `make signoff` and
 the landing checks: `make fold-diff` compares release 1.5's sources with release 1.4's patched
@@ -331,7 +336,7 @@ Each release rebuilds from a clone of its commit:
 
 | release | commit | command, from a clean clone with `build` linked to an empty folder |
 | --- | --- | --- |
-| 1.6 | 0d23afe | `make signoff SIGNOFF_RELEASE=1` (the package of release 1.6 is `build/package`; run r33) |
+| 1.6 | 7b996c8 | `make signoff SIGNOFF_RELEASE=1` (the package of release 1.6 is `build/package`; run r35) |
 | 1.5 | ecfca32 | `make signoff SIGNOFF_RELEASE=1` (the package of release 1.5 is `build/package`) |
 | 1.4 | 859898b | `make signoff SIGNOFF_RELEASE=1` (release 1.3's two levels, then the metal revision on its routed top; the package of release 1.4 is `build/metal/package`) |
 | 1.3 | 62f9d8c | `make signoff SIGNOFF_RELEASE=1` |
@@ -670,7 +675,7 @@ typical view, power and static drop are estimates.
 | throughput, plain requests | 8 pixel-components a cycle | 8.000 | testbench `workload` run, in sign-off r16 |
 | throughput, derivative requests | at most 6.0 cycles a request per slice | 6.000 | testbench `derivative` run, in sign-off r16 |
 | throughput at `QUADS_IN_FLIGHT` 2, 4 and 5 | unchanged | 8.000, 8.000, 8.000 | `scripts/bench_sizes.sh` on the release commit, r16 |
-| throughput with four requests a quad in four-quad primitives, at the delivered `QUADS_IN_FLIGHT` of 4 | 8 pixel-components a cycle; at most 6.0 cycles a derivative request per slice | 8.000; 6.000 (at `QUADS_IN_FLIGHT` 2, 6.233 and 6.361) | testbench four-request passes, in sign-off, release 1.6 (r33) |
+| throughput with four requests a quad in four-quad primitives, at the delivered `QUADS_IN_FLIGHT` of 4 | 8 pixel-components a cycle; at most 6.0 cycles a derivative request per slice | 8.000; 6.000 (at `QUADS_IN_FLIGHT` 2, 6.233 and 6.361) | testbench four-request passes, in sign-off, release 1.6 (r35) |
 | SLVT share | at most 35% per level | slice 20.8%, top 0.75% | `make check-levels`, r16 |
 | static IR drop per rail (estimate) | 2.5%: slice 1.0%, top 1.5% | VDD 1.478%, VSS 1.471% over both levels | sign-off and `make check-levels`, r16 |
 | port registers off the mean clock arrival | 5% of the period or 30 ps | slice 7 ps, top 17 ps | sign-off, r16 |
@@ -699,7 +704,7 @@ OpenROAD and Python 3. `make help` lists the targets.
 | command | what it does |
 | --- | --- |
 | `bash .ci/run` | the landing checks (the test command): lock, design and testbench checks, mutants and coverage at both levels, the top's faults (STATUS, `SLICE_ENABLE` and `IDENT`), the unit tests and the tracker's faults, the STATUS case check, the added checks of `STATUS` bit 2 with their faults, synthesis, the spare report on the slice's placement, the slice through global placement, equivalence, early constraint checks, the floorplan and scan check, the withdrawn-shape check, the model and case checks |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each (`SIGNOFF_RELEASE=1` applies the release bars, `SIGNOFF_RECORD=1` records the figures), the package and its read-back, and the project's own checks below; steps that read nothing another running step writes run side by side in lanes, in about 140 min (run r33) |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each (`SIGNOFF_RELEASE=1` applies the release bars, `SIGNOFF_RECORD=1` records the figures), the package and its read-back, and the project's own checks below; steps that read nothing another running step writes run side by side in lanes, in about 156 min (run r35) |
 | `make eco-source`, `make eco-synth`, `make eco-final eco-views eco-gds`, `make equiv-eco` | the functional-ECO stage for a later change: its patches (`ECO_PATCHES`, `ECO_NEW_FILES`) applied to copies in `build/eco/src`, their synthesis, the ECO on the routed top (`ECO_START_DB`) with views and merged GDS, and its equivalence with the patched RTL |
 | `make equiv-top` | the routed top's netlist against its RTL, the slices as black boxes |
 | `make unit-test-faults` | the request tracker's unit test on each fault of `tests/cases/status`, each of which it must fail |
@@ -746,5 +751,5 @@ for each corner, netlist, SPEF and the SDC of each mode. The integration notes l
 - `doc/design_review.rst`: the plan review's cases and what covers them.
 - `doc/integration.rst`: notes for chip integration.
 - `tb/README.rst`, `tests/cases/README.rst`: the testbench and its cases.
-- `runs/README.rst`: the table of runs and their records; run r33 records release 1.6, r32 its top's repair after routing, r29 its layouts, r28 release 1.5, r26 release 1.4 and r25 release 1.3.
+- `runs/README.rst`: the table of runs and their records; run r35 records release 1.6, r33 its first release run, r34 and r32 its top's repairs after routing, r29 its layouts, r28 release 1.5, r26 release 1.4 and r25 release 1.3.
 - `tools/README.rst`: the tools, their versions and which tool runs each step.
