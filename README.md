@@ -120,7 +120,12 @@ Open, each a row of `tb/pending` with its figure:
   larger die, so the committed feed points were not redrawn for release 1.6
   (`top_own:bump_map_outline`). On the whole die the generator leaves the 123 VDD points as they
   are and adds 16 VSS points along the north edge, whose pads would overhang the die by 6.5 um.
-  The VDD drop does not depend on it; the VSS drop is judged on 16 fewer feed points.
+  The VDD drop does not depend on it; the VSS drop is judged on 16 fewer feed points. Commit
+  7b996c8, run r35 (VDD 1.113% and VSS 1.103% over both levels on the committed map); no drop
+  analysis was run on the generator's map of the whole die.
+- The slices' earliest register at FF lies 0.7 ps inside its arrival window (-25.3 ps against
+  -26 ps), and the two slices with the later leaves are named by hand in `flow/layout.mk` from
+  sign-off's extraction of this layout (run r35, commit 7b996c8). A weakness, not a miss.
 - The rows of release 1.5 stay open with their figures (router loop, review, view group search
   and the rest).
 
