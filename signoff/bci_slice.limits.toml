@@ -24,7 +24,8 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
 
-# outline at RTL freeze: 53% starting utilization
+# outline at 53% starting utilization of the RTL with QUADS_IN_FLIGHT 4, the planned value, which the
+# four-request throughput goals of the top need (release 1.6; 13,930 at QUADS_IN_FLIGHT 2)
 [[goal]]
 figure = "die_area_um2"
-max = 13930
+max = 14580
