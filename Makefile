@@ -395,8 +395,8 @@ scan-boundary:
 MUTANT_VIEW := tests/cases/mutants/bci_fp32_add_transparent_stage.patch
 
 mutant-proofs: $(PLATFORM_STAMP)
-	$(call mutant_proof,$(MUTANT_VIEW),bci_slice,bci_fp32_add,tests/cases/mutants/bci_slice_21.patch,$(BUILD)/mutant_proofs/bci_slice_21)
-	$(call mutant_proof,$(MUTANT_VIEW),bci_slice,bci_fp32_add,tests/cases/mutants/bci_slice_13.patch,$(BUILD)/mutant_proofs/bci_slice_13,--expect-difference)
+	$(call mutant_proof,$(MUTANT_VIEW),bci_slice,bci_fp32_add,tests/cases/mutants/bci_slice_adder_overflow.patch,$(BUILD)/mutant_proofs/adder_overflow)
+	$(call mutant_proof,$(MUTANT_VIEW),bci_slice,bci_fp32_add,tests/cases/mutants/bci_slice_adder_hidden_bit.patch,$(BUILD)/mutant_proofs/adder_hidden_bit,--expect-difference)
 
 mutant-store-reach:
 	tools/mutant_store_reach.sh $(BUILD)/mutant_store_reach
