@@ -4,24 +4,19 @@ Integration notes
 Goldeye-BCI is delivered as the hard block ``goldeye_bci``: the top logic with eight placed copies
 of the hardened partition ``bci_slice``. This page gives what you need to place, connect, time and
 verify it in the shader core. The ports and the rules for driving them are in the interface
-document (Goldeye-BCI interface). Release 1.3 is a new full-layer base with the RTL of release 1.2,
-which added ``STATUS`` bit 2 (a request is in flight). It carries islands of spare cells in both
-levels for fixes in metal only, and the top's port registers stand beside their pins. Figures are
-from run r25, which built release 1.3 under the release bars, unless another run is named. No
-release since 1.0 is signed off (see the README), so release 1.0's package, built in run r16 from
-commit 61354b3, is the signed-off one; where they differ, this page gives release 1.0's figure
-beside.
+document (Goldeye-BCI interface).
 
-Release 1.4 is a metal revision of release 1.3 (see Metal revision, release 1.4), signed off with
-release 1.3's two levels in run r26 from commit 859898b. ``make metal-package`` writes its package
-to ``build/metal/package/`` in the same form as the one below. Its slice folder is release 1.3's,
-file for file, and its top folder carries the revised top.
+The delivered layout is release 1.6, a new all-layer base of both levels with ``IDENT``
+0x4243_4904 and ``QUADS_IN_FLIGHT`` 4. It is signed off at commit 6c46174: ``make signoff
+SIGNOFF_RELEASE=1`` from a clean clone, run r37, gave SIGNOFF PASS at both levels and passed every
+check of the project. Every figure on this page comes from that run unless another is named. The
+release notes list the release's open items (Goldeye-BCI, Release 1.6, signed off).
 
 Hand-off package
 ----------------
 
-``make package`` writes one folder for each level under ``build/package/``. Release 1.2's package
-was written from its ECO's top by commit da00d6b (see the README for its rebuild). Each folder holds a
+``make package`` writes one folder for each level under ``build/package/``. Release 1.6's package
+was written in run r37, and its manifests name commit 6c46174. Each folder holds a
 ``manifest.txt`` with the commit that the views were built from and a line for every file (size,
 SHA-256 and content), and a ``SHA256SUMS`` that ``sha256sum -c`` reads. The GDS is written with
 fixed time stamps and the SPEF without a date, so two builds of one commit give the same
@@ -56,15 +51,16 @@ checksums.
 
 The netlists hold no taps or fill. Each Liberty view serves both modes, since it is written with
 ``scan_en`` free and your constraints hold ``scan_en`` in each mode. The SRAM ``fakeram_256x64``
-and the standard cells are read from the ASAP7 kit, and the SRAM layout is the kit's abstract
-only, so its cell in the GDS is empty.
+and the standard cells are read from the ASAP7 kit. The SRAM layout is the kit's abstract only, so
+both GDS files place ``fakeram_256x64`` by name but hold no structure of that name. Your merge
+must supply it, or your layout tools must accept the open reference.
 
 Outline and pins
 ----------------
 
-The block is 543.24 by 271.62 um. Signal pins are on M4 and M6 on the east and west edges and on
-M5 on the south edge. The abstract blocks every layer from M1 to M9 over the whole outline, so
-nothing may be routed across the block.
+The block is 552.96 by 276.48 um (run r37). Signal pins are on M4 and M6 on the east and west
+edges and on M5 on the south edge. The abstract blocks every layer from M1 to M9 over the whole
+outline, so nothing may be routed across the block.
 
 .. list-table::
    :header-rows: 1
@@ -96,9 +92,9 @@ nothing may be routed across the block.
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - south
      - ``clk``, chain 19 on ``reg_clk``
-     - 283 ps, chain 19 1,500 ps
+     - 282.9 ps, chain 19 1,500 ps
    * - ``clk``, ``rst_n``
-     - south, x = 268.1 and 266.0 um
+     - south, x = 279.1 and 276.6 um
      -
      -
    * - ``reg_clk``, ``reg_rst_n``
@@ -108,14 +104,17 @@ nothing may be routed across the block.
 
 A budget is the longest delay allowed outside the block, counted from the mean clock arrival at
 the block's port registers, on the inputs before the pin and on the outputs after it. The shortest
-is 0 in both directions. Every input is driven by at most a ``BUFx4_ASAP7_75t_R`` and every output
-may see 5 fF. Each hand-off SDC holds one mode at one corner and writes the mean arrival of that
-corner as a ``-reference_pin`` on the register whose clock pin is nearest to it in the extracted
-layout. Read the SDC of the corner that your session times.
+is 0 in both directions. The table gives the budgets of the ``func`` constraints (hand-off SDCs of
+run r37). In ``shift`` every port has 3,000 ps, and ``scan_en`` counts from the falling edge of its
+clock (see Scan). Every input is driven by at most a ``BUFx4_ASAP7_75t_R`` and every output may see
+5 fF. Each hand-off SDC holds one mode at one corner and writes the mean arrival of that corner as
+a ``-reference_pin`` on the register whose clock pin is nearest to it in the extracted layout. Read
+the SDC of the corner that your session times.
 
-The middle of the east and west edges is the spine's height, y = 118.5 to 153.1 um. The registers
-behind the quad, setup, request and result pins stand within 22 um of their pins, in fences at the
-ends of the spine (Goldeye-BCI specification, Port registers).
+The middle of the east and west edges is the spine's height between the two rows of slices,
+y = 121.0 to 155.5 um. The registers behind the quad, setup, request and result pins stand in fences at
+the ends of the spine, within 28 um of their pins (27.7 um for the request pins, run r37;
+Goldeye-BCI specification, Port registers).
 
 Clocks
 ------
@@ -123,10 +122,10 @@ Clocks
 ``clk`` is 943 ps and ``reg_clk`` 5 ns, asynchronous to each other. Each is one pin on the south
 edge. ``clk`` enters at the foot of the middle channel, where four rows are kept for the first
 clock buffers, and the tree builder's tree serves the top's registers and the eight slices' clock
-pins, with the skid buffers' eight clock gates moved to nearby nets of it. A planned trunk along the spine was built and lost to it (run r09). The block was closed with
-each clock pin driven by a ``BUFx4_ASAP7_75t_R``, and every clock pin inside it stays within 68 ps
-of transition at SS, 60 ps at typical and 57 ps at FF. Each hand-off SDC carries the limit of its
-corner.
+pins, with the skid buffers' eight clock gates moved to nearby nets of it. The block was closed
+with each clock pin driven by a ``BUFx4_ASAP7_75t_R``, and every clock pin inside it stays within
+68 ps of transition at SS, 60 ps at typical and 57 ps at FF (at most 58.1, 54.9 and 53.5 ps in
+flat timing, run r37). Each hand-off SDC carries the limit of its corner.
 
 The timing views give the insertion delay from each clock pin to the earliest and the latest
 register inside the block, including the slices' registers, at 10 ps input transition:
@@ -147,23 +146,23 @@ register inside the block, including the slices' registers, at 10 ps input trans
      - 354 to 365 ps
      - 280 to 289 ps
 
-These are the rising edge's figures of release 1.6's views (run r34). The SS figures rest partly on
-the SRAMs' view and are estimates (see Estimates). From release 1.6 on, ``reg_clk``'s tree starts
-with a chain of 15 buffers that brings its registers to ``clk``'s arrival at the register crossing,
-since hold is timed between the two clocks, the intake's two clock gates each stand behind a
-buffer that trims their registers' lead, and the clock pins of ``u_slice1`` and ``u_slice5`` have
-smaller leaf buffers than the other slices', which brings their registers into the slices' window. Release 1.5 gave 352 to 433 ps for ``clk`` and 96 to
-104 ps for ``reg_clk`` at SS, release 1.3 341 to 414 ps and 97 to 105 ps, release 1.2 353 to 426 ps
-and 68 to 75 ps, and release 1.0 349 to 401 ps and 78 to 90 ps. From release 1.5 on, the data registers of the top's skid buffers
-are clocked ahead of the mean arrival from which the port budgets count, by 16.2 to 36.8 ps at SS
-in release 1.6 (run r34) and 4.5 to 25.7 ps in release 1.5 (Goldeye-BCI specification, Clock
-arrivals of the top); the budgets themselves are unchanged.
+These are the rising edge's figures of the hand-off views (run r37). The SS figures rest partly on
+the SRAMs' view and are estimates (see Estimates). ``reg_clk``'s tree starts with a chain of 15
+buffers that brings its registers to ``clk``'s arrival at the register crossing, since hold is
+timed between the two clocks. Its insertion is therefore about 385 ps longer than in release 1.5
+(96 to 104 ps at SS, run r28), which a core that balanced ``reg_clk`` to release 1.5's views must
+allow for. The intake's two clock gates each stand behind a buffer that trims their registers'
+lead, and the clock pins of ``u_slice1`` and ``u_slice5`` have smaller leaf buffers than the other
+slices', which brings their registers into the slices' window. The data registers of the top's skid
+buffers are clocked 16.2 to 36.8 ps ahead of the mean arrival from which the port budgets count, at
+SS in flat timing (run r37; Goldeye-BCI specification, Clock arrivals of the top).
 
-The clock gates of release 1.1 lie inside the slices. None of them is at a port, and the block
-has no clock output. Each gate's test enable is ``scan_en``, so every gated register is clocked
-in shift mode as before. Each slice holds 52 clock gates: one for each of its four SRAM banks,
-three for the barycentric unit's datapath, two in the slice control, and the 43 of release 1.0.
-Each bank gate is fed from the register tree through a buffer of its own.
+Every clock gate of the block lies inside it: 84 in the top and 64 in each slice (final netlists of
+run r37). A slice has four for its SRAM banks, each fed from the register tree through a buffer of
+its own, three for the barycentric unit's datapath, five in the slice control, 35 in ``u_buffer``,
+nine in ``u_queue`` and eight for the entries of ``u_store``. None of them is at a port, and the
+block has no clock output. Each gate's test enable is ``scan_en``, so every gated register is
+clocked in shift mode.
 
 Resets
 ------
@@ -191,29 +190,30 @@ inverts its data when it holds an odd number of flops.
      - data at ``scan_out``
    * - 0 to 15
      - ``clk``
-     - 3,742
+     - 4,186
      - as shifted in
    * - 16
      - ``clk``
-     - 958 (953 in release 1.2)
+     - 1,022
      - as shifted in
    * - 17
      - ``clk``
-     - 958 (954 in release 1.2)
+     - 1,022
      - as shifted in
    * - 18
      - ``clk``
-     - 956 (965 in release 1.2)
+     - 1,020
      - as shifted in
    * - 19
      - ``reg_clk``
      - 126
      - as shifted in
 
-Release 1.3 is a new layout of both levels, and the chains are stitched again by the flops' new
-places: every chain of the top and of the slice holds its flops in a new order, and the top's
-``clk`` chains changed length. Test patterns of release 1.2 must be regenerated for all twenty
-chains. The spare flops of the islands are plain flops and join no chain.
+The lengths are those that ``make scan-shift-top`` traced and shifted through in run r37. Release
+1.6 is a new layout of both levels, and the chains are stitched again by the flops' new places, so
+every chain holds its flops in a new order and the slices' chains grew from release 1.5's 3,742
+flops (run r28). Test patterns of release 1.5 must be regenerated for all twenty chains. The spare
+flops of the islands are plain flops and join no chain.
 
 Run both clocks in phase at 10 ns with a 50% duty cycle through shift and capture, and pulse both
 at capture. The constraints time hold between the two clocks in every mode, so each register of the
@@ -221,9 +221,10 @@ crossing captures the value that the other clock's register held before the puls
 ``scan_en`` only while the clocks are low, within 3 ns after a falling edge (5 to 8 ns after the
 rising edge). Lower it in the period after the last shift edge, so that the capture edge follows
 10 ns after the last shift edge, and raise it in the period after the capture edge. The ``shift``
-constraints time this change at both levels. Release 1.6's layout meets it with 77 ps to spare at
-SS at the ``scan_en`` pin of ``u_slice7``, the least margin of any pin (run r35). A tester that changes ``scan_en`` at a rising edge instead can break hold
-inside the slice.
+constraints time this change at both levels. Release 1.6's layout meets it at SS with 77.4 ps to
+spare at the ``scan_en`` pin of ``u_slice7`` through the slice's view, the least margin of any pin,
+and with 74.1 ps at the clock gate of that slice's bank 0 in flat timing across both levels
+(run r37). A tester that changes ``scan_en`` at a rising edge instead can break hold inside the slice.
 
 Spare cells
 -----------
@@ -243,24 +244,25 @@ low, so the spares neither switch nor join a scan chain.
      - area
      - farthest register from each cell type
    * - ``bci_slice``
-     - 39
+     - 41
      - over the cell area north of the banks and in the channels between them
-     - 76.2 um2, 1.2% of the standard cells
-     - 18.0 um (bound 20 um)
+     - 80.1 um2, 1.1% of the standard cells
+     - 18.3 um (bound 20 um)
    * - ``goldeye_bci``
      - 29
      - along the spine, near its south and north edges, and in both columns
      - 56.7 um2, 1.6% of the standard cells
-     - 34.9 um (bound 40 um)
+     - 35.9 um (bound 40 um)
 
-Cells are named ``spare_iNN_<kind><n>`` (``spare_i03_nand2_0``), and an island's tie nets
-``spare_iNN_lo`` and ``spare_iNN_hi``. A metal change cuts the net at the load that changes, wires
-the load to a spare's output and the spare's inputs to the nets that the fix needs in place of the
-low tie, and leaves the rest of the island as it is. Keep the wire to a spare within the bound, and
-run a tap of a distant signal through a ``BUFx2`` at least every 100 um. The spares' leakage is in
-every power figure on this page (0.08 uW a slice and 0.06 uW at the top, typical corner). The
-design review gives three fixes worked through the islands of this release (Goldeye-BCI design
-review, Review of the spare-cell plan).
+The table gives the spare reports of run r37. Cells are named ``spare_iNN_<kind><n>``
+(``spare_i03_nand2_0``), and an island's tie nets ``spare_iNN_lo`` and ``spare_iNN_hi``. A metal
+change cuts the net at the load that changes, wires the load to a spare's output and the spare's
+inputs to the nets that the fix needs in place of the low tie, and leaves the rest of the island as
+it is. Keep the wire to a spare within the bound, and run a tap of a distant signal through a
+``BUFx2`` at least every 100 um. The spares' leakage is in every power figure on this page
+(0.08 uW a slice and 0.06 uW at the top, typical corner, run r37). The design review works three
+fixes through the islands of release 1.3 (Goldeye-BCI design review, Review of the spare-cell plan
+(release 1.3)).
 
 Identity of each layout
 -----------------------
@@ -424,8 +426,8 @@ A power controller may stop ``clk`` of an idle block by the rule of the interfac
 interface, Requests in flight): hold every input port, then read ``STATUS``, and once a read
 returns bit 2 clear, no result beat follows and ``clk`` may stop. ``reg_clk`` keeps running for
 the register port. Bits 0 and 1 do not enter the rule, since an idle block keeps its newest
-primitive open. Bit 0 of release 1.1 is no substitute: it clears up to three ``clk`` cycles before
-a quad's last result beat (run r23). Every flop keeps its state while ``clk`` is stopped, and no
+primitive open. Bit 0 is no substitute: it clears up to three ``clk`` cycles before a quad's last
+result beat (status probe, run r37). Every flop keeps its state while ``clk`` is stopped, and no
 reset is needed when it starts again.
 
 Supply
@@ -435,10 +437,19 @@ The block has one supply, ``VDD`` and ``VSS`` at 0.7 V nominal. Its grid has rai
 and straps on M7, M8 and M9. The M8 and M9 straps are 2.0 um wide at a 10.8 um pitch, and the
 abstract gives the M9 straps as the ``VDD`` and ``VSS`` pins. M8 and M9 carry no signal.
 
-The static drop of 0.83% at the top and 0.09% in a slice (0.92% summed on ``VDD`` against a limit
-of 2.5%; 1.48% in release 1.0) assumes bumps in a 50 um checkerboard, ``VDD`` and ``VSS`` alternating, each a 16 um pad
-over the M9 straps. Once the package's bump map exists, replace ``signoff/goldeye_bci.bumps.toml``
-with its feed points (``make bump-sources`` writes the assumed ones) and run the sign-off again.
+The static drop is 1.004% on ``VDD`` and 0.992% on ``VSS`` in the top's own grid and 0.110% and
+0.111% in a slice, which gives 1.113% and 1.103% over both levels against a limit of 2.5%
+(run r37). These figures are estimates (see Estimates). They assume bumps in a 50 um checkerboard,
+``VDD`` and ``VSS`` alternating, each a 16 um pad over the M9 straps.
+
+The top's feed points are still drawn for release 1.5's outline of 543.24 by 271.62 um, an open
+item of release 1.6 (``top_own:bump_map_outline``). Drawn for the whole die, the checkerboard keeps
+the same 123 ``VDD`` points and adds 16 ``VSS`` points along the north edge, whose pads would
+overhang the die by 6.5 um. The ``VDD`` drop therefore stands, and the ``VSS`` drop was judged on
+120 feed points where the die allows 136. No drop analysis was run on the points of the whole die.
+Once the package's bump map exists, replace ``signoff/goldeye_bci.bumps.toml`` with its feed points
+(``make bump-sources`` writes the assumed ones, still for release 1.5's outline) and run the
+sign-off again.
 
 Timing the block
 ----------------
@@ -449,7 +460,7 @@ parasitics are extracted from the final layout as sign-off extracts them, and it
 resolved against them, so the read-back gives sign-off's slacks. ``make package-readback`` first
 links ``goldeye_bci.v`` with the kit's cells and the SRAM view alone and fails on any unresolved
 cell. It then times both modes at all three corners from the package alone and fails when any
-slack lies more than 5 ps from sign-off's:
+slack lies more than 5 ps from sign-off's. Run r37 read back:
 
 .. list-table::
    :header-rows: 1
@@ -460,44 +471,41 @@ slack lies more than 5 ps from sign-off's:
      - hold, read back
      - hold, sign-off
    * - functional, SS
-     - +26.3 ps
-     - +26.3 ps
-     - +23.5 ps
-     - +23.5 ps
+     - +27.6 ps
+     - +27.6 ps
+     - +31.4 ps
+     - +31.4 ps
    * - functional, typical
-     - +120.6 ps
-     - +120.6 ps
-     - +14.7 ps
-     - +14.7 ps
+     - +107.9 ps
+     - +107.9 ps
+     - +20.3 ps
+     - +20.3 ps
    * - functional, FF
-     - +159.6 ps
-     - +159.6 ps
-     - +10.1 ps
-     - +10.1 ps
+     - +149.9 ps
+     - +149.9 ps
+     - +11.2 ps
+     - +11.2 ps
    * - shift, SS
-     - +5,897.6 ps
-     - +5,897.6 ps
-     - +23.5 ps
-     - +23.5 ps
+     - +76.6 ps
+     - +76.6 ps
+     - +31.4 ps
+     - +31.4 ps
    * - shift, typical
-     - +6,251.0 ps
-     - +6,251.0 ps
-     - +14.7 ps
-     - +14.7 ps
+     - +631.1 ps
+     - +631.1 ps
+     - +20.3 ps
+     - +20.3 ps
    * - shift, FF
-     - +6,441.7 ps
-     - +6,441.7 ps
-     - +10.1 ps
-     - +10.1 ps
+     - +924.9 ps
+     - +924.9 ps
+     - +11.2 ps
+     - +11.2 ps
 
-The worst setup path at SS starts and ends in a request skid buffer, from its head entry's data
-register through the router's logic in the spine and back, and every port path has at least +34.8 ps
-of setup at SS and +14.3 ps of hold at FF (flat timing across both levels). Release 1.2's package
-read back with setup +17.8 ps at SS against sign-off's +32.3 ps, since it carried the router's own
-extraction, with 9% more capacitance than sign-off's, and named the flow's reference register. The
-same package rebuilt by release 1.3's scripts reads back within 0.2 ps of sign-off. Release 1.0's
-package read back with setup +15.2 ps at SS (sign-off +6.4 ps) and hold +8.1 ps at FF (+7.9 ps),
-run r16.
+The worst setup path at SS runs from the request input ``vary0_data[6]`` into the spare data
+register of the first request port's skid buffer (``u_router/g_port[0].u_skid.spare_data[6]``).
+In ``shift`` the worst setup path at every corner ends at the ``scan_en`` pin of ``u_slice7``. In
+flat timing across both levels every port path has at least +27.6 ps of setup at SS in ``func``
+and +12.3 ps of hold at FF in both modes (run r37).
 
 Two traps were met. In the shift mode the kit's ``ICGx`` views, read by OpenSTA, pass no clock
 edge when ``SE`` is held at 1, which leaves every gated register untimed. The read-back therefore
@@ -509,24 +517,22 @@ Power
 -----
 
 At the testbench's workload (func mode, typical corner, routed parasitics), each slice takes
-21.22 mW and the block 182.55 mW in release 1.3 (21.63 mW and 185.03 mW in release 1.2), against
-34.11 mW and 285.14 mW in release 1.0. The slice's standard cells take 8.53 mW, against 8.89 mW in
-release 1.2 and 12.07 mW in release 1.0. Its four SRAM banks take 12.69 mW: 2.69 mW from the SRAM
-view's clock-pin energy, spent only in the cycles that read or write a bank, and a fixed 2.5 mW a
-bank. The SRAM share is an estimate, since the typical-only view's clock-pin energy ignores
-``ce_in``: a compiled macro would save most of it by its chip enable alone, with or without the
-bank gates. The top's own cells take 12.80 mW (12.01 mW in release 1.2, 12.26 mW in release 1.0).
-The spares' leakage is in every figure. The figures come from the sign-off power checks of run
-r25.
+23.13 mW and the block 198.34 mW: 185.06 mW in the eight slices, each counted at its own sign-off
+figure, and 13.28 mW in the top's own cells. The slice's standard cells take 10.12 mW. Its four
+SRAM banks take 13.01 mW: 3.01 mW from the SRAM view's clock-pin energy, spent only in the cycles
+that read or write a bank, and a fixed 2.5 mW a bank. The SRAM share is an estimate, since the
+typical-only view's clock-pin energy ignores ``ce_in``: a compiled macro would save most of it by
+its chip enable alone, with or without the bank gates. The spares' leakage is in every figure. The
+figures come from the sign-off power checks and the power breakdown of run r37.
 
 Estimates
 ---------
 
 The SRAM ``fakeram_256x64`` has a typical timing view only, which stands in at every corner. The
-slice constraints derate its delays and checks by 10% (0.90 early, 1.10 late) in place of the
-missing corners, so every figure on a path through an SRAM, the slices' power and their static
-drop are estimates. DRC is judged on the windows that the sign-off command samples on ASAP7, not
-on the whole layout.
+slice constraints derate its cell delays by 10% (0.90 early, 1.10 late) in place of the 5% of the
+other cells, for the missing corners, so every figure on a path through an SRAM, the slices' power
+and their static drop are estimates. DRC is judged on the windows that the sign-off command samples
+on ASAP7, not on the whole layout.
 
 Rebuilding the views
 --------------------

@@ -205,15 +205,15 @@ request is still high, so the access is performed again after reset and acknowle
 of ``reg_clk`` alone drops the request, so the ``clk`` side finishes at most one access and drops its
 acknowledge; the ``reg_clk`` side starts no new crossing until the synchronized acknowledge is low.
 
-From release 1.4 the ``clk`` side loads ``SLICE_ENABLE`` only when one of the eight write data bits
-is set. The OR of the crossed write data joins the register's load condition, so a write of zero
-completes and is acknowledged but leaves the register as it was. ``IDENT`` bits 7:0 carry the
-layout revision, 0x02 in release 1.4 (Goldeye-BCI interface, Register port).
+The ``clk`` side loads ``SLICE_ENABLE`` only when one of the eight write data bits is set. The OR
+of the crossed write data joins the register's load condition, so a write of zero completes and is
+acknowledged but leaves the register as it was. ``IDENT`` bits 7:0 carry the layout revision, 0x04
+in release 1.6 (Goldeye-BCI interface, Register port).
 
 Request tracker
 ~~~~~~~~~~~~~~~
 
-The tracker of release 1.2 sets ``STATUS`` bit 2 from a count of the result pieces still owed.
+The tracker sets ``STATUS`` bit 2 from a count of the result pieces still owed.
 Each accepted request owes its value beat, and a derivative request also its half of a
 derivative beat. The tracker registers the two ports' transfers and their derivative bits, since
 the request inputs already carry the top's tightest paths, and adds one or two pieces for each
@@ -255,7 +255,7 @@ cycle T was either not yet granted in cycle T − 3, which holds for three halve
 once. The tracker asserts in simulation that the next count never falls below zero and never
 exceeds 88, a bound from an earlier count of this table that took the halves' result register
 twice, and that still lies below the 128 of 7 bits. The most pieces seen owed at once in the
-testbench runs are 44, in the derivative run (run r23).
+testbench runs are 44, in the derivative run (run r37).
 
 Slice units
 -----------
@@ -577,7 +577,7 @@ What the top times at the slice pins then follows from its own constraints:
      - timed at 10 ns, with 0.3 of the period outside the top's scan ports
      - timed by the view's checks, from 3 ns after the falling edge to the next rising edge
 
-The margin of ``scan_en`` at SS, on sign-off's parasitics of release 1.6's layouts (run r32), with
+The margin of ``scan_en`` at SS, on sign-off's parasitics of release 1.6's layouts (run r37), with
 the slice at the top by its slow view (``make scan-enable-timing``):
 
 .. list-table::
@@ -593,15 +593,15 @@ the slice at the top by its slow view (``make scan-enable-timing``):
      - +4,981 ps
    * - ``goldeye_bci``, own registers
      - 3,274 of 3,274 (3,190 scan flops, 84 clock gates)
-     - +755 ps
+     - +762 ps
      - +5,058 ps
    * - ``goldeye_bci``, slice pins by the view
      - 8 of 8
-     - +74 ps (``u_slice7``)
+     - +77 ps (``u_slice7``)
      - +5,205 ps
 
-The slices farthest from the top's ``scan_en`` pin set the margin: ``u_slice7`` has +74 ps and
-``u_slice3`` +123 ps, where the others have +421 to +648 ps. The spare flops (78 in the slice, 58
+The slices farthest from the top's ``scan_en`` pin set the margin: ``u_slice7`` has +77 ps and
+``u_slice3`` +125 ps, where the others have +425 to +646 ps. The spare flops (82 in the slice, 58
 at the top) are plain flops and have no scan enable.
 
 The functional mode holds ``scan_en`` at 0, so the flow's functional repairs do not time its net,
@@ -609,8 +609,8 @@ which the electrical repair buffers. The repair after routing therefore reads th
 constraints once every functional repair is done and repairs setup in that mode to
 ``goldeye_bci_ECO_SHIFT_MARGIN`` (10 ps, in ``flow/layout.mk``) over a budget that counts the
 top's 20 ps port margin, which only the paths from ``scan_en`` need. On this release's layout it
-took ``u_slice7``'s pin from -139 to +35 ps on the flow's extraction by upsizing five buffers
-(run r32). A shift repair at global routing, before the functional repairs of the later stages,
+takes ``u_slice7``'s pin from -139 to +35 ps on the flow's extraction by upsizing five buffers
+(run r37). A shift repair at global routing, before the functional repairs of the later stages,
 moved the port budgets' reference register and cost the request ports their setup (run r29).
 
 The final stage writes one constraints file a mode for each level, ``LEVEL_func.sdc`` and
@@ -621,14 +621,14 @@ the project to be read.
 Slice timing views
 ~~~~~~~~~~~~~~~~~~
 
-The top is laid out and signed off with the slice as a macro, timed through one Liberty view of
-the slice at each corner. The views are written from the routed slice on the parasitics that
-sign-off extracts from its final layout, so the top sees the slice's paths as the slice's own
-sign-off does. The router's extraction gave about 9% more capacitance. The layout flow runs
-sign-off's parasitics check alone on the slice's final layout into ``build/bci_slice/extraction``
-(about 4.5 minutes with its timing sessions), keeps its SPEF of each corner, and writes each
-corner's view in a session of its own, from the slice constraints without driving cells and
-with ``scan_en`` free. The SRAM has a typical view only, which stands in at every corner.
+The top is laid out and signed off with the slice as a macro, timed through one Liberty view of the
+slice at each corner. The views are written from the routed slice on the parasitics that sign-off
+extracts from its final layout, so the top sees the slice's paths as the slice's own sign-off does.
+The router's extraction gave about 9% more capacitance. The layout flow runs sign-off's parasitics
+check alone on the slice's final layout into ``build/bci_slice/extraction`` (about 11 minutes with
+its timing sessions in run r37), keeps its SPEF of each corner, and writes each corner's view in a
+session of its own, from the slice constraints without driving cells and with ``scan_en`` free. The
+SRAM has a typical view only, which stands in at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -663,10 +663,11 @@ that the slice's sign-off timed, and fails on a difference (``-fault``: one net'
 changed). ``make view-agreement-fault`` runs the comparison on views written from the router's
 extraction, which must fail.
 
-On release 1.4's slice (run r26's layouts) the views from sign-off's extraction agreed within
-2.35 ps on setup and 1.48 ps on hold at SS, 1.97 and 1.16 ps at typical and 1.64 and 1.13 ps at
-FF, in both modes. Views from the router's extraction differed by up to 9.10 ps at SS (251 pins
-over 5 ps), 6.29 ps at typical (102 pins) and 4.46 ps at FF.
+On release 1.6's layouts (run r37) the views from sign-off's extraction agree within 4.70 ps on
+setup and 3.50 ps on hold at SS, 4.10 and 3.25 ps at typical and 3.20 and 2.65 ps at FF, in both
+modes, and the largest differences lie at the beat outputs of ``u_slice1`` and ``u_slice5``. Views
+from the router's extraction differ by up to 11.14 ps at SS (787 pins over 5 ps in ``func``),
+7.38 ps at typical (141 pins) and 5.27 ps at FF (2 pins).
 
 Slice port budgets
 ------------------
@@ -687,25 +688,37 @@ Floorplan
 .. image:: images/goldeye_bci.png
    :width: 100%
 
-The block is a 2:1 rectangle, 543.2 by 271.6 um. The slices stand in two rows of four, the south
-row placed R0 with its pins on the north edge and the north row mirrored (MX), so that every
-slice's pins face the horizontal spine between the rows. The spine is 34.6 um wide. It carries
-the setup broadcast, the request dispatch, the two result buses, completions and ready messages
-and their repeaters, about 865 wires on M2, M4 and M6, and is top logic, not a plain channel. The
-plain channels between slice columns are 10.0 um. A west column of 18.6 um holds the quad and
-setup pins, and an east column of 21.8 um the request, announcement and result pins. The register
-port is fenced in the south-west corner, beside its pins on the south edge. Placement spreads the
-intake, allocator, steering and router along the spine, since fencing them into the columns
-overflowed routing at the spine's ends.
+The block is a 2:1 rectangle of 152,882 um2 (run r37). The slices stand in two rows of four, the
+south row placed R0 with its pins on the north edge and the north row mirrored (MX), so that every
+slice's pins face the horizontal spine between the rows. The spine carries the setup broadcast,
+the request dispatch, the two result buses, completions and ready messages and their repeaters,
+865 wires on M2, M4 and M6, and is top logic, not a plain channel. The plain channels between
+slice columns are 10.0 um. A west column holds the quad and setup pins, and an east column the
+request, announcement and result pins. The register port is fenced in the south-west corner,
+beside its pins on the south edge. Placement spreads the intake, allocator, steering and router
+along the spine, since fencing them into the columns overflowed routing at the spine's ends.
+
+The floorplan derives the outline from the slice and the spine's wires. M4 and M6 give half their
+tracks to the spine and M2 a quarter, 25.2 tracks for every um of the spine's height, so the
+wires need 34.4 um, which is rounded up to 128 rows. The spine is therefore 34.56 um wide, the die
+2 × 120.96 + 34.56 = 276.48 um high and twice that, 552.96 um, wide. The four slices
+(4 × 120.528 um) and the three channels leave 40.85 um for the two columns, which share it by
+their units' cell area (978 um2 west and 1,011 um2 east), rounded to steps of 0.432 um. The west
+column is 19.872 um and the east column 20.976 um.
 
 .. image:: images/bci_slice.png
    :width: 50%
 
-The slice is 117.5 by 118.5 um at 53.0% starting utilization (cell area over the core less the
-banks and their 2 um keep-outs). Its four sub-banks stand along the south edge, away from the
-pins, in two mirrored pairs (MY and R0) whose pin edges face a shared channel. The bank select,
-the write queue, the lane and the barycentric buffer lie between the banks and the pins on the
-north edge.
+The slice's die is 14,579.1 um2 (run r37). Its core is sized from its 5,808 um2 of standard cells
+at the starting utilization of 53%, counted over the core less the banks and their 2 um
+keep-outs. The four banks of 16.72 by 42.0 um block 3,471 um2 with their keep-outs, so the core
+needs 14,429 um2, whose square is 120.1 um wide. The width is rounded up to whole steps of
+0.432 um (sites and M5 tracks), 120.528 um, and the height to 444 rows, 119.88 um. Four more rows
+at the pin edge keep the supply straps short of the pins and make the die 120.960 um high. The
+rounding leaves the starting utilization at 52.9%, which the floorplan check holds against the 53%
+target. The four sub-banks stand along the south edge, away from the pins, in two mirrored pairs
+(MY and R0) whose pin edges face a shared channel. The bank select, the write queue, the lane and
+the barycentric buffer lie between the banks and the pins on the north edge.
 
 .. list-table::
    :header-rows: 1
@@ -741,7 +754,7 @@ The top's interface registers stand at the two mouths of the spine, where their 
        the handle announcements (``u_router/vary_handle*``) and the result registers
        (``u_gather/result_*``), 427 registers
      - ``vary*`` and ``result*``, on the east edge
-     - 18.4 by 34.6 um
+     - 16.0 by 34.6 um
    * - ``west_ports``
      - the quad intake and setup steering skid buffers (``u_intake/u_skid``,
        ``u_steering/u_skid``), 354 registers
@@ -752,20 +765,20 @@ The top's interface registers stand at the two mouths of the spine, where their 
      - ``reg_*``, on the south edge
      - 19.9 by 20.2 um, in the south-west corner
 
-Each interface's pins are confined to the spine's height on their edge (y 118.5 to 153.1 um).
-Each port fence spans that height and its column's width inside the slices' keep-out, so a port
-register lies at most 53 um (column width plus spine height) from its pin. Its registers fill about
-a fifth of it (125 and 103 um2), which leaves room for the port buffers and the hold buffers that
-repair places beside them. The data flow sets where the fences stand. A request passes the skid
-buffer and is then dispatched along the spine to the slice that holds its handle, and a result
-beat is gathered along the spine and leaves through its output register. Each path therefore
-crosses the spine once, either between the pin's register and the slices or inside the block's
-logic, and the port paths themselves stay short. The port budgets leave the request inputs 330 ps
-inside the block (943 less the 613 ps outside). Their worst path, from ``vary*_valid`` into a skid
-buffer's ready register, takes about 170 ps of logic after the input buffer, and the clock
-uncertainty and setup take another 64 ps. Repeated wire costs about 0.55 ps/um at SS, so the 150 um
-that the registers stood from their pins in release 1.2 took a quarter of what was left. At 53 um
-at most it takes under 30 ps.
+Each interface's pins are confined to the spine's height on their edge (y 120.96 to 155.52 um). Each
+port fence spans that height and its column's width inside the slices' keep-out, so a port register
+lies at most 51 um (the fence's width plus the spine's height) from its pin, and in run r37 the
+farthest lies 27.7 um from it. Its registers fill about a fifth of it (125 and 103 um2), which
+leaves room for the port buffers and the hold buffers that repair places beside them. The data flow
+sets where the fences stand. A request passes the skid buffer and is then dispatched along the spine
+to the slice that holds its handle, and a result beat is gathered along the spine and leaves through
+its output register. Each path therefore crosses the spine once, either between the pin's register
+and the slices or inside the block's logic, and the port paths themselves stay short. The port
+budgets leave the request inputs 330 ps inside the block (943 less the 613 ps outside). Their
+longest path through logic, from ``vary*_valid`` into a skid buffer's ready register, takes about
+170 ps of logic after the input buffer, and the clock uncertainty and setup take another 64 ps. Repeated wire costs about
+0.55 ps/um at SS, so the 150 um that the registers stood from their pins in release 1.2 took a
+quarter of what was left. At 51 um at most it takes under 30 ps.
 
 Only the registers join a fence. Their logic, and the buffers that repair adds later, stay free,
 and the fences are dropped after global placement, which leaves the registers where it put them.
@@ -791,24 +804,25 @@ spine, towards the slices' dispatch registers, and the loop crossed that distanc
 the top's worst setup path at sign-off (+26.3 ps at SS, run r25), and four hold buffers of the
 head entry's data input sat on it as well.
 
-Placement runs tried to gather the loop's logic at the fence (run r27). Its cells were found on
-the netlist as those that both depend on and feed the request skid buffers' registers and clock
-gates (786 to 816 cells, about 90 um2). In a region of their own beside the fence (5.1 um wide)
-they raised the loop's worst setup slack at SS at detailed placement from +95.2 to +111.5 ps, and
-inside the fence they left the loop off the top's worst paths. Both times they pushed the request
-registers up to 35 um from their pins, and the request inputs lost the window between their
-setup and hold goals. On the first full layout of release 1.5, ``vary1_valid`` into
-``u_router/g_port[1].u_skid.in_ready`` ended at +1.9 ps of hold at FF with +24.3 ps of setup at
-SS, which no hold buffer could mend without breaking setup. The loop's logic is therefore left
-free, as in release 1.3, and no restructure of the loop in the RTL was made in this release.
+Placement runs tried to gather the loop's logic at the fence (run r27). Its cells were found on the
+netlist as those that both depend on and feed the request skid buffers' registers and clock gates
+(786 to 816 cells, about 90 um2). In a region of their own beside the fence (5.1 um wide) they
+raised the loop's worst setup slack at SS at detailed placement from +95.2 to +111.5 ps, and inside
+the fence they left the loop off the top's worst paths. Both times they pushed the request registers
+up to 35 um from their pins, and the request inputs lost the window between their setup and hold
+goals. On the first full layout of release 1.5, ``vary1_valid`` into
+``u_router/g_port[1].u_skid.in_ready`` ended at +1.9 ps of hold at FF with +24.3 ps of setup at SS,
+which no hold buffer could mend without breaking setup. The loop's logic is therefore left free, as
+in release 1.3, and the loop is not restructured in the RTL.
 
 What shortened the loop instead is its endpoint. Its worst paths end at the head entry's data
 input, which it shares with the request input's path from the pin, and in release 1.3 four hold
 buffers of that input sat on it (about 110 ps at SS). With the skid buffers' data registers
 clocked ahead of the reference (Clock arrivals of the top), the input's hold needs fewer buffers.
-At sign-off the loop is still the top's worst functional path at SS, from
-``u_router/g_port[0].u_skid.head_data[4]`` to the other port's head entry, at +41.7 ps against
-+26.3 ps in release 1.3 (run r28).
+At sign-off in run r37 the top's worst functional path at SS is a request input's port path
+(``vary0_data[6]`` into ``u_router/g_port[0].u_skid.spare_data[6]``, +27.6 ps). The worst path
+between two registers ends at the loop's endpoint, from the quad table's
+``u_router/handle_slice[133]`` to ``u_router/g_port[0].u_skid.head_data[15]``, at +33.1 ps.
 
 Spare cells
 -----------
@@ -819,8 +833,8 @@ of fix that this design's control logic would take: an inverted or added term in
 condition (the valid and ready handshakes, the slot counts and the clock gate enables), a changed
 select (bank select, result gather, register read-back), an added register bit, an extra flop in a
 pipeline, and a hold or repair buffer. Synthesis maps that logic mostly to RVT cells (59% of the
-slice's cells and 88% of its flops, 91% of the top's cells and 98% of its flops), so the spares
-are RVT. The masters are the ones that synthesis and repair use for such logic.
+slice's cells and 89% of its flops, 90% of the top's cells and 99% of its flops in run r37), so
+the spares are RVT. The masters are the ones that synthesis and repair use for such logic.
 
 .. list-table::
    :header-rows: 1
@@ -918,9 +932,9 @@ slack against the direct connection, the worse of the rising and falling edge.
      - 143 ps
 
 The x1 gates into an unbuffered wire cost 3.0 to 3.7 ps for every um of ``d``. The worst routed
-paths have 33.8 ps of setup slack in the slice and 32 to 38 ps in the top, which no spare gate
-fits into. A fix is therefore planned for a path that has enough slack for the detour and still
-keeps 35 ps afterwards:
+paths have 29.2 ps of setup slack in the slice and 27.6 ps in the top at SS (run r37), which no
+spare gate fits into. A fix is therefore planned for a path that has enough slack for the detour and
+still keeps 35 ps afterwards:
 
 .. list-table::
    :header-rows: 1
@@ -935,16 +949,16 @@ keeps 35 ps afterwards:
      - 20 um
      - 104 ps
      - 140 ps
-     - 39
-     - 76.2 um2, 1.2% of 6,624 um2
+     - 41
+     - 80.1 um2, 1.1% of 7,143 um2
    * - ``goldeye_bci``
      - 40 um
      - 174 ps
      - 210 ps
      - 29
-     - 56.7 um2, 1.6% of 3,561 um2
+     - 56.7 um2, 1.6% of 3,618 um2
 
-The top's bound is wider because its registers sit along a 543 um spine and in two narrow columns,
+The top's bound is wider because its registers sit along a 553 um spine and in two narrow columns,
 where a 20 um bound would take more than 3% of its cell area. A fix in a top path with less than
 210 ps of slack needs an island nearer than the bound, or a buffer from the repair of that path.
 The shares are taken against the routed levels' standard-cell area, spares included, as ``make
@@ -974,7 +988,7 @@ obstacles.
      - where
      - farthest free row point from a spare of each type
    * - ``bci_slice``
-     - 39 islands over the cell area north of the banks, which holds the control, the lane and
+     - 41 islands over the cell area north of the banks, which holds the control, the lane and
        the barycentric buffer, and in the channels between the banks
      - 18.7 um
    * - ``goldeye_bci``
@@ -1120,22 +1134,21 @@ within 34.9 um of each type (``make metal-spare-report``).
 Clocking
 --------
 
-``clk`` enters at the middle of the south edge. Each level's tree is built by the layout flow
-with LVT buffers, a skew bound of 25 ps and clock wires estimated on M5. The slice's tree reaches
-its registers 185 ps after the slice clock pin at SS. The top's tree carries ``clk`` along the
-spine to the eight slice clock pins and the top's registers, and it allows for the slices' own
-latency that their timing views give. In run r07 the slice clock pins are reached 170 to 208 ps
-after the top's clock pin at SS and the top's registers at a mean of 374 ps, so that the registers
-inside the slices and those of the top are clocked together.
-Port budgets count from the mean clock arrival at each level's registers, so the tree holds the
-port registers within 5% of the period or 30 ps of that mean rather than minimizing insertion.
+``clk`` enters at the middle of the south edge. Each level's tree is built by the layout flow with
+LVT buffers, a skew bound of 25 ps and clock wires estimated on M5. The slice's tree reaches its
+registers 203 to 222 ps after the slice clock pin at SS, 214 ps on average (run r37). The top's tree
+carries ``clk`` along the spine to the eight slice clock pins and the top's registers, and it allows
+for the slices' own latency that their timing views give. In run r37 the top's registers are reached
+at a mean of 450 ps after the top's clock pin at SS and each slice's registers at a mean of 426 to
+434 ps, inside the slices' window of 25 ps ahead of the top's reference (Clock arrivals of the top).
+Port budgets count from the mean clock arrival at each level's registers, so the tree holds the port
+registers within 5% of the period or 30 ps of that mean rather than minimizing insertion.
 ``reg_clk`` serves only the register port in the south-west corner.
 
-The SRAM clock pins are taken off the tree while it is built, since the tree builder would give
-the macros a tree of their own that clocks them well ahead of the registers that capture their
-read data. Each bank is then hung on the register tree through a buffer and its clock gate
-(release 1.1; a buffer alone in release 1.0), fed from the input of the register leaf buffer
-nearest the bank's clock pin. A bank's clock pin loads 25 fF,
+The SRAM clock pins are taken off the tree while it is built, since the tree builder would give the
+macros a tree of their own that clocks them well ahead of the registers that capture their read
+data. Each bank is then hung on the register tree through a buffer and its clock gate, fed from the
+input of the register leaf buffer nearest the bank's clock pin. A bank's clock pin loads 25 fF,
 which on a register leaf net broke the clock slew limit.
 
 Register accesses cross between the clocks only through the four-phase handshake of the register
@@ -1144,15 +1157,15 @@ port, whose paths are bounded by ``set_max_delay`` of one ``clk`` period in both
 Clock arrivals of the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top's port budgets count from the mean clock arrival at its registers, and every input path
-into a register is held against that reference with the 5% derates on both clock paths and no
-common path between them. At a tree latency of about 240 ps at FF and 400 ps at SS, the derates
-alone open a hold window of about 24 ps at FF and 40 ps at SS on each input, which the short
-paths from the pins to the port registers cannot cover. The skid buffers' data registers take
-most of the top's inputs (444 registers behind eight clock gates), so the tree clocks them ahead
-of the rest. Their inputs have setup to spare: above 100 ps at SS on the quad and setup streams,
-and on the requests, whose ready registers keep the reference arrival, about 30 ps. Their outputs
-run mostly into the slices and the steering's write registers.
+The top's port budgets count from the mean clock arrival at its registers, and every input path into
+a register is held against that reference with the 5% derates on both clock paths and no common path
+between them. At a tree latency of about 270 ps at FF and 450 ps at SS (run r37), the derates alone
+open a hold window of about 27 ps at FF and 45 ps at SS on each input, which the short paths from
+the pins to the port registers cannot cover. The skid buffers' data registers take most of the top's
+inputs (444 registers behind eight clock gates), so the tree clocks them ahead of the rest. Their
+inputs have setup to spare: above 100 ps at SS on the quad and setup streams, and on the requests,
+whose ready registers keep the reference arrival, about 30 ps. Their outputs run mostly into the
+slices and the steering's write registers.
 
 .. list-table::
    :header-rows: 1
@@ -1179,17 +1192,15 @@ run mostly into the slices and the steering's write registers.
      - at the reference, within 18 ps
 
 The reference is the mean arrival of the top's registers without a lead (the second and last
-groups). At the typical corner the skid buffers' data registers lead by up to 34 ps, the
-slices' registers by 18 ps within 17 ps, and the other groups lie within 12 ps of the reference
-(22 ps for the rest). Sign-off holds every register on a port path within 47 ps of the mean of
-all registers. The lead's window ends at 44 ps at SS, and the mean of all registers lies 3 to
-5 ps ahead of the reference. The window takes any lead from zero up, since the tree does not hit
-a lead closely: aimed at 30 ps on the tree's estimate, the lead came out between 17 and 50 ps on
-average over the trials of run r27, as the estimate before routing misjudges the nets that the
-gates move to.
-The slices' registers come early by
-about half of their own tree's spread, since the tree builder reaches each slice clock pin by the
-latest insertion that the slice's timing view gives.
+groups). At the typical corner the skid buffers' data registers lead by up to 34 ps, the slices'
+registers by 18 ps within 17 ps, and the other groups lie within 12 ps of the reference (22 ps for
+the rest). Sign-off holds every register on a port path within 47 ps of the mean of all registers.
+The lead's window ends at 44 ps at SS, and the mean of all registers lies 2.5 to 4.3 ps ahead of the
+reference (FF to SS, run r37). The window takes any lead from zero up, since the tree does not hit a
+lead closely: aimed at 30 ps on the tree's estimate, the lead came out between 17 and 50 ps on
+average over the trials of run r27, as the estimate before routing misjudges the nets that the gates
+move to. The slices' registers come early by about half of their own tree's spread, since the tree
+builder reaches each slice clock pin by the latest insertion that the slice's timing view gives.
 
 The layout flow builds the tree to these arrivals. The tree builder builds the top's tree under
 its skew bound of 25 ps. Each skid buffer's clock gate is then moved to the net of the free tree
@@ -1210,10 +1221,10 @@ ahead on the estimate, past sign-off's port skew limit of 47.15 ps once routed (
 The repair after routing therefore trims the lead on the routed tree. A ``BUFx2_ASAP7_75t_L``
 (``goldeye_bci_PORT_GATE_CELL``) goes in front of each gate whose registers lead the mean of the
 top's ``clk`` registers by more than 30 ps at SS on the routed wires, and stays while they still
-lead by 15 ps or more. In release 1.6 both intake gates take one, which leaves their registers
-16.2 and 21.6 ps ahead on the flow's extraction, beside 17.5 to 19.0 ps for the request ports'
-gates and 25.9 and 28.0 ps for the steering's (run r32). The trim works after routing, since
-buffers placed at the tree stage change the rest of the tree and its repair (run r31).
+lead by 15 ps or more. Both intake gates take one, which leaves their registers 16.2 and 21.6 ps
+ahead on the flow's extraction, beside 17.5 to 19.0 ps for the request ports' gates and 25.9 and
+28.0 ps for the steering's (run r37). The trim works after routing, since buffers placed at the
+tree stage change the rest of the tree and its repair (run r31).
 
 Two slices are clocked earlier than the rest on sign-off's extraction. In run r33 the registers
 of ``u_slice1`` and ``u_slice5`` arrived 20.3 and 20.4 ps ahead of the reference at FF on average,
@@ -1222,17 +1233,21 @@ window. The flow's own extraction puts their clock pins only about 3 ps ahead of
 the flow cannot find them by its own timing. The repair after routing therefore gives the leaf
 buffers that drive the clock pins of ``u_slice1`` and ``u_slice5`` (``goldeye_bci_ECO_LATE_LEAVES``)
 a ``BUFx4f_ASAP7_75t_L`` (``goldeye_bci_ECO_LATE_LEAF_CELL``) in place of their
-``BUFx6f_ASAP7_75t_L``, before any of its repairs.
+``BUFx6f_ASAP7_75t_L``, before any of its repairs. In run r37 the registers of the two slices lie
+19.3 and 19.5 ps ahead of the reference at FF on average, and the earliest slice register at
+25.3 ps ahead, inside the window's 26 ps.
 
-``reg_clk`` has a tree of its own, whose 126 registers the tree builder reaches in about 115 ps at
-SS, against about 470 ps for ``clk`` at the register crossing's ``clk`` registers. The tester
-pulses both clocks together at capture, so hold is timed between them (Scan modes across the
-hierarchy). The flow puts a chain of ``BUFx4_ASAP7_75t_L`` at the root of ``reg_clk``'s tree
-until the mean arrival of its registers at SS reaches that of ``clk`` at the registers of
-``u_registers/u_clk_registers`` (``goldeye_bci_DELAYED_CLOCK`` and the settings beside it in
-``flow/layout.mk``), 14 buffers in this release. Without the chain, hold repair spent about
-3,800 buffers on the crossing's paths and still missed by up to 106 ps (run r29). The register
-port's budgets count from ``reg_clk``'s own mean arrival, so they move with it.
+``reg_clk`` has a tree of its own, whose 126 registers the tree builder reaches in about 133 ps at
+SS, against about 516 ps for ``clk`` at the register crossing's ``clk`` registers on the tree's
+estimate (run r37). The tester pulses both clocks together at capture, so hold is timed between them
+(Scan modes across the hierarchy). The flow puts a chain of ``BUFx4_ASAP7_75t_L`` at the root of
+``reg_clk``'s tree until the mean arrival of its registers at SS reaches that of ``clk`` at the
+registers of ``u_registers/u_clk_registers`` (``goldeye_bci_DELAYED_CLOCK`` and the settings beside
+it in ``flow/layout.mk``), 15 buffers in run r37. On sign-off's extraction at SS the chain leaves
+``reg_clk``'s registers at a mean of 491 ps against 440 ps for the crossing's ``clk`` registers.
+Without the chain, hold repair spent about 3,800 buffers on the crossing's paths and still missed by
+up to 106 ps (run r29). The register port's budgets count from ``reg_clk``'s own mean arrival, so
+they move with it.
 
 The top repairs hold at the tree, at global routing and after routing, like the slice, but before
 routing to no margin (``goldeye_bci_HOLD_SLACK_MARGIN`` in ``flow/layout.mk``), and tops it up to
@@ -1256,7 +1271,8 @@ left that path 0.4 ps under the goal. Its setup is too short for a buffer, so an
 the top-up takes, where a buffer does not fit, the drive strength or flavour of its scan flop
 (``SDFHx1`` to ``SDFHx4``, RVT or LVT) with the most hold for which its own setup and the paths
 that it launches stay within the flow's margins. The larger scan flops need up to 5 ps less hold
-at FF, for more setup.
+at FF, for more setup. In run r37 six request registers take an ``SDFHx4_ASAP7_75t_L``, and the
+request ports keep +12.3 ps of hold at FF in flat timing.
 
 ``make flat-timing`` measures the arrivals on the final layout of both levels with sign-off's
 parasitics, in both modes at SS, typical and FF, and fails where a register lies outside its
@@ -1269,23 +1285,23 @@ Clock trunk
 
 The floorplan fixes where the top's clock has to go. ``clk`` enters at the middle of the south
 edge, in the channel between the second and third slice columns, and the eight slice clock pins
-stand on the spine in four pairs, one pair at the middle of each column (x = 78.9, 206.4, 333.9
-and 461.4 um), the south slice's pin 17 um below the spine's centre line and the north slice's
-17 um above it. The pairs lie symmetric about the channel, so a balanced trunk can be planned as
+stand on the spine in four pairs, one pair at the middle of each column (x = 80.3, 210.9, 341.4
+and 471.9 um), the south slice's pin 17.3 um below the spine's centre line and the north slice's
+17.3 um above it. The pairs lie symmetric about the channel, so a balanced trunk can be planned as
 follows:
 
 - The pin's wire runs up the middle channel on M5 to a root buffer (BUFx24) at the middle of the
-  spine. The channels hold no cells, so this 135 um run has no repeater.
+  spine. The channels hold no cells, so this 138 um run has no repeater.
 - The root drives two equal branches on M6 along the spine, west and east, to a branch buffer
-  (BUFx16f) midway between the columns of each pair, 127 um from the root.
-- Each branch buffer drives two equal 64 um branches to a tap buffer (BUFx16f) at each column.
+  (BUFx16f) midway between the columns of each pair, about 130 um from the root.
+- Each branch buffer drives two equal 65 um branches to a tap buffer (BUFx16f) at each column.
 - Each tap drives the clock pins of its two slices and the top's registers and clock gates
   nearest to it, the west column's port registers on the westmost tap and the east column's on
   the eastmost. The register port's ``reg_clk`` has a tree of its own.
 - The trunk nets are routed on M5 and M6 at double width and spacing.
 - Under each tap and each clock gate the tree builder builds the leaves and balances the top's
   registers against the slices, which it takes at their clock pins plus the insertion delay of
-  their timing views (185 ps at SS).
+  their timing views (about 230 ps at SS, the slow view's latest insertion).
 
 ``flow/cts/top_trunk.tcl`` builds this trunk from the database: it finds the clock pin and the
 slice pins, groups the pins into columns, places and fixes the buffers, moves the sinks to the
@@ -1330,27 +1346,28 @@ fails where one is over its corner's limit.
 .. list-table::
    :header-rows: 1
 
-   * - figure, sign-off at SS (run r07)
+   * - figure, sign-off at SS (run r37)
      - ``bci_slice``
      - ``goldeye_bci``
    * - mean register latency
-     - 185 ps
-     - 374 ps
+     - 214 ps
+     - 450 ps
    * - register skew
      - 19 ps
-     - 38 ps
+     - 56 ps, the skid buffers' lead included
    * - port registers, largest distance from the mean
-     - 9 ps
-     - 15 ps
+     - 10 ps
+     - 32 ps
    * - largest clock pin slew (typical corner)
-     - 31 ps
-     - 26 ps
+     - 27 ps
+     - 25 ps
 
 Sizes
 -----
 
 The planned sizes were first estimates. Synthesis at SS, with ``QUADS_IN_FLIGHT`` set to each
-value the requirements accept, counted these slice instances:
+value the requirements accept, counted these slice instances on the RTL before release 1.6's
+request-port repair (the release's own synthesis at 4 counts 39,448, below):
 
 .. list-table::
    :header-rows: 1
@@ -1383,7 +1400,8 @@ value the requirements accept, counted these slice instances:
 
 ``QUADS_IN_FLIGHT`` is set to the planned 4, at which four requests a quad keep the throughput and
 2 does not (Barycentric buffer); 3 was not measured. The sustained workload, whose quads carry 8 or 16 requests,
-gives 8.000 pixel-components a cycle at 2, 4 and 5. Synthesis of this release at 4 counts:
+gives 8.000 pixel-components a cycle at 2, 4 and 5. Synthesis of this release at 4 counts, in
+run r37:
 
 .. list-table::
    :header-rows: 1
@@ -1408,7 +1426,7 @@ gives 8.000 pixel-components a cycle at 2, 4 and 5. Synthesis of this release at
      - 39,448
    * - ``goldeye_bci`` own logic
      - 15,000
-     - 14,054
+     - 14,009
 
 The barycentric unit already shares its operators over the four cycles of a quad (four
 multipliers, six adders and one reciprocal for fourteen products and twenty-two sums a quad), so
@@ -1421,10 +1439,10 @@ was cut or added to reach a size.
 Verification
 ------------
 
-The testbench, its twelve runs and the reference model are described with the testbench. Since
-release 1.2 a background reader compares ``STATUS`` with the bench's model in ``workload``,
-``derivative``, ``mixed`` and ``drop``, and ``registers`` ends with a sweep of timed ``STATUS``
-reads around derivative last requests. The request tracker also has a unit test of its own (in
+The testbench, its twelve runs and the reference model are described with the testbench. A
+background reader compares ``STATUS`` with the bench's model in ``workload``, ``derivative``,
+``mixed`` and ``drop``, and ``registers`` ends with a sweep of timed ``STATUS`` reads around
+derivative last requests. The request tracker also has a unit test of its own (in
 ``make unit-tests``, and ``make unit-test-faults`` on its three faults).
 
 Three added checks cover what the testbench cannot see of ``STATUS`` bit 2. A checker bound into
@@ -1445,7 +1463,7 @@ which the bank's chip enable is low, after the first edge. The banks' clock gate
 edges of the cycles in which a bank reads or writes (Clock gating for power), so a gate that opens
 in an idle cycle fails every run that reaches it, in the RTL and in both netlists. A check in a
 bench file of its own, bound to the model, is refused by sign-off's design check as a bench that
-reaches inside the design, so the check lives in the model. It catches the slice's mutants 10 (bank
+reaches inside the design, so the check lives in the model. It catches the slice's mutants 11 (bank
 0's gate latch stuck open) and 106 (a gate's test enable inverted), and a planted fault of the same
 kind (``tests/cases/bank_checks``). Mutant 98, which holds bank 1's chip enable high, gives the
 macro's pins the look of a read in every cycle and survives. The store sub-bank unit test catches
@@ -1457,7 +1475,7 @@ Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
 The mutant checks of sign-off leave eight changes that no bench run catches, and the coverage
-check of the top leaves one line that no run reaches. None of them is a fault of the design. Each
+checks leave one line of the top and one branch of the slice that no run reaches. None of them is a fault of the design. Each
 is answered below in one of three ways: a proof that the change is not seen at the ports, a check
 that fails if a run reaches the state in which the change would be seen, or a reason why the
 change stays within what the interface document allows. Mutant numbers are those of the draw of
@@ -1471,11 +1489,11 @@ each level's mutant check, whose ``mutants.csv`` gives the place and the change.
      - place
      - answer
    * - ``bci_slice``
-     - 16, 17, 20
+     - 16, 17, 19
      - newest match of the store's write queue
      - unreachable from the ports; the store checks fail if a run reaches it
    * - ``bci_slice``
-     - 21
+     - 20
      - overflow flag of the lane's final adder
      - proved equivalent
    * - ``bci_slice``
@@ -1488,22 +1506,29 @@ each level's mutant check, whose ``mutants.csv`` gives the place and the change.
      - reads the bank in idle cycles, which no port shows; the store sub-bank unit test catches it,
        and it stays open
    * - ``goldeye_bci``
-     - 90
+     - 91
      - request of the register port's crossing
      - reached only when ``reg_rst_n`` cuts an access, with an allowed outcome; the bench checks
        the four-phase rule
    * - ``goldeye_bci``
-     - line 103 of ``bci_clk_registers``
+     - line 105 of ``bci_clk_registers``
      - default arm of the read multiplexer
      - unreachable; the ``registers`` run fails if an unused address crosses to ``clk``
+   * - both
+     - branch at line 186 of ``bci_slice_control``
+     - hold of ``lane_a0`` behind its clock gate
+     - unreachable in the functional mode, by the gate's enable
 
-Write queue newest match (16, 17, 20)
+Write queue newest match (16, 17, 19)
 """""""""""""""""""""""""""""""""""""
 
 A read takes, for each sub-bank, the newest queued beat that holds its words (Attribute store). The
 three mutants break the age comparison of one pair of queue entries, in the case where the older of
-two matching beats stands three entries (16, 17) or two entries (20) ahead of the newer. The read
-then takes neither beat.
+two matching beats stands two or three entries ahead of the newer. Mutant 16 holds entry 5's bit
+for entry 2 at 1 in the newest-match pick (``newer[18]`` in the mutant list), and 17 and 19 drop
+bit 2 of an entry's distance from the queue head in the age comparison. The mutant list does not
+say which pair of entries 17 and 19 change, and the patches of ``tests/cases/mutants`` give that
+change for the pairs (5, 2) and (4, 2). The read then takes neither beat.
 
 Two queued beats hold the same words only when they are beat k of two primitives that were given
 the same slot. Every beat of the earlier primitive after beat k, and every beat of the later one
@@ -1519,10 +1544,10 @@ beats for one word pair four entries apart. ``tools/mutant_store_reach.sh`` bind
 two such beats fewer than four entries apart, or when no run places two of them under a read at
 all. Driven at its own write port with frames of three beats, which the top never sends, the store
 reads the newer beat at four, three and two entries apart, the check fires at three and two, and
-the mutants return zero words there (16 and 17 at three entries, 20 at two) and the right words at
-four.
+the patched stores return zero words there (the pick and the age change of entries 5 and 2 at three
+entries, the age change of entries 4 and 2 at two) and the right words at four.
 
-Adder overflow (21)
+Adder overflow (20)
 """""""""""""""""""
 
 The mutant ties the overflow flag of the adder's middle normalization (leading one of the sum at
@@ -1556,10 +1581,11 @@ holds the handle, since intake gives a handle again only after its completion.
 
 Both arguments rest on the router and the allocator, so neither mutant can be seen at the ports of
 ``goldeye_bci``, while both can at the slice's own ports. No proof of them was obtained. A proof of
-the slice control alone, with its environment written into a view shared by both sides, found no
-difference but ended without an answer, which counts as a failure and not as a pass.
+release 1.0's slice control alone, with its environment written into a view shared by both sides,
+found no difference but ended without an answer, which counts as a failure and not as a pass. The
+view does not apply to the current slice control, and no proof was run on it.
 
-Register port crossing (90)
+Register port crossing (91)
 """""""""""""""""""""""""""
 
 The mutant drops the crossing request as soon as the registered ``reg_req`` falls during a
@@ -1571,7 +1597,7 @@ it. Both outcomes meet the rule that a cut write takes effect at most once (Gold
 Where events meet), so the change is not a fault and no legal test can tell it apart. The bench
 checks the four-phase rule at every ``reg_clk`` edge.
 
-Read multiplexer default (``bci_clk_registers``, line 103)
+Read multiplexer default (``bci_clk_registers``, line 105)
 """"""""""""""""""""""""""""""""""""""""""""""""""""""""""
 
 ``cross_index`` is loaded only when a crossing starts, and only the addresses 0x10 to 0x14 cross,
@@ -1580,6 +1606,15 @@ crossing of 0x15, 0x16 or 0x17, which the address decode does not start. The ``r
 reads those addresses among the unused ones and fails unless every access to ``IDENT``,
 ``SCRATCH`` or an unused address is acknowledged in fewer ``reg_clk`` cycles than the fastest
 access to a ``clk`` register (3 against 5 in the design). A decode widened to 0x17 fails it.
+
+Operand hold (``bci_slice_control``, line 186)
+""""""""""""""""""""""""""""""""""""""""""""""
+
+``lane_a0`` loads when ``pass_first`` or ``pass_ddx`` is set and holds otherwise, but its register
+is clocked through a gate whose enable is that same condition. In the functional mode every edge
+that reaches the register therefore finds the condition true, and the hold arm is reached only in
+the shift mode, where ``scan_en`` opens the gate and the bench does not run. The coverage checks of
+both levels report the branch as not covered (run r37). No check of the project covers it.
 
 RTL freeze
 ----------
