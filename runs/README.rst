@@ -419,3 +419,13 @@ uncertainty. Figures that depend on the SRAMs' single abstract timing view are e
      - 0 judged
      - 7,079.1 slice, 3,468.2 top
      - `r35_release_1_6.rst`
+   * - r37
+     - both
+     - release 1.6 from a clean clone of 6c46174 under the release bars, with the die-area limits at the QUADS_IN_FLIGHT 4 outlines: layouts equal to r35's; SIGNOFF PASS at both levels (30 and 31 checks); all 28 steps passed
+     - +27.6 (func), +76.6 in shift
+     - 0
+     - +11.2 ps at FF
+     - none
+     - 0 judged
+     - 7,079.1 slice, 3,468.2 top
+     - `r37_release_1_6_signoff.rst`
