@@ -8,8 +8,8 @@ document (Goldeye-BCI interface).
 
 The delivered layout is release 1.6, a new all-layer base of both levels with ``IDENT``
 0x4243_4904 and ``QUADS_IN_FLIGHT`` 4. It is signed off at commit 6c46174: ``make signoff
-SIGNOFF_RELEASE=1`` from a clean clone, run r37, gave SIGNOFF PASS at both levels and passed every
-check of the project. Every figure on this page comes from that run unless another is named. The
+SIGNOFF_RELEASE=1`` from a clean clone, run r37, gave SIGNOFF PASS at both levels, and every one of
+its 28 steps passed. Every figure on this page comes from that run unless another is named. The
 release notes list the release's open items (Goldeye-BCI, Release 1.6, signed off).
 
 Hand-off package
