@@ -118,16 +118,36 @@ Open, each a row of `tb/pending` with its figure:
   The VDD drop does not depend on it; the VSS drop is judged on 16 fewer feed points. Run r37,
   commit 6c46174 (VDD 1.113% and VSS 1.103% over both levels on the committed map); no drop
   analysis was run on the generator's map of the whole die.
-- The slices' earliest register at FF lies 0.7 ps inside its arrival window (-25.3 ps against
-  -26 ps), and the two slices with the later leaves are named by hand in `flow/layout.mk` from
-  sign-off's extraction of this layout (run r37, commit 6c46174). A weakness, not a miss.
 - The slice constraints derate the SRAM's cell delays by 10% for its typical-only view, but not
   its 50 ps setup and hold checks, which the constraints' comment names too
   (`levels_own:sram_check_derate`). A 10% check derate would take 5 ps from the SRAM pins' worst
-  margins, setup +118.6 ps at SS and hold +28.4 ps at FF (run r37); this was worked out from the
-  slacks, not run.
-- The rows of release 1.5 stay open with their figures (router loop, review, view group search
-  and the rest).
+  margins, setup +118.6 ps at SS and hold +28.4 ps at FF (run r37, commit 6c46174); this was
+  worked out from the slacks, not run.
+- The rows carried from earlier releases stay open, each with its figure and run in `tb/pending`:
+  `slice_own:mutant_proof_94`, `slice_own:mutant_proof_99`, `slice_own:mutant_98`,
+  `top_own:crosstalk`, `top_own:clock_trunk`, `top_own:bump_map`, `top_own:register_port_clock_stop`,
+  `top_own:status_one_cycle_gap`, `top_own:zero_check_mutants`, `top_own:router_loop_rtl`,
+  `top_own:review_after_trials`, `levels_own:sampled_drc`, `levels_own:sram_views`,
+  `levels_own:spare_tight_paths`, `levels_own:spare_flop_scan`, `levels_own:mask_diff_texts` and
+  `levels_own:view_group_search`. The proof row of survivor 99 now also says that its view applies
+  only to release 1.0's slice control (commit 61354b3).
+
+Weaknesses, not misses (run r37, commit 6c46174 unless named):
+
+- The slices' earliest register at FF lies 0.7 ps inside its arrival window (-25.3 ps against
+  -26 ps), and the two slices with the later leaves are named by hand in `flow/layout.mk` from
+  sign-off's extraction of this layout (run r37, commit 6c46174).
+- The view agreement's worst difference, 4.70 ps of setup at SS against the 5 ps limit, lies at
+  the beat outputs of `u_slice1` and `u_slice5`, the two slices with the later leaves.
+- On sign-off's extraction at SS, the register crossing's `reg_clk` registers are clocked at a
+  mean of 491 ps against 440 ps for its `clk` registers, where the flow matched them only on its
+  tree estimate (520.7 against 516.1 ps). This probably adds to the register port's hold buffers;
+  it was not examined.
+- The GDS of each level places `fakeram_256x64` by name without a structure of that name, since
+  the kit's SRAM has only an abstract (Integration notes, Hand-off package).
+- The mutant list does not say which pair of write queue entries survivors 17 and 19 change; the
+  specification (Surviving mutants) answers them as a kind, with patches for the pairs (5, 2) and
+  (4, 2).
 
 Closed in this release, in run r37 on commit 6c46174 unless named: the die-area goals (14,579.1 and
 152,882 um² within 14,580 and 152,883 um²) and with them the top's levels check, the request-port
